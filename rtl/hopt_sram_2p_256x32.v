@@ -1,0 +1,66 @@
+// Two-port 256x32 SRAM: port A reads, port B writes, both with BIST access
+
+module hopt_sram_2p_256x32 (
+    input  wire        clk,
+    input  wire        rd_en,
+    input  wire [7:0]  rd_addr,
+    output wire [31:0] rd_data,
+    input  wire        wr_en,
+    input  wire [7:0]  wr_addr,
+    input  wire [31:0] wr_data,
+    input  wire [31:0] wr_mask,
+    input  wire        bist_en,
+    input  wire        bist_a_men,
+    input  wire        bist_a_wen,
+    input  wire        bist_a_ren,
+    input  wire [7:0]  bist_a_addr,
+    input  wire [31:0] bist_a_din,
+    input  wire [31:0] bist_a_bm,
+    output wire [31:0] bist_b_dout,
+    input  wire        bist_b_men,
+    input  wire        bist_b_wen,
+    input  wire        bist_b_ren,
+    input  wire [7:0]  bist_b_addr,
+    input  wire [31:0] bist_b_din,
+    input  wire [31:0] bist_b_bm
+);
+
+    // port A is read-only and port B write-only in function, so a collision on one address is never relied on
+    RM_IHPSG13_2P_256x32_c2_bm_bist u_mem (
+        .A_CLK(clk),
+        .A_MEN(rd_en),
+        .A_WEN(1'b0),
+        .A_REN(rd_en),
+        .A_ADDR(rd_addr),
+        .A_DIN(32'd0),
+        .A_DLY(1'b1),
+        .A_DOUT(rd_data),
+        .A_BM(32'd0),
+        .A_BIST_CLK(clk),
+        .A_BIST_EN(bist_en),
+        .A_BIST_MEN(bist_a_men),
+        .A_BIST_WEN(bist_a_wen),
+        .A_BIST_REN(bist_a_ren),
+        .A_BIST_ADDR(bist_a_addr),
+        .A_BIST_DIN(bist_a_din),
+        .A_BIST_BM(bist_a_bm),
+        .B_CLK(clk),
+        .B_MEN(wr_en),
+        .B_WEN(wr_en),
+        .B_REN(1'b0),
+        .B_ADDR(wr_addr),
+        .B_DIN(wr_data),
+        .B_DLY(1'b1),
+        .B_DOUT(bist_b_dout),
+        .B_BM(wr_mask),
+        .B_BIST_CLK(clk),
+        .B_BIST_EN(bist_en),
+        .B_BIST_MEN(bist_b_men),
+        .B_BIST_WEN(bist_b_wen),
+        .B_BIST_REN(bist_b_ren),
+        .B_BIST_ADDR(bist_b_addr),
+        .B_BIST_DIN(bist_b_din),
+        .B_BIST_BM(bist_b_bm)
+    );
+
+endmodule
