@@ -1,0 +1,106 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, and again by a second reading of
+the plan later. Each finding below was worked through on a concrete case. The table keeps the failing case,
+its severity, the fix that the plan and design carry, and the test or run that covers it. Findings of the
+second reading are marked with a letter S.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 8 24 18
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Context bypass too short
+     - At one word per cycle a context write is in flight for four words, but only two stages were bypassed.
+       With 16 VC-4s the same ``u_ctx_multi`` word comes back every 4 words, so a read lands on an old array
+       word and every VC-4, STS-3c and STS-12c B3 is wrong. STS-48c and line-rate runs do not show it.
+     - serious
+     - Bypass every write in flight with address, lane mask and data, newest match per lane.
+     - bench ``test=rate`` (all clocks at the core period, STS-48c, 16 VC-4s and an STS-1/STS-3c mix, every
+       B3 checked), core-level back-to-back test in ``tests/core``
+   * - SPI read without turnaround
+     - The last address bit is sampled at one SCK rise and data bit 31 is due at the next, 100 ns later. The
+       synchroniser, a port wait, the SRAM access and the MISO path take about 127 ns.
+     - serious
+     - A dummy byte between address and data on reads (92 core cycles); every SPI wait bounded at 64 cycles,
+       derived in the plan.
+     - bench ``test=spi`` (reads at 10 MHz during traffic with the port held longest)
+   * - POH bursts overrun single-port memories
+     - With equal pointers all 48 POH bytes of a row fall in 12 words. Counter increments, H4 updates and
+       trace accesses had no queue, so updates were lost silently and SPI waited far past its bound.
+     - serious
+     - Queues of at least 48 entries in front of every per-path store, a counter queue of 64, a snapshot copy
+       that leaves SPI one port cycle in eight.
+     - bench ``test=workload`` and ``test=burst`` (48 STS-1 at one pointer, counters, H4 and traces checked)
+   * - Receive reset never released after clock loss
+     - Loss of ``rx_clk`` asserts the receive reset, which also holds the only flops that could see the clock
+       return, so the path stays in reset until ``rst_n``.
+     - serious
+     - Toggle flops on ``rx_clk`` and ``tx_clk`` cleared only by the pad reset and synchronised into the core.
+       Loss clears after 16 edges, then the domain reset is released.
+     - bench ``test=clockloss``
+   * - SRAM words read before they are written
+     - After reset or pointer acquisition the first partial SPE reads a context word that nothing wrote, and
+       its value is compared with the next B3 byte and counted. SPI reads of unwritten words return X.
+     - serious
+     - Per-path valid flops start the sum without a read and skip that compare. A clearing sweep writes zeros
+       to the memories after every core reset and after BIST, before any read.
+     - bench ``test=pointer`` (acquisition and LOP exit with B3 counts), signoff gatesim from random and
+       all-ones starts, the four-state Icarus run
+   * - BIST during traffic
+     - BIST takes every port of every macro, so datapath and SPI writes are dropped for 5,200 cycles, reads
+       return March data, and the expected traces are left at zero.
+     - serious
+     - BIST starts only while the datapath is held in reset. Windows answer busy during BIST. A clearing sweep
+       follows, and ``TRACE_REWRITE`` asks software to write the expected traces again.
+     - bench ``test=bist`` (a start attempted in traffic, SPI during BIST)
+   * - ``spi_miso`` misses its budget at the slow corner
+     - Pin timing counts 2.2 ns of clock insertion. 1.05 x (2.2 + 0.5 + 2.75) is 5.72 ns against 5.35 ns,
+       worse at any real board load.
+     - serious
+     - MISO data and enable registers on a short branch from the root buffer, listed as registers clocked
+       apart for pin timing. ``sg13g2_IOPadTriOut16mA`` and a 5 pF board load in the specification.
+     - signoff timing, ``func`` mode, slow and fast corners
+   * - Logic rows between facing SRAM pin edges too thin
+     - Rows of 80 um with 20 um halos leave 40 um, 15,750 um2, against about 15,940 um2 of pin registers and
+       hold buffers for a pair of macros.
+     - minor
+     - Rows of 120 um.
+     - first placement: row utilization and global-route overflow
+   * - Channels beside the 2-port macros
+     - A 780 um core leaves under the planned 35 um beside the 703 um macros, and turning them by 90 degrees
+       cannot reach their Metal2 pins, because Metal3 is obstructed over the whole macro.
+     - serious
+     - Channels of at least 30 um, which needs a core of 765 um. SRAMs only in R0 or MX. A narrower core at 52%
+       is reported with its channel demand before any rotation.
+     - first placement: channel width and global-route overflow beside each 2-port macro
+   * - S1. Four lanes of one word need four addresses
+     - Four STS-1 paths in one word slot carry their traces at byte indices 0, 17, 30 and 45, so their
+       expected bytes sit at four addresses, but a word-slot layout allows one access per word. Likewise
+       with pointers 0 and 87, lane 0 delivers B3 in the word where lane 1 delivers J1. Aligned traces and
+       equal pointers hide it.
+     - serious
+     - POH bytes, J1 bytes and H4 events go through queues of at least 48 entries, and each entry accesses
+       its own path's word with a byte mask. The accesses are part of the SPI wait bound.
+     - bench ``test=burst`` (four paths of one word slot at different pointers and trace indices)
+   * - S2. Clearing sweep erases expected traces
+     - After a core datapath reset, which keeps configuration, a sweep of every memory zeroes the expected
+       traces, and every path with a non-zero trace reports a mismatch without software being told.
+     - serious
+     - The sweep after a datapath reset skips the expected-trace memories. They are cleared only after chip
+       reset or BIST, and both set ``TRACE_REWRITE``.
+     - bench ``test=resets`` (expected traces read back after a datapath reset, ``TRACE_REWRITE`` after chip
+       reset and BIST)
+   * - S3. Gray-pointer skew longer than the core period
+     - With a crossing bound of one destination period (12.86 ns) on the transmit FIFO's write pointer, bit 3
+       may take 12.5 ns and bit 0 1 ns. A ``tx_clk`` edge between them samples a pointer two steps back, the
+       read side sees an empty FIFO and recentres.
+     - serious
+     - Gray-pointer paths in both FIFOs are bounded to the shorter period, 8.695 ns, less the launch clock's
+       skew.
+     - signoff timing of the ``set_max_delay`` on both pointer sets, ``func`` mode, every corner

@@ -1,0 +1,281 @@
+Dauphin-HOPT plan
+=================
+
+Dauphin-HOPT terminates the 48 high-order paths of an STS-48/STM-16 signal between a framer and a packet
+mapper. Words arrive on a 32-bit telecom bus with a forwarded 77.76 MHz clock, cross into a 115 MHz core
+through a small FIFO, are marked, monitored and passed through unchanged, and leave on a second 32-bit bus
+with its own forwarded clock. The chip is built flat in IHP SG13G2 as one level, ``hopt_chip``, which holds the
+pad ring, the core logic ``hopt_core`` and eleven SRAMs. What the pins and registers show is specified in
+the interface document. This document explains how the design is built and derives its sizes and margins.
+
+Data flow
+---------
+
+The core runs at 115 MHz and accepts one word per cycle. At line rate a word arrives every 1.479 core cycles
+(9,720 words in the 14,375 cycles of a frame), so the core idles about a third of the time and never stalls.
+The main path is short and has a fixed length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - receive FIFO
+     - ``hopt_rx_fifo``
+     - port registers on ``rx_clk``, 16 words of 33 bits (data and J0), Gray pointers into ``clk``
+   * - frame position
+     - ``hopt_frame``
+     - row and word count from ``rx_j0``, alignment, a 12-bit frame counter
+   * - slot map
+     - ``hopt_slot_map``
+     - per timeslot path type and head, path settings, group member masks, all in clock-gated flops
+   * - pointer interpreters
+     - ``hopt_ptr_interp`` x4
+     - one per lane, 12 timeslots each, pointer states in flops, SPE, J1 and POH marking
+   * - transmit FIFO
+     - ``hopt_tx_fifo``
+     - 16 words of 40 bits (data, SPE, J1) into ``tx_clk``, port registers, centring
+
+The monitors hang off the marked word and never hold the main path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - path context
+     - ``hopt_path_ctx``
+     - B3 accumulation per path in the two context SRAMs
+   * - path overhead
+     - ``hopt_poh``
+     - POH capture, B3 compare, C2 and G1 acceptance, REI
+   * - trace checker
+     - ``hopt_trace``
+     - received and expected 64-byte J1 traces, acceptance and mismatch
+   * - delay tracker
+     - ``hopt_delay_track``
+     - multiframe table and ``NUM_GROUPS`` differential-delay trackers
+   * - counters
+     - ``hopt_counters``
+     - live and snapshot counters, increment queue
+   * - SPI and registers
+     - ``hopt_spi``, ``hopt_regs``
+     - SPI slave, register file, memory windows, resets and clearing sweep
+   * - memory BIST
+     - ``hopt_mbist``
+     - March C- on all eleven SRAMs in parallel
+
+SRAMs, clock gates and synchronisers sit behind the wrappers ``hopt_sram_*``, ``hopt_clock_gate``,
+``hopt_sync`` and ``hopt_reset_sync``.
+
+A word holds either one path that spans all four lanes (STS-12c, STS-48c) or up to four lane-confined paths
+(STS-1, STS-3c). Lane l always carries timeslots with p mod 4 equal to l, so each lane gets its own pointer
+interpreter and each lane-confined path keeps its byte lane in every store.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - content
+     - traffic
+   * - ``u_ctx_sts1``
+     - 2P 256x32
+     - running B3 of STS-1 paths, word slot w, a byte lane per path
+     - one read-modify-write per word
+   * - ``u_ctx_multi``
+     - 2P 256x32
+     - running B3 of STS-3c and wider paths at the head's word slot, spanning paths merged into lane 0
+     - one read-modify-write per word, the same word every cycle for STS-48c
+   * - ``u_poh_live``, ``u_poh_accepted``
+     - 1P 256x32
+     - received and accepted POH bytes, word ``12k + h div 4``
+     - POH byte queue, SPI reads
+   * - ``u_mframe``
+     - 1P 256x32
+     - multiframe table, one word per member
+     - H4 event queue, group scans, SPI reads
+   * - ``u_trace_rx0``, ``u_trace_rx1``
+     - 1P 512x32
+     - received traces, word ``12 * (i mod 32) + h div 4``
+     - J1 byte queue, read-modify-write
+   * - ``u_trace_exp0``, ``u_trace_exp1``
+     - 1P 512x32
+     - expected traces, same layout
+     - J1 byte queue reads, SPI writes
+   * - ``u_cnt_live``, ``u_cnt_snap``
+     - 1P 256x32
+     - live counters (48 paths x 5) and their snapshot
+     - increment queue, snapshot copy, SPI reads of the snapshot
+
+Each SRAM read is registered straight out of the macro, and every address, data, mask and enable pin is
+driven by a register beside the macro. At the slow corner the clock-to-output of the 256x32 macros is 5.3 ns
+and of the 512x32 macros 6.4 to 6.7 ns with load. Against the 8.695 ns period, less 0.25 ns of uncertainty
+and 5% of derate on the macro (0.34 ns), a 512x32 read leaves about 1.4 ns for the wire to its register and
+that register's setup, so the register must sit within a few hundred microns of the pin edge. The 256x32
+reads leave about 2.7 ns.
+
+Path context
+------------
+
+With equal pointers the POH bytes of all 48 paths fall into 12 consecutive words, and an STS-48c path reads
+and writes the same context word in every cycle. The context pipeline therefore reads in C0, registers the
+SRAM output in C1 together with the address compare against every write still in flight, selects and
+accumulates in C2, and registers the write into the macro's second port in C3. A write is in flight from the
+edge that samples its word's read until the edge at which the macro samples the write, which is four words at
+one word per cycle. The bypass keeps address, lane mask and data of all four writes and takes the newest
+match per lane. The one-cycle loop is the C2 register through the bypass select and the XOR back to itself,
+all from flops. A two-port read and write of one address in one cycle is never relied on, because the macro
+has no collision handling.
+
+A per-path valid flop starts the sum without a read at the first J1 after reset, a pointer change, LOP, AIS,
+loss of alignment or a slot-map write, and suppresses the B3 compare that follows it.
+
+Queues and the SPI wait bound
+-----------------------------
+
+Single-port stores must take one access per cycle, but the four lanes of one word can belong to four paths
+at four different POH rows, trace indices and multiframe entries. Every per-path store is therefore fed from
+a queue of at least 48 entries, and each entry writes the path's own word with a byte mask.
+
+With equal pointers a POH row of all 48 paths arrives in 12 words, and the next row of the same paths comes
+1,080 words later. A queue drains one entry per cycle (two for a read-modify-write), so a burst of 48 leaves
+the queue within 96 cycles, long before the next burst. Pointer events come once per frame per path, at the
+H1 and H2 words of row 3. The counter queue holds 64 entries.
+
+SPI and a queue alternate at the end of each queue operation, so a window access waits at most 2 cycles,
+and at most 8 on the snapshot memory while a copy runs, because the copy leaves the port free one cycle in
+eight. An SPI read then needs about 4 cycles for the request to reach the memory after the last address bit
+(2 synchroniser flops, edge detect, decode), 2 for the access and the output register, and 2 to reach the
+shift register, 16 cycles in the worst case. The specified bound is 64 cycles, and the dummy byte of a read
+lasts 92 core cycles at 10 MHz, so the first data bit is ready with more than 70 cycles to spare. While BIST
+or the clearing sweep runs, windows answer at once with 0 and ``WINDOW_BUSY``, so no SPI wait depends on
+them.
+
+FIFO depths
+-----------
+
+The receive FIFO is written at 77.76 MHz and read by the core whenever it is not empty. The write pointer
+reaches the core after two ``clk`` flops, so the FIFO holds at most about 4 words. Sixteen words cover a
+stopped core clock for 12 more receive cycles before ``RX_OVERFLOW``.
+
+The transmit FIFO is written in the core's bursts and read at 77.76 MHz from a clock that is locked in
+frequency to ``rx_clk`` but of unknown phase. Its read side starts at 8 words. The fill then moves by at most
+one word for the write bursts, about three for each pointer synchroniser, and by the phase wander between the
+two line clocks, so 16 words leave about 4 words (50 ns) of wander before a recentre.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+   * - ``clk``
+     - 8.695 ns
+     - north pad above the west strip
+   * - ``rx_clk``
+     - 12.86 ns
+     - west pad at mid-length, beside the receive FIFO
+   * - ``tx_clk``
+     - 12.86 ns
+     - east pad at mid-length, beside the transmit FIFO
+   * - ``tx_clk_out``
+     - 12.86 ns
+     - ``tx_clk`` buffered to its pad, a generated clock on that port
+
+All three input clocks are asynchronous. Crossings use the receive and transmit FIFOs, two-flop
+synchronisers for levels and toggles for pulses. The Gray pointers of both FIFOs are bounded to the shorter
+of the two periods (8.695 ns) less the launch clock's skew, so that no two bits of a pointer change can reach
+the other side out of order.
+
+The ``clk`` tree starts at a buffer beside the north pad, runs down the west strip to the centre of the middle
+band, and fans out there to the middle band and back to the north and south blocks. Trunks from the pad
+through the top two buffer levels are routed at twice minimum width and spacing. We expect about 2.2 ns of
+insertion at the slow corner. That is too much for ``spi_miso``: the pin allows 8.695 - 3.1 - 0.25 = 5.35 ns
+after the clock edge at the pin, and 1.05 x (2.2 + 0.5 + 3.5) is 6.5 ns with 0.5 ns of clock-to-output and
+3.5 ns through ``sg13g2_IOPadTriOut16mA`` into the 5 pF board load. The MISO data and enable registers
+therefore take a short branch from the root buffer, about 0.5 ns, which gives 1.05 x (0.5 + 0.5 + 3.5) =
+4.7 ns. They are listed as registers clocked apart for pin timing.
+
+The receive and transmit clocks enter beside their FIFOs and port registers, so their trees stay short and
+the port-register skew stays well under the 300 ps limit.
+
+Each domain has its own reset synchroniser (asynchronous assert, synchronous release) behind ``rst_n``, and
+``test_mode`` bypasses them. A receive or transmit reset also follows loss of its clock. The loss detector
+counts edges of a toggle flop on the line clock that only ``rst_n`` clears, so it sees the clock return while
+the rest of the domain is still held.
+
+Floorplan
+---------
+
+The pad ring follows the board pinout of the previous part: the receive bus on the west edge, the transmit
+bus on the east edge (50 pads, the longest edge), and core clock, SPI, reset and test pads on the north and
+south. A pad is 80 um wide and 180 um deep, with a 70 um bond pad and 70 um of seal-ring offset outside it,
+so each corner takes 320 um. Fifty east pads give 4,000 um, and the die is 4,000 + 2 x 320 = 4,640 um high
+plus IO fillers between supply pads and their neighbours, about 4,680 um. The core sits 380 um inside the die
+edge (pad ring and a 60 um power ring), about 3,920 um high. Its width is set by 52% utilization of cells
+plus macros.
+
+Data flows west to east across the middle of the die. The middle band, about 1,500 um high, holds the receive
+FIFO against the west edge, the frame, pointer, slot-map and path-context logic in the centre, and the
+transmit FIFO against the east edge. The two context SRAMs bound it north and south, horizontal and centred,
+with their pin edges facing into the band. The north block stacks the four trace SRAMs and the two POH SRAMs
+in one centred column, and the south block holds the counter and multiframe SRAMs with the delay tracker
+beside them. SRAMs stay in R0 or MX, because their signal pins are on the Metal2 bottom edge and Metal3 is
+obstructed over the whole macro, and pin edges face each other across logic rows of 120 um, enough for the
+107 registers and hold buffers of each pin edge. A 2-port macro is 703 um wide and needs 30 um of channel on
+each side, so the core must be at least 765 um wide to hold it horizontally. Halos are 20 um, with soft
+blockages in the channels.
+
+Power
+-----
+
+Core supply enters through two VDD and two VSS pads at mid-length of each of the west and east edges. The core
+ring is TopMetal1 and TopMetal2, 20 um per net. Current flows north and south from mid-length, so the
+vertical TopMetal1 straps carry it: VDD and VSS 10 um wide at 80 um pitch per net. Horizontal TopMetal2
+straps, 10 um at 150 um pitch, spread the pad current across the core. Metal1 follow-pins join TopMetal1
+through via stacks. Metal5 carries supply only over the SRAMs, as a macro grid from their Metal4 pins to
+TopMetal1, so the logic keeps all of Metal5 for signals.
+
+The IR limit is 1.6% of 1.2 V at workload power, 19.2 mV, which is 2% (24 mV) at 1.25 times that power. A
+TopMetal1 strap (0.021 ohm per square) from mid-length to the end of the core is 1,960 um long and 10 um wide,
+196 squares or 4.1 ohm. At an assumed 100 mW, 1.25 times is 104 mA per rail, and about ten straps per net
+carry it north and south, 5.2 mA per strap half. A uniformly loaded strap fed at one end drops half its
+current times its resistance, 10.7 mV, which leaves about 13 mV for the ring, the TopMetal2 straps and the via
+stacks. The power run replaces these estimates.
+
+Electromigration is checked at 1.25 times peak-workload power against half of the technology LEF's DC limits:
+Metal1 0.5 mA/um, Metal2 to Metal5 1 mA/um, Via1 to Via4 0.2 mA per cut, TopVia1 0.7 mA, TopMetal1 7.5 mA/um,
+TopVia2 5 mA and TopMetal2 at half its stated limit. A strap half at 5.2 mA needs 0.7 um of TopMetal1. The
+narrowest places are the via stacks under the straps and the SRAM grids: a context SRAM at full rate draws
+about 7 mA at 1.25 times, so its macro grid needs at least 8 um of Metal5 and 40 Via4 cuts per net.
+
+Test
+----
+
+Every functional flop becomes a scan flop. Sixteen chains run from ``rx_data[15:0]`` to ``tx_data[15:0]``, muxed
+in ``hopt_chip`` under ``test_mode``: 14 on ``clk`` and one each on ``rx_clk`` and ``tx_clk``, so no chain
+mixes clocks and no lockup latch is needed. Chains are stitched by location after global placement, and none
+ends on a synchroniser's first stage. Clock gates are ``sg13g2_slgcp_1`` with ``scan_en`` on their test
+enable. In shift mode all three clock pads run at 25 MHz.
+
+The memory BIST runs March C- (10 operations per address over 512 addresses, 5,120 cycles) on all eleven
+SRAMs at once through their BIST ports, which share the functional clock. A start is taken only while the
+core datapath is held in reset, and SPI windows answer busy meanwhile, because BIST takes every port of every
+macro.
+
+Verification
+------------
+
+The reference model in ``model/`` follows the interface document and gives the bench its expected markers,
+registers, counters and window contents. The chip-level bench in ``tb/`` is written from the interface
+document, drives the pins only, and has at most twelve runs. The core latency from the receive FIFO read to
+the transmit FIFO write is measured by a core-level test in ``tests/core/``.
