@@ -53,6 +53,7 @@ module hopt_core_smoke_tb;
     );
 
     integer errors = 0;
+    integer phase;
     reg [31:0] value;
 
     // counting receive words, which must leave unchanged and in order
@@ -179,7 +180,12 @@ module hopt_core_smoke_tb;
 
         // slot map through the register bus
         spi_write(16'h0105, 32'h0000_C30D);
-        expect_read(16'h0105, 32'hFFFF_FFFF, 32'h0000_C30D);
+
+        // the answer meets an SCK falling edge at some phases of SCK to the core clock
+        for (phase = 0; phase < 8; phase = phase + 1) begin
+            #1.1;
+            expect_read(16'h0105, 32'hFFFF_FFFF, 32'h0000_C30D);
+        end
         spi_write(16'h0183, 32'hFFFF_FFFF);
         expect_read(16'h0183, 32'hFFFF_FFFF, 32'h0000_FFFF);
         expect_read(16'h0105 + 16'h0100, 32'h0000_0003, 32'h0000_0001);
