@@ -185,13 +185,22 @@ pointer. The states and their changes are:
      - NDF enabled: NORM with that value. Three consecutive normal indications with one value: NORM with that
        value. Eight consecutive invalid frames: LOP.
 
-A consecutive count restarts on any frame that does not continue it. Reset puts every interpreter in LOP with
-active pointer 0. A new active pointer takes effect at the H3 byte of the frame in which it is decided.
+A consecutive count restarts on any frame that does not continue it and whenever the state changes. Reset puts
+every interpreter in LOP with active pointer 0. A new active pointer takes effect at the H3 byte of the frame in
+which it is decided.
+
+"At least 3 frames" means three whole frames between the change and the adjustment, so after a change in frame
+N the first adjustment that counts is in frame N+4. Acquisition, NDF and a new pointer are changes, and an NDF
+is a change even when it repeats the active value. NDF events are counted only in NORM.
 
 Timeslots that are not heads expect the concatenation indication (NDF ``1001`` within one bit and value
 ``0x3FF``). Three consecutive indications give CONC, eight consecutive frames without one (AIS aside) give
-LOPC, and three consecutive AIS frames give AISC. These states are reported and do not change the marking,
-which follows the head.
+LOPC, and three consecutive AIS frames give AISC. An AIS frame restarts the count of frames without an
+indication. These states are reported and do not change the marking, which follows the head.
+
+Whether a timeslot is a head is read from the slot map at its H2 byte. A slot-map write that makes a head of a
+member timeslot, or the reverse, puts its interpreter in LOP or LOPC with its counts cleared and keeps the
+active pointer.
 
 SPE and J1 marking
 ------------------
@@ -203,9 +212,14 @@ the next frame give offsets 0 to 782. For a path in NORM with active pointer P:
 - every payload byte of every timeslot of the path is an SPE byte, except in an increment frame, where the
   first payload byte of row 3 of each of its timeslots is a stuff byte and not SPE;
 - in a decrement frame the H3 byte of each of its timeslots is an SPE byte;
-- the J1 byte is the head's byte at offset P. At a decrement from 0 the J1 byte is the head's H3 byte;
+- the J1 byte is the head's byte at offset P;
 - the path overhead (POH) bytes are the head's bytes at offsets ``(P + 87k) mod 783`` for POH row k from 0
   to 8: J1, B3, C2, G1, F2, H4, Z3, K3, N1.
+
+The stuff byte of an increment frame is never a J1 or POH byte, so an increment from 782 to 0 leaves that
+frame without a J1 byte, and the next one is at offset 0 of the following frame. In a decrement frame the H3
+byte takes the position just before offset 0 of the new pointer and carries the SPE byte that falls there: the
+J1 byte after a decrement from 0, or POH row k when the pointer before the decrement was ``87 * (9 - k)``.
 
 A path in LOP or AIS has no SPE, J1 or POH bytes, and neither has any path while frame alignment is lost.
 
@@ -214,9 +228,14 @@ Frame alignment
 
 The core counts rows and words from ``rx_j0``. After reset it is out of alignment. The first ``rx_j0`` aligns
 the count (that word is word 24 of row 0). While aligned, an ``rx_j0`` on another word realigns the count at
-once and sets the sticky bit ``J0_SLIP``. Three consecutive frames without ``rx_j0`` on the expected word lose
-alignment and set the sticky bit ``LOA``. A frame that loses or changes alignment puts every pointer
-interpreter into LOP.
+once, marks that word as the J0 byte and sets the sticky bit ``J0_SLIP``. Alignment is lost on the expected
+J0 word of the third consecutive frame without ``rx_j0`` there, which sets the sticky bit ``LOA`` and leaves
+that word unmarked. The two frames before it are still marked at the counted position. Losing or changing
+alignment puts every head into LOP and every member timeslot into LOPC at once, with their counts cleared and
+their active pointers kept. A receive reset and a datapath reset also drop alignment, without setting ``LOA``.
+
+The 12-bit frame counter moves at word 0 of row 0 while the count is aligned and holds otherwise. A datapath
+reset clears it.
 
 B3
 --
@@ -228,30 +247,35 @@ the number of differing bits (0 to 8) is added to the path's B3 counter.
 A path's sum is valid only if it covers a whole SPE. Reset, a core datapath reset, a change of active pointer
 by NDF or new pointer, entry to or from LOP or AIS, loss of alignment and a write to the slot-map word of any
 of the path's timeslots make the next J1 start a new sum and suppress the compare at the B3 byte that follows
-it. Justification keeps the sum valid.
+it. Such an event also cancels a compare that is still waiting from the last J1. Justification keeps the sum
+valid.
 
 Path overhead
 -------------
 
 Every POH byte is stored in the live overhead memory. C2 is accepted when 5 consecutive frames carry one value.
-The accepted C2 sets ``UNEQ`` when it is ``0x00`` and ``PLM`` when it differs from the expected C2 of the path
-and is not ``0x00``. The RDI bits of G1 (bits 3:1) are accepted the same way, and ``RDI`` is bit 3 of the
-accepted value. The REI count of G1 (bits 7:4) is added to the path's REI counter when it is 1 to 8, and
+A frame in which the path is not in NORM has no C2 byte and restarts the count. Once a C2 has been accepted,
+``UNEQ`` is set when it is ``0x00`` and ``PLM`` when it differs from the expected C2 of the path and is not
+``0x00``. Both are evaluated at each C2 byte, so they follow a new expected C2 within one frame. The RDI bits of
+G1 (bits 3:1) are accepted the same way, and ``RDI`` is bit 3 of the accepted value. ``PLM``, ``UNEQ`` and
+``RDI`` hold through LOP and AIS, and a datapath reset clears them. The REI count of G1 (bits 7:4) is added to the path's REI counter when it is 1 to 8, and
 values 9 to 15 count as 0.
 
 Overhead words are laid out by word slot with a byte lane per path: POH row k of the path with head h is in
-byte lane ``h mod 4`` of word ``12k + h div 4``. The live memory holds all nine rows. The accepted memory holds
-the accepted C2 in row 2 and the accepted G1 RDI bits in row 3, and zero elsewhere.
+byte lane ``h mod 4`` of word ``12k + h div 4``. Byte lane k of a memory word is bits ``[31-8k:24-8k]``, as
+on the bus. The live memory holds all nine rows. The accepted memory holds the accepted C2 in row 2 and the
+accepted G1 byte with only bits 3:1 kept in row 3, and zero elsewhere.
 
 Path trace
 ----------
 
 Each path carries a 64-byte trace in its J1 bytes, one byte per frame, whose last two bytes are CR (``0x0D``)
 and LF (``0x0A``). The trace index of a path moves by one per J1 byte and returns to 0 after a LF that follows a
-CR. Each received byte is written to the received trace memory and compared with the byte that it replaces
-and with the expected byte. The trace is accepted when the same 64 bytes have been received in three
-consecutive cycles of the index. ``TIM`` is set when a cycle ends with an accepted trace that differs from the
-expected trace and the path's trace check is enabled, and cleared when such a cycle matches.
+CR, or after index 63. Either return ends a cycle. Each received byte is written to the received trace memory
+and compared with the byte that it replaces and with the expected byte. The trace is accepted when the last
+three cycles were full 64-byte cycles with the same bytes, and acceptance drops when a short or different cycle
+ends. ``TIM`` is 0 while the path's trace check is disabled. Otherwise it is updated at the end of every cycle
+with an accepted trace: set when the trace differs from the expected trace and cleared when it matches.
 
 Trace byte i of the path with head h is in byte lane ``h mod 4`` of word ``12 * (i mod 32) + h div 4`` of
 memory 0 (i below 32) or memory 1. The received and expected memories use the same layout.
@@ -259,15 +283,20 @@ memory 0 (i below 32) or memory 1. The received and expected memories use the sa
 Virtual concatenation
 ---------------------
 
-For each member path the H4 byte gives MFI1 in bits 3:0 and, in bits 7:4, MFI2 bits 7:4 when MFI1 is 0,
+H4 is decoded for every path whose ``SLOT`` bit 2 is set or that is in a group's member mask. For each such
+path the H4 byte gives MFI1 in bits 3:0 and, in bits 7:4, MFI2 bits 7:4 when MFI1 is 0,
 MFI2 bits 3:0 when MFI1 is 1, SQ bits 7:4 when MFI1 is 14 and SQ bits 3:0 when MFI1 is 15. The multiframe
 number is ``MFI = 16 * MFI2 + MFI1`` (12 bits). The core counts frames in a 12-bit counter. At each H4 byte with
 MFI1 equal to 15 the member's entry in the multiframe table is written with its SQ, its MFI and its phase, the
-frame counter minus the MFI modulo 4096.
+frame counter minus the MFI modulo 4096. MFI1 is not checked for sequence, and an entry uses the most recent
+MFI2 and SQ nibbles. Words ``64 + h`` of the table hold the nibbles collected so far (bits 11:8 the SQ high
+nibble, bits 7:0 MFI2).
 
 Each group tracker reads the phases of its members and reports the differential delay, the largest phase
-minus the smallest, each phase taken relative to the first member's as a signed 12-bit number, in frames.
-A new result is ready within 4 frames after every member has written its entry.
+minus the smallest, each phase taken relative to that of the lowest-numbered member as a signed 12-bit
+number, in frames. A result is valid once every member of the group has written its entry since the last
+datapath reset or sweep, and a new result is ready within 4 frames after that. A group with no member reads 0
+and not valid.
 
 Counters
 --------
@@ -292,9 +321,10 @@ Each path has five 32-bit counters that stop at ``0xFFFFFFFF``:
 
 Counter k of the path with head h is word ``48k + h`` of the live and snapshot memories. Writing 1 to
 ``CTRL.SNAPSHOT`` copies every live counter to the snapshot memory and clears it. Each increment is counted
-exactly once, in the snapshot or in the next interval. ``STATUS.SNAPSHOT_BUSY`` is high until the copy ends.
-Increments wait in a queue of 64 entries. If it is full, the increment is lost and the sticky bit
-``CNT_OVERFLOW`` is set, which cannot happen at line rate.
+exactly once, in the snapshot or in the next interval. ``STATUS.SNAPSHOT_BUSY`` is high until the copy ends,
+and a snapshot request meanwhile is ignored. B3 and REI increments wait in a queue of 64 entries, and pointer
+events in one flag per path and counter until the queue has room. If the queue is full, a B3 or REI
+increment is lost and the sticky bit ``CNT_OVERFLOW`` is set. Pointer events are never lost.
 
 SPI
 ---
@@ -305,7 +335,8 @@ starts when ``spi_cs_n`` falls and ends when it rises. It begins with a command 
 place after the last of them. A read has 8 dummy bits, and then ``spi_miso`` carries the 32-bit word. All
 fields go most significant bit first. Other commands are ignored until ``spi_cs_n`` rises, and a transfer that
 ends early has no effect. ``spi_miso`` is low outside the data bits of a read and is not driven while
-``spi_cs_n`` is high.
+``spi_cs_n`` is high. ``spi_miso`` changes within 3 core cycles after the falling edge of SCK. Bits after the
+64th of a transfer are ignored.
 
 The dummy byte lasts 800 ns at 10 MHz, which is 92 core cycles. A read of a memory window waits at most 64
 core cycles for its port, and the plan derives that bound.
@@ -369,7 +400,9 @@ Registers
      - R
      - bits 11:0 differential delay in frames, bit 16 result valid
 
-Unused addresses read 0 and ignore writes. Reset values are 0, so every timeslot starts as an STS-1 with no
+A head's ``PATH`` word reads 0 in bits 3:2. A member timeslot's ``PATH`` word holds only its
+concatenation state. Bits without a field, ``GROUP`` and ``DELAY`` words at or above ``NUM_GROUPS``, and unused
+addresses read 0 and ignore writes. Reset values are 0, so every timeslot starts as an STS-1 with no
 check enabled. The memory windows are:
 
 .. list-table::
@@ -433,11 +466,15 @@ Where two requests can meet on one address or resource, the outcome is as follow
      - The write takes effect from the next word. The B3 sums of the old and the new path restart without a
        compare, as above.
    * - BIST and traffic
-     - ``BIST_START`` is taken only while ``CTRL.DP_RESET`` is 1. Otherwise it is ignored and sets
-       ``BIST_REJECTED``.
+     - ``BIST_START`` is taken only when ``CTRL.DP_RESET`` was already 1 before the write and stays 1 in it,
+       and BIST is not running. Otherwise it is ignored and sets ``BIST_REJECTED``. The datapath stays held
+       until BIST ends, even if ``DP_RESET`` is cleared meanwhile.
    * - BIST or clearing sweep and SPI
-     - While BIST or the sweep runs, a window read returns 0, a window write is dropped, and both set
-       ``WINDOW_BUSY``. Registers answer as usual.
+     - While BIST or the sweep runs or waits to run, a window read returns 0, a window write is dropped, and
+       both set ``WINDOW_BUSY``. Registers answer as usual. While ``DP_RESET`` is held, the windows keep
+       their contents and answer, and the sweep runs when it is released.
+   * - sticky event and its write-1-to-clear
+     - A sticky bit whose event comes in the cycle of the clearing write stays set.
 
 Resets
 ------
@@ -465,17 +502,20 @@ Resets
        configuration, SPI and the expected traces. When it ends, the clearing sweep writes zeros to every
        memory except the expected traces.
 
-A clock is lost after 16 core cycles without an edge of it, and back after 16 of its own edges in a row. The
-loss sets ``RX_CLK_LOSS`` or ``TX_CLK_LOSS``, and the domain's reset is released once the clock is back.
+A clock is lost after 16 core cycles without an edge of it, and back after 16 of its own edges with no such gap
+between them. A clock is taken as present at reset. The loss sets ``RX_CLK_LOSS`` or ``TX_CLK_LOSS``, and the
+domain's reset is released once the clock is back.
 After BIST, the clearing sweep writes zeros to all eleven memories and sets ``STATUS.TRACE_REWRITE``, which
 a write of any expected-trace word clears.
 
 The transmit FIFO holds 16 words. Its read side starts once it holds 8, and it recentres the same way after an
-underflow or an overflow, which sets ``TX_UNDERFLOW`` or ``TX_OVERFLOW``. The receive FIFO holds 16 words.
+underflow or an overflow, which sets ``TX_UNDERFLOW`` or ``TX_OVERFLOW``. After an overflow the write side
+drops words until the FIFO is empty. A datapath reset stops the writes, so it also ends in an underflow. The
+receive FIFO holds 16 words.
 
 Memory BIST
 -----------
 
 Writing ``BIST_START`` while ``DP_RESET`` is 1 runs March C- on all eleven memories in parallel through their
-BIST ports, in about 5,200 cycles. ``BIST_BUSY`` is high meanwhile. At the end ``BIST_DONE`` is set,
+BIST ports, in 5,125 cycles. ``BIST_BUSY`` is high meanwhile. At the end ``BIST_DONE`` is set,
 ``BIST_RESULT`` gives the failing memories and ``BIST_FAIL`` is their OR.

@@ -161,11 +161,11 @@ module hopt_frame (
         end
     end
 
-    // frame counter for the multiframe phase
+    // frame counter for the multiframe phase, which holds while the count is not aligned
     always @(posedge clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             frame_count <= 12'd0;
-        end else if (rd_valid && row == 4'd0 && word == 11'd0) begin
+        end else if (rd_valid && aligned_next && row == 4'd0 && word == 11'd0) begin
             frame_count <= frame_count + 12'd1;
         end
     end
