@@ -133,7 +133,7 @@ STS-1 and STS-3c paths stay on one lane. STS-12c and STS-48c paths fill every la
 timeslot of a path must be given the same type. A path is known by its head timeslot, and its path
 settings (expected C2, trace check, group membership) are those written at the head.
 
-A path may also be a member of virtual-concatenation groups. Each of the ``NUM_GROUPS`` groups (16 in this
+A path may also be a member of virtual-concatenation groups. Each of the ``NUM_GROUPS`` groups (8 in this
 design) has a 48-bit member mask, one bit per head timeslot. Any path of a group is a member, and a path may
 belong to several groups.
 

@@ -1,7 +1,7 @@
 // Behavioural reference model of Dauphin-HOPT, driven word by word by a testbench
 
 module hopt_model #(
-  parameter int NUM_GROUPS = 16
+  parameter int NUM_GROUPS = 8
 );
 
   localparam int SLOTS = 48;
@@ -71,6 +71,8 @@ module hopt_model #(
   int c2_run [SLOTS];
   bit c2_accepted_valid [SLOTS];
   bit [7:0] c2_accepted [SLOTS];
+  bit plm [SLOTS];
+  bit uneq [SLOTS];
   bit [2:0] rdi_candidate [SLOTS];
   int rdi_run [SLOTS];
   bit [2:0] rdi_accepted [SLOTS];
@@ -84,9 +86,6 @@ module hopt_model #(
   bit trace_mismatch [SLOTS];
 
   // H4 multiframe
-  bit [3:0] mfi2_high [SLOTS];
-  bit [3:0] mfi2_low [SLOTS];
-  bit [3:0] sq_high [SLOTS];
   bit entry_written [SLOTS];
 
   // memories
@@ -178,16 +177,27 @@ module hopt_model #(
     marking_decrement[t] = 1'b0;
   endtask
 
+  // A frame out of NORM carries no C2 or G1 byte, so both persistence counts start again.
+  task automatic restart_acceptance(input int head);
+    c2_run[head] = 0;
+    rdi_run[head] = 0;
+  endtask
+
   // LOP and LOPC share code 1, so one assignment covers heads and other timeslots.
+  // The active pointer is kept.
+  task automatic drop_to_lop(input int t);
+    state[t] = LOP;
+    clear_runs(t);
+    frame_increment[t] = 1'b0;
+    frame_decrement[t] = 1'b0;
+    marking_state[t] = LOP;
+    b3_restart(t);
+    restart_acceptance(t);
+  endtask
+
   task automatic force_lop_all();
-    for (int t = 0; t < SLOTS; t++) begin
-      state[t] = LOP;
-      clear_runs(t);
-      frame_increment[t] = 1'b0;
-      frame_decrement[t] = 1'b0;
-      marking_state[t] = LOP;
-      b3_restart(t);
-    end
+    for (int t = 0; t < SLOTS; t++)
+      drop_to_lop(t);
   endtask
 
   task automatic clear_datapath_state();
@@ -210,6 +220,8 @@ module hopt_model #(
       c2_run[t] = 0;
       c2_accepted_valid[t] = 1'b0;
       c2_accepted[t] = 8'd0;
+      plm[t] = 1'b0;
+      uneq[t] = 1'b0;
       rdi_candidate[t] = 3'd0;
       rdi_run[t] = 0;
       rdi_accepted[t] = 3'd0;
@@ -219,9 +231,6 @@ module hopt_model #(
       trace_cycle_match[t] = 1'b1;
       trace_cycles[t] = 0;
       trace_mismatch[t] = 1'b0;
-      mfi2_high[t] = 4'd0;
-      mfi2_low[t] = 4'd0;
-      sq_high[t] = 4'd0;
       entry_written[t] = 1'b0;
     end
   endtask
@@ -284,8 +293,7 @@ module hopt_model #(
     release_datapath();
   endtask
 
-  // receive reset or loss of rx_clk: alignment dropped, every interpreter to LOP
-  // A receive reset drops alignment without setting LOA, which is reserved for missing rx_j0.
+  // receive reset or loss of rx_clk: alignment dropped without LOA, every interpreter to LOP or LOPC
   task automatic receive_reset();
     aligned = 1'b0;
     missed_frames = 0;
@@ -440,6 +448,8 @@ module hopt_model #(
   task automatic start_pointer_period();
     for (int t = 0; t < SLOTS; t++) begin
       marking_state[t] = is_head(t) ? state[t] : LOP;
+      if (marking_state[t] != NORM)
+        restart_acceptance(t);
       marking_pointer[t] = pointer[t];
       marking_prior[t] = prior_pointer[t];
       marking_increment[t] = frame_increment[t];
@@ -451,7 +461,8 @@ module hopt_model #(
 
   // Path overhead
 
-  // Acceptance counts consecutive received bytes, and LOP or AIS periods do not restart the count.
+  // PLM and UNEQ are taken at every C2 byte once a value is accepted, so an expected C2 written
+  // meanwhile shows at the next C2 byte.
   task automatic accept_c2(input int head, input bit [7:0] value);
     if (c2_run[head] > 0 && value == c2_candidate[head])
       c2_run[head] = saturate(c2_run[head]);
@@ -464,6 +475,11 @@ module hopt_model #(
       c2_accepted[head] = value;
       c2_accepted_valid[head] = 1'b1;
       poh_accepted[24 + head / 4] = with_lane(poh_accepted[24 + head / 4], head % 4, value);
+    end
+
+    if (c2_accepted_valid[head]) begin
+      uneq[head] = c2_accepted[head] == 8'd0;
+      plm[head] = c2_accepted[head] != 8'd0 && c2_accepted[head] != slot_config[head][15:8];
     end
   endtask
 
@@ -488,7 +504,8 @@ module hopt_model #(
   // The index wraps from 63 to 0 without CR-LF too, which also ends a cycle.
   // A cycle counts towards acceptance only if it held 64 bytes and ended at index 63.
   // "Trace accepted" means the last three full cycles were identical, so a changed cycle drops it.
-  // TIM changes only at the end of a cycle with an accepted trace and the check enabled.
+  // TIM changes only at the end of a cycle with an accepted trace and the check enabled. Disabling the
+  // check clears it (see write_slot).
   task automatic trace_byte(input int head, input bit [7:0] value);
     int index;
     int memory;
@@ -531,26 +548,38 @@ module hopt_model #(
       trace_index[head] = index + 1;
   endtask
 
-  // H4 is decoded for paths whose head has the virtual-concatenation member bit (SLOT bit 2) set.
+  function automatic bit decodes_h4(input int head);
+    if (slot_config[head][2])
+      return 1'b1;
+    for (int g = 0; g < NUM_GROUPS; g++)
+      if (group_mask[g][head])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Word 64 + head of the table collects the nibbles: bits 11:8 SQ high, bits 7:0 MFI2.
   task automatic h4_byte(input int head, input bit [7:0] value);
+    bit [11:0] collected;
     bit [11:0] mfi;
     bit [11:0] phase;
 
-    if (!slot_config[head][2])
+    if (!decodes_h4(head))
       return;
 
+    collected = multiframe[64 + head][11:0];
     case (value[3:0])
-      4'd0: mfi2_high[head] = value[7:4];
-      4'd1: mfi2_low[head] = value[7:4];
-      4'd14: sq_high[head] = value[7:4];
+      4'd0: collected[7:4] = value[7:4];
+      4'd1: collected[3:0] = value[7:4];
+      4'd14: collected[11:8] = value[7:4];
       4'd15: begin
-        mfi = {mfi2_high[head], mfi2_low[head], 4'hF};
+        mfi = {collected[7:0], 4'hF};
         phase = frame_count - mfi;
-        multiframe[head] = {sq_high[head], value[7:4], mfi, phase};
+        multiframe[head] = {collected[11:8], value[7:4], mfi, phase};
         entry_written[head] = 1'b1;
       end
       default: ;
     endcase
+    multiframe[64 + head] = {20'd0, collected};
   endtask
 
   task automatic poh_byte(input int head, input bit [7:0] value, input int k);
@@ -733,11 +762,10 @@ module hopt_model #(
     word = 32'd0;
     // The field that does not apply reads 0: a head shows no concatenation state, other timeslots
     // show only their concatenation state (no pointer state, pointer or path status).
-    // PLM and UNEQ wait for a first accepted C2, so the reset value 0 does not read as unequipped.
     if (is_head(t)) begin
       word[1:0] = state[t];
-      word[4] = c2_accepted_valid[t] && c2_accepted[t] != 8'd0 && c2_accepted[t] != slot_config[t][15:8];
-      word[5] = c2_accepted_valid[t] && c2_accepted[t] == 8'd0;
+      word[4] = plm[t];
+      word[5] = uneq[t];
       word[6] = rdi_accepted[t][2];
       word[7] = trace_mismatch[t];
       word[8] = trace_cycles[t] >= 3;
@@ -847,7 +875,8 @@ module hopt_model #(
     bist_done = 1'b1;
   endtask
 
-  // BIST_START is taken when the same write leaves DP_RESET at 1.
+  // BIST_START is taken only when DP_RESET was 1 before the write and stays 1. BIST is never running
+  // here, because the model completes it within the write.
   task automatic write_control(input bit [31:0] data);
     bit [2:0] earlier;
     earlier = control;
@@ -861,7 +890,7 @@ module hopt_model #(
       receive_reset();
 
     if (data[4]) begin
-      if (control[0])
+      if (earlier[0] && control[0])
         run_bist();
       else
         bist_rejected_sticky = 1'b1;
@@ -872,7 +901,7 @@ module hopt_model #(
   endtask
 
   // A slot-map write always restarts the B3 sums of the old and the new path. When it changes whether the
-  // timeslot is a head, that timeslot's interpreter restarts from its reset state (LOP or LOPC, pointer 0).
+  // timeslot is a head, that timeslot's interpreter drops to LOP or LOPC and keeps its active pointer.
   task automatic write_slot(input int t, input bit [31:0] data);
     int old_head;
     int new_head;
@@ -884,7 +913,10 @@ module hopt_model #(
     b3_restart(old_head);
     b3_restart(new_head);
     if ((old_head == t) != (new_head == t))
-      restart_interpreter(t);
+      drop_to_lop(t);
+
+    if (!slot_config[t][3])
+      trace_mismatch[t] = 1'b0;
   endtask
 
   // SPI write as the chip sees it, taking effect before the next pushed word

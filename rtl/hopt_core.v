@@ -1,7 +1,7 @@
 // Dauphin-HOPT core: datapath, path monitors, SPI control, memory BIST, clock monitors and resets
 
 module hopt_core #(
-    parameter NUM_GROUPS = 16
+    parameter NUM_GROUPS = 8
 ) (
     input  wire        clk,
     input  wire        rx_clk,

@@ -74,6 +74,8 @@ module model_tb;
   endfunction
 
   function automatic bit [7:0] c2_value(input int h, input int n);
+    if (h == 0)
+      return (n < 19) ? 8'h13 : 8'h1C;
     if (h == 5 || h == 6)
       return 8'h00;
     if (h == 7)
@@ -82,6 +84,8 @@ module model_tb;
   endfunction
 
   function automatic bit [7:0] g1_value(input int h, input int n);
+    if (h == 0)
+      return (n < 19) ? 8'h00 : 8'h08;
     if (h == 7)
       return (n < 10) ? 8'h3A : 8'h90;
     return 8'h00;
@@ -109,6 +113,10 @@ module model_tb;
       16: begin
         mfi = 12'(12'h105 + n);
         sq = 8'h02;
+      end
+      20, 21: begin
+        mfi = 12'(12'h397 + n);
+        sq = 8'h5C;
       end
       default: return 8'h00;
     endcase
@@ -326,6 +334,14 @@ module model_tb;
     for (int t = 0; t < SLOTS; t++)
       start_path(t, 100, 1'b0);
 
+    // STS-3c at head 1
+    tx_sts3c[1] = 1'b1;
+    tx_head[17] = 1'b0;
+    tx_head[33] = 1'b0;
+    model.write_reg(16'h0101, 32'h0000_0001);
+    model.write_reg(16'h0111, 32'h0000_0001);
+    model.write_reg(16'h0121, 32'h0000_0001);
+
     marked = 0;
     for (int i = 0; i < 200; i++) begin
       model.push_word(32'h12345678, 1'b0, spe, j1);
@@ -347,6 +363,7 @@ module model_tb;
     send_frame(1'b0, 0, 24);
     check(j1_map[0][96], "J0 marker kept on the second missing frame");
     check(spe_map[4][144] && j1_map[4][768], "path 0 acquired at pointer 100 in frame 2");
+    check(path(1) == 32'h0064_0000 && path(17) == 32'd0, "STS-3c acquired and concatenated in frame 2");
     check(model.read_reg(16'h0003) == 32'd0, "no LOA after two missing frames");
 
     frame_number = 3;
@@ -355,7 +372,8 @@ module model_tb;
     check(spe_count(0) == 0 && j1_count(0) == 0, "no SPE after loss of alignment");
     check(model.read_reg(16'h0003) == 32'h0000_0001, "LOA after the third missing frame");
     check(model.read_reg(16'h0002) == 32'h0000_0200, "ALIGNED low after LOA");
-    check(pointer_state(0) == 1, "LOP after loss of alignment");
+    check(path(0) == 32'h0064_0001 && path(1) == 32'h0064_0001, "heads in LOP with pointers kept after LOA");
+    check(path(17) == 32'h0000_0004 && path(33) == 32'h0000_0004, "members in LOPC after LOA");
 
     frame_number = 4;
     send_frame(1'b1, 0, 24);
@@ -553,6 +571,14 @@ module model_tb;
       check(model.read_reg(16'h1000 + 37) == 32'h0000_003A, "live G1 row of word slot 1");
       check(model.counter(1, 7) == 15, "REI 3 counted five times");
     end
+    if (f == 9) begin
+      word = path(7);
+      check(!word[4] && !word[5], "PLM cleared at the C2 byte after the expected C2 changed");
+    end
+    if (f == 11) begin
+      word = path(7);
+      check(word[4] && !word[5], "PLM set again at the C2 byte after the expected C2 changed back");
+    end
     if (f == 13) begin
       word = path(7);
       check(word[4] && !word[5], "PLM kept after four unequipped frames");
@@ -561,6 +587,20 @@ module model_tb;
       word = path(7);
       check(!word[4] && word[5] && !word[6], "UNEQ and no RDI after five frames");
       check(model.counter(1, 7) == 24, "REI of 9 counts as 0");
+    end
+
+    // C2 0x1C and G1 0x08 of path 0 from SPE 19, split by LOP (21 to 23) and AIS (28 to 30)
+    if (f == 23)
+      check(model.read_reg(16'h1100 + 24) == 32'h1313_1313, "accepted C2 of path 0 held through LOP");
+    if (f == 27 || f == 34) begin
+      word = path(0);
+      check(!word[4] && !word[6], "frames out of NORM restart the C2 and RDI counts");
+    end
+    if (f == 35) begin
+      word = path(0);
+      check(word[4] && word[6], "PLM and RDI after five frames in NORM");
+      check(model.read_reg(16'h1100 + 24) == 32'h1C13_1313, "accepted C2 of path 0");
+      check(model.read_reg(16'h1100 + 36) == 32'h0800_0000, "accepted G1 of path 0");
     end
 
     // multiframe entry of path 12
@@ -623,6 +663,8 @@ module model_tb;
     if (f == 301) begin
       word = path(9);
       check(word[8] && !word[7], "TIM cleared by a matching cycle");
+      word = path(10);
+      check(word[8] && word[7], "TIM of path 10 set at the first cycle end with its check enabled");
     end
   endtask
 
@@ -660,10 +702,21 @@ module model_tb;
     check(path(0) == 32'h0000_0001 && path(9) == 32'h0000_0001, "path status cleared, LOP, pointer 0");
     check(model.read_reg(16'h0002) == 32'd0, "alignment lost, TRACE_REWRITE unchanged");
 
-    // BIST is refused outside the datapath reset
+    // BIST is refused unless DP_RESET was already 1 and stays 1
     model.write_reg(16'h0001, 32'h0000_0010);
     check(model.read_reg(16'h0003) == 32'h0000_0040, "BIST_REJECTED");
+    model.write_reg(16'h0003, 32'h0000_0040);
     model.write_reg(16'h0001, 32'h0000_0011);
+    check(model.read_reg(16'h0003) == 32'h0000_0040 && model.read_reg(16'h0002) == 32'd0,
+          "BIST_START refused in the write that raises DP_RESET");
+    model.write_reg(16'h0003, 32'h0000_0040);
+    model.write_reg(16'h0001, 32'h0000_0010);
+    check(model.read_reg(16'h0003) == 32'h0000_0040 && model.read_reg(16'h0002) == 32'd0,
+          "BIST_START refused in the write that drops DP_RESET");
+    model.write_reg(16'h0003, 32'h0000_0040);
+    model.write_reg(16'h0001, 32'h0000_0001);
+    model.write_reg(16'h0001, 32'h0000_0011);
+    check(model.read_reg(16'h0003) == 32'd0, "BIST_START taken with DP_RESET held");
     check(model.read_reg(16'h0002) == 32'h0000_0220, "BIST_DONE and TRACE_REWRITE after BIST");
     check(model.read_reg(16'h3000 + 12 * 5 + 2) == 32'd0, "expected trace cleared by BIST");
     model.write_reg(16'h0001, 32'h0000_0000);
@@ -675,8 +728,78 @@ module model_tb;
     check(model.read_reg(16'h0207) == 32'h0000_0001, "every timeslot an STS-1 head in LOP");
   endtask
 
+  // Role changes and the trace check switched off, after the main run
+  task automatic configuration_tests();
+    bit [31:0] word;
+
+    word = path(10);
+    check(word[7], "TIM of path 10 before its check is disabled");
+    model.write_reg(16'h010A, 32'h0000_1300);
+    word = path(10);
+    check(word[8] && !word[7], "TIM reads 0 while the trace check is disabled");
+    model.write_reg(16'h010A, 32'h0000_1308);
+    word = path(10);
+    check(!word[7], "TIM stays 0 after the check is enabled again, until a cycle ends");
+
+    check(path(18) == 32'h02A5_0100, "path 18 NORM at pointer 677, trace accepted");
+    model.write_reg(16'h0112, 32'h0000_1301);
+    check(path(18) == 32'h0000_0004, "head made a member goes to LOPC");
+    model.write_reg(16'h0112, 32'h0000_1300);
+    check(path(18) == 32'h02A5_0101, "member made a head goes to LOP with its active pointer kept");
+  endtask
+
+  // H4 of a group member without SLOT bit 2, its collected nibbles, and the frame counter held while
+  // a receive reset leaves the count unaligned (frames 4 to 6)
+  task automatic multiframe_test();
+    model.reset_all();
+
+    for (int t = 0; t < SLOTS; t++) begin
+      tx_head[t] = 1'b0;
+      tx_justify[t] = 0;
+      tx_ndf[t] = 1'b0;
+      tx_override_on[t] = 1'b0;
+    end
+    for (int r = 0; r < 3; r++)
+      for (int b = 0; b < 4320; b++)
+        carry[r][b] = 8'hEE;
+
+    start_path(20, 0, 1'b0);
+    start_path(21, 0, 1'b0);
+    model.write_reg(16'h0180, 32'h0010_0000);
+
+    for (int f = 0; f <= 24; f++) begin
+      frame_number = 400 + f;
+
+      if (f == 4) begin
+        model.write_reg(16'h0001, 32'h0000_0002);
+        model.write_reg(16'h0001, 32'h0000_0000);
+        check(!model.is_aligned() && model.read_reg(16'h0003) == 32'd0, "receive reset drops alignment without LOA");
+        check(path(20) == 32'h0000_0001, "receive reset puts path 20 in LOP");
+      end
+
+      send_frame(f < 4 || f >= 6, 0, 24);
+
+      // frame count 5 at frame 8, not 8, because frames 4 to 6 passed unaligned
+      if (f == 8)
+        check(model.read_reg(16'h1200 + 20) == 32'h0C00_FFF6, "entry of group member 20, frame counter held");
+      if (f == 9)
+        check(model.read_reg(16'h1240 + 20) == 32'h0000_0030, "MFI2 high nibble collected");
+      if (f == 10)
+        check(model.read_reg(16'h1240 + 20) == 32'h0000_003A, "MFI2 low nibble collected");
+      if (f == 23)
+        check(model.read_reg(16'h1240 + 20) == 32'h0000_053A, "SQ high nibble collected");
+      if (f == 24) begin
+        check(model.read_reg(16'h1200 + 20) == 32'h5C3A_FC66, "entry SQ 0x5C, MFI 0x3AF, phase 21 - 0x3AF");
+        check(model.read_reg(16'h1200 + 21) == 32'd0 && model.read_reg(16'h1240 + 21) == 32'd0,
+              "no H4 decoding outside groups and without SLOT bit 2");
+        check(model.read_reg(16'h1230) == 32'd0 && model.read_reg(16'h1270) == 32'd0, "table words 48 and 112 read 0");
+      end
+    end
+  endtask
+
   initial begin
     string text;
+    bit [31:0] word;
 
     errors = 0;
     checks = 0;
@@ -717,6 +840,19 @@ module model_tb;
       if (f >= 60 && f <= 62)
         override(33, 16'hFFFF);
 
+      // expected C2 of path 7 changed, then restored
+      if (f == 9) begin
+        model.write_reg(16'h0107, 32'h0000_1B00);
+        word = path(7);
+        check(word[4], "PLM kept until the next C2 byte after an expected C2 write");
+      end
+      if (f == 11)
+        model.write_reg(16'h0107, 32'h0000_1300);
+
+      // trace check of path 10, whose expected trace is all zeros
+      if (f == 240)
+        model.write_reg(16'h010A, 32'h0000_1308);
+
       // correct the expected byte 5 of path 9 after the TIM check
       if (f == 238)
         model.write_reg(16'h3000 + 12 * 5 + 2, {8'h00, trace[5], 16'h0000});
@@ -728,7 +864,9 @@ module model_tb;
         snapshot_test();
     end
 
+    configuration_tests();
     reset_tests();
+    multiframe_test();
 
     if (errors != 0)
       $fatal(1, "MODEL TEST FAIL (%0d of %0d checks)", errors, checks);

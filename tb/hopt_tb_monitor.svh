@@ -1,0 +1,265 @@
+// Transmit bus monitor: matches every output word to its input word and checks the markers against the model
+
+localparam int OP_WRITE = 0;
+localparam int OP_READ = 1;
+localparam int OP_RESET_ALL = 2;
+localparam int OP_RECEIVE_RESET = 3;
+
+localparam int GAP_NONE = 0;
+localparam int GAP_RX = 1;
+localparam int GAP_TX = 2;
+
+localparam int HISTORY_WORDS = 64;
+localparam int EXEMPT_WORDS = 32;
+
+// a word not out this many words after it was sent never comes out
+localparam int LATE_WORDS = 256;
+
+typedef struct {
+    longint      tag;
+    int          kind;
+    logic [15:0] addr;
+    logic [31:0] data;
+    int          id;
+} model_op_t;
+
+typedef struct {
+    logic [31:0] data;
+    logic [3:0]  spe;
+    logic [3:0]  j1;
+} out_word_t;
+
+model_op_t op_queue[$];
+logic [31:0] op_result[int];
+int op_ids = 0;
+
+longint exempt_low[$];
+longint exempt_high[$];
+
+bit mon_locked = 0;
+int mon_gap = GAP_RX;
+out_word_t mon_history[$];
+longint mon_seq = 0;
+int mon_words = 0;
+int mon_marker_checks = 0;
+int mon_exempt = 0;
+int mon_lost = 0;
+int mon_marker_errors = 0;
+
+// the word sent when a reset ended, or the end of the SPI write that ended it; the first word out after the
+// gap must follow closely
+longint mon_release_seq = -1;
+bit mon_release_by_write = 1'b0;
+localparam int RELEASE_WORDS = 24;
+
+// while every path is steady, the model's markers must also be where the line generator put SPE and J1
+bit line_check = 1'b0;
+int line_checks = 0;
+int line_errors = 0;
+
+// words accepted per kilocycle, measured over a window of the rate run
+bit rate_measuring = 0;
+longint rate_words = 0;
+
+// model calls, in the order of the words that the core processed
+task automatic model_apply(model_op_t op);
+    case (op.kind)
+        OP_WRITE: model.write_reg(op.addr, op.data);
+        OP_READ: op_result[op.id] = model.read_reg(op.addr);
+        OP_RESET_ALL: model.reset_all();
+        OP_RECEIVE_RESET: model.receive_reset();
+        default: ;
+    endcase
+endtask
+
+task automatic model_ops_until(longint seq);
+    while (op_queue.size() > 0 && op_queue[0].tag <= seq) begin
+        model_apply(op_queue[0]);
+        void'(op_queue.pop_front());
+    end
+endtask
+
+// an operation takes effect in the core a few words behind the word now on the receive pins
+function automatic longint core_seq();
+    return sent_seq - 3;
+endfunction
+
+function automatic int model_op(int kind, logic [15:0] addr, logic [31:0] data, longint tag);
+    model_op_t op;
+    op.tag = tag;
+    op.kind = kind;
+    op.addr = addr;
+    op.data = data;
+    op.id = op_ids++;
+    // tags stay in order, so an operation never overtakes an earlier one
+    if (op_queue.size() > 0 && op_queue[$].tag > tag)
+        op.tag = op_queue[$].tag;
+    op_queue.push_back(op);
+    return op.id;
+endfunction
+
+// markers near an operation whose exact word is not known are not compared
+function automatic void exempt_around(longint tag);
+    exempt_low.push_back(tag - EXEMPT_WORDS);
+    exempt_high.push_back(tag + EXEMPT_WORDS);
+endfunction
+
+function automatic bit exempt(longint seq);
+    while (exempt_high.size() > 0 && exempt_high[0] < seq) begin
+        void'(exempt_low.pop_front());
+        void'(exempt_high.pop_front());
+    end
+    return exempt_low.size() > 0 && exempt_low[0] <= seq;
+endfunction
+
+task automatic monitor_take(sent_word_t entry, out_word_t seen, bit compare);
+    logic [3:0] spe;
+    logic [3:0] j1;
+    model_ops_until(entry.seq);
+    model.push_word(entry.data, entry.j0, spe, j1);
+    mon_seq = entry.seq + 1;
+    if (!compare)
+        return;
+    mon_words++;
+    if (rate_measuring)
+        rate_words++;
+    if (exempt(entry.seq)) begin
+        mon_exempt++;
+        return;
+    end
+    if (line_check) begin
+        line_checks++;
+        checks++;
+        if (spe !== entry.spe || j1 !== entry.j1) begin
+            line_errors++;
+            errors++;
+            if (line_errors <= 10)
+                $display("%0t ERROR model markers of word %0d data %08x: spe %b j1 %b, the line has spe %b j1 %b",
+                         $time, entry.seq, entry.data, spe, j1, entry.spe, entry.j1);
+        end
+    end
+    mon_marker_checks++;
+    checks++;
+    if (seen.spe !== spe || seen.j1 !== j1) begin
+        mon_marker_errors++;
+        errors++;
+        if (mon_marker_errors <= 10)
+            $display("%0t ERROR markers of word %0d (frame %0d row %0d word %0d) data %08x: spe %b j1 %b, model spe %b j1 %b",
+                     $time, entry.seq, entry.seq / (9 * WORDS_PER_ROW), (entry.seq / WORDS_PER_ROW) % 9,
+                     entry.seq % WORDS_PER_ROW,
+                     entry.data, seen.spe, seen.j1, spe, j1);
+    end
+endtask
+
+// words that the core never processed leave the model untouched
+task automatic monitor_skip(int count, int policy);
+    out_word_t none;
+    for (int i = 0; i < count; i++) begin
+        sent_word_t entry = sent_queue.pop_front();
+        if (policy == GAP_TX)
+            monitor_take(entry, none, 1'b0);
+        else begin
+            model_ops_until(entry.seq);
+            mon_seq = entry.seq + 1;
+        end
+        mon_lost++;
+    end
+endtask
+
+task automatic monitor_search(out_word_t seen);
+    int found = -1;
+    int first;
+    int depth;
+    bit idle = seen.data == 0 && seen.spe == 0 && seen.j1 == 0;
+    if (idle && mon_history.size() == 0)
+        return;
+    mon_history.push_back(seen);
+    if (!idle)
+        for (int i = 0; i < sent_queue.size(); i++)
+            if (sent_queue[i].distinct && sent_queue[i].data == seen.data) begin
+                found = i;
+                break;
+            end
+    if (found < 0) begin
+        if (mon_history.size() > HISTORY_WORDS) begin
+            check(1'b0, $sformatf("output word %08x matches no word sent", mon_history[0].data));
+            void'(mon_history.pop_front());
+        end
+        return;
+    end
+
+    // earlier output words must be the words sent just before
+    depth = 0;
+    while (depth + 1 < mon_history.size() && found - depth - 1 >= 0 &&
+           mon_history[mon_history.size() - depth - 2].data == sent_queue[found - depth - 1].data)
+        depth++;
+    first = found - depth;
+    if (first > 0 && mon_gap == GAP_NONE)
+        check(1'b0, $sformatf("%0d words lost before word %0d", first, sent_queue[first].seq));
+    monitor_skip(first, mon_gap);
+    if (mon_release_by_write)
+        mon_release_seq = spi_last_seq;
+    if (mon_release_seq >= 0)
+        check(sent_queue[0].seq <= mon_release_seq + RELEASE_WORDS,
+              $sformatf("first word out after the reset was sent %0d words after it ended", sent_queue[0].seq - mon_release_seq));
+    note($sformatf("output matched again from word %0d", sent_queue[0].seq));
+    mon_release_seq = -1;
+    mon_release_by_write = 1'b0;
+    for (int i = mon_history.size() - depth - 1; i < mon_history.size(); i++)
+        monitor_take(sent_queue.pop_front(), mon_history[i], 1'b1);
+    mon_history.delete();
+    mon_locked = 1'b1;
+endtask
+
+// the transmit bus is sampled half a period after each edge of its forwarded clock
+always @(negedge tx_clk_out) begin
+    out_word_t seen;
+    seen.data = tx_data;
+    seen.spe = tx_spe;
+    seen.j1 = tx_j1;
+    if (mon_locked) begin
+        if (sent_queue.size() > 0 && sent_queue[0].data == seen.data)
+            monitor_take(sent_queue.pop_front(), seen, 1'b1);
+        else begin
+            bit idle;
+            idle = seen.data == 0 && seen.spe == 0 && seen.j1 == 0;
+            if (!(idle && mon_gap != GAP_NONE))
+                check(1'b0, $sformatf("output word %08x spe %b j1 %b, expected word %0d %08x", seen.data, seen.spe,
+                                      seen.j1, sent_queue.size() > 0 ? sent_queue[0].seq : -1,
+                                      sent_queue.size() > 0 ? sent_queue[0].data : 32'hx));
+            mon_locked = 1'b0;
+            monitor_search(seen);
+        end
+    end
+    else
+        monitor_search(seen);
+
+    // words that can no longer come out, and the operations behind them
+    if (!mon_locked && mon_history.size() == 0)
+        while (sent_queue.size() > 0 && sent_queue[0].seq < sent_seq - LATE_WORDS)
+            monitor_skip(1, mon_gap);
+    if (sent_queue.size() > 40000)
+        $fatal(1, "ERROR the sent queue grows without bound");
+end
+
+task automatic monitor_expect_gap(int policy);
+    mon_gap = policy;
+endtask
+
+task automatic monitor_end_gap();
+    wait (mon_locked);
+    mon_gap = GAP_NONE;
+endtask
+
+// waits until the model has seen every word that left the core
+task automatic monitor_drain();
+    longint last = sent_seq;
+    repeat (200) @(posedge clk);
+    if (mon_locked) begin
+        int guard = 0;
+        while (mon_seq < last && guard < 10000) begin
+            @(negedge tx_clk_out);
+            guard++;
+        end
+    end
+endtask

@@ -1,0 +1,694 @@
+// Runs
+
+int all_sts1[48];
+int sample_offset = 0;
+longint start_frame = 0;
+
+// one frame: events written after this apply at row 3 of the next frame
+task automatic step_frame();
+    wait_row(8);
+endtask
+
+task automatic step_frames(int count);
+    repeat (count) step_frame();
+endtask
+
+task automatic schedule(int h, int kind, int value = 0);
+    ev_kind[h] = kind;
+    ev_value[h] = value;
+endtask
+
+task automatic b3_inject(int h, logic [7:0] mask);
+    b3_error[h] = mask;
+endtask
+
+task automatic acquire_all();
+    for (int h = 0; h < 48; h++)
+        if (tx_head(h) == h)
+            schedule(h, EV_NDF, ptr[h]);
+endtask
+
+// reads that reach the core on a given word of the frame
+task automatic reach_word(int row, int word);
+    int lead = int'(24.0 * sck_ns / rx_ns) + 2;
+    int target = row * WORDS_PER_ROW + word - lead;
+    if (target < 0)
+        target += 9 * WORDS_PER_ROW;
+    while (gen_row * WORDS_PER_ROW + gen_word != target)
+        @(negedge rx_clk);
+endtask
+
+// a window word while a datapath queue holds the port
+task automatic read_during(logic [15:0] addr, int row, int word, string what);
+    reach_word(row, word);
+    reg_check(addr, 32'hFFFFFFFF, what);
+endtask
+
+task automatic bring_up(int kinds[48], bit member, bit trace_check, bit with_c2, bit restart_traces = 1'b0);
+    gen_j0_enable = 1'b0;
+    note("chip reset");
+    chip_reset();
+    wait_sweep();
+    reg_expect(REG_STATUS, 32'd1 << STATUS_TRACE_REWRITE, (32'd1 << STATUS_TRACE_REWRITE) | (32'd1 << STATUS_ALIGNED),
+               "TRACE_REWRITE after chip reset");
+    map_paths(kinds, member, trace_check, with_c2);
+    note("slot map written");
+    align_and_acquire(restart_traces);
+    monitor_end_gap();
+    note("aligned, pointers acquired");
+endtask
+
+task automatic fifo_sticky_check(logic [31:0] expected, logic [31:0] mask, string what);
+    reg_expect(REG_STICKY, expected, mask, what);
+endtask
+
+// six timeslots on all four lanes, a different six each time
+task automatic path_sample();
+    for (int i = 0; i < 6; i++)
+        path_check((sample_offset + 7 * i) % 48);
+    sample_offset += 5;
+endtask
+
+// Peak workload: 48 STS-1 at one pointer, every one a member of every group, SPI reading counters
+task automatic snapshot_during_copy(logic [15:0] addr);
+    logic [31:0] value;
+    int old_id = model_op(OP_READ, addr, 32'd0, core_seq());
+    snapshot(1'b0);
+    spi_read(addr, value);
+    while (!op_result.exists(old_id))
+        #100;
+    reg_check(addr, 32'hFFFFFFFF, "snapshot after the copy");
+    check(value == op_result[old_id] || value == last_value,
+          $sformatf("snapshot word %04x read during the copy: %08x, neither %08x nor %08x", addr, value,
+                    op_result[old_id], last_value));
+    op_result.delete(old_id);
+endtask
+
+task automatic run_workload();
+    for (int h = 0; h < 48; h++) begin
+        ptr[h] = 100;
+        c2[h] = 8'h1B;
+    end
+    bring_up(all_sts1, 1'b1, 1'b1, 1'b1);
+    line_check = 1'b1;
+
+    // multiframe numbers lag by 0 to 3 frames; every member sees MFI1 14 before its first entry
+    start_frame = gen_frame;
+    for (int h = 0; h < 48; h++) begin
+        mfi[h] = 14 - h % 4;
+        sq[h] = 8'(3 * h + 1);
+    end
+    for (int g = 0; g < model.NUM_GROUPS; g++)
+        group_write(g, {48{1'b1}});
+    note("groups written");
+    status_check();
+    wait_quiet();
+    snapshot();
+
+    // B3 and REI bursts of all 48 paths in 12 words, counters read between them
+    for (int round = 0; round < 2; round++) begin
+        note($sformatf("round %0d", round));
+        wait_row(0);
+        for (int h = 0; h < 48; h++) begin
+            b3_inject(h, 8'(1 << ((h + round) % 8)) | ((h % 3 == 0) ? 8'h80 : 8'h00));
+            rei[h] = 4'((h + round) % 16);
+            rei_once[h] = 1'b1;
+        end
+        read_during(WIN_MFRAME + 16'(round), 0, 198, "multiframe table during the H4 burst");
+        read_during(WIN_TRACE_RX + 16'(12 * round + 1), 4, 195, "received trace during the J1 burst");
+        read_during(WIN_POH_LIVE + 16'd96 + 16'(round), 5, 192, "live overhead during the B3 burst");
+        wait_row(8);
+        if (round == 1)
+            snapshot_during_copy(WIN_SNAPSHOT + 16'd47);
+        else
+            snapshot();
+        for (int i = 0; i < 24; i++) begin
+            int h = 24 * round + i;
+            counter_check(0, h);
+            counter_check(1, h);
+        end
+    end
+
+    // pointer counters, H4 entries and group delays
+    while (gen_frame < start_frame + 9)
+        step_frame();
+    wait_row(4);
+    note("final checks");
+    snapshot();
+    for (int h = 0; h < 48; h += 7)
+        for (int k = 2; k < 5; k++)
+            counter_check(k, h);
+    for (int h = 0; h < 48; h += 3)
+        reg_check(WIN_MFRAME + 16'(h), 32'hFFFFFFFF, "multiframe entry");
+    for (int g = 0; g < model.NUM_GROUPS; g++) begin
+        reg_check(REG_DELAY + 16'(g), 32'hFFFFFFFF, "DELAY");
+        check(last_value == 32'h0001_0003, $sformatf("DELAY[%0d] %08x, the line has 3 frames", g, last_value));
+    end
+    for (int t = 0; t < 48; t++)
+        reg_check(REG_SLOT + 16'(t), 32'hFFFFFFFF, "slot map");
+    window_check(WIN_TRACE_RX, 0, 6, "received trace");
+    window_check(WIN_POH_LIVE, 18, 12, "live overhead");
+    window_check(WIN_POH_ACCEPTED, 24, 6, "accepted overhead");
+    path_sample();
+    status_check();
+    fifo_sticky_check(32'd0, FIFO_STICKY | (32'd1 << STICKY_WINDOW_BUSY), "FIFO and clock sticky bits in the workload");
+endtask
+
+// Rate: every clock at the core period, one word per core cycle, every B3 checked
+int rate_kinds[3][48];
+
+task automatic rate_config(int kinds[48]);
+    note("datapath reset for a new map");
+    line_check = 1'b0;
+    monitor_expect_gap(GAP_TX);
+    ctrl_write(32'd1 << CTRL_DP_RESET);
+    gen_j0_enable = 1'b0;
+    map_paths(kinds, 1'b0, 1'b0, 1'b0);
+    ctrl_write(32'd0);
+    wait_sweep();
+    align_and_acquire();
+    monitor_end_gap();
+    note("aligned, pointers acquired");
+endtask
+
+// B3 errors in two SPEs of most paths, and every path's B3 count checked
+task automatic rate_traffic(int label);
+    int heads[$];
+    line_check = 1'b1;
+    for (int t = 0; t < 48; t++)
+        if (tx_head(t) == t)
+            heads.push_back(t);
+    for (int frame = 0; frame < 2; frame++) begin
+        step_frame();
+        foreach (heads[i])
+            if ((heads[i] + frame) % 3 != 0)
+                b3_inject(heads[i], 8'(8'h01 << ((heads[i] + frame + label) % 8)) | 8'(frame == 1 ? 8'h10 : 8'h00));
+    end
+    step_frame();
+    wait_quiet();
+    snapshot();
+    foreach (heads[i])
+        counter_check(0, heads[i]);
+    for (int i = 0; i < heads.size() && i < 8; i++)
+        path_check(heads[(i * 5) % heads.size()]);
+endtask
+
+task automatic run_rate();
+    longint start_cycles;
+    longint cycles;
+    int per_kcycle;
+    for (int t = 0; t < 48; t++) begin
+        rate_kinds[0][t] = t % 16 < 4 ? 0 : (t % 16 < 8 ? 2 : (t % 16 < 12 ? 1 : 0));
+        rate_kinds[1][t] = 1;
+        rate_kinds[2][t] = 3;
+    end
+    for (int h = 0; h < 48; h++)
+        ptr[h] = 37 * h % 783;
+    bring_up(rate_kinds[0], 1'b0, 1'b0, 1'b0);
+    rate_measuring = 1'b1;
+    rate_words = 0;
+    start_cycles = core_cycles;
+    rate_traffic(0);
+    cycles = core_cycles - start_cycles;
+    rate_measuring = 1'b0;
+    per_kcycle = int'((1000 * rate_words + cycles / 2) / cycles);
+    $display("rate: %0d words accepted in %0d core cycles", rate_words, cycles);
+    $display("FIGURE peak_words_per_kcycle %0d", per_kcycle);
+    check(per_kcycle >= 1000, $sformatf("%0d words per 1000 core cycles", per_kcycle));
+    fifo_sticky_check(32'd0, FIFO_STICKY | (32'd1 << STICKY_WINDOW_BUSY), "no FIFO overflow or underflow at one word per cycle");
+
+    rate_config(rate_kinds[1]);
+    rate_traffic(1);
+    rate_config(rate_kinds[2]);
+    rate_traffic(2);
+    fifo_sticky_check(32'd0, (32'd1 << STICKY_RX_OVERFLOW) | (32'd1 << STICKY_TX_OVERFLOW), "no FIFO overflow in the rate run");
+endtask
+
+// Clock loss and return on rx_clk and tx_clk, alignment slip and loss
+task automatic run_clocks();
+    for (int h = 0; h < 48; h++)
+        ptr[h] = (300 + 11 * h) % 783;
+    bring_up(all_sts1, 1'b0, 1'b0, 1'b0);
+    step_frame();
+    path_sample();
+
+    // rx_clk stops in mid-row for 3 us
+    wait_row(5);
+    note("rx_clk stopped");
+    monitor_expect_gap(GAP_RX);
+    rx_running = 1'b0;
+    void'(model_op(OP_RECEIVE_RESET, 16'd0, 32'd0, sent_seq));
+    wait_us(1.0);
+    reg_expect(REG_STATUS, 32'd1 << STATUS_RX_CLK_LOST, 32'd1 << STATUS_RX_CLK_LOST, "RX_CLK_LOST while rx_clk is stopped");
+    wait_us(2.0);
+    mon_release_seq = sent_seq + 16;
+    rx_running = 1'b1;
+    wait_us(2.0);
+    reg_expect(REG_STATUS, 32'd0, 32'd1 << STATUS_RX_CLK_LOST, "RX_CLK_LOST after rx_clk returned");
+    acquire_all();
+    monitor_end_gap();
+    step_frames(2);
+    path_sample();
+    fifo_sticky_check((32'd1 << STICKY_RX_CLK_LOSS) | (32'd1 << STICKY_TX_UNDERFLOW),
+                      FIFO_STICKY | (32'd1 << STICKY_WINDOW_BUSY), "sticky bits after rx_clk loss");
+    sticky_clear();
+
+    // tx_clk stops for 3 us while the core goes on with the line
+    wait_row(6);
+    note("tx_clk stopped");
+    monitor_expect_gap(GAP_TX);
+    tx_running = 1'b0;
+    wait_us(1.0);
+    reg_expect(REG_STATUS, 32'd1 << STATUS_TX_CLK_LOST, (32'd1 << STATUS_TX_CLK_LOST) | (32'd1 << STATUS_TX_CENTRED),
+               "TX_CLK_LOST while tx_clk is stopped");
+    wait_us(2.0);
+    mon_release_seq = sent_seq + 16;
+    tx_running = 1'b1;
+    repeat (4) begin
+        @(negedge tx_clk_out);
+        check(tx_data == 32'd0 && tx_spe == 4'd0 && tx_j1 == 4'd0, "transmit bus low while the FIFO recentres");
+    end
+    monitor_end_gap();
+    wait_us(2.0);
+    reg_expect(REG_STATUS, 32'd1 << STATUS_TX_CENTRED, (32'd1 << STATUS_TX_CLK_LOST) | (32'd1 << STATUS_TX_CENTRED),
+               "TX_CENTRED after tx_clk returned");
+    fifo_sticky_check(32'd1 << STICKY_TX_CLK_LOSS, (32'd1 << STICKY_RX_OVERFLOW) | (32'd1 << STICKY_RX_CLK_LOSS) |
+                      (32'd1 << STICKY_TX_CLK_LOSS) | (32'd1 << STICKY_WINDOW_BUSY), "sticky bits after tx_clk loss");
+    sticky_clear();
+    step_frame();
+    path_sample();
+
+    // rx_j0 one word late for a frame
+    note("J0 slip");
+    gen_j0_word = 25;
+    wait_row(1);
+    gen_j0_word = 24;
+    acquire_all();
+    step_frames(2);
+    status_check();
+    path_sample();
+
+    // three frames without rx_j0
+    note("J0 missing");
+    gen_j0_enable = 1'b0;
+    step_frames(4);
+    status_check();
+    path_sample();
+    gen_j0_enable = 1'b1;
+    acquire_all();
+    step_frames(2);
+    status_check();
+    path_sample();
+    sticky_clear();
+    status_check();
+endtask
+
+// Each reset alone in mid-traffic, and an access in the first cycle after it ends
+task automatic run_resets();
+    for (int h = 0; h < 48; h++)
+        ptr[h] = (50 + 97 * h) % 783;
+    bring_up(all_sts1, 1'b0, 1'b0, 1'b0);
+    for (int t = 0; t < 48; t += 13)
+        slot_write(t, 0, 1'b1, 1'b1, c2[t]);
+    group_write(3, 48'h8000_0000_2001);
+    expected_trace_write(13, 4);
+    expected_trace_write(26, 4);
+    reg_expect(REG_STATUS, 32'd0, 32'd1 << STATUS_TRACE_REWRITE, "TRACE_REWRITE cleared by an expected-trace write");
+    step_frame();
+    for (int h = 0; h < 48; h++)
+        b3_inject(h, 8'h21);
+    step_frame();
+
+    // receive reset
+    wait_row(6);
+    note("receive reset");
+    monitor_expect_gap(GAP_RX);
+    ctrl_write(32'd1 << CTRL_RX_RESET);
+    status_check();
+    mon_release_by_write = 1'b1;
+    ctrl_write(32'd0);
+    acquire_all();
+    monitor_end_gap();
+    step_frames(2);
+    path_sample();
+    fifo_sticky_check(32'd1 << STICKY_TX_UNDERFLOW, FIFO_STICKY | (32'd1 << STICKY_WINDOW_BUSY),
+                      "the transmit FIFO runs dry in a receive reset");
+    sticky_clear();
+
+    // transmit reset
+    wait_row(2);
+    note("transmit reset");
+    monitor_expect_gap(GAP_TX);
+    ctrl_write(32'd1 << CTRL_TX_RESET);
+    repeat (8) begin
+        @(negedge tx_clk_out);
+        check(tx_data == 32'd0 && tx_spe == 4'd0 && tx_j1 == 4'd0, "transmit bus low in transmit reset");
+    end
+    reg_expect(REG_STATUS, 32'd0, 32'd1 << STATUS_TX_CENTRED, "TX_CENTRED low in transmit reset");
+    mon_release_by_write = 1'b1;
+    ctrl_write(32'd0);
+    monitor_end_gap();
+    reg_expect(REG_STATUS, 32'd1 << STATUS_TX_CENTRED, 32'd1 << STATUS_TX_CENTRED, "TX_CENTRED after transmit reset");
+    fifo_sticky_check(32'd0, (32'd1 << STICKY_RX_OVERFLOW) | (32'd1 << STICKY_RX_CLK_LOSS) | (32'd1 << STICKY_TX_CLK_LOSS) |
+                      (32'd1 << STICKY_WINDOW_BUSY), "sticky bits after a transmit reset");
+    sticky_clear();
+    step_frame();
+    path_sample();
+
+    // datapath reset: configuration and expected traces stay, counters and status clear
+    wait_quiet();
+    snapshot();
+    for (int h = 0; h < 48; h += 5)
+        counter_check(0, h);
+    wait_row(5);
+    note("datapath reset");
+    monitor_expect_gap(GAP_TX);
+    ctrl_write(32'd1 << CTRL_DP_RESET);
+    status_check();
+    path_sample();
+    mon_release_by_write = 1'b1;
+    ctrl_write(32'd0);
+    reg_expect(REG_STATUS, 32'd1 << STATUS_SWEEP_BUSY, 32'd1 << STATUS_SWEEP_BUSY, "SWEEP_BUSY after datapath reset");
+    wait_sweep();
+    for (int i = 0; i < 4; i++)
+        reg_check(WIN_TRACE_EXP + 16'(12 * i + 3), 32'hFFFFFFFF, "expected trace after datapath reset");
+    for (int i = 0; i < 4; i++)
+        reg_check(WIN_TRACE_EXP + 16'(12 * i + 6), 32'hFFFFFFFF, "expected trace after datapath reset");
+    window_check(WIN_POH_LIVE, 0, 12, "live overhead after datapath reset");
+    window_check(WIN_SNAPSHOT, 0, 12, "snapshot after datapath reset");
+    for (int t = 0; t < 48; t += 13)
+        reg_check(REG_SLOT + 16'(t), 32'hFFFFFFFF, "slot map after datapath reset");
+    reg_check(REG_GROUP + 16'd6, 32'hFFFFFFFF, "group mask after datapath reset");
+    reg_check(REG_GROUP + 16'd7, 32'hFFFFFFFF, "group mask after datapath reset");
+    acquire_all();
+    monitor_end_gap();
+    step_frames(2);
+    path_sample();
+    sticky_clear();
+
+    // chip reset in mid-traffic: configuration goes, the sweep clears the expected traces too
+    wait_row(4);
+    note("chip reset in traffic");
+    chip_reset(500.0);
+    wait_sweep();
+    reg_expect(REG_STATUS, 32'd1 << STATUS_TRACE_REWRITE, 32'd1 << STATUS_TRACE_REWRITE, "TRACE_REWRITE after chip reset");
+    reg_check(REG_SLOT + 16'd13, 32'hFFFFFFFF, "slot map after chip reset");
+    reg_check(WIN_TRACE_EXP + 16'd3, 32'hFFFFFFFF, "expected trace after chip reset");
+    monitor_end_gap();
+    step_frames(3);
+    path_sample();
+    status_check();
+endtask
+
+// Memory BIST, refused in traffic, SPI while it runs, traffic after it
+task automatic run_bist();
+    for (int h = 0; h < 48; h++)
+        ptr[h] = (700 + 5 * h) % 783;
+    bring_up(all_sts1, 1'b0, 1'b0, 1'b0);
+    expected_trace_write(0, 2);
+    step_frame();
+
+    // a start in traffic is refused
+    note("BIST start in traffic");
+    reg_write(REG_CTRL, 32'd1 << CTRL_BIST_START);
+    reg_expect(REG_STATUS, 32'd0, (32'd1 << STATUS_BIST_BUSY) | (32'd1 << STATUS_BIST_DONE), "BIST refused in traffic");
+    status_check();
+    sticky_clear();
+    step_frame();
+    path_sample();
+
+    // BIST with the datapath held, SPI while it runs
+    note("BIST");
+    monitor_expect_gap(GAP_TX);
+    ctrl_write(32'd1 << CTRL_DP_RESET);
+    reg_write(REG_CTRL, (32'd1 << CTRL_DP_RESET) | (32'd1 << CTRL_BIST_START));
+    reg_expect(REG_STATUS, 32'd1 << STATUS_BIST_BUSY, 32'd1 << STATUS_BIST_BUSY, "BIST_BUSY");
+    reg_expect(REG_ID, CHIP_ID, 32'hFFFFFFFF, "ID during BIST");
+    reg_expect(REG_CTRL, 32'd1 << CTRL_DP_RESET, 32'hFFFFFFFF, "CTRL during BIST");
+    reg_expect(WIN_TRACE_EXP, 32'd0, 32'hFFFFFFFF, "expected trace window during BIST");
+    reg_expect(REG_STICKY, 32'd1 << STICKY_WINDOW_BUSY, 32'd1 << STICKY_WINDOW_BUSY, "WINDOW_BUSY after a read in BIST");
+    spi_write(WIN_TRACE_EXP + 16'd12, 32'h5A5A5A5A);
+    reg_expect(WIN_SNAPSHOT, 32'd0, 32'hFFFFFFFF, "snapshot window during BIST");
+    wait_status(STATUS_BIST_DONE, 1'b1, 100.0, "BIST");
+    note("BIST done");
+    reg_expect(REG_STATUS, 32'd1 << STATUS_BIST_DONE, (32'd1 << STATUS_BIST_BUSY) | (32'd1 << STATUS_BIST_DONE) |
+               (32'd1 << STATUS_BIST_FAIL), "BIST passed");
+    reg_expect(REG_BIST_RESULT, 32'd0, 32'h7FF, "BIST_RESULT");
+    wait_sweep();
+    status_check();
+    sticky_clear();
+    window_check(WIN_TRACE_EXP, 0, 14, "expected trace after BIST");
+    window_check(WIN_POH_LIVE, 0, 12, "live overhead after BIST");
+    expected_trace_write(0, 2);
+    status_check();
+    ctrl_write(32'd0);
+    wait_sweep();
+    acquire_all();
+    monitor_end_gap();
+
+    // transfers that the chip ignores: another command, a write cut short, a read cut short
+    spi_ignored(8'h05, REG_SLOT + 16'd5, 32'h0000_1307, 56);
+    spi_ignored(8'h02, REG_SLOT + 16'd6, 32'h0000_1307, 55);
+    spi_ignored(8'h02, WIN_TRACE_EXP + 16'd1, 32'h1234_5678, 40);
+    spi_ignored(8'h03, REG_ID, 32'd0, 30);
+    reg_check(REG_SLOT + 16'd5, 32'hFFFFFFFF, "slot map after a transfer with another command");
+    reg_check(REG_SLOT + 16'd6, 32'hFFFFFFFF, "slot map after a write cut short");
+    reg_check(WIN_TRACE_EXP + 16'd1, 32'hFFFFFFFF, "expected trace after a write cut short");
+    step_frames(3);
+    path_sample();
+    status_check();
+endtask
+
+// Pointer events on separate paths side by side, and B3 through them
+int pointer_kinds[48];
+
+task automatic run_pointer();
+    int counted_heads[$] = '{0, 1, 2, 3, 4, 8, 9, 10, 11, 12, 13, 14};
+    for (int t = 0; t < 48; t++)
+        pointer_kinds[t] = t % 16 == 1 ? 1 : (t % 16 >= 4 && t % 16 < 8 ? 2 : 0);
+    for (int h = 0; h < 48; h++)
+        ptr[h] = (20 + 61 * h) % 783;
+    ptr[2] = 0;
+    ptr[8] = 508;
+    ptr[13] = 781;
+    bring_up(pointer_kinds, 1'b0, 1'b0, 1'b0);
+    path_sample();
+
+    // an NDF acquisition counts as a change of pointer, so justifications start three frames later
+    for (int frame = 0; frame < 14; frame++) begin
+        step_frame();
+        note($sformatf("pointer frame %0d", frame));
+        case (frame)
+            0: begin
+                schedule(3, EV_NDF, 500);
+                count_event(4, 3);
+                schedule(8, EV_NEW, 400);
+                ptr_force[9] = {4'b0110, 2'b00, 10'd900};
+                ais[10] = 1'b1;
+                ais[11] = 1'b1;
+                b3_unknown[1] = 1'b1;
+                b3_unknown[8] = 1'b1;
+                b3_unknown[10] = 1'b1;
+                b3_unknown[11] = 1'b1;
+                ptr_force[12] = {4'b0000, 2'b00, 10'(ptr[12])};
+                ci_force[17] = {4'b1001, 2'b00, 10'h3FE};
+                ci_force[20] = {4'b1011, 2'b00, 10'h3FF};
+                schedule(14, EV_WORD, {4'b0110, 2'b00, 10'd600});
+            end
+            1:
+                schedule(14, EV_WORD, {4'b0110, 2'b00, 10'd600});
+            2: begin
+                restart_pending[8] = 1'b1;
+                ndf_code[3] = 4'b1000;
+                schedule(3, EV_NDF, 300);
+                count_event(4, 3);
+            end
+            3: begin
+                ais[10] = 1'b0;
+                schedule(10, EV_NDF, ptr[10]);
+                schedule(0, EV_INC);
+                count_event(2, 0);
+                schedule(2, EV_DEC);
+                count_event(3, 2);
+                schedule(13, EV_INC);
+                count_event(2, 13);
+            end
+            4: begin
+                schedule(3, EV_NDF, 300);
+                count_event(4, 3);
+                ais[11] = 1'b0;
+                ptr_force[12] = -1;
+            end
+            5: begin
+                ais[1] = 1'b1;
+                schedule(0, EV_WORD, {4'b0110, 2'b00, 10'(ptr[0]) ^ 10'h2AA});
+            end
+            7: begin
+                restart_pending[9] = 1'b1;
+                schedule(0, EV_DEC);
+                count_event(3, 0);
+                schedule(2, EV_DEC, 10'h155 ^ 10'h001 ^ 10'h200);
+                count_event(3, 2);
+            end
+            8: begin
+                ci_force[17] = -1;
+                ais[1] = 1'b0;
+                schedule(1, EV_NDF, ptr[1]);
+                ptr_force[9] = -1;
+            end
+            9:
+                for (int h = 0; h < 48; h++)
+                    if (tx_head(h) == h && h != 9)
+                        b3_inject(h, 8'h03);
+            10:
+                restart_pending[9] = 1'b1;
+            11: begin
+                schedule(0, EV_INC, 10'h2AA ^ 10'h008 ^ 10'h004);
+                count_event(2, 0);
+                schedule(13, EV_DEC);
+                count_event(3, 13);
+                for (int h = 0; h < 48; h++)
+                    if (tx_head(h) == h)
+                        b3_inject(h, 8'h40);
+            end
+            12: begin
+                b3_inject(1, 8'h05);
+                b3_inject(9, 8'h11);
+                b3_inject(10, 8'h22);
+            end
+            default: ;
+        endcase
+        if (frame % 3 == 2)
+            path_sample();
+    end
+    for (int t = 0; t < 12; t++)
+        path_check(t);
+    path_check(17);
+    path_check(20);
+    step_frame();
+    wait_quiet();
+    snapshot();
+    for (int t = 0; t < 48; t++)
+        if (tx_head(t) == t)
+            counter_check(0, t);
+    foreach (counted_heads[i])
+        for (int k = 2; k < 5; k++)
+            counter_check(k, counted_heads[i]);
+    status_check();
+endtask
+
+// Path overhead: C2, G1, H4 and group delay, and four paths of one word slot at different pointers
+task automatic run_poh();
+    for (int h = 0; h < 48; h++) begin
+        ptr[h] = (400 + 7 * h) % 783;
+        c2[h] = 8'h13;
+    end
+    ptr[20] = 10;
+    ptr[21] = 300;
+    ptr[22] = 560;
+    ptr[23] = 782;
+    c2[2] = 8'h1B;
+    c2[3] = 8'h00;
+    for (int h = 20; h < 24; h++)
+        gen_set_trace(h, $sformatf("REVIEW CASE %0d", h), 64);
+    bring_up(all_sts1, 1'b0, 1'b0, 1'b0);
+
+    // the checker finds each trace's start at its CR LF, so the four paths end up at indices 3 apart
+    for (int h = 20; h < 24; h++)
+        trace_index[h] = 52 + 3 * (h - 20);
+    line_check = 1'b1;
+    for (int h = 0; h < 48; h++)
+        mfi[h] = 14 - (h % 3);
+    for (int t = 0; t < 12; t++)
+        slot_write(t, 0, 1'b0, 1'b0, 8'h13);
+    for (int t = 20; t < 28; t++)
+        slot_write(t, 0, 1'b1, t < 24, 8'h13);
+    group_write(0, 48'h0000_00F0_0000);
+    group_write(1, 48'h0000_0F00_0000);
+    group_write(2, 48'h0000_0FF0_0000);
+    for (int h = 20; h < 24; h++)
+        expected_trace_write(h, 8);
+    note("overhead configured");
+
+    for (int frame = 0; frame < 10; frame++) begin
+        step_frame();
+        note($sformatf("overhead frame %0d", frame));
+        rei[0] = 4'(frame == 3 ? 8 : (frame == 4 ? 9 : (frame == 5 ? 15 : frame % 4)));
+        rei[21] = 4'(frame % 3);
+        rdi[2] = 3'b100;
+        rdi[3] = frame < 7 ? 3'b010 : 3'b000;
+        c2[8] = frame % 2 == 0 ? 8'h13 : 8'h16;
+        if (frame == 7)
+            c2[2] = 8'h13;
+        if (frame == 6)
+            for (int h = 20; h < 24; h++)
+                b3_inject(h, 8'h81);
+        if (frame % 4 == 3) begin
+            for (int t = 0; t < 4; t++)
+                path_check(t);
+            path_check(8);
+            for (int t = 20; t < 24; t++)
+                path_check(t);
+        end
+    end
+    wait_quiet();
+    snapshot();
+    counter_check(1, 0);
+    for (int h = 20; h < 24; h++) begin
+        counter_check(0, h);
+        counter_check(1, h);
+    end
+    for (int t = 0; t < 12; t++)
+        path_check(t);
+    for (int t = 20; t < 28; t++)
+        path_check(t);
+    window_check(WIN_POH_ACCEPTED, 24, 3, "accepted C2");
+    window_check(WIN_POH_ACCEPTED, 36, 3, "accepted RDI");
+    for (int k = 0; k < 9; k++)
+        reg_check(WIN_POH_LIVE + 16'(12 * k + 5), 32'hFFFFFFFF, "live overhead of the review case");
+    for (int i = 0; i < 32; i += 3)
+        reg_check(WIN_TRACE_RX + 16'(12 * i + 5), 32'hFFFFFFFF, "received trace of the review case");
+    for (int i = 0; i < 32; i += 5)
+        reg_check(WIN_TRACE_RX + 16'(512 + 12 * i + 5), 32'hFFFFFFFF, "received trace of the review case");
+    for (int h = 20; h < 28; h++)
+        reg_check(WIN_MFRAME + 16'(h), 32'hFFFFFFFF, "multiframe entry");
+    for (int g = 0; g < 3; g++)
+        reg_check(REG_DELAY + 16'(g), 32'hFFFFFFFF, "DELAY");
+    status_check();
+endtask
+
+// Trace acceptance and mismatch over three full cycles of 64 bytes (about 200 frames, outside the sign-off runs)
+task automatic run_trace();
+    for (int h = 0; h < 48; h++)
+        ptr[h] = (120 + 13 * h) % 783;
+    for (int h = 0; h < 4; h++)
+        gen_set_trace(4 * h, $sformatf("TRACE CHECK %0d", h), 64);
+    bring_up(all_sts1, 1'b0, 1'b1, 1'b0, 1'b1);
+    expected_trace_write(0);
+    expected_trace_write(4, 64, 8);
+    for (int frame = 0; frame < 200; frame++) begin
+        step_frame();
+        if (frame % 50 == 49)
+            for (int h = 0; h < 16; h += 4)
+                path_check(h);
+    end
+    for (int h = 0; h < 16; h++)
+        path_check(h);
+    window_check(WIN_TRACE_RX, 0, 12, "received trace");
+endtask
+
+task automatic run_selected();
+    for (int t = 0; t < 48; t++)
+        all_sts1[t] = 0;
+    case (test_name)
+        "workload": run_workload();
+        "rate": run_rate();
+        "clocks": run_clocks();
+        "resets": run_resets();
+        "bist": run_bist();
+        "pointer": run_pointer();
+        "poh": run_poh();
+        "trace": run_trace();
+        default: check(1'b0, $sformatf("no run named %s", test_name));
+    endcase
+endtask
