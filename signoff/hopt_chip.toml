@@ -37,3 +37,44 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# Pad-side drivers and board loads
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "spi_miso"
+load_ff = 5000
+
+# Scan shift keeps the functional port budgets
+[[timing.port]]
+name = "rx_data*"
+modes = ["shift"]
+input_ns = [1.0, 5.8]
+
+[[timing.port]]
+name = "rx_j0"
+modes = ["shift"]
+input_ns = [1.0, 5.8]
+
+[[timing.port]]
+name = "spi_*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+output_ns = [0.0, 6.4]
+load_ff = 8000
+
+[[timing.offset]]
+name = ["u_core/u_spi/miso_reg*", "u_core/u_spi/miso_en_reg*"]
+reason = "MISO data and enable take a short branch from the clock root beside the pad, so that spi_miso meets its pin budget"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops replace the functional ones after synthesis and the chains are stitched after global placement"
