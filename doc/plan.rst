@@ -224,6 +224,12 @@ plus IO fillers between supply pads and their neighbours, about 4,680 um. The co
 edge (pad ring and a 60 um power ring), about 3,920 um high. Its width is set by 52% utilization of cells
 plus macros.
 
+The design came out at about twice its first estimate of 33,000 cells: 65,226 logic cells and 13,416 flops at
+``NUM_GROUPS = 8``, the setting nearest that estimate (runs/first_synthesis.rst). The per-lane queues in front of
+the per-path stores and the pointer state of 48 timeslots make most of the difference. With scan flops and an
+allowance of 18% for the clock tree and repairs, 52% gives a core of 1,128 x 3,916 um and a die of
+1,888 x 4,680 um (runs/first_placement.rst).
+
 Data flows west to east across the middle of the die. The middle band, about 1,500 um high, holds the receive
 FIFO against the west edge, the frame, pointer, slot-map and path-context logic in the centre, and the
 transmit FIFO against the east edge. The two context SRAMs bound it north and south, horizontal and centred,
@@ -232,8 +238,8 @@ in one centred column, and the south block holds the counter and multiframe SRAM
 beside them. SRAMs stay in R0 or MX, because their signal pins are on the Metal2 bottom edge and Metal3 is
 obstructed over the whole macro, and pin edges face each other across logic rows of 120 um, enough for the
 107 registers and hold buffers of each pin edge. A 2-port macro is 703 um wide and needs 30 um of channel on
-each side, so the core must be at least 765 um wide to hold it horizontally. Halos are 20 um, with soft
-blockages in the channels.
+each side, so the core must be at least 765 um wide to hold it horizontally. At 1,128 um each 2-port macro
+has about 210 um of channel to either core edge. Halos are 20 um, with soft blockages in the channels.
 
 Power
 -----
@@ -247,14 +253,14 @@ TopMetal1, so the logic keeps all of Metal5 for signals.
 
 The IR limit is 1.6% of 1.2 V at workload power, 19.2 mV, which is 2% (24 mV) at 1.25 times that power. A
 TopMetal1 strap (0.021 ohm per square) from mid-length to the end of the core is 1,960 um long and 10 um wide,
-196 squares or 4.1 ohm. At an assumed 100 mW, 1.25 times is 104 mA per rail, and about ten straps per net
-carry it north and south, 5.2 mA per strap half. A uniformly loaded strap fed at one end drops half its
-current times its resistance, 10.7 mV, which leaves about 13 mV for the ring, the TopMetal2 straps and the via
-stacks. The power run replaces these estimates.
+196 squares or 4.1 ohm. At an assumed 100 mW, 1.25 times is 104 mA per rail, and the 14 straps per net of a
+1,128 um core carry it north and south, 3.7 mA per strap half. A uniformly loaded strap fed at one end drops
+half its current times its resistance, 7.6 mV, which leaves about 16 mV for the ring, the TopMetal2 straps and
+the via stacks. The power run replaces these estimates.
 
 Electromigration is checked at 1.25 times peak-workload power against half of the technology LEF's DC limits:
 Metal1 0.5 mA/um, Metal2 to Metal5 1 mA/um, Via1 to Via4 0.2 mA per cut, TopVia1 0.7 mA, TopMetal1 7.5 mA/um,
-TopVia2 5 mA and TopMetal2 at half its stated limit. A strap half at 5.2 mA needs 0.7 um of TopMetal1. The
+TopVia2 5 mA and TopMetal2 at half its stated limit. A strap half at 3.7 mA needs 0.5 um of TopMetal1. The
 narrowest places are the via stacks under the straps and the SRAM grids: a context SRAM at full rate draws
 about 7 mA at 1.25 times, so its macro grid needs at least 8 um of Metal5 and 40 Via4 cuts per net.
 
