@@ -1,0 +1,174 @@
+# Width and spacing of the clk trunk in the routed database named by DATABASE
+
+if {![info exists ::env(DATABASE)] || ![file exists $::env(DATABASE)]} {
+    puts "Clock trunk: FAIL (no database: set DATABASE to a routed .odb)"
+    exit 1
+}
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set failures {}
+
+proc microns {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+proc is_buffer {inst} {
+    return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc buffer_loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_buffer $inst] && [output_net $inst] ne "NULL"} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Trunk nets
+# Level 1 is the buffer beside the pad with the repeaters that carry its trunk, each the only buffer on the net
+# before it. Level 2 is every buffer that the end of that trunk drives. Their output nets and the pad's are judged.
+set pad [$block findInst u_pad_clk]
+if {$pad eq "NULL" || [[$pad findITerm p2c] getNet] eq "NULL"} {
+    puts "Clock trunk: FAIL (no clk pad u_pad_clk with a net on p2c)"
+    exit 1
+}
+set pad_net [[$pad findITerm p2c] getNet]
+set first [buffer_loads $pad_net]
+set trunk {}
+if {[llength $first] != 1} {
+    lappend failures "the clk pad drives [llength $first] buffers, not one"
+} else {
+    set net [output_net [lindex $first 0]]
+    lappend trunk $net
+    while {[llength [set next [buffer_loads $net]]] == 1 && [llength $trunk] < 20} {
+        set net [output_net [lindex $next 0]]
+        lappend trunk $net
+    }
+}
+set second {}
+if {[llength $trunk]} {
+    foreach inst [buffer_loads [lindex $trunk end]] {
+        lappend second [output_net $inst]
+    }
+}
+if {![llength $second]} {
+    lappend failures "the clk trunk ends in no second buffer level"
+}
+set levels [list [list $pad_net] $trunk $second]
+
+# Each wire segment against twice the layer's minimum width, each layer's spacing in the net's rule against twice the minimum.
+# A segment that lies wholly inside a standard cell that the net connects to is the pin's access, drawn at the pin's width, and is not judged.
+set tech [ord::get_db_tech]
+set nets_judged 0
+set worst_ratio Inf
+foreach nets $levels level {0 1 2} {
+    foreach net $nets {
+        incr nets_judged
+        set name [$net getName]
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            lappend failures "$name (level $level) is not routed"
+            puts [format "Level %d %-32s not routed" $level $name]
+            continue
+        }
+        set cells {}
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isCore]} {
+                lappend cells [[$iterm getInst] getBBox]
+            }
+        }
+        set narrowest Inf
+        set where ""
+        set layers {}
+        set segments 0
+        set pin_access 0
+        set paths [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        set shapes {}
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {![$shape isVia]} {
+                    lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
+            }
+        }
+        foreach item $shapes {
+            lassign $item layer x_min y_min x_max y_max
+            set inside 0
+            foreach box $cells {
+                if {$x_min >= [$box xMin] && $x_max <= [$box xMax] && $y_min >= [$box yMin] && $y_max <= [$box yMax]} {
+                    set inside 1
+                    break
+                }
+            }
+            if {$inside} {
+                incr pin_access
+                continue
+            }
+            incr segments
+            set width [expr {min($x_max - $x_min, $y_max - $y_min)}]
+            set ratio [expr {double($width) / [$layer getMinWidth]}]
+            dict set layers [$layer getName] $layer
+            if {$ratio < $narrowest} {
+                set narrowest $ratio
+                set where [format "%.2f um on %s at (%.1f, %.1f)" [microns $width] [$layer getName] [microns $x_min] [microns $y_min]]
+            }
+        }
+        if {!$segments} {
+            lappend failures "$name (level $level) has no wire outside its cells"
+            puts [format "Level %d %-32s no wire outside its cells" $level $name]
+            continue
+        }
+        set worst_ratio [expr {min($worst_ratio, $narrowest)}]
+        if {$narrowest < 2.0} {
+            lappend failures [format "%s (level %d) narrowest wire %s, %.2f times minimum" $name $level $where $narrowest]
+        }
+
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL"} {
+            set spacing "no non-default rule"
+            lappend failures "$name (level $level) has no non-default rule, so its spacing is not held"
+        } else {
+            set spacing "[$rule getName]:"
+            dict for {layer_name layer} $layers {
+                set layer_rule [$rule getLayerRule $layer]
+                if {$layer_rule eq "NULL"} {
+                    append spacing " $layer_name none"
+                    lappend failures "$name (level $level) rule [$rule getName] sets nothing on $layer_name"
+                    continue
+                }
+                set spacing_ratio [expr {double([$layer_rule getSpacing]) / [$layer getSpacing]}]
+                append spacing [format " %s %.1fx" $layer_name $spacing_ratio]
+                if {$spacing_ratio < 2.0} {
+                    lappend failures [format "%s (level %d) rule %s spaces %s at %.2f times minimum" $name $level [$rule getName] $layer_name $spacing_ratio]
+                }
+            }
+        }
+        puts [format "Level %d %-32s narrowest %s, %.2fx (wires %d, pin accesses %d), spacing %s" \
+            $level $name $where $narrowest $segments $pin_access $spacing]
+    }
+}
+
+if {[llength $failures]} {
+    puts "Clock trunk: FAIL ([llength $failures] problems on $nets_judged nets, in $::env(DATABASE))"
+    foreach failure [lrange $failures 0 29] {
+        puts "  $failure"
+    }
+    exit 1
+}
+puts [format "Clock trunk: PASS %d nets at %.2f times minimum width or more, in %s" $nets_judged $worst_ratio $::env(DATABASE)]
