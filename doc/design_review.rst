@@ -22,36 +22,39 @@ second reading are marked with a letter S.
      - serious
      - Bypass every write in flight with address, lane mask and data, newest match per lane.
      - bench ``test=rate`` (all clocks at the core period, STS-48c, 16 VC-4s and an STS-1/STS-3c mix, every
-       B3 checked), core-level back-to-back test in ``tests/core``
+       B3 checked), unit test ``tests/unit/path_ctx_tb.sv`` (back-to-back STS-48c, 16 VC-4s and mixes at one
+       word per cycle against an XOR reference)
    * - SPI read without turnaround
      - The last address bit is sampled at one SCK rise and data bit 31 is due at the next, 100 ns later. The
        synchroniser, a port wait, the SRAM access and the MISO path take about 127 ns.
      - serious
      - A dummy byte between address and data on reads (92 core cycles); every SPI wait bounded at 64 cycles,
        derived in the plan.
-     - bench ``test=spi`` (reads at 10 MHz during traffic with the port held longest)
+     - bench ``test=workload`` (SPI reads at 10 MHz timed into the J1, B3 and H4 bursts and into a snapshot
+       copy, where the ports are held longest)
    * - POH bursts overrun single-port memories
      - With equal pointers all 48 POH bytes of a row fall in 12 words. Counter increments, H4 updates and
        trace accesses had no queue, so updates were lost silently and SPI waited far past its bound.
      - serious
      - Queues of at least 48 entries in front of every per-path store, a counter queue of 64, a snapshot copy
        that leaves SPI one port cycle in eight.
-     - bench ``test=workload`` and ``test=burst`` (48 STS-1 at one pointer, counters, H4 and traces checked)
+     - bench ``test=workload`` (48 STS-1 at one pointer, B3 and REI bursts of all paths in 12 words,
+       counters, H4 entries, group delays and traces checked against the model)
    * - Receive reset never released after clock loss
      - Loss of ``rx_clk`` asserts the receive reset, which also holds the only flops that could see the clock
        return, so the path stays in reset until ``rst_n``.
      - serious
      - Toggle flops on ``rx_clk`` and ``tx_clk`` cleared only by the pad reset and synchronised into the core.
        Loss clears after 16 edges, then the domain reset is released.
-     - bench ``test=clockloss``
+     - bench ``test=clocks`` (``rx_clk`` and ``tx_clk`` stopped and restarted in traffic)
    * - SRAM words read before they are written
      - After reset or pointer acquisition the first partial SPE reads a context word that nothing wrote, and
        its value is compared with the next B3 byte and counted. SPI reads of unwritten words return X.
      - serious
      - Per-path valid flops start the sum without a read and skip that compare. A clearing sweep writes zeros
        to the memories after every core reset and after BIST, before any read.
-     - bench ``test=pointer`` (acquisition and LOP exit with B3 counts), signoff gatesim from random and
-       all-ones starts, the four-state Icarus run
+     - bench ``test=pointer`` (B3 counts exact after acquisition and after LOP exit), signoff gatesim from
+       random and all-ones starts, the four-state Icarus run (``make check-four-state``)
    * - BIST during traffic
      - BIST takes every port of every macro, so datapath and SPI writes are dropped for 5,200 cycles, reads
        return March data, and the expected traces are left at zero.
@@ -87,7 +90,8 @@ second reading are marked with a letter S.
      - serious
      - POH bytes, J1 bytes and H4 events go through queues of at least 48 entries, and each entry accesses
        its own path's word with a byte mask. The accesses are part of the SPI wait bound.
-     - bench ``test=burst`` (four paths of one word slot at different pointers and trace indices)
+     - bench ``test=poh`` (timeslots 20 to 23 at pointers 10, 300, 560 and 782, with traces at different
+       indices, every live, accepted and trace word read back)
    * - S2. Clearing sweep erases expected traces
      - After a core datapath reset, which keeps configuration, a sweep of every memory zeroes the expected
        traces, and every path with a non-zero trace reports a mismatch without software being told.
@@ -95,7 +99,7 @@ second reading are marked with a letter S.
      - The sweep after a datapath reset skips the expected-trace memories. They are cleared only after chip
        reset or BIST, and both set ``TRACE_REWRITE``.
      - bench ``test=resets`` (expected traces read back after a datapath reset, ``TRACE_REWRITE`` after chip
-       reset and BIST)
+       reset) and ``test=bist`` (``TRACE_REWRITE`` after BIST)
    * - S3. Gray-pointer skew longer than the core period
      - With a crossing bound of one destination period (12.86 ns) on the transmit FIFO's write pointer, bit 3
        may take 12.5 ns and bit 0 1 ns. A ``tx_clk`` edge between them samples a pointer two steps back, the
