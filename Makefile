@@ -67,7 +67,29 @@ check-floorplan-fails: place
 early: place
 	signoff run signoff/hopt_chip.toml --early $(BUILD)/3_3_placed.odb --out build/signoff-early
 
-# Continuous integration: sign-off's quick groups, then the flow through placement with its checks and the early sign-off run
+include flow/backend.mk
+include scripts/checks.mk
+
+.PHONY: signoff model-test core-test
+
+# Reference model and core latency, outside sign-off
+model-test:
+	$(MAKE) -C model test
+
+core-test:
+	$(MAKE) -C tests/core
+
+# Continuous integration: sign-off's function checks, the flow through placement with its checks, the early
+# sign-off run, and each of our own checks on a bad input
 ci:
-	signoff run signoff/hopt_chip.toml --only lock,design,bench
-	$(MAKE) check-floorplan check-floorplan-fails early
+	signoff run signoff/hopt_chip.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
+	$(MAKE) model-test core-test check-four-state-rtl
+	$(MAKE) check-floorplan check-floorplan-fails early checks-fail
+
+# Sign-off from a clean checkout: every view to GDS, then signoff and our own checks, which also run when
+# signoff fails, so that one run reports every miss
+signoff: gds
+	status=0; \
+	signoff run signoff/hopt_chip.toml || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status

@@ -123,7 +123,13 @@ module hopt_counters (
             cnt_overflow <= poh_event_valid && queue_full;
 
             if (queue_push) begin
-                queue_entries[12*queue_write +: 12] <= push_entry;
+                // decode the pointer, since Verilator misreads the negative shift that Yosys makes of an indexed write
+                for (integer entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin
+                    if (queue_write == entry[5:0]) begin
+                        queue_entries[12*entry +: 12] <= push_entry;
+                    end
+                end
+
                 queue_write <= queue_write + 6'd1;
             end
 

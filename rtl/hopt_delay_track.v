@@ -123,7 +123,13 @@ module hopt_delay_track #(
                     fill <= 4'd0;
                 end else begin
                     if (push) begin
-                        entries[13*write_pointer +: 13] <= {frame_count[0], slot, data};
+                        // decode the pointer, since Verilator misreads the negative shift that Yosys makes of an indexed write
+                        for (integer entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin
+                            if (write_pointer == entry[3:0]) begin
+                                entries[13*entry +: 13] <= {frame_count[0], slot, data};
+                            end
+                        end
+
                         write_pointer <= (write_pointer == QUEUE_DEPTH - 4'd1) ? 4'd0 : write_pointer + 4'd1;
                     end
 

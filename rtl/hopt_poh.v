@@ -106,7 +106,13 @@ module hopt_poh #(
                     fill <= 4'd0;
                 end else begin
                     if (push) begin
-                        entries[16*write_pointer +: 16] <= {row, slot, data};
+                        // decode the pointer, since Verilator misreads the negative shift that Yosys makes of an indexed write
+                        for (integer entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin
+                            if (write_pointer == entry[3:0]) begin
+                                entries[16*entry +: 16] <= {row, slot, data};
+                            end
+                        end
+
                         write_pointer <= (write_pointer == QUEUE_DEPTH - 4'd1) ? 4'd0 : write_pointer + 4'd1;
                     end
 

@@ -97,7 +97,13 @@ module hopt_trace (
                     fill <= 4'd0;
                 end else begin
                     if (push) begin
-                        entries[12*write_pointer +: 12] <= {slot, data};
+                        // decode the pointer, since Verilator misreads the negative shift that Yosys makes of an indexed write
+                        for (integer entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin
+                            if (write_pointer == entry[3:0]) begin
+                                entries[12*entry +: 12] <= {slot, data};
+                            end
+                        end
+
                         write_pointer <= (write_pointer == QUEUE_DEPTH - 4'd1) ? 4'd0 : write_pointer + 4'd1;
                     end
 

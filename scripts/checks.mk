@@ -1,8 +1,8 @@
 # Our own sign-off checks, for what signoff does not measure, and a run of each on a bad input that it must reject
 
 CHECKS_BUILD = build/checks
-FINAL_DATABASE ?= build/flow/6_final.odb
-FINAL_NETLIST ?= build/flow/6_final.v
+FINAL_DATABASE ?= build/backend/6_final.odb
+FINAL_NETLIST ?= build/backend/6_final.v
 PLACED_DATABASE ?= build/flow/3_3_placed.odb
 IR_FOLDER ?= build/signoff/hopt_chip/ir
 SUPPLY_VOLTS ?= 1.2

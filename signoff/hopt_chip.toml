@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/backend/6_final.odb"
+gds = "build/backend/6_final.gds"
 
 # pad cells' timing at each corner
 [[corner]]

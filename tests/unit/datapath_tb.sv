@@ -1039,8 +1039,10 @@ module datapath_tb;
             fail("FIFO overflow");
         end
 
-        // the frame counter
-        if (mark_valid && mark_row == 4'd0 && mark_word == 11'd0) begin
+        // the frame counter, which holds while the count is not aligned
+        if (!aligned) begin
+            frame_count_seen = -1;
+        end else if (mark_valid && mark_row == 4'd0 && mark_word == 11'd0) begin
             if (frame_count_seen >= 0 && frame_count !== frame_count_seen + 1) begin
                 fail("frame counter");
             end
