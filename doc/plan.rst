@@ -285,3 +285,11 @@ The reference model in ``model/`` follows the interface document and gives the b
 registers, counters and window contents. The chip-level bench in ``tb/`` is written from the interface
 document, drives the pins only, and has at most twelve runs. The core latency from the receive FIFO read to
 the transmit FIFO write is measured by a core-level test in ``tests/core/``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 71194e3. From there an RTL change needs a reason from a report, a review or a
+failing test, and is recorded in ``runs/``. At freeze the design has 65,226 logic cells at ``NUM_GROUPS = 8``,
+and 52% utilization of cells plus macros gives a core of 1,127.5 x 3,916.1 um (4,415,459 um2) inside a die of
+1,888 x 4,680 um (``die_area_um2`` 8,835,840). The sign-off configuration holds the outline to these figures.
