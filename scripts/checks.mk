@@ -94,3 +94,14 @@ check-scan-fails:
 	! NETLIST=$(CHECKS_BUILD)/cases/bad_scan.v RUN_FOLDER=$(CHECKS_BUILD)/cases/scan_shift scripts/scan_shift.sh \
 	    > $(CHECKS_BUILD)/cases/bad_scan.log 2>&1
 	grep "^Scan shift: FAIL (1 of 16 chains wrong" $(CHECKS_BUILD)/cases/bad_scan.log
+
+# Picture of the placed chip for the README (runs/placed.png)
+LAYOUT_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+layout-picture: place
+	mkdir -p $(CHECKS_BUILD)
+	echo "read_db $(BUILD)/3_3_placed.odb" > $(CHECKS_BUILD)/write_placed_def.tcl
+	echo "write_def $(CHECKS_BUILD)/placed.def" >> $(CHECKS_BUILD)/write_placed_def.tcl
+	openroad -no_init -exit $(CHECKS_BUILD)/write_placed_def.tcl > $(CHECKS_BUILD)/write_placed_def.log
+	klayout -zz -r scripts/layout_picture.py -rd input=$(CHECKS_BUILD)/placed.def -rd output=runs/placed.png \
+	    -rd lefs="$(LAYOUT_LEFS)" -rd width=240
