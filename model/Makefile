@@ -5,6 +5,7 @@ test: $(BUILD)/obj/Vmodel_tb
 	$(BUILD)/obj/Vmodel_tb
 
 $(BUILD)/obj/Vmodel_tb: hopt_model.sv tests/model_tb.sv
+	mkdir -p $(BUILD)/obj
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-WIDTH --top-module model_tb \
 	  --Mdir $(BUILD)/obj hopt_model.sv tests/model_tb.sv
 

@@ -1,0 +1,55 @@
+Runs
+====
+
+Each row is one run that decided something. Setup slack is at the slow corner and hold at the fast one.
+Before clock-tree synthesis clocks are ideal. Area is standard-cell area without fill. The records beside
+this table give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - ``clk`` WNS / TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synthesis, ``NUM_GROUPS = 16``
+     - f5782aa
+     - detailed placement
+     - -0.831 / -44.0
+     - not run
+     - not run
+     - not run
+     - not read
+     - first_synthesis.rst, first_placement.rst
+   * - synthesis, ``NUM_GROUPS = 8``
+     - 4e08b96
+     - detailed placement
+     - -0.005 / -0.008
+     - not run
+     - not run
+     - not run
+     - 1,415,553
+     - first_placement.rst
+   * - clock trees, first pass
+     - 4e08b96
+     - clock-tree synthesis
+     - -0.102 / -0.239
+     - +0.010
+     - not run
+     - not run
+     - 1,533,551
+     - first_pass.rst
+   * - global route, first pass
+     - 4e08b96
+     - global route
+     - see first_pass.rst
+     - see first_pass.rst
+     - 0
+     - not run
+     - see first_pass.rst
+     - first_pass.rst
