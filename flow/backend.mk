@@ -6,9 +6,10 @@ BACKEND_CPUS ?= 0-7
 
 # Clock tree
 # The library's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks.
+# Buffers every 400 um gave 1 ns less insertion than every 100 um, at the same skew.
+export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-    -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none
+    -distance_between_buffers 400 -buf_list {$(CTS_BUFFERS)} -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none
 
 # Hold is repaired to this margin at the fast corner, setup at the slow corner to none
 export HOLD_MARGIN = 0.04
@@ -17,7 +18,10 @@ export HOLD_MARGIN = 0.04
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export ANTENNA_CELL = sg13g2_antennanp
 
-BACKEND_SHARED = flow/backend.mk flow/config.mk flow/open.tcl flow/make_tracks.tcl $(SDC_FILES)
+# The settings above go into a file of their own, so that a stage reruns when they change and not when a
+# recipe of this file does.
+BACKEND_SETTINGS = $(BACKEND)/settings.txt
+BACKEND_SHARED = $(BACKEND_SETTINGS) flow/backend_open.tcl flow/report.tcl flow/route_layers.tcl flow/config.mk flow/open.tcl flow/make_tracks.tcl $(SDC_FILES)
 
 # One OpenROAD stage of the back end: reads $(BACKEND)/INPUT.odb, runs flow/SCRIPT and writes $(BACKEND)/OUTPUT.odb
 define backend_stage
@@ -32,5 +36,48 @@ endef
 
 cts: place
 	@mkdir -p $(BACKEND)
+	@printf '%s\n' "CTS_BUFFERS=$(CTS_BUFFERS)" "CTS_ARGS=$(CTS_ARGS)" "HOLD_MARGIN=$(HOLD_MARGIN)" \
+	    "FILL_CELLS=$(FILL_CELLS)" "ANTENNA_CELL=$(ANTENNA_CELL)" > $(BACKEND_SETTINGS)
 	$(STAGE) $(BACKEND)/3_3_placed.odb "$(BUILD)/3_3_placed.odb" cp $(BUILD)/3_3_placed.odb $(BACKEND)/3_3_placed.odb
 	$(call backend_stage,4_cts,3_3_placed,cts.tcl)
+
+route: cts
+	$(call backend_stage,5_1_global_route,4_cts,global_route.tcl)
+	$(call backend_stage,5_2_detail_route,5_1_global_route,detail_route.tcl)
+
+# Layout stream
+# The seal ring generator takes the die's height as its width. Fill goes into the stream alone: GatPoly in tiles
+# around the cells' outlines, metal by the kit's own fill script. The kit's Activ fill is left out: it flattens
+# every cell, and the rows' fill cells already bring Activ to its density.
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_KLAYOUT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
+KLAYOUT = taskset -c $(BACKEND_CPUS) klayout
+STREAM_GDS = $(GDS_FILES)
+
+gds: route
+	$(call backend_stage,6_final,5_2_detail_route,finish.tcl)
+	$(STAGE) $(BACKEND)/6_forwarded_clock.log "$(BACKEND)/6_final.odb flow/forwarded_clock.tcl" sh -c '\
+	    for corner in slow fast; do \
+	        CORNERS=$$corner STAGE_INPUT=$(BACKEND)/6_final.odb SPEF_FILE=$(BACKEND)/6_final.spef \
+	        taskset -c $(BACKEND_CPUS) openroad -no_init -exit -threads $(BACKEND_CORES) flow/forwarded_clock.tcl || exit 1; \
+	    done > $(BACKEND)/6_forwarded_clock.log 2>&1'
+	$(STAGE) $(BACKEND)/klayout.lyt "$(BACKEND)/6_final.odb flow/backend.mk" \
+	    $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
+	        --output $(BACKEND)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	        --reference-dir $(BACKEND) --map-files $(PLATFORM_DIR)/sg13g2.map
+	$(STAGE) $(BACKEND)/sealring.gds "$(BACKEND)/6_final.odb flow/backend.mk" sh -c '\
+	    set -- $$(awk "/^DIEAREA/ {print \$$7 / 1000, \$$8 / 1000; exit}" $(BACKEND)/6_final.def) && \
+	    $(KIT_KLAYOUT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	        -rd width=$$2 -rd height=$$1 -rd output=$(BACKEND)/sealring.gds > $(BACKEND)/logs/6_sealring.log 2>&1'
+	$(STAGE) $(BACKEND)/6_1_merged.gds "$(BACKEND)/6_final.odb $(BACKEND)/klayout.lyt $(BACKEND)/sealring.gds" \
+	    $(KLAYOUT) -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BACKEND)/6_final.def \
+	        -rd in_files="$(STREAM_GDS)" -rd seal_file=$(BACKEND)/sealring.gds \
+	        -rd out_file=$(BACKEND)/6_1_merged.gds -rd tech_file=$(BACKEND)/klayout.lyt \
+	        -rd layer_map= \
+	        -r $(FLOW_HOME)/util/def2stream.py > $(BACKEND)/logs/6_1_merge.log 2>&1
+	$(STAGE) $(BACKEND)/6_2_gatpoly.gds "$(BACKEND)/6_1_merged.gds flow/gatpoly_fill.py" \
+	    $(KLAYOUT) -zz -rd input=$(BACKEND)/6_1_merged.gds -rd output=$(BACKEND)/6_2_gatpoly.gds \
+	        -r flow/gatpoly_fill.py > $(BACKEND)/logs/6_2_gatpoly_fill.log 2>&1
+	$(STAGE) $(BACKEND)/6_final.gds "$(BACKEND)/6_2_gatpoly.gds" sh -c '\
+	    $(KIT_KLAYOUT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
+	        -rd output_file=$(BACKEND)/6_final.gds -rd no_activ $(BACKEND)/6_2_gatpoly.gds > $(BACKEND)/logs/6_3_metal_fill.log 2>&1'

@@ -6,20 +6,25 @@ proc microns {value} {
     return [ord::dbu_to_microns $value]
 }
 
-# Output net of a buffer that insert_buffer placed
-proc output_net {name} {
-    return [[[[ord::get_db_block] findInst $name] findITerm X] getNet]
+# Places a trunk buffer on a net, in front of the given loads or else of all of them, and returns it
+proc add_buffer {name location net {loads {}}} {
+    set options [list -buffer_cell $::trunk_buffer -net [$net getName] -location $location -buffer_name $name]
+    if {[llength $loads]} {
+        lappend options -load_pins $loads
+    }
+    set inst [sta::sta_to_db_inst [insert_buffer {*}$options]]
+    # The tree builder skips a net whose driver the resizer made, so the trunk buffers count as netlist cells.
+    $inst setSourceType NETLIST
+    return $inst
 }
 
-# Every load of a net, as STA pins
+proc output_net {inst} {
+    return [[$inst findITerm X] getNet]
+}
+
+# Every load of a net, as timing pins
 proc net_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads [sta::db_pin_to_sta $iterm]
-        }
-    }
-    return $loads
+    return [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
 }
 
 set core [$block getCoreArea]
@@ -39,58 +44,80 @@ set band_high [microns [tcl::mathfunc::max {*}[lmap inst $context {[$inst getBBo
 set band_centre [expr {($band_low + $band_high) / 2}]
 
 # Root buffer
-# It sits in the top row straight below the clk pad's core pin.
+# It sits in the top row between the clk pad and the spi_miso pad, so that both the trunk and the MISO branch
+# start short.
 set pad_pin [[$block findInst u_pad_clk] findITerm p2c]
-set pad_net [$pad_pin getNet]
-set trunk_x [microns [expr {([[$pad_pin getBBox] xMin] + [[$pad_pin getBBox] xMax]) / 2}]]
+set miso_pin [[$block findInst u_pad_spi_miso] findITerm c2p]
+proc pin_x {iterm} {
+    return [microns [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]]
+}
+set trunk_x [pin_x $pad_pin]
+set root_x [expr {([pin_x $pad_pin] + [pin_x $miso_pin]) / 2}]
 set top_y [expr {[microns [$core yMax]] - 10}]
-insert_buffer -buffer_cell $trunk_buffer -net [$pad_net getName] -location [list $trunk_x $top_y] \
-    -buffer_name clk_root -net_name clk_root
-set root_net [output_net clk_root]
+set root [add_buffer clk_root [list $root_x $top_y] [$pad_pin getNet]]
+set trunk [list $root]
 
 # MISO branch
-# The MISO data and enable registers stay on the root buffer's own net, about 0.5 ns after the pad, so that
-# spi_miso meets its output budget. The rest of the clock goes down the trunk.
+# The MISO data and enable registers stay on the root buffer's own net, beside it, about 0.6 ns after the pad,
+# so that spi_miso meets its output budget. The rest of the clock goes down the trunk.
+set miso_x [expr {$root_x + 16}]
+foreach cell [get_cells {u_core/u_spi/miso_reg* u_core/u_spi/miso_en_reg*}] {
+    set inst [sta::sta_to_db_inst $cell]
+    $inst setLocation [ord::microns_to_dbu $miso_x] [[$root getBBox] yMin]
+    set miso_x [expr {$miso_x + [microns [[$inst getMaster] getWidth]]}]
+}
+
+# The MISO data register also feeds core logic far from the pad, and placement left a buffer there in the pad's
+# path. That buffer goes, and a new one beside the register takes the other loads, so the pad's wire stays short.
+set miso_driver [[$miso_pin getNet] getFirstOutput]
+if {[[[$miso_driver getInst] getMaster] getName] in $::env(CTS_BUFFERS)} {
+    remove_buffers [get_cells [[$miso_driver getInst] getName]]
+}
+set miso_net [[$miso_pin getNet] getName]
+set other_loads [get_pins -of_objects [get_nets $miso_net] -filter "direction == input"]
+set other_loads [lsearch -all -inline -not -exact $other_loads [get_pins u_pad_spi_miso/c2p]]
+if {[llength $other_loads]} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -net $miso_net -load_pins $other_loads \
+        -location [list $miso_x $top_y] -buffer_name miso_fanout
+}
+
 set miso_pins [get_pins {u_core/u_spi/miso_reg*/CLK u_core/u_spi/miso_en_reg*/CLK}]
 set trunk_loads {}
-foreach pin [net_loads $root_net] {
+foreach pin [net_loads [output_net $root]] {
     if {$pin ni $miso_pins} {
         lappend trunk_loads $pin
     }
 }
 
 # Trunk down the west strip
-# Repeaters at even steps carry the clock from the root to the centre of the middle band.
-set trunk_length [expr {($top_y - $band_centre) + abs($core_centre - $trunk_x)}]
-set segments 4
-set step [expr {$trunk_length / $segments}]
-set trunk_nets [list [$pad_net getName] [$root_net getName]]
-insert_buffer -buffer_cell $trunk_buffer -net [$root_net getName] -load_pins $trunk_loads \
-    -location [list $trunk_x [expr {$top_y - $step}]] -buffer_name clk_trunk_1 -net_name clk_trunk_1
-lappend trunk_nets [[output_net clk_trunk_1] getName]
-for {set index 2} {$index < $segments} {incr index} {
-    set y [expr {$top_y - $index * $step}]
-    set x $trunk_x
-    if {$y < $band_centre} {
-        set x [expr {$trunk_x + ($band_centre - $y)}]
-        set y $band_centre
+# The trunk runs west along the top row to above the clk pad, south down the west strip and east to the centre of
+# the middle band. Repeaters at even steps carry the clock, and the last one, at the centre, drives the tree of
+# the middle band and of the north and south blocks.
+set corners [list [list $root_x $top_y] [list $trunk_x $top_y] [list $trunk_x $band_centre] [list $core_centre $band_centre]]
+proc trunk_point {corners distance} {
+    foreach start [lrange $corners 0 end-1] end [lrange $corners 1 end] {
+        lassign $start x0 y0
+        lassign $end x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $length && $length > 0} {
+            set fraction [expr {$distance / $length}]
+            return [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+        }
+        set distance [expr {$distance - $length}]
     }
-    insert_buffer -buffer_cell $trunk_buffer -net [lindex $trunk_nets end] \
-        -location [list $x $y] -buffer_name clk_trunk_$index -net_name clk_trunk_$index
-    lappend trunk_nets [[output_net clk_trunk_$index] getName]
+    return [lindex $corners end]
 }
-
-# Centre buffer
-# The tree below it reaches the middle band and runs back out to the north and south blocks.
-insert_buffer -buffer_cell $trunk_buffer -net [lindex $trunk_nets end] \
-    -location [list $core_centre $band_centre] -buffer_name clk_centre -net_name clk_tap
-set tap_net [output_net clk_centre]
-lappend trunk_nets [$tap_net getName]
-foreach name {clk_root clk_trunk_1 clk_trunk_2 clk_trunk_3 clk_centre} {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        puts [format "Clock trunk: %-12s at %7.1f %7.1f" $name [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] yMin]]]
-    }
+set trunk_length [expr {abs($root_x - $trunk_x) + ($top_y - $band_centre) + abs($core_centre - $trunk_x)}]
+set segments 5
+set step [expr {$trunk_length / $segments}]
+lappend trunk [add_buffer clk_trunk [trunk_point $corners $step] [output_net $root] $trunk_loads]
+for {set index 2} {$index <= $segments} {incr index} {
+    lappend trunk [add_buffer clk_trunk [trunk_point $corners [expr {$index * $step}]] [output_net [lindex $trunk end]]]
+}
+set tap_net [output_net [lindex $trunk end]]
+foreach inst $trunk {
+    set box [$inst getBBox]
+    puts [format "Clock trunk: %-18s at %7.1f %7.1f drives %s" [$inst getName] [microns [$box xMin]] [microns [$box yMin]] [[output_net $inst] getName]]
 }
 
 # Trees
@@ -104,6 +131,76 @@ foreach inst [$block getInsts] {
 foreach pad {u_pad_rx_clk u_pad_tx_clk} {
     lappend clock_nets [[[[$block findInst $pad] findITerm p2c] getNet] getName]
 }
-clock_tree_synthesis -clk_nets $clock_nets {*}$::env(CTS_ARGS)
+clock_tree_synthesis -clk_nets [join $clock_nets " "] {*}$::env(CTS_ARGS)
+
+# Trunk width
+# From the pad down the trunk to the centre, and two buffer levels below the centre, clock wires are twice the
+# minimum width and spacing.
+proc buffer_outputs {net} {
+    set outputs {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] getName] in $::env(CTS_BUFFERS)} {
+            lappend outputs [output_net $inst]
+        }
+    }
+    return $outputs
+}
+
+set wide_nets {}
+set net [$pad_pin getNet]
+while {$net ne $tap_net} {
+    lappend wide_nets $net
+    set net [lindex [buffer_outputs $net] 0]
+    if {$net eq ""} {
+        error "the trunk from the clk pad does not reach the centre buffer"
+    }
+}
+set level_nets [list $tap_net]
+for {set level 0} {$level <= 2} {incr level} {
+    lappend wide_nets {*}$level_nets
+    set level_nets [concat {*}[lmap net $level_nets {buffer_outputs $net}]]
+}
+create_ndr -name clock_trunk -width "*2" -spacing "*2"
+foreach net $wide_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    puts "Clock trunk: [$net getName] at twice the width and spacing"
+}
+
+# Constraints on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Forwarded clock
+# With both corners in one session, tx_clk_out's latency mixes them (slow data against a fast strobe), so repair
+# would pad the transmit bus for hold misses that no single corner has. Its ports are timed one corner at a
+# time by flow/forwarded_clock.tcl instead.
+set_false_path -to [get_ports {tx_data[*] tx_spe[*] tx_j1[*]}]
+
+# Timing repair
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0
+# One pass of hold repair leaves long misses part mended, such as the SPI inputs, so it runs until none is left.
+for {set pass 1} {$pass <= 4} {incr pass} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    if {[sta::worst_slack -min] >= 0.0} {
+        break
+    }
+}
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Figures
+estimate_parasitics -placement
+source flow/report.tcl
+report_slack cts
+report_cells cts
+report_checks -corner slow -path_delay max -group_path_count 5 -format end
+report_checks -corner slow -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3
+report_checks -corner fast -path_delay min -group_path_count 5 -format end
 
 write_db $::env(STAGE_OUTPUT)
