@@ -1,4 +1,4 @@
-# Clock trees: an own clk trunk from the north pad to the middle band, trees below it, timing repair
+# Clock trees: the clk trunk from the north pad to the middle band, the trees below it, and timing repair
 source flow/open.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -58,8 +58,8 @@ set root [add_buffer clk_root [list $root_x $top_y] [$pad_pin getNet]]
 set trunk [list $root]
 
 # MISO branch
-# The MISO data and enable registers stay on the root buffer's own net, beside it, about 0.6 ns after the pad,
-# so that spi_miso meets its output budget. The rest of the clock goes down the trunk.
+# The MISO data and enable registers stay on the root buffer's own net, beside it, about 0.7 ns after the clock
+# edge at the pin, so that spi_miso meets its output budget. The rest of the clock goes down the trunk.
 set miso_x [expr {$root_x + 16}]
 foreach cell [get_cells {u_core/u_spi/miso_reg* u_core/u_spi/miso_en_reg*}] {
     set inst [sta::sta_to_db_inst $cell]
@@ -134,8 +134,8 @@ foreach pad {u_pad_rx_clk u_pad_tx_clk} {
 clock_tree_synthesis -clk_nets [join $clock_nets " "] {*}$::env(CTS_ARGS)
 
 # Trunk width
-# From the pad down the trunk to the centre, and two buffer levels below the centre, clock wires are twice the
-# minimum width and spacing.
+# Clock wires are twice the minimum width and spacing from the pad down the trunk to the centre's net, and on
+# the nets of the two buffer levels below it.
 proc buffer_outputs {net} {
     set outputs {}
     foreach iterm [$net getITerms] {

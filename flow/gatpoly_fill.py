@@ -16,22 +16,23 @@ def box(left, bottom, right, top_edge):
 
 
 # Keep-out
-# Cell outlines stand in for their devices, so no cell is flattened. Vias, metal fill and the seal ring have no
-# devices and are left out. The margin covers the fill rules' 1.1 um to Activ, GatPoly, contacts and well edges.
+# Cell outlines stand in for their devices, so no cell is flattened. Vias and metal fill have no devices and are
+# left out, and so is the seal ring, whose inner edge bounds the fill instead. The margin covers the fill rules'
+# 1.1 um to Activ, GatPoly, contacts and well edges.
 keep_out = db.Region()
 for instance in top.each_inst():
     name = instance.cell.name
-    if name.startswith("VIA_") or name.endswith("_FILL_CELL") or name == "sealring_top" or "sealring" in name:
+    if name.startswith("VIA_") or name.endswith("_FILL_CELL") or "sealring" in name:
         continue
     keep_out.insert(instance.bbox())
 keep_out.merge()
 keep_out.size(round(1.1 * micron))
 
-# Area inside the seal ring
+# Area inside the seal ring, 2 um clear of it
 seal = db.Region(top.begin_shapes_rec(edge_seal))
 inside = seal.holes()
 if inside.is_empty():
-    raise RuntimeError("no seal ring found: Activ fill is placed only inside one")
+    raise RuntimeError("no seal ring found: fill is placed only inside one")
 inside.size(round(-2.0 * micron))
 area = inside - keep_out
 

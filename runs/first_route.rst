@@ -2,12 +2,11 @@ First clock tree and route
 =========================
 
 These runs took the placed database of the second placement (RTL of commit 4e08b96, ``NUM_GROUPS`` 8,
-80,950 instances on a 1,128 x 3,916 um core) through ``make cts route gds`` with ``flow/backend.mk``, on 7 or
-8 threads pinned to their own cores. Timing is the flow's own report: setup at the slow corner, hold at the
-fast corner, both corners loaded in one session, with 5% derate, uncertainty and propagated clocks. Placement
-and global-route figures use estimated parasitics, the final ones parasitics extracted by OpenRCX. The
-transmit bus against ``tx_clk_out`` is left out of these sessions and timed with one corner loaded (see
-below).
+80,950 instances on a 1,128 x 3,916 um core) through ``make cts route`` with ``flow/backend.mk``, on 7 or 8
+threads pinned to their own cores. Timing is the flow's own report: setup at the slow corner, hold at the fast
+corner, both corners loaded in one session, with 5% derate, uncertainty, propagated clocks and parasitics
+estimated from placement or from the global routes. No run reached extraction. The transmit bus against
+``tx_clk_out`` is left out of these sessions and timed with one corner loaded (see below).
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +34,7 @@ below).
      - 0
      -
      - 1,547,719 um2
-     - 14.4 min
+     - 12 min
    * - global route, second repair round
      - +0.008 ns
      - 0
@@ -157,8 +156,10 @@ written only every ten iterations, so the kinds of violation were not seen. Two 
 
 - 166 signal pins of ``u_cnt_live`` and ``u_poh_accepted`` have no access on the routing grid
   (``DRT-0418 Term ... has no pins on routing grid``). Both are 1-port 256x32 macros in MX, 118.78 um high,
-  which is no multiple of the 0.42 um horizontal track pitch, so mirroring moves their pins between tracks. The
-  R0 copies and the 512x32 macros in MX are on the grid.
+  which is no multiple of the 0.42 um horizontal track pitch, so mirroring moves their pins between tracks:
+  in ``u_cnt_live`` the pin row spans y 783.80 to 784.06 um, between the tracks at 783.72 and 784.14 um. The R0
+  copies (pin row from 907.20 um in ``u_cnt_snap``) and the 512x32 macros in MX reach a track. Moving the two
+  mirrored macros down by 0.16 um would put their pins on the track at 783.72 um.
 - The capacity reductions had to be lowered to 0.1 and 0.2 on Metal2 and Metal3 for global routing, which the
   kit's notes found to double the detailed router's time.
 
