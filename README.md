@@ -53,6 +53,10 @@ Open, each with its figure in `signoff/pending` or in `runs/`:
   not reached a routed database, fill, seal ring and GDS when these figures were taken, so `make signoff` has
   not completed once and the checks that need a routed layout (timing with extracted parasitics, routing,
   antenna, power, IR, DRC, LVS, equivalence, gate simulation) have no result yet.
+- Detailed routing of the first pass left 105,665 markers after its first iteration. Part of the cause is
+  known: the two mirrored 1-port 256x32 macros (118.78 um high, no multiple of the 0.42 um track pitch) put
+  166 signal pins between tracks, and moving them down by 0.16 um puts the pins on a track
+  (`runs/first_route.rst`).
 - `clk` insertion at the slow corner is about 3.5 ns against the planned 2.2 ns, and the transmit bus was not
   timed against `tx_clk_out` in the back-end stage reports.
 - The design is about twice the planned 33,000 cells at the smallest allowed `NUM_GROUPS`.
