@@ -53,12 +53,12 @@ this table give the cause and the fix.
      - not run
      - see first_pass.rst
      - first_pass.rst
-   * - detailed route, first iteration
+   * - detailed route, first two iterations
      - 4e08b96
-     - detailed route (running)
+     - detailed route, stopped after iteration 1
      - +0.008 / 0 before routing
      - +0.014 before routing
      - 0
-     - 105,665 markers after iteration 0
+     - 105,665 markers after iteration 0, 70,449 after iteration 1
      - 1,550,586
      - first_route.rst

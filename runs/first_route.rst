@@ -51,6 +51,14 @@ estimated from placement or from the global routes. No run reached extraction. T
      - 105,665
      -
      - 38 min
+   * - detailed route, iteration 1
+     -
+     -
+     -
+     -
+     - 70,449
+     -
+     - 34 min
 
 Clock tree
 ----------
@@ -74,9 +82,14 @@ Three things changed the first tree:
   register drives the far load, and the registers moved beside the root buffer. ``spi_miso`` then met its
   budget with the registers clocked 0.67 ns after the edge at the pin.
 
-After the tree the ``clk`` registers are clocked 0.67 ns (MISO registers) and 2.1 to 3.75 ns (all others) after
-the pin, mean 3.25 ns, at the slow corner. The receive clock reaches its 587 registers at 1.71 to 1.95 ns and
-the transmit clock its 73 registers at 1.63 to 1.81 ns.
+After the tree the ``clk`` registers are clocked 0.67 ns (MISO registers) and up to 3.75 ns after the pin, mean
+3.25 ns, at the slow corner. The receive clock reaches its 587 registers at 1.71 to 1.95 ns and the transmit
+clock its 73 registers at 1.63 to 1.81 ns.
+
+The 64 gated slot-map clocks are not balanced against the rest, and their registers lie up to 500 um apart. On the
+global routes the latest ``clk`` register was clocked 4.40 ns after the pin, and 96 clock pins had a slew above
+0.15 ns at the slow corner (the worst 0.93 ns, on ``u_delay_track/mframe_din[7]``), so the sign-off limit of
+150 ps at the typical corner is likely missed on some of them.
 
 Global route
 ------------
@@ -150,9 +163,10 @@ The detailed router ran on 7 threads. Its first iteration took 38 minutes and en
   [INFO DRT-0199]   Number of violations = 105665.
   [INFO DRT-0267] cpu time = 04:16:45, elapsed time = 00:37:53, memory = 6149.44 (MB), peak = 6495.38 (MB)
 
-The second iteration was still near 97,000 violations a third of the way in, after 9 minutes, so the route
-did not finish in this session and no final database or stream came from it here. The router's marker file is
-written only every ten iterations, so the kinds of violation were not seen. Two causes are known:
+The second iteration took 34 minutes and ended at 70,449 violations. At that pace the router would have needed
+many more hours on 7 cores, so it was stopped in its third iteration, and no routed database or stream exists
+from these runs. The router's marker file is written only every ten iterations, so the kinds of violation were
+not seen. Two causes are known:
 
 - 166 signal pins of ``u_cnt_live`` and ``u_poh_accepted`` have no access on the routing grid
   (``DRT-0418 Term ... has no pins on routing grid``). Both are 1-port 256x32 macros in MX, 118.78 um high,
@@ -160,13 +174,43 @@ written only every ten iterations, so the kinds of violation were not seen. Two 
   in ``u_cnt_live`` the pin row spans y 783.80 to 784.06 um, between the tracks at 783.72 and 784.14 um. The R0
   copies (pin row from 907.20 um in ``u_cnt_snap``) and the 512x32 macros in MX reach a track. Moving the two
   mirrored macros down by 0.16 um would put their pins on the track at 783.72 um.
-- The capacity reductions had to be lowered to 0.1 and 0.2 on Metal2 and Metal3 for global routing, which the
-  kit's notes found to double the detailed router's time.
+- Global routing needed reductions of only 0.1 and 0.2 on Metal2 and Metal3, so the guides fill those layers
+  closer to their tracks than the detailed router can follow.
+
+The next route should start from a floorplan that has both fixed: the mirrored macros on the track grid, and
+room for the 872 nets beside ``u_ctx_sts1`` (a wider core, or fewer nets between the middle band and the north
+block), so that the usual reductions return. The router's markers should then be written after every
+iteration (``-drc_report_iter_step 1``) until the kinds of violation are known.
+
+Stream
+------
 
 The stream steps (seal ring, DEF to GDS, GatPoly fill and the kit's metal fill) were tried on the clock-tree
 database instead. They took 4 s, 7 s, 7 s and 3 min 49 s. The kit's density deck on that stream, which had no
-fill cells in its rows yet and the first tiles (an Activ square and a GatPoly bar), read every metal layer within its limits (Metal1 39.5%, Metal2 to Metal5 40 to 47%,
-TopMetal1 54%, TopMetal2 48%) and Activ at 33.4% and GatPoly at 9.4%, below their minimums of 35% and 15%. The
-GatPoly fill tiles were then made GatPoly alone and added 1.63 mm2 of GatPoly on that stream (18% of the die on
-their own). The rows' fill cells add Activ, so Activ is expected above its minimum on the routed database. Neither
-figure was measured on a routed stream.
+fill cells in its rows yet and the first tiles (an Activ square and a GatPoly bar), read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - density
+     - limits
+   * - Activ
+     - 33.4%
+     - 35 to 55%
+   * - GatPoly
+     - 9.4%
+     - at least 15%
+   * - Metal1
+     - 39.5%
+     - 35 to 60%
+   * - Metal2 to Metal5
+     - 40.4 to 47.0%
+     - 35 to 60%
+   * - TopMetal1, TopMetal2
+     - 54.1%, 47.9%
+     - 25 to 70%
+
+The tiles were then made GatPoly alone, and on the same stream they added 1.63 mm2 of GatPoly, 18% of the die on
+their own. The rows' fill cells are mostly Activ, so Activ is expected above its minimum once they are placed.
+Neither figure was measured on a routed stream.

@@ -53,7 +53,7 @@ Open, each with its figure in `signoff/pending` or in `runs/`:
   not reached a routed database, fill, seal ring and GDS when these figures were taken, so `make signoff` has
   not completed once and the checks that need a routed layout (timing with extracted parasitics, routing,
   antenna, power, IR, DRC, LVS, equivalence, gate simulation) have no result yet.
-- Detailed routing of the first pass left 105,665 markers after its first iteration. Part of the cause is
+- Detailed routing of the first pass was stopped after two iterations with 70,449 markers. Part of the cause is
   known: the two mirrored 1-port 256x32 macros (118.78 um high, no multiple of the 0.42 um track pitch) put
   166 signal pins between tracks, and moving them down by 0.16 um puts the pins on a track
   (`runs/first_route.rst`).
