@@ -57,8 +57,11 @@ Open, each with its figure in `signoff/pending` or in `runs/`:
   known: the two mirrored 1-port 256x32 macros (118.78 um high, no multiple of the 0.42 um track pitch) put
   166 signal pins between tracks, and moving them down by 0.16 um puts the pins on a track
   (`runs/first_route.rst`).
-- `clk` insertion at the slow corner is about 3.5 ns against the planned 2.2 ns, and the transmit bus was not
-  timed against `tx_clk_out` in the back-end stage reports.
+- `clk` insertion at the slow corner is about 3.5 ns against the planned 2.2 ns. The transmit bus met its
+  budget against `tx_clk_out` only in a one-corner check on the global-route database (+2.77 ns setup,
+  +0.12 ns hold), not yet at sign-off.
+- Global routing needed lighter capacity reductions (0.1 and 0.2 on Metal2 and Metal3) because 872 nets cross
+  between the middle band and the north block in the two 212 um strips beside `u_ctx_sts1`.
 - The design is about twice the planned 33,000 cells at the smallest allowed `NUM_GROUPS`.
 
 ## Building
