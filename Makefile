@@ -91,5 +91,5 @@ ci:
 signoff: gds
 	status=0; \
 	signoff run signoff/hopt_chip.toml || status=1; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks core-test || status=1; \
 	exit $$status

@@ -44,6 +44,7 @@ cts: place
 route: cts
 	$(call backend_stage,5_1_global_route,4_cts,global_route.tcl)
 	$(call backend_stage,5_2_detail_route,5_1_global_route,detail_route.tcl)
+	$(call backend_stage,5_3_route,5_2_detail_route,route_finish.tcl)
 
 # Layout stream
 # The seal ring generator takes the die's height as its width. Fill goes into the stream alone: GatPoly in tiles
@@ -55,7 +56,7 @@ KLAYOUT = taskset -c $(BACKEND_CPUS) klayout
 STREAM_GDS = $(GDS_FILES)
 
 gds: route
-	$(call backend_stage,6_final,5_2_detail_route,finish.tcl)
+	$(call backend_stage,6_final,5_3_route,finish.tcl)
 	$(STAGE) $(BACKEND)/6_forwarded_clock.log "$(BACKEND)/6_final.odb flow/forwarded_clock.tcl" sh -c '\
 	    for corner in slow fast; do \
 	        CORNERS=$$corner STAGE_INPUT=$(BACKEND)/6_final.odb SPEF_FILE=$(BACKEND)/6_final.spef \

@@ -1,4 +1,4 @@
-# Timing repair on the global routes, detailed route, antenna repair and fill cells
+# Timing repair on the global routes, then detailed route
 source flow/backend_open.tcl
 source flow/route_layers.tcl
 
@@ -21,21 +21,7 @@ report_slack route_repaired
 report_cells route_repaired
 
 # Route
-set route_options [list -verbose 1 -output_drc $::env(BACKEND)/5_2_route_drc.rpt -drc_report_iter_step 10]
+set route_options [list -verbose 1 -output_drc $::env(BACKEND)/5_2_route_drc.rpt -drc_report_iter_step 1]
 detailed_route {*}$route_options
-
-# Antennas
-# Each repair reroutes the changed nets, so it runs until the router's check is clean or three rounds have passed.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas $::env(ANTENNA_CELL) -ratio_margin 30
-    detailed_route {*}$route_options
-}
-check_antennas -report_file $::env(BACKEND)/5_2_antennas.rpt
-
-# Fill cells
-# Only plain fill cells: the kit's decap cells break M1.b next to routed wires.
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
 
 write_db $::env(STAGE_OUTPUT)

@@ -77,6 +77,41 @@ set top [place_centred $snapshot [expr {$top + $logic_row}] R0 ceil]
 set context_south [find_macro $two_port *u_ctx_multi*]
 place_centred $context_south [expr {$top + $back_to_back}] MX ceil
 
+# Pins on the routing grid
+# An SRAM's signal pins are 0.26 um tall on Metal2 at its lower edge. In R0 a row-aligned macro has a 0.42 um
+# track at each pin's edge. A mirrored macro's pins lie at its height less the pin, and the 256x32 macros are
+# 118.78 um high, 0.34 um over a multiple of the track pitch, so no horizontal track crosses their pins and the
+# detailed router finds no access to them (DRT-0418). Such a macro moves up until a track runs through its pins'
+# centre; the logic row above it, which its pins face, is 120 um.
+set track_pitch 0.42
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst getOrient] ne "MX"} {
+        continue
+    }
+    set pin_low {}
+    set pin_high {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set pin_low [ord::dbu_to_microns [$box yMin]]
+        set pin_high [ord::dbu_to_microns [$box yMax]]
+        break
+    }
+    set track_below [expr {$track_pitch * floor(($pin_low - $core_bottom) / $track_pitch) + $core_bottom}]
+    if {$pin_high >= $track_below + $track_pitch || abs($pin_low - $track_below) < 0.001} {
+        continue
+    }
+    set centre [expr {($pin_low + $pin_high) / 2}]
+    set shift [expr {$track_below + $track_pitch - $centre}]
+    set location [$inst getLocation]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [lindex $location 0] [expr {[lindex $location 1] + [ord::microns_to_dbu $shift]}]
+    $inst setPlacementStatus FIRM
+    puts "[$inst getName]: moved up [format %.3f $shift] um so that a track crosses its pins"
+}
+
 # Macro legality
 # Every SRAM lies inside the core in R0 or MX, and no two come within two halos of each other.
 set macros {}
@@ -112,14 +147,14 @@ foreach inst $macros {
 }
 
 # Channels
-# A 30 um strip along each core edge beside the two-port macros carries the line buses and the clock trunk, so the placer keeps out of it.
-set channel [ord::microns_to_dbu 30]
+# The strips beside the two-port macros, about 190 um wide between the core's edge and the halo, carry every
+# wire between the middle band and the north and south blocks, the line buses and the clock trunk: the placer
+# keeps out of them, so that their vertical tracks serve those wires.
 foreach inst [list $context_north $context_south] {
     set box [$inst getBBox]
     set low [expr {[$box yMin] - $reach}]
     set high [expr {[$box yMax] + $reach}]
-    foreach {left right} [list [$core xMin] [expr {min([$core xMin] + $channel, [$box xMin] - $reach)}] \
-                               [expr {max([$core xMax] - $channel, [$box xMax] + $reach)}] [$core xMax]] {
+    foreach {left right} [list [$core xMin] [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}] [$core xMax]] {
         if {$right > $left} {
             set blockage [odb::dbBlockage_create $block $left $low $right $high]
             $blockage setSoft

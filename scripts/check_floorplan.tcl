@@ -172,6 +172,9 @@ foreach inst [$block getInsts] {
 judge [expr {$::env(MAX_ROUTING_LAYER) eq "Metal5"}] "signals may route up to $::env(MAX_ROUTING_LAYER)"
 judge [expr {$::env(MIN_ROUTING_LAYER) in {Metal1 Metal2}}] "signals start at $::env(MIN_ROUTING_LAYER)"
 set top_layers {TopMetal1 TopMetal2}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         foreach swire [$net getSWires] {
@@ -191,9 +194,21 @@ foreach net [$block getNets] {
     } else {
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
-        foreach shape [$wire getShapes] {
-            set layer [$shape getTechLayer]
-            judge [expr {$layer eq "NULL" || [$layer getName] ni $top_layers}] "signal [$net getName] runs on [$layer getName]"
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    set layer [expr {$via eq "NULL" ? "NULL" : [$via getTopLayer]}]
+                } else {
+                    set layer [$shape getTechLayer]
+                }
+                if {$layer ne "NULL"} {
+                    set name [$layer getName]
+                    judge [expr {$name ni $top_layers}] "signal [$net getName] runs on $name"
+                }
+            }
         }
     }
 }

@@ -3,10 +3,14 @@ include = "signoff/hopt_chip.limits.toml"
 design = "design.json"
 patience = 4
 
+# The final views; -D final=build/flow/3_3_placed reads a placed database for the netlist checks
+[vars]
+final = "build/backend/6_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/backend/6_final.odb"
-gds = "build/backend/6_final.gds"
+odb = "$final.odb"
+gds = "$final.gds"
 
 # pad cells' timing at each corner
 [[corner]]
@@ -47,6 +51,12 @@ driver = "sg13g2_buf_4"
 name = "spi_miso"
 load_ff = 5000
 
+# The transmit pads drive 8 pF and spi_miso 5 pF of board, over the pads' own 2.1 pF limit but inside their
+# delay tables, which reach 15 pF
+[[timing.macro_pin]]
+name = ["u_pad_tx_*/pad", "u_pad_spi_miso/pad"]
+reason = "board loads of the transmit bus, its clock and spi_miso lie above the output pad's Liberty limit and inside its tables"
+
 # Scan shift keeps the functional port budgets
 [[timing.port]]
 name = "rx_data*"
@@ -73,6 +83,41 @@ load_ff = 8000
 [[timing.offset]]
 name = ["u_core/u_spi/miso_reg*", "u_core/u_spi/miso_en_reg*"]
 reason = "MISO data and enable take a short branch from the clock root beside the pad, so that spi_miso meets its pin budget"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx_fifo.wr_gray", "u_core.u_rx_fifo.rd_gray", "u_core.u_tx_fifo.wr_gray", "u_core.u_tx_fifo.rd_gray",
+        "u_core.u_rx_fifo.wr_binary[4]", "u_core.u_rx_fifo.rd_binary[4]"]
+reason = "Gray-coded FIFO pointers, two flops on the other side; synthesis merges the top binary bit with the equal Gray bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx_fifo.overflow_toggle", "u_core.u_tx_fifo.overflow_toggle", "u_core.u_tx_fifo.underflow_toggle",
+        "u_core.u_rx_clock_monitor.activity_toggle", "u_core.u_tx_clock_monitor.activity_toggle"]
+reason = "event toggles, held until the next event, which comes many destination cycles later"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_tx_fifo.running"]
+reason = "level flag of the transmit FIFO's read side, read as status in the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_reset_ctrl.rx_hold", "u_core.u_reset_ctrl.tx_hold"]
+reason = "the chip reset and the clk-domain line resets are asserted at once and released through a reset synchroniser in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rx_fifo.memory"]
+to = ["u_core.u_rx_fifo.rd_data", "u_core.u_rx_fifo.rd_j0"]
+reason = "FIFO words are read only below the synchronised write pointer, so a word is stable for cycles before it is read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_tx_fifo.memory"]
+to = ["u_core.u_tx_fifo.tx_data", "u_core.u_tx_fifo.tx_j1", "u_core.u_tx_fifo.tx_spe"]
+reason = "FIFO words are read only below the synchronised write pointer, so a word is stable for cycles before it is read"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
