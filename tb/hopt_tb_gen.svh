@@ -43,6 +43,7 @@ int ptr[48];
 int ev_kind[48];
 int ev_value[48];
 int ndf_code[48];
+int normal_code[48];
 int ss_bits = 0;
 bit inc_frame[48];
 bit dec_frame[48];
@@ -130,6 +131,7 @@ task automatic gen_init();
         ptr[h] = 0;
         ev_kind[h] = EV_NONE;
         ndf_code[h] = 4'b1001;
+        normal_code[h] = 4'b0110;
         ptr_force[h] = -1;
         ci_force[h] = -1;
         ais[h] = 1'b0;
@@ -172,23 +174,25 @@ task automatic gen_pointer_frame();
                 ptr_word[h] = {ndf_code[h][3:0], ss_bits[1:0], 10'(ev_value[h])};
             end
             EV_INC: begin
-                ptr_word[h] = {4'b0110, ss_bits[1:0], value ^ (ev_value[h] != 0 ? 10'(ev_value[h]) : 10'h2AA)};
+                ptr_word[h] = {normal_code[h][3:0], ss_bits[1:0],
+                              value ^ (ev_value[h] != 0 ? 10'(ev_value[h]) : 10'h2AA)};
                 inc_frame[h] = 1'b1;
                 ptr[h] = (ptr[h] + 1) % SPE_BYTES;
             end
             EV_DEC: begin
-                ptr_word[h] = {4'b0110, ss_bits[1:0], value ^ (ev_value[h] != 0 ? 10'(ev_value[h]) : 10'h155)};
+                ptr_word[h] = {normal_code[h][3:0], ss_bits[1:0],
+                              value ^ (ev_value[h] != 0 ? 10'(ev_value[h]) : 10'h155)};
                 dec_frame[h] = 1'b1;
                 ptr[h] = (ptr[h] + SPE_BYTES - 1) % SPE_BYTES;
             end
             EV_NEW: begin
                 ptr[h] = ev_value[h];
-                ptr_word[h] = {4'b0110, ss_bits[1:0], 10'(ev_value[h])};
+                ptr_word[h] = {normal_code[h][3:0], ss_bits[1:0], 10'(ev_value[h])};
             end
             EV_WORD:
                 ptr_word[h] = ev_value[h];
             default:
-                ptr_word[h] = {4'b0110, ss_bits[1:0], value};
+                ptr_word[h] = {normal_code[h][3:0], ss_bits[1:0], value};
         endcase
         if (ptr_force[h] >= 0)
             ptr_word[h] = ptr_force[h];

@@ -104,6 +104,11 @@ function automatic void exempt_around(longint tag);
     exempt_high.push_back(tag + EXEMPT_WORDS);
 endfunction
 
+function automatic void exempt_range(longint low, longint high);
+    exempt_low.push_back(low);
+    exempt_high.push_back(high);
+endfunction
+
 function automatic bit exempt(longint seq);
     while (exempt_high.size() > 0 && exempt_high[0] < seq) begin
         void'(exempt_low.pop_front());
@@ -223,7 +228,8 @@ always @(negedge tx_clk_out) begin
         else begin
             bit idle;
             idle = seen.data == 0 && seen.spe == 0 && seen.j1 == 0;
-            if (!(idle && mon_gap != GAP_NONE))
+            // a receive gap can also drop words that the core never took
+            if (!((idle || mon_gap == GAP_RX) && mon_gap != GAP_NONE))
                 check(1'b0, $sformatf("output word %08x spe %b j1 %b, expected word %0d %08x", seen.data, seen.spe,
                                       seen.j1, sent_queue.size() > 0 ? sent_queue[0].seq : -1,
                                       sent_queue.size() > 0 ? sent_queue[0].data : 32'hx));

@@ -232,10 +232,43 @@ task automatic run_clocks();
     step_frame();
     path_sample();
 
-    // rx_clk stops in mid-row for 3 us
+    // both line clocks pause for ten periods (14.8 core cycles between edges), which is no loss
+    note("line clocks paused for ten periods");
+    sticky_clear();
+    fork
+        begin
+            @(posedge rx_clk);
+            rx_running = 1'b0;
+            #(9.75 * rx_ns);
+            rx_running = 1'b1;
+        end
+        begin
+            @(posedge tx_clk);
+            tx_running = 1'b0;
+            #(9.75 * tx_ns);
+            tx_running = 1'b1;
+        end
+    join
+    wait_us(0.5);
+    reg_expect(REG_STATUS, 32'd0, (32'd1 << STATUS_RX_CLK_LOST) | (32'd1 << STATUS_TX_CLK_LOST),
+               "clocks after a short pause");
+    fifo_sticky_check(32'd0, FIFO_STICKY, "sticky bits after a short pause of both line clocks");
+
+    // rx_clk runs at 5 ns for 48 words, faster than the core reads, so the receive FIFO overflows; tx_clk
+    // follows, so the surplus cannot overflow the transmit FIFO, and rx_clk then stops for 3 us
     wait_row(5);
-    note("rx_clk stopped");
+    note("rx_clk fast, then stopped");
     monitor_expect_gap(GAP_RX);
+    exempt_range(sent_seq - 8, sent_seq + 64);
+    begin
+        real rx_line_ns = rx_ns;
+        real tx_line_ns = tx_ns;
+        rx_ns = 5.0;
+        tx_ns = 5.0;
+        repeat (48) @(negedge rx_clk);
+        rx_ns = rx_line_ns;
+        tx_ns = tx_line_ns;
+    end
     rx_running = 1'b0;
     void'(model_op(OP_RECEIVE_RESET, 16'd0, 32'd0, sent_seq));
     wait_us(1.0);
@@ -249,8 +282,9 @@ task automatic run_clocks();
     monitor_end_gap();
     step_frames(2);
     path_sample();
-    fifo_sticky_check((32'd1 << STICKY_RX_CLK_LOSS) | (32'd1 << STICKY_TX_UNDERFLOW),
-                      FIFO_STICKY | (32'd1 << STICKY_WINDOW_BUSY), "sticky bits after rx_clk loss");
+    fifo_sticky_check((32'd1 << STICKY_RX_CLK_LOSS) | (32'd1 << STICKY_TX_UNDERFLOW) |
+                      (32'd1 << STICKY_RX_OVERFLOW), FIFO_STICKY | (32'd1 << STICKY_WINDOW_BUSY),
+                      "sticky bits after rx_clk overflow and loss");
     sticky_clear();
 
     // tx_clk stops for 3 us while the core goes on with the line
@@ -454,6 +488,9 @@ task automatic run_bist();
     reg_check(REG_SLOT + 16'd5, 32'hFFFFFFFF, "slot map after a transfer with another command");
     reg_check(REG_SLOT + 16'd6, 32'hFFFFFFFF, "slot map after a write cut short");
     reg_check(WIN_TRACE_EXP + 16'd1, 32'hFFFFFFFF, "expected trace after a write cut short");
+    spi_long_write(REG_GROUP + 16'd14, 32'h0000_5A5A, REG_GROUP + 16'd12, 32'h0000_A5A5);
+    reg_check(REG_GROUP + 16'd14, 32'hFFFFFFFF, "group mask written by a transfer of 192 bits");
+    reg_check(REG_GROUP + 16'd12, 32'hFFFFFFFF, "group mask named after the 64th bit");
     step_frames(3);
     path_sample();
     status_check();
@@ -463,7 +500,8 @@ endtask
 int pointer_kinds[48];
 
 task automatic run_pointer();
-    int counted_heads[$] = '{0, 1, 2, 3, 4, 8, 9, 10, 11, 12, 13, 14};
+    int counted_heads[$] = '{0, 1, 2, 3, 4, 8, 9, 10, 11, 12, 13, 14, 15, 18, 19};
+    int quiet_heads[$] = '{16, 18, 19, 24, 25, 26, 27, 28, 29, 30, 31, 32, 34, 35, 40, 41, 43, 44, 45, 46, 47};
     for (int t = 0; t < 48; t++)
         pointer_kinds[t] = t % 16 == 1 ? 1 : (t % 16 >= 4 && t % 16 < 8 ? 2 : 0);
     for (int h = 0; h < 48; h++)
@@ -471,6 +509,11 @@ task automatic run_pointer();
     ptr[2] = 0;
     ptr[8] = 508;
     ptr[13] = 781;
+
+    // normal pointer words whose NDF is one bit away from 0110
+    foreach (quiet_heads[i])
+        normal_code[quiet_heads[i]] = i % 4 == 1 ? 4'b1110 : (i % 4 == 2 ? 4'b0100 :
+                                      (i % 4 == 3 ? 4'b0111 : 4'b0110));
     bring_up(pointer_kinds, 1'b0, 1'b0, 1'b0);
     path_sample();
 
@@ -494,6 +537,10 @@ task automatic run_pointer();
                 ci_force[17] = {4'b1001, 2'b00, 10'h3FE};
                 ci_force[20] = {4'b1011, 2'b00, 10'h3FF};
                 schedule(14, EV_WORD, {4'b0110, 2'b00, 10'd600});
+                foreach (quiet_heads[i]) begin
+                    schedule(quiet_heads[i], EV_NDF, (ptr[quiet_heads[i]] + 100 + 7 * quiet_heads[i]) % SPE_BYTES);
+                    count_event(4, quiet_heads[i]);
+                end
             end
             1:
                 schedule(14, EV_WORD, {4'b0110, 2'b00, 10'd600});
@@ -502,6 +549,12 @@ task automatic run_pointer();
                 ndf_code[3] = 4'b1000;
                 schedule(3, EV_NDF, 300);
                 count_event(4, 3);
+
+                // an increment two frames after an NDF is refused
+                foreach (quiet_heads[i]) begin
+                    int h = quiet_heads[i];
+                    schedule(h, EV_WORD, {normal_code[h][3:0], 2'b00, 10'(ptr[h]) ^ 10'h2AA});
+                end
             end
             3: begin
                 ais[10] = 1'b0;
@@ -512,6 +565,13 @@ task automatic run_pointer();
                 count_event(3, 2);
                 schedule(13, EV_INC);
                 count_event(2, 13);
+                schedule(15, EV_DEC);
+                count_event(3, 15);
+
+                // six invalid frames in a row keep NORM
+                foreach (quiet_heads[i])
+                    ptr_force[quiet_heads[i]] = {4'b0000, 2'b00, 10'(ptr[quiet_heads[i]])};
+                ci_force[36] = {4'b1001, 2'b00, 10'h3FE};
             end
             4: begin
                 schedule(3, EV_NDF, 300);
@@ -522,6 +582,16 @@ task automatic run_pointer();
             5: begin
                 ais[1] = 1'b1;
                 schedule(0, EV_WORD, {4'b0110, 2'b00, 10'(ptr[0]) ^ 10'h2AA});
+                schedule(13, EV_WORD, {4'b0110, 2'b00, 10'(ptr[13]) ^ 10'h155});
+
+                // timeslot 7 leaves path 4 before its J1 (row 6) and rejoins after it, so the B3 compare of
+                // path 4 in the next frame is suppressed
+                slot_write(7, 0, 1'b0, 1'b0, 8'h00);
+                b3_unknown[4] = 1'b1;
+            end
+            6: begin
+                slot_write(7, 2, 1'b0, 1'b0, 8'h00);
+                b3_inject(4, 8'h24);
             end
             7: begin
                 restart_pending[9] = 1'b1;
@@ -532,16 +602,37 @@ task automatic run_pointer();
             end
             8: begin
                 ci_force[17] = -1;
+                ci_force[36] = -1;
                 ais[1] = 1'b0;
                 schedule(1, EV_NDF, ptr[1]);
                 ptr_force[9] = -1;
+                foreach (quiet_heads[i]) begin
+                    ptr_force[quiet_heads[i]] = -1;
+                    schedule(quiet_heads[i], EV_INC);
+                    count_event(2, quiet_heads[i]);
+                end
             end
-            9:
+            9: begin
                 for (int h = 0; h < 48; h++)
                     if (tx_head(h) == h && h != 9)
                         b3_inject(h, 8'h03);
-            10:
+                ais[4] = 1'b1;
+                b3_unknown[4] = 1'b1;
+            end
+            10: begin
                 restart_pending[9] = 1'b1;
+                schedule(1, EV_WORD, {4'b0110, 2'b00, 10'(ptr[1]) ^ 10'h2AA});
+                foreach (quiet_heads[i]) begin
+                    int h = quiet_heads[i];
+                    schedule(h, EV_WORD, {normal_code[h][3:0], 2'b00, 10'(ptr[h]) ^ 10'h155});
+                end
+
+                // timeslot 42 joins path 8 for two frames, which restarts paths 42 and 8 but not path 10 in the
+                // same word slot
+                slot_write(42, 2, 1'b0, 1'b0, 8'h00);
+                b3_inject(10, 8'h18);
+                b3_unknown[42] = 1'b1;
+            end
             11: begin
                 schedule(0, EV_INC, 10'h2AA ^ 10'h008 ^ 10'h004);
                 count_event(2, 0);
@@ -550,11 +641,23 @@ task automatic run_pointer();
                 for (int h = 0; h < 48; h++)
                     if (tx_head(h) == h)
                         b3_inject(h, 8'h40);
+                path_check(42);
+                path_check(8);
             end
             12: begin
                 b3_inject(1, 8'h05);
                 b3_inject(9, 8'h11);
                 b3_inject(10, 8'h22);
+                slot_write(42, 0, 1'b0, 1'b0, 8'h00);
+                schedule(42, EV_NDF, ptr[42]);
+                schedule(3, EV_DEC);
+                count_event(3, 3);
+                schedule(11, EV_DEC);
+                count_event(3, 11);
+                foreach (quiet_heads[i]) begin
+                    schedule(quiet_heads[i], EV_DEC);
+                    count_event(3, quiet_heads[i]);
+                end
             end
             default: ;
         endcase
@@ -564,12 +667,17 @@ task automatic run_pointer();
     for (int t = 0; t < 12; t++)
         path_check(t);
     path_check(17);
+    path_check(18);
     path_check(20);
+    path_check(36);
+    path_check(42);
     step_frame();
     wait_quiet();
     snapshot();
+
+    // path 8 had a lone STS-12c member for two frames, which leaves its B3 undefined
     for (int t = 0; t < 48; t++)
-        if (tx_head(t) == t)
+        if (tx_head(t) == t && t != 8)
             counter_check(0, t);
     foreach (counted_heads[i])
         for (int k = 2; k < 5; k++)
@@ -582,6 +690,7 @@ task automatic run_poh();
     for (int h = 0; h < 48; h++) begin
         ptr[h] = (400 + 7 * h) % 783;
         c2[h] = 8'h13;
+        rdi[h] = h % 2 == 0 ? 3'b100 : 3'b000;
     end
     ptr[20] = 10;
     ptr[21] = 300;
@@ -589,37 +698,47 @@ task automatic run_poh();
     ptr[23] = 782;
     c2[2] = 8'h1B;
     c2[3] = 8'h00;
-    for (int h = 20; h < 24; h++)
+
+    // bytes 32 to 61 of these traces have bit 7 set, and the checker stores them at low indices before its
+    // first CR LF
+    for (int h = 20; h < 24; h++) begin
         gen_set_trace(h, $sformatf("REVIEW CASE %0d", h), 64);
+        for (int i = 32; i < 62; i++)
+            trace[h][i] = 8'hC0 | 8'(i);
+    end
     bring_up(all_sts1, 1'b0, 1'b0, 1'b0);
 
     // the checker finds each trace's start at its CR LF, so the four paths end up at indices 3 apart
     for (int h = 20; h < 24; h++)
         trace_index[h] = 52 + 3 * (h - 20);
     line_check = 1'b1;
+
+    // expected C2 differs from the line on most paths; only 24 to 27 carry the member bit, the rest of the
+    // members come from group 0 alone, and 28 to 31 decode no H4
+    for (int t = 0; t < 12; t++)
+        slot_write(t, 0, 1'b0, 1'b0, (t == 2 || t == 3 || t == 8) ? 8'h13 : 8'h16);
+    for (int t = 20; t < 28; t++)
+        slot_write(t, 0, t >= 24, t < 24, 8'h16);
+    group_write(0, 48'hFFFF_00FF_FFFF);
+    group_write(1, 48'h0000_0F00_0000);
     for (int h = 0; h < 48; h++)
         mfi[h] = 14 - (h % 3);
-    for (int t = 0; t < 12; t++)
-        slot_write(t, 0, 1'b0, 1'b0, 8'h13);
-    for (int t = 20; t < 28; t++)
-        slot_write(t, 0, 1'b1, t < 24, 8'h13);
-    group_write(0, 48'h0000_00F0_0000);
-    group_write(1, 48'h0000_0F00_0000);
-    group_write(2, 48'h0000_0FF0_0000);
     for (int h = 20; h < 24; h++)
         expected_trace_write(h, 8);
     note("overhead configured");
 
+    // the last C2 accepted in the run (path 5, 0x1A) has bit 3 set
     for (int frame = 0; frame < 10; frame++) begin
         step_frame();
         note($sformatf("overhead frame %0d", frame));
         rei[0] = 4'(frame == 3 ? 8 : (frame == 4 ? 9 : (frame == 5 ? 15 : frame % 4)));
         rei[21] = 4'(frame % 3);
-        rdi[2] = 3'b100;
-        rdi[3] = frame < 7 ? 3'b010 : 3'b000;
+        rdi[3] = frame < 3 ? 3'b010 : 3'b000;
         c2[8] = frame % 2 == 0 ? 8'h13 : 8'h16;
-        if (frame == 7)
+        if (frame == 3)
             c2[2] = 8'h13;
+        if (frame == 4)
+            c2[5] = 8'h1A;
         if (frame == 6)
             for (int h = 20; h < 24; h++)
                 b3_inject(h, 8'h81);
@@ -638,9 +757,7 @@ task automatic run_poh();
         counter_check(0, h);
         counter_check(1, h);
     end
-    for (int t = 0; t < 12; t++)
-        path_check(t);
-    for (int t = 20; t < 28; t++)
+    for (int t = 0; t < 48; t++)
         path_check(t);
     window_check(WIN_POH_ACCEPTED, 24, 3, "accepted C2");
     window_check(WIN_POH_ACCEPTED, 36, 3, "accepted RDI");
@@ -650,10 +767,13 @@ task automatic run_poh();
         reg_check(WIN_TRACE_RX + 16'(12 * i + 5), 32'hFFFFFFFF, "received trace of the review case");
     for (int i = 0; i < 32; i += 5)
         reg_check(WIN_TRACE_RX + 16'(512 + 12 * i + 5), 32'hFFFFFFFF, "received trace of the review case");
-    for (int h = 20; h < 28; h++)
+    for (int h = 22; h < 30; h++)
         reg_check(WIN_MFRAME + 16'(h), 32'hFFFFFFFF, "multiframe entry");
-    for (int g = 0; g < 3; g++)
+    for (int g = 0; g < 3; g++) begin
         reg_check(REG_DELAY + 16'(g), 32'hFFFFFFFF, "DELAY");
+        check(last_value[16] == (g < 2),
+              $sformatf("DELAY[%0d] %08x, valid only for groups with members", g, last_value));
+    end
     status_check();
 endtask
 

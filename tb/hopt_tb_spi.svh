@@ -55,6 +55,27 @@ task automatic spi_ignored(logic [7:0] command, logic [15:0] addr, logic [31:0] 
     spi_transfer(1'b0, addr, data, unused, bits, 1'b0, command);
 endtask
 
+// a write and 136 more bits, with another write from bit 128 on that the chip must ignore
+task automatic spi_long_write(logic [15:0] addr, logic [31:0] data, logic [15:0] ignored_addr,
+                              logic [31:0] ignored_data);
+    logic [191:0] bits = {8'h02, addr, data, 72'd0, 8'h02, ignored_addr, ignored_data, 8'd0};
+    spi_port.get();
+    spi_cs_n = 1'b0;
+    for (int i = 0; i < 192; i++) begin
+        bit in_bit;
+        spi_bit(bits[191 - i], in_bit);
+        if (i == 55)
+            void'(model_op(OP_WRITE, addr, data, core_seq()));
+        if (in_bit !== 1'b0)
+            check(1'b0, $sformatf("spi_miso high in bit %0d of a long write", i));
+    end
+    #(sck_ns / 2.0);
+    spi_cs_n = 1'b1;
+    #(sck_ns * 1.5);
+    spi_transfers++;
+    spi_port.put();
+endtask
+
 task automatic spi_write(logic [15:0] addr, logic [31:0] data);
     logic [31:0] unused;
     spi_transfer(1'b0, addr, data, unused);
@@ -67,6 +88,13 @@ endtask
 // a write that the model sees at the word where the core takes it
 task automatic reg_write(logic [15:0] addr, logic [31:0] data, bit fuzzy = 1'b0);
     logic [31:0] unused;
+
+    // the monitor can reach the word of the write before the transfer returns, so the exemption is also set
+    // up front, where the 56th bit will land
+    if (fuzzy) begin
+        longint landing = sent_seq + longint'(56.0 * sck_ns / rx_ns);
+        exempt_range(landing - EXEMPT_WORDS, landing + EXEMPT_WORDS);
+    end
     spi_transfer(1'b0, addr, data, unused);
     void'(model_op(OP_WRITE, addr, data, core_seq()));
     if (fuzzy)
