@@ -227,8 +227,10 @@ plus macros.
 The design came out at about twice its first estimate of 33,000 cells: 65,226 logic cells and 13,416 flops at
 ``NUM_GROUPS = 8``, the setting nearest that estimate (runs/first_synthesis.rst). The per-lane queues in front of
 the per-path stores and the pointer state of 48 timeslots make most of the difference. With scan flops and an
-allowance of 18% for the clock tree and repairs, 52% gives a core of 1,128 x 3,916 um and a die of
-1,888 x 4,680 um (runs/first_placement.rst).
+allowance of 18% for the clock tree and repairs, 52% gave a core of 1,128 x 3,916 um and a die of
+1,888 x 4,680 um (runs/first_placement.rst). The same RTL and settings synthesised on the build machine of the
+second pass gave 62,300 logic cells and the same 13,416 flops, and the pad-ring script sized the core to
+1,115.5 x 3,916.1 um in a die of 1,876 x 4,680 um (runs/second_pass.rst).
 
 Data flows west to east across the middle of the die. The middle band, about 1,500 um high, holds the receive
 FIFO against the west edge, the frame, pointer, slot-map and path-context logic in the centre, and the
@@ -238,8 +240,11 @@ in one centred column, and the south block holds the counter and multiframe SRAM
 beside them. SRAMs stay in R0 or MX, because their signal pins are on the Metal2 bottom edge and Metal3 is
 obstructed over the whole macro, and pin edges face each other across logic rows of 120 um, enough for the
 107 registers and hold buffers of each pin edge. A 2-port macro is 703 um wide and needs 30 um of channel on
-each side, so the core must be at least 765 um wide to hold it horizontally. At 1,128 um each 2-port macro
-has about 210 um of channel to either core edge. Halos are 20 um, with soft blockages in the channels.
+each side, so the core must be at least 765 um wide to hold it horizontally. At 1,115.5 um each 2-port macro
+has about 207 um of channel to either core edge. Halos are 20 um. Every wire between the middle band and the
+north or south block passes through these channels, about 1,000 nets beside ``u_ctx_sts1``, so soft blockages
+keep cells out of them over their whole width and global routing keeps every Metal4 track and two thirds of
+Metal2 for the crossing.
 
 Power
 -----
@@ -290,6 +295,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 71194e3. From there an RTL change needs a reason from a report, a review or a
-failing test, and is recorded in ``runs/``. At freeze the design has 65,226 logic cells at ``NUM_GROUPS = 8``,
-and 52% utilization of cells plus macros gives a core of 1,127.5 x 3,916.1 um (4,415,459 um2) inside a die of
-1,888 x 4,680 um (``die_area_um2`` 8,835,840). The sign-off configuration holds the outline to these figures.
+failing test, and is recorded in ``runs/``. At freeze the design had 65,226 logic cells at ``NUM_GROUPS = 8``,
+and 52% utilization of cells plus macros gave a core of 1,127.5 x 3,916.1 um (4,415,459 um2) inside a die of
+1,888 x 4,680 um (``die_area_um2`` 8,835,840). The sign-off configuration holds the outline to these figures as
+ceilings. The second pass on the same RTL synthesised to 62,300 logic cells and built a core of
+1,115.5 x 3,916.1 um (4,368,400 um2) in a die of 1,876 x 4,680 um (8,779,680 um2), inside both ceilings.

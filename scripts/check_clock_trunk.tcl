@@ -84,10 +84,12 @@ foreach nets $levels level {0 1 2} {
             continue
         }
         set cells {}
+        set pins {}
         foreach iterm [$net getITerms] {
             if {[[[$iterm getInst] getMaster] isCore]} {
                 lappend cells [[$iterm getInst] getBBox]
             }
+            lappend pins [$iterm getBBox]
         }
         set narrowest Inf
         set where ""
@@ -114,6 +116,20 @@ foreach nets $levels level {0 1 2} {
                 if {$x_min >= [$box xMin] && $x_max <= [$box xMax] && $y_min >= [$box yMin] && $y_max <= [$box yMax]} {
                     set inside 1
                     break
+                }
+            }
+            # The router reaches a pin with a stub or a jog of two at the pin's own width, which may stand up to a
+            # row's height beyond the cell or lie at a pad's pin. A segment of at most 4 um that comes within 2 um
+            # of a pin of the net is taken as one.
+            set length [expr {max($x_max - $x_min, $y_max - $y_min)}]
+            set near [ord::microns_to_dbu 2.0]
+            if {!$inside && $length <= [ord::microns_to_dbu 4.0]} {
+                foreach box $pins {
+                    if {$x_min <= [$box xMax] + $near && $x_max >= [$box xMin] - $near
+                        && $y_min <= [$box yMax] + $near && $y_max >= [$box yMin] - $near} {
+                        set inside 1
+                        break
+                    }
                 }
             }
             if {$inside} {
