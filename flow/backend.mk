@@ -11,6 +11,9 @@ export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
     -distance_between_buffers 400 -buf_list {$(CTS_BUFFERS)} -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none
 
+# The ECO stage reads the routed database's parasitics from here
+export ECO_SPEF = $(BACKEND)/5_3_route.spef
+
 # Hold is repaired to this margin at the fast corner, setup at the slow corner to none
 export HOLD_MARGIN = 0.04
 
@@ -27,12 +30,12 @@ BACKEND_SHARED = $(BACKEND_SETTINGS) flow/backend_open.tcl flow/report.tcl flow/
 define backend_stage
 	@mkdir -p $(BACKEND)/logs
 	STAGE_INPUT=$(BACKEND)/$(2).odb STAGE_OUTPUT=$(BACKEND)/$(1).odb BACKEND=$(BACKEND) $(STAGE) $(BACKEND)/$(1).odb \
-	    "flow/$(3) $(BACKEND_SHARED) $(BACKEND)/$(2).odb" \
+	    "flow/$(3) $(BACKEND_SHARED) $(BACKEND)/$(2).odb $(4)" \
 	    taskset -c $(BACKEND_CPUS) \
 	    openroad -no_init -exit -threads $(BACKEND_CORES) -log $(BACKEND)/logs/$(1).log flow/$(3)
 endef
 
-.PHONY: cts route gds
+.PHONY: cts route eco gds
 
 cts: place
 	@mkdir -p $(BACKEND)
@@ -45,6 +48,14 @@ route: cts
 	$(call backend_stage,5_1_global_route,4_cts,global_route.tcl)
 	$(call backend_stage,5_2_detail_route,5_1_global_route,detail_route.tcl)
 	$(call backend_stage,5_3_route,5_2_detail_route,route_finish.tcl)
+
+# Timing ECO on the routed database, not yet part of the path to GDS: its first run broke the clock trunk's
+# wide-rule nets in detailed routing (runs/second_pass.rst)
+eco: route
+	$(STAGE) $(BACKEND)/5_3_route.spef "flow/extract.tcl $(BACKEND_SHARED) $(BACKEND)/5_3_route.odb" \
+	    sh -c 'STAGE_INPUT=$(BACKEND)/5_3_route.odb SPEF_OUTPUT=$(BACKEND)/5_3_route.spef taskset -c $(BACKEND_CPUS) \
+	        openroad -no_init -exit -threads $(BACKEND_CORES) -log $(BACKEND)/logs/5_3_extract.log flow/extract.tcl'
+	$(call backend_stage,5_4_eco,5_3_route,eco.tcl,$(BACKEND)/5_3_route.spef)
 
 # Layout stream
 # The seal ring generator takes the die's height as its width. Fill goes into the stream alone: GatPoly in tiles

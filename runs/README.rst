@@ -62,3 +62,30 @@ this table give the cause and the fix.
      - 105,665 markers after iteration 0, 70,449 after iteration 1
      - 1,550,586
      - first_route.rst
+   * - second pass, placement
+     - 71194e3
+     - detailed placement
+     - +0.029 / 0
+     - not run
+     - not run
+     - not run
+     - not read
+     - second_pass.rst
+   * - second pass, global route
+     - 71194e3
+     - global route, two repair rounds
+     - -0.065 / -0.065
+     - +0.040
+     - 0
+     - not run
+     - 1,532,165
+     - second_pass.rst
+   * - second pass, detailed route
+     - 71194e3
+     - detailed route, antenna repair, fill cells
+     - -2.230 / -28.6 extracted
+     - -0.043 extracted
+     - 0
+     - 0 markers after 30 iterations
+     - 1,532,165 before antenna diodes
+     - second_pass.rst

@@ -1,0 +1,90 @@
+# Timing ECO on the routed database, with extracted parasitics for each corner
+source flow/backend_open.tcl
+source flow/route_layers.tcl
+
+# Parasitics
+# They come from an extraction in a session of its own, since extract_parasitics alters the routed wires of the
+# session that runs it, and the router then stops on them (DRT-1010).
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+report_slack eco_before
+
+# Repair
+# Fill cells leave first so that new and resized cells find room. Cells that were there keep their place and
+# only new or resized ones are legalised; every net whose pins moved or changed is routed again.
+remove_fillers
+# Each instance's place, master and the net on each pin, to find every net that the repairs touch
+proc footprint {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [$inst getLocation] [[$inst getMaster] getName] $pins]
+}
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [footprint $inst]
+}
+# Detailed routes came out longer than the global routes on a few nets of the register block and the slot map,
+# whose small drivers then met 0.2 to 0.3 pF with slews over 2 ns (setup -2.23 ns at the slow corner, where
+# the global routes had -0.065 ns). Repair starts with slew and capacitance. Sign-off's slow corner has about
+# 11% more wire RC than this extraction, so setup is repaired to a margin.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.15 -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]
+        && [lindex [dict get $before [$inst getName]] 1] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [footprint $inst]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+puts "ECO: [dict size $touched] nets rerouted"
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+detailed_route -verbose 1 -output_drc $::env(BACKEND)/5_4_eco_drc.rpt
+
+# Antennas and fill again
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas $::env(ANTENNA_CELL) -ratio_margin 30
+    detailed_route -verbose 1 -output_drc $::env(BACKEND)/5_4_eco_drc.rpt
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# The database is written before extraction, which drops the router's patches.
+write_db $::env(STAGE_OUTPUT)
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(BACKEND)/5_4_eco_after.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(BACKEND)/5_4_eco_after.spef
+}
+report_slack eco_after
+report_cells eco_after
