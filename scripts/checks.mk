@@ -12,7 +12,7 @@ CHECK_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 .PHONY: checks checks-fail check-four-state check-four-state-rtl check-four-state-fails check-utilization \
     check-utilization-fails check-clock-trunk check-clock-trunk-fails check-em check-em-fails supply-maps \
-    check-scan check-scan-fails
+    check-scan check-scan-fails routed-picture
 
 checks: check-four-state check-utilization check-clock-trunk check-em check-scan
 
@@ -95,7 +95,7 @@ check-scan-fails:
 	    > $(CHECKS_BUILD)/cases/bad_scan.log 2>&1
 	grep "^Scan shift: FAIL (1 of 16 chains wrong" $(CHECKS_BUILD)/cases/bad_scan.log
 
-# Picture of the placed chip for the README (runs/placed.png)
+# Pictures of the placed and the routed chip for the README (runs/placed.png, runs/routed.png)
 LAYOUT_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 layout-picture: place
@@ -105,3 +105,7 @@ layout-picture: place
 	openroad -no_init -exit $(CHECKS_BUILD)/write_placed_def.tcl > $(CHECKS_BUILD)/write_placed_def.log
 	klayout -zz -r scripts/layout_picture.py -rd input=$(CHECKS_BUILD)/placed.def -rd output=runs/placed.png \
 	    -rd lefs="$(LAYOUT_LEFS)" -rd width=240
+
+routed-picture:
+	klayout -zz -r scripts/layout_picture.py -rd input=$(BACKEND)/6_final.def -rd output=runs/routed.png \
+	    -rd lefs="$(LAYOUT_LEFS)" -rd width=480

@@ -8,60 +8,63 @@ counters) and passes the bytes through unchanged to a second 32-bit bus with per
 reaches it over SPI. The core runs at 115 MHz in IHP SG13G2, as one flat chip `hopt_chip` with 98 pads and
 eleven SRAMs.
 
-<img src="runs/placed.png" width="160" alt="placed hopt_chip"> 
+<img src="runs/routed.png" width="200" alt="routed hopt_chip">
 
-The placed chip (runs/placed.png, from `make layout-picture`): receive pads on the west, transmit pads on the
-east, trace and overhead SRAMs in the north column, counter and multiframe SRAMs in the south, the two context
-SRAMs bounding the middle band.
+The routed chip (runs/routed.png, from the second pass): receive pads on the west, transmit pads on the east,
+trace and overhead SRAMs in the north column, counter and multiframe SRAMs in the south, the two context SRAMs
+bounding the middle band, and the free strips beside them that carry the wires between the blocks.
 
 ## Targets and results
 
-Figures from the RTL frozen at commit 71194e3, or from the run named, which `runs/` records.
+Figures come from the RTL frozen at commit 71194e3 and the flow of commit 403d68a, or from the run named,
+which `runs/` records. "Sign-off" means `signoff run signoff/hopt_chip.toml` on the second-pass layout
+(`runs/signoff.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | one word per core cycle | `FIGURE peak_words_per_kcycle 1000` | bench `test=rate`, commit 71194e3 |
-| core latency | constant, at most 10 cycles | 4 cycles, constant | `make core-test`, commit 4e08b96 |
-| size | about 33,000 cells planned | 65,226 logic cells, 13,416 flops at `NUM_GROUPS = 8` | `runs/first_synthesis.rst`, commit 4e08b96 |
-| core utilization | 52% of cells plus macros | 49.2% placed, core 1,128 x 3,916 um, die 1,888 x 4,680 um | `runs/first_placement.rst`, commit 4e08b96 |
-| `clk` at 115 MHz, slow corner | WNS >= -0.43 ns placed, >= 0 at sign-off | -0.005 ns placed, +0.002 ns at the start of detailed routing | `runs/first_placement.rst`, `runs/first_pass.rst` |
-| line clocks at 77.76 MHz | WNS >= -0.64 ns placed, >= 0 at sign-off | +3.4 ns (`rx_clk`), +4.8 ns (`tx_clk`) placed | `runs/first_placement.rst` |
-| hold, fast corner | >= 0 | +0.014 ns at the start of detailed routing | `runs/first_pass.rst` |
-| global-route overflow | none | 0 | `runs/first_pass.rst` |
-| bench | every run passes | 7 runs, 12 of 12 items | CI, commit 71194e3 |
-| coverage | 90% of lines and branches | 99.0% lines, 97.0% branches | signoff coverage, commit 4e08b96 |
-| mutants | 85% of 30, 70% of 20 in control | 53% (16 of 30), 65% (13 of 20) | CI, commit 71194e3 |
-| scan | 16 chains through the line-bus pads | 14 chains of 900 to 912 flops on `clk`, 587 on `rx_clk`, 73 on `tx_clk`; shift passes on the placed netlist | `make check-scan` on the placed netlist |
-| IR drop | 1.6% at workload power | not measured yet | |
-| electromigration | half the LEF's DC limits at 1.25 times | not measured yet | |
-| DRC, LVS | clean | not run yet | |
+| throughput | one word per core cycle | `FIGURE peak_words_per_kcycle 1000` | sign-off bench |
+| core latency | constant, at most 10 cycles | 4 cycles, constant | `make core-test` |
+| size | about 33,000 cells planned | 62,300 logic cells, 13,416 flops at `NUM_GROUPS = 8` | `runs/second_pass.rst` |
+| core utilization | 52% of cells plus macros | 52.5% routed; core 1,115.5 x 3,916.1 um, die 1,876 x 4,680 um | `make check-utilization` on the second-pass layout |
+| `clk` at 115 MHz, slow corner | WNS >= 0 at sign-off | -3.20 ns, 502 endpoints (TNS -196 ns) | sign-off |
+| line clocks at 77.76 MHz | WNS >= 0 | +3.68 ns (`rx_clk`), +4.99 ns (`tx_clk`), +3.05 ns (transmit bus at its pins) | sign-off |
+| hold, fast corner | >= 0 | -0.010 ns on 4 endpoints; `tx_data` against `tx_clk_out` -0.028 ns on 12 ports | sign-off |
+| global-route overflow | none | 0 | `runs/second_pass.rst` |
+| routing | clean, no open | router: 0 markers after 30 iterations, antenna clean; sign-off: 8 trunk nets open, 84 ports above Metal5 | `runs/second_pass.rst`, sign-off |
+| bench | every run passes | 7 runs, 12 of 12 items | sign-off |
+| coverage | 90% of lines and branches | 99.1% lines, 97.6% branches | sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20) | sign-off |
+| scan | 16 chains through the line-bus pads, shift at 25 MHz | 14 chains of 900 to 912 flops on `clk`, 587 on `rx_clk`, 73 on `tx_clk`; shift passes on the final netlist | `make check-scan` |
+| IR drop | 1.6% at workload power | 0.56% (VDD), 0.47% (VSS) at 127 mW | sign-off |
+| electromigration | half the LEF's DC limits at 1.25 times | 27 Metal1 follow-pins over, worst 148.6% | `make check-em` |
+| DRC, LVS | clean | running at the time of writing | sign-off |
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 71194e3 (see doc/plan.rst). The specification,
-the reference model, the full RTL, the chip bench and the flow through placement are in place, and CI runs
-`signoff run --only lock,design,bench,mutants,coverage`, the flow through placement with its floorplan
-check, the early sign-off run on the placed database, and each of our own checks on a bad input.
+The design is **not signed off**. The RTL is frozen at commit 71194e3 (see doc/plan.rst). The second pass took
+it through synthesis, placement, clock trees, routing, antenna repair, fill, seal ring and GDS, and a full
+sign-off run judged that layout. What failed stands in `signoff/pending` with its figure.
 
-Closed: bench, coverage, placed timing at 115 MHz, the floorplan and scan targets at placement, zero overflow
-at global route.
+Closed: the function checks (bench, coverage, mutants, gate simulation, equivalence, RTL match, structure,
+crossings), placement, macros, grid, antenna, constraints, and our own checks of four-state start-up,
+utilization, clock-trunk width, scan shift and core latency.
 
-Open, each with its figure in `signoff/pending` or in `runs/`:
+Open:
 
-- The mutant score is below both bars (16 of 30 and 13 of 20); the survivors need sharper bench checks.
-- The first back-end pass (clock trees, routing) was built on the RTL one commit before the freeze and had
-  not reached a routed database, fill, seal ring and GDS when these figures were taken, so `make signoff` has
-  not completed once and the checks that need a routed layout (timing with extracted parasitics, routing,
-  antenna, power, IR, DRC, LVS, equivalence, gate simulation) have no result yet.
-- Detailed routing of the first pass was stopped after two iterations with 70,449 markers. Part of the cause is
-  known: the two mirrored 1-port 256x32 macros (118.78 um high, no multiple of the 0.42 um track pitch) put
-  166 signal pins between tracks, and moving them down by 0.16 um puts the pins on a track
-  (`runs/first_route.rst`).
-- `clk` insertion at the slow corner is about 3.5 ns against the planned 2.2 ns. The transmit bus met its
-  budget against `tx_clk_out` only in a one-corner check on the global-route database (+2.77 ns setup,
-  +0.12 ns hold), not yet at sign-off.
-- Global routing needed lighter capacity reductions (0.1 and 0.2 on Metal2 and Metal3) because 872 nets cross
-  between the middle band and the north block in the two 212 um strips beside `u_ctx_sts1`.
+- Setup at the slow corner misses by up to 3.2 ns on long nets with small drivers, which detailed routing made
+  longer than the global routes had estimated (-0.065 ns before detailed routing). Slew and capacitance fail on
+  the same nets, and 120 clock pins behind the slot-map clock gates have slews up to 580 ps at typical.
+- The timing ECO on the routed database (`make eco`) repaired most of it by its own estimate, but broke the
+  clock trunk's wide-rule nets in routing, so it is kept out of the path to GDS until those nets are held out.
+- Eight nets of the `clk` trunk with the double-width rule are open at their Metal1 pin access, although
+  detailed routing reported no marker. The same nets have only partial parasitics in sign-off's extraction.
+- The 84 ports lie on the bond pads' TopMetal2, which the routing check counts as signal above Metal5, and the
+  clk pad's net touches the pad's obstruction at its pin.
+- Hold misses of 10 ps inside the core and 28 ps on the transmit bus against `tx_clk_out`, and shift-mode hold
+  misses on the scan inputs at the slow and typical corners.
+- Electromigration: 27 Metal1 follow-pins in the middle band carry up to 148.6% of half the LEF limit at
+  1.25 times the workload. IR drop is within its limit (0.56%).
+- The bench has known weaknesses, listed in `signoff/pending` as `bench-*` rows.
 - The design is about twice the planned 33,000 cells at the smallest allowed `NUM_GROUPS`.
 
 ## Building
@@ -76,10 +79,15 @@ sign-off tool and does not carry.
 | `.ci/run` | the test command: `make ci` |
 | `make ci` | lock, design and bench checks with mutants, the flow through placement, the floorplan check and its failing case, and the early sign-off run |
 | `make place` | synthesis, pad ring, floorplan, scan, power grid and placement in `build/flow/` |
-| `make gds` | clock trees, routing, fill, seal ring and GDS in `build/backend/` |
+| `make gds` | clock trees, routing, antenna repair, fill, seal ring and GDS in `build/backend/` |
+| `make eco` | timing ECO on the routed database (`flow/eco.tcl`), not yet part of `make gds` |
+| `make checks` | our own checks on the final database and netlist; `make supply-maps` draws the IR and EM maps after it |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff` and the project's own checks |
 
-`build/` may be a link to a cache folder. Each stage saves a database and reruns only when the content of
+The stages of the second pass took about 10 minutes for synthesis, 12 for placement, 10 for the clock trees and
+global routing, 84 for detailed routing, 32 for antenna repair and fill and 12 for the GDS, on 8 threads, and the
+sign-off run over an hour (`runs/signoff.rst`). They ran stage by stage, so `make signoff` has not yet been timed
+from a clean checkout in one go. `build/` may be a link to a cache folder. Each stage saves a database and reruns only when the content of
 its inputs changes.
 
 ## Layout of the repository
