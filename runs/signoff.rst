@@ -15,7 +15,7 @@ Verdict
      - result
      - figure or first failure
    * - lock, design, size, structure, crossings, equiv, placement, bench, antenna, grid, corners, coverage,
-       exceptions, constrained, sdc, gatesim, macros, ir
+       exceptions, constrained, sdc, gatesim, macros, ir, rtl, mutants
      - pass
      -
    * - electrical
@@ -33,8 +33,9 @@ Verdict
    * - routing
      - fail
      - 8 trunk nets open, 84 ports above Metal5, 3 shorts at the clk pad
-   * - drc, lvs, power, rtl, mutants, goals, record
-     - still running when this record was written
+   * - drc, lvs, power, goals, record
+     - still running when this record was written (KLayout's DRC decks and Magic's extraction had run for
+       over an hour)
 
 Timing
 ------
@@ -110,7 +111,7 @@ pin at Metal5 or below.
 Power, IR drop and electromigration
 -----------------------------------
 
-The workload run gives 127 mW. The static drop at that power is 0.56% on VDD (6.66 mV) and 0.47% on VSS
+The IR analysis reports 127 mW of total power from the workload run. The static drop at that power is 0.56% on VDD (6.66 mV) and 0.47% on VSS
 (5.69 mV), within the 1.6% limit. ``make check-em`` on sign-off's currents at 1.25 times the workload
 finds 27 of 133,000 grid shapes over half the technology LEF's DC limit, all Metal1 follow-pins in the middle
 band (worst 148.6% on VSS, 119.9% on VDD). Every via and every upper layer stays under 22%.

@@ -37,7 +37,7 @@ which `runs/` records. "Sign-off" means `signoff run signoff/hopt_chip.toml` on 
 | scan | 16 chains through the line-bus pads, shift at 25 MHz | 14 chains of 900 to 912 flops on `clk`, 587 on `rx_clk`, 73 on `tx_clk`; shift passes on the final netlist | `make check-scan` |
 | IR drop | 1.6% at workload power | 0.56% (VDD), 0.47% (VSS) at 127 mW | sign-off |
 | electromigration | half the LEF's DC limits at 1.25 times | 27 Metal1 follow-pins over, worst 148.6% | `make check-em` |
-| DRC, LVS | clean | running at the time of writing | sign-off |
+| DRC, LVS | clean | not finished in the first sign-off run (over an hour each) | sign-off |
 
 ## Status
 
