@@ -251,9 +251,9 @@ Power
 
 Core supply enters through two VDD and two VSS pads at mid-length of each of the west and east edges. The core
 ring is TopMetal1 and TopMetal2, 20 um per net. Current flows north and south from mid-length, so the
-vertical TopMetal1 straps carry it: VDD and VSS 10 um wide at 80 um pitch per net. Horizontal TopMetal2
-straps, 10 um at 150 um pitch, spread the pad current across the core. Metal1 follow-pins join TopMetal1
-through via stacks. Metal5 carries supply only over the SRAMs, as a macro grid from their Metal4 pins to
+vertical TopMetal1 straps carry it: VDD and VSS 10 um wide at 80 um pitch per net in the plan, built as 5 um
+at 40 um pitch since the third pass (below). Horizontal TopMetal2 straps, 10 um at 150 um pitch, spread the
+pad current across the core. Metal1 follow-pins join TopMetal1 through via stacks. Metal5 carries supply only over the SRAMs, as a macro grid from their Metal4 pins to
 TopMetal1, so the logic keeps all of Metal5 for signals.
 
 The IR limit is 1.6% of 1.2 V at workload power, 19.2 mV, which is 2% (24 mV) at 1.25 times that power. A
@@ -268,6 +268,12 @@ Metal1 0.5 mA/um, Metal2 to Metal5 1 mA/um, Via1 to Via4 0.2 mA per cut, TopVia1
 TopVia2 5 mA and TopMetal2 at half its stated limit. A strap half at 3.7 mA needs 0.5 um of TopMetal1. The
 narrowest places are the via stacks under the straps and the SRAM grids: a context SRAM at full rate draws
 about 7 mA at 1.25 times, so its macro grid needs at least 8 um of Metal5 and 40 Via4 cuts per net.
+
+The first sign-off run (runs/signoff.rst) found the Metal1 follow-pins, not the straps or vias, over the limit:
+27 follow-pins of the middle band, where the transmit FIFO's registers stand densest, at up to 148.6% of half
+the LEF limit, with the via stacks 80 um apart on each net. The current in a follow-pin grows with the distance
+to its next via stack, so the TopMetal1 straps became 5 um wide at 40 um pitch per net: the same TopMetal1
+area and the same share of Metal2 to Metal5 under the via stacks, with the stacks half as far apart.
 
 Test
 ----

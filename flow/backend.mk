@@ -11,8 +11,8 @@ export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
     -distance_between_buffers 400 -buf_list {$(CTS_BUFFERS)} -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none
 
-# The ECO stage reads the routed database's parasitics from here
-export ECO_SPEF = $(BACKEND)/5_3_route.spef
+# The ECO stage reads the routed database's parasitics for each corner from here
+export ECO_SPEF = $(BACKEND)/5_3_route_CORNER.spef
 
 # Hold is repaired to this margin at the fast corner, setup at the slow corner to none
 export HOLD_MARGIN = 0.04
@@ -24,7 +24,7 @@ export ANTENNA_CELL = sg13g2_antennanp
 # The settings above go into a file of their own, so that a stage reruns when they change and not when a
 # recipe of this file does.
 BACKEND_SETTINGS = $(BACKEND)/settings.txt
-BACKEND_SHARED = $(BACKEND_SETTINGS) flow/backend_open.tcl flow/report.tcl flow/route_layers.tcl flow/config.mk flow/open.tcl flow/make_tracks.tcl $(SDC_FILES)
+BACKEND_SHARED = $(BACKEND_SETTINGS) flow/backend_open.tcl flow/report.tcl flow/route_layers.tcl flow/config.mk flow/open.tcl flow/layer_rc.tcl flow/make_tracks.tcl $(SDC_FILES)
 
 # One OpenROAD stage of the back end: reads $(BACKEND)/INPUT.odb, runs flow/SCRIPT and writes $(BACKEND)/OUTPUT.odb
 define backend_stage
@@ -49,8 +49,7 @@ route: cts
 	$(call backend_stage,5_2_detail_route,5_1_global_route,detail_route.tcl)
 	$(call backend_stage,5_3_route,5_2_detail_route,route_finish.tcl)
 
-# Timing ECO on the routed database, not yet part of the path to GDS: its first run broke the clock trunk's
-# wide-rule nets in detailed routing (runs/second_pass.rst)
+# Timing ECO on the routed database, from its extracted parasitics
 eco: route
 	$(STAGE) $(BACKEND)/5_3_route.spef "flow/extract.tcl $(BACKEND_SHARED) $(BACKEND)/5_3_route.odb" \
 	    sh -c 'STAGE_INPUT=$(BACKEND)/5_3_route.odb SPEF_OUTPUT=$(BACKEND)/5_3_route.spef taskset -c $(BACKEND_CPUS) \
@@ -66,8 +65,8 @@ KIT_KLAYOUT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
 KLAYOUT = taskset -c $(BACKEND_CPUS) klayout
 STREAM_GDS = $(GDS_FILES)
 
-gds: route
-	$(call backend_stage,6_final,5_3_route,finish.tcl)
+gds: eco
+	$(call backend_stage,6_final,5_4_eco,finish.tcl,flow/pad_ports.tcl)
 	$(STAGE) $(BACKEND)/6_forwarded_clock.log "$(BACKEND)/6_final.odb flow/forwarded_clock.tcl" sh -c '\
 	    for corner in slow fast; do \
 	        CORNERS=$$corner STAGE_INPUT=$(BACKEND)/6_final.odb SPEF_FILE=$(BACKEND)/6_final.spef \

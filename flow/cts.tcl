@@ -133,6 +133,88 @@ foreach pad {u_pad_rx_clk u_pad_tx_clk} {
 }
 clock_tree_synthesis -clk_nets [join $clock_nets " "] {*}$::env(CTS_ARGS)
 
+# Leaf clusters
+# The tree builder gives a gated clock of a dozen registers two leaf nets however far apart the registers lie:
+# the slot map's settings registers spread over up to 400 x 800 um, and their clock pins saw up to 580 ps of
+# slew at the typical corner (runs/signoff.rst). The clock pins of a leaf net whose driver and loads span more
+# than 150 um go in clusters of at most 8 within 60 um of the one farthest from the driver, each behind a buffer
+# at its centre.
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc split_leaf {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ni $::env(CTS_BUFFERS)} {
+            dict set sinks $iterm [pin_centre $iterm]
+        }
+    }
+    if {[dict size $sinks] < 2 || [dict size $sinks] != [llength [$net getITerms]] - 1} {
+        return 0
+    }
+    set origin [pin_centre $driver]
+    set xs [concat [lindex $origin 0] [lmap {iterm xy} $sinks {lindex $xy 0}]]
+    set ys [concat [lindex $origin 1] [lmap {iterm xy} $sinks {lindex $xy 1}]]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= 150} {
+        return 0
+    }
+    set sta_pins {}
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        dict set sta_pins [sta::sta_to_db_pin $pin] $pin
+    }
+    set added 0
+    while {[dict size $sinks]} {
+        set far ""
+        dict for {iterm xy} $sinks {
+            if {$far eq "" || [distance $xy $origin] > [distance [dict get $sinks $far] $origin]} {
+                set far $iterm
+            }
+        }
+        set near {}
+        dict for {iterm xy} $sinks {
+            set gap [distance $xy [dict get $sinks $far]]
+            if {$gap <= 60} {
+                lappend near [list $gap $iterm]
+            }
+        }
+        set cluster [lmap pair [lrange [lsort -real -index 0 $near] 0 7] {lindex $pair 1}]
+        set centre [list 0 0]
+        foreach iterm $cluster {
+            lassign [dict get $sinks $iterm] x y
+            set centre [list [expr {[lindex $centre 0] + $x / [llength $cluster]}] [expr {[lindex $centre 1] + $y / [llength $cluster]}]]
+            dict unset sinks $iterm
+        }
+        # The last cluster stays on the driver when it lies beside it.
+        if {![dict size $sinks] && [distance $centre $origin] <= 60} {
+            break
+        }
+        set pins [lmap iterm $cluster {dict get $sta_pins $iterm}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $pins -location $centre -buffer_name clkleaf
+        incr added
+    }
+    return $added
+}
+set leaf_nets {}
+foreach pin [all_registers -clock_pins] {
+    dict set leaf_nets [[sta::sta_to_db_pin $pin] getNet] 1
+}
+set leaf_buffers 0
+foreach net [dict keys $leaf_nets] {
+    if {$net ne "NULL"} {
+        incr leaf_buffers [split_leaf $net]
+    }
+}
+puts "Leaf clusters: $leaf_buffers buffers on clock nets whose driver and registers span more than 150 um"
+
 # Trunk width
 # Clock wires are twice the minimum width and spacing from the pad down the trunk to the centre's net, and on
 # the nets of the two buffer levels below it.

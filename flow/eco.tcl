@@ -5,10 +5,26 @@ source flow/route_layers.tcl
 # Parasitics
 # They come from an extraction in a session of its own, since extract_parasitics alters the routed wires of the
 # session that runs it, and the router then stops on them (DRT-1010).
+# Nets that the repairs make or change have no extracted parasitics, so they are estimated from placement with
+# the flow's fitted wire parasitics; the rest keep the extraction of their corner.
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_SPEF)
+    read_spef -corner $corner [string map [list CORNER $corner] $::env(ECO_SPEF)]
 }
 report_slack eco_before
+
+# The clock trunk's wide-rule nets and their buffers stay as they are: the repairs leave clock nets alone, and
+# these are routed again whole below.
+set held {}
+foreach net [wide_rule_nets] {
+    lappend held $net
+    foreach iterm [$net getITerms] {
+        lappend held [$iterm getInst]
+    }
+}
+foreach object $held {
+    $object setDoNotTouch 1
+}
 
 # Repair
 # Fill cells leave first so that new and resized cells find room. Cells that were there keep their place and
@@ -27,13 +43,11 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [footprint $inst]
 }
-# Detailed routes came out longer than the global routes on a few nets of the register block and the slot map,
-# whose small drivers then met 0.2 to 0.3 pF with slews over 2 ns (setup -2.23 ns at the slow corner, where
-# the global routes had -0.065 ns). Repair starts with slew and capacitance. Sign-off's slow corner has about
-# 11% more wire RC than this extraction, so setup is repaired to a margin.
+# Repair starts with slew and capacitance; setup is repaired to a margin for what differs between this
+# extraction and sign-off's, and hold last.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.15 -skip_last_gasp
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set locked {}
 foreach inst [$block getInsts] {
@@ -46,6 +60,10 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+
+foreach object $held {
+    $object setDoNotTouch 0
 }
 
 set touched {}
@@ -67,12 +85,12 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental
-detailed_route -verbose 1 -output_drc $::env(BACKEND)/5_4_eco_drc.rpt
+route_again -verbose 1 -output_drc $::env(BACKEND)/5_4_eco_drc.rpt
 
 # Antennas and fill again
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     repair_antennas $::env(ANTENNA_CELL) -ratio_margin 30
-    detailed_route -verbose 1 -output_drc $::env(BACKEND)/5_4_eco_drc.rpt
+    route_again -verbose 1 -output_drc $::env(BACKEND)/5_4_eco_drc.rpt
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

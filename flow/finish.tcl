@@ -1,6 +1,11 @@
 # Final database, DEF and netlist of the routed layout, then its timing on extracted parasitics
 source flow/backend_open.tcl
 
+# Ports
+# Signals keep to Metal5 and below, so each signal port lies on its pad cell's pad pin at Metal5, at the cell's
+# outer edge under the bond pad, and not on the bond pad's TopMetal2. Supply ports stay on the bond pads.
+source flow/pad_ports.tcl
+
 # Views
 # The database and the DEF are written before extraction, which drops the router's patches.
 write_db $::env(STAGE_OUTPUT)

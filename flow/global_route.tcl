@@ -21,7 +21,8 @@ estimate_parasitics -global_routing
 report_slack route_before_repair
 
 # Electrical and timing repair
-repair_design
+# Slew and capacitance keep a tenth of their limits in hand for what detailed routing adds to the global routes.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0
 for {set pass 1} {$pass <= 4} {incr pass} {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -34,3 +34,4 @@ foreach query $queries {
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl

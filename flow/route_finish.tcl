@@ -8,7 +8,7 @@ set route_options [list -verbose 1 -output_drc $::env(BACKEND)/5_3_route_drc.rpt
 # Each repair reroutes the changed nets, so it runs until the router's check is clean or three rounds have passed.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     repair_antennas $::env(ANTENNA_CELL) -ratio_margin 30
-    detailed_route {*}$route_options
+    route_again {*}$route_options
 }
 check_antennas -report_file $::env(BACKEND)/5_3_antennas.rpt
 

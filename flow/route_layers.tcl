@@ -11,3 +11,27 @@ set_global_routing_layer_adjustment Metal2 0.35
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.1
+
+# Nets of the clock trunk with the double-width rule
+proc wide_rule_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Detailed routing of a routed database after a change
+# Where the router rips up part of a wide-rule net to mend a marker nearby, it writes the net back with pieces
+# missing and reports no marker: in the second pass the antenna rounds left eight trunk nets open. The wide-rule
+# nets therefore lose their wires first and are routed whole, as in the first detailed route.
+proc route_again {args} {
+    foreach net [wide_rule_nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route {*}$args
+}
