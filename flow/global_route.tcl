@@ -10,7 +10,9 @@ foreach net [$block getNets] {
         lappend wide_nets $net
     }
 }
-global_route -congestion_iterations 30 -congestion_report_file $::env(BACKEND)/congestion.rpt -verbose
+# The third pass's placement left 46 overflows after 30 congestion iterations, all in gcells over the edges of
+# u_ctx_sts1, on nets that cross that SRAM north to south; more iterations let the router take them round it.
+global_route -congestion_iterations 60 -congestion_report_file $::env(BACKEND)/congestion.rpt -verbose
 foreach net $wide_nets {
     if {[$net getNonDefaultRule] eq "NULL"} {
         error "global routing dropped the wide rule of clock net [$net getName]"
