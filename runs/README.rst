@@ -89,3 +89,30 @@ this table give the cause and the fix.
      - 0 markers after 30 iterations
      - 1,532,165 before antenna diodes
      - second_pass.rst
+   * - ``make signoff`` from a clean checkout of 781c3c8
+     - 71194e3
+     - GDS and sign-off, in one go
+     - -3.200 / -196.2 at sign-off
+     - -0.010 at sign-off
+     - 0
+     - not finished after 2.5 hours; 1,129 markers in the finished decks
+     - same as the second pass
+     - clean_signoff.rst
+   * - third pass, clock trees
+     - 71194e3
+     - clock-tree synthesis
+     - -0.398 / -2.967
+     - -0.054
+     - not run
+     - not run
+     - not read
+     - third_pass.rst
+   * - third pass, global route
+     - 71194e3
+     - global route, two repair rounds
+     - +0.003 / 0
+     - -0.108
+     - 0 after 44 congestion iterations
+     - not run
+     - 1,563,198
+     - third_pass.rst

@@ -1,0 +1,99 @@
+Third pass: the flow's estimates, trunk routing, ports and supply straps
+========================================================================
+
+This pass took the frozen RTL (commit 71194e3, synthesis unchanged) through the flow of commits daaaea6 and
+a505f00, stage by stage with ``make gds`` at 8 threads in the working build folder. It answers the first
+sign-off run (runs/signoff.rst): timing that the flow saw met and sign-off saw 3.2 ns short, trunk nets open,
+ports above Metal5, slow clock pins behind the slot map's gates, shift-mode hold on the scan inputs and the
+Metal1 follow-pins' current. The pass had reached detailed routing when this record was written; its layout
+has not been to sign-off yet. Timing figures are the flow's own (both corners in one session, 5% derate,
+uncertainty, propagated clocks after the tree, parasitics estimated from placement or from the global routes
+with the fitted values of runs/layer_rc.rst).
+
+Changes and what each rests on
+------------------------------
+
+- Wire parasitics (``flow/layer_rc.tcl``): fitted to sign-off's extraction of the second-pass layout,
+  runs/layer_rc.rst.
+- Trunk routing: every incremental detailed route first removes the wires of the wide-rule nets and routes them
+  whole (``route_again`` in ``flow/route_layers.tcl``). In the second pass the antenna rounds wrote eight trunk
+  nets back with long Metal3 and Metal4 pieces missing (``clknet_0_u_core/net41908_regs`` had its Metal3 run
+  from x = 852 to 936 um and its Metal4 run from y = 2,058 to 2,318 um in the detailed route's database and not
+  after the antenna rounds) and dropped the taper at the clk pad's pin, which made the three Metal2 shorts.
+  Applied to the second pass's routed database (wide-rule nets destroyed, detailed route, 6 minutes, 0 markers),
+  with the port move below, sign-off's routing check passed every item (``signoff run --only routing`` on that
+  database; opens, shorts, rules and ``top_layer``); only the pending row for routing then stood with nothing
+  under it.
+- Ports (``flow/pad_ports.tcl``, in ``flow/finish.tcl``): each of the 84 signal ports is drawn on its pad cell's
+  pad pin at Metal5 instead of the bond pad's TopMetal2. Supply ports stay on the bond pads.
+- Timing ECO (``make eco``) is now in the path to GDS: it reads a SPEF for each corner with sign-off's
+  capacitance scaling, holds the trunk's wide-rule nets and their buffers out of the repairs, and routes them
+  whole again.
+- Clock leaves (``flow/cts.tcl``): the clock pins of a leaf net whose driver and registers span more than
+  150 um go behind cluster buffers (8 pins at most within 60 um). On the second pass's placement, with the
+  fitted parasitics, clock pins over 0.2 ns of slew at the slow corner fell from 141 to 7 (a scratch run of the
+  clock-tree stage, not recorded as a pass). This pass added 507 such buffers.
+- MISO registers (``flow/global_place.tcl``): placed beside the clock root before global placement. In the
+  scratch run above, placed where the rest of the SPI block left them and moved after, their data came
+  1,250 um from that block (setup -1.6 ns after the tree).
+- Scan inputs (``constraints/hopt_chip_flow.sdc``): hold against ``clk`` at the shift mode's budget on
+  ``rx_data[13:0]``, and the functional receive budget cut from the chains' scan inputs, so that hold repair
+  can pad them (it had left 15 of them at up to -2.1 ns at the slow corner).
+- Supply grid (``flow/grid.tcl``): TopMetal1 straps 5 um wide at 40 um pitch per net instead of 10 um at 80 um,
+  so that the follow-pins' via stacks stand half as far apart (doc/plan.rst, Power).
+- Global route: 60 congestion iterations. With 30 this placement kept 46 overflows in gcells over the edges of
+  ``u_ctx_sts1``, on nets that cross that SRAM north to south; it reached 0 after 44.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - second pass (flow 403d68a)
+     - third pass
+   * - detailed placement, ``clk`` WNS (ideal clocks)
+     - +0.029 ns
+     - -0.34 ns
+   * - clock trees, setup WNS / TNS at slow
+     - -0.100 / -0.100 ns
+     - -0.398 / -2.967 ns
+   * - clock trees, hold WNS at fast
+     - -0.042 ns
+     - -0.054 ns
+   * - ``clk`` arrival at the registers after the tree, slow
+     - not recorded
+     - 0.69 to 4.60 ns, mean 3.84 ns
+   * - global route, before repair, setup WNS
+     - not recorded
+     - -3.043 ns (TNS -151 ns)
+   * - global route, overflow
+     - 0 after 7 iterations
+     - 0 after 44 iterations
+   * - after the repairs on the global routes, setup WNS / hold WNS
+     - -0.065 / +0.040 ns
+     - +0.003 / -0.108 ns
+   * - cell area before detailed routing
+     - 1,532,165 um2
+     - 1,563,198 um2 (84,058 cells)
+   * - detailed route
+     - 59,961 markers after iteration 0, 0 after 30
+     - 70,987 markers after iteration 0, 769 after iteration 10, when this was written
+
+Before repair on the global routes the flow now reads -3.04 ns, close to what sign-off read on the second
+pass's routed layout (-3.20 ns); ``repair_design`` (255 buffers, 43 resized) and ``repair_timing`` then bring
+it to +0.003 ns. The placement stage's timing-driven repair added 9.2% of area in buffers with the fitted
+parasitics.
+
+Detailed routing converges more slowly than in the second pass (1,281 markers after iteration 8, against 202
+then), and on few cores at a time: iteration 8 took 13 minutes of processor time in 8 minutes, about 1.6 of
+its 8 threads, since the markers sit in a few places. In the report of iteration 8, 1,058 shorts and 223 spacing markers on Metal2 to Metal5, nearly all
+at the west and east edges of ``u_ctx_sts1`` (x = 560 to 600 um and 1,280 to 1,300 um, y = 2,620 to 2,800 um)
+and near x = 1,220 to 1,300 um, y = 2,940 um: the gcells that overflowed at global route with 30 congestion
+iterations. The nets named there at global route cross the SRAM north to south and turn at its corners; how
+much room the strips beside it have left was not measured. Spreading those routes (less capacity along the
+macro's side edges at global route, or fewer crossing nets from placement) is the next step.
+
+Not done in this pass when it was recorded: the end of detailed routing, antenna repair, the timing ECO, GDS
+and sign-off. The run was stopped there when the session's time ran out.

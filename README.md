@@ -17,8 +17,10 @@ bounding the middle band, and the free strips beside them that carry the wires b
 ## Targets and results
 
 Figures come from the RTL frozen at commit 71194e3 and the flow of commit 403d68a, or from the run named,
-which `runs/` records. "Sign-off" means `signoff run signoff/hopt_chip.toml` on the second-pass layout
-(`runs/signoff.rst`).
+which `runs/` records. "Sign-off" means `signoff run signoff/hopt_chip.toml` on that layout. `make signoff`
+from a clean checkout of commit 781c3c8 rebuilt the same layout and gave the same sign-off figures
+(`runs/clean_signoff.rst`). The flow has changed since (commits daaaea6 and a505f00, `runs/third_pass.rst`);
+its layout has not been to sign-off yet, so no figure below comes from it unless the row says so.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -26,44 +28,55 @@ which `runs/` records. "Sign-off" means `signoff run signoff/hopt_chip.toml` on 
 | core latency | constant, at most 10 cycles | 4 cycles, constant | `make core-test` |
 | size | about 33,000 cells planned | 62,300 logic cells, 13,416 flops at `NUM_GROUPS = 8` | `runs/second_pass.rst` |
 | core utilization | 52% of cells plus macros | 52.5% routed; core 1,115.5 x 3,916.1 um, die 1,876 x 4,680 um | `make check-utilization` on the second-pass layout |
-| `clk` at 115 MHz, slow corner | WNS >= 0 at sign-off | -3.20 ns, 502 endpoints (TNS -196 ns) | sign-off |
+| `clk` at 115 MHz, slow corner | WNS >= 0 at sign-off | -3.20 ns, 502 endpoints (TNS -196 ns); third pass before detailed routing, flow's estimate: +0.003 ns | sign-off; `runs/third_pass.rst` |
 | line clocks at 77.76 MHz | WNS >= 0 | +3.68 ns (`rx_clk`), +4.99 ns (`tx_clk`), +3.05 ns (transmit bus at its pins) | sign-off |
 | hold, fast corner | >= 0 | -0.010 ns on 4 endpoints; `tx_data` against `tx_clk_out` -0.028 ns on 12 ports | sign-off |
-| global-route overflow | none | 0 | `runs/second_pass.rst` |
-| routing | clean, no open | router: 0 markers after 30 iterations, antenna clean; sign-off: 8 trunk nets open, 84 ports above Metal5 | `runs/second_pass.rst`, sign-off |
+| global-route overflow | none | 0 (second and third pass) | `runs/second_pass.rst`, `runs/third_pass.rst` |
+| routing | clean, no open | router: 0 markers after 30 iterations, antenna clean; sign-off: 8 trunk nets open, 84 ports above Metal5, 3 shorts; the same database with the trunk nets routed whole and the ports moved: routing check passes | `runs/second_pass.rst`, sign-off, `runs/third_pass.rst` |
 | bench | every run passes | 7 runs, 12 of 12 items | sign-off |
 | coverage | 90% of lines and branches | 99.1% lines, 97.6% branches | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20) | sign-off |
 | scan | 16 chains through the line-bus pads, shift at 25 MHz | 14 chains of 900 to 912 flops on `clk`, 587 on `rx_clk`, 73 on `tx_clk`; shift passes on the final netlist | `make check-scan` |
 | IR drop | 1.6% at workload power | 0.56% (VDD), 0.47% (VSS) at 127 mW | sign-off |
 | electromigration | half the LEF's DC limits at 1.25 times | 27 Metal1 follow-pins over, worst 148.6% | `make check-em` |
-| DRC, LVS | clean | not finished in the first sign-off run (over an hour each) | sign-off |
+| DRC, LVS | clean | LVS: 8 opens (the trunk nets), 26 of 27 items pass; DRC: not finished after 2.5 hours, 1,129 markers in the finished decks | `runs/clean_signoff.rst` |
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 71194e3 (see doc/plan.rst). The second pass took
-it through synthesis, placement, clock trees, routing, antenna repair, fill, seal ring and GDS, and a full
-sign-off run judged that layout. What failed stands in `signoff/pending` with its figure.
+it through synthesis, placement, clock trees, routing, antenna repair, fill, seal ring and GDS, and sign-off
+judged that layout; `make signoff` from a clean checkout of commit 781c3c8 rebuilt it in one go and judged it
+again with the same figures (`runs/clean_signoff.rst`). What failed stands in `signoff/pending` with its figure.
 
 Closed: the function checks (bench, coverage, mutants, gate simulation, equivalence, RTL match, structure,
-crossings), placement, macros, grid, antenna, constraints, and our own checks of four-state start-up,
-utilization, clock-trunk width, scan shift and core latency.
+crossings), placement, macros, grid, antenna, IR drop, power, corners, constraints, and our own checks of
+four-state start-up, utilization, clock-trunk width, scan shift and core latency.
 
-Open:
+Open, with what the third pass of the flow does about each (`runs/third_pass.rst`; its layout has reached
+detailed routing and has not been judged):
 
-- Setup at the slow corner misses by up to 3.2 ns on long nets with small drivers, which detailed routing made
-  longer than the global routes had estimated (-0.065 ns before detailed routing). Slew and capacitance fail on
-  the same nets, and 120 clock pins behind the slot-map clock gates have slews up to 580 ps at typical.
-- The timing ECO on the routed database (`make eco`) repaired most of it by its own estimate, but broke the
-  clock trunk's wide-rule nets in routing, so it is kept out of the path to GDS until those nets are held out.
-- Eight nets of the `clk` trunk with the double-width rule are open at their Metal1 pin access, although
-  detailed routing reported no marker. The same nets have only partial parasitics in sign-off's extraction.
-- The 84 ports lie on the bond pads' TopMetal2, which the routing check counts as signal above Metal5, and the
-  clk pad's net touches the pad's obstruction at its pin.
-- Hold misses of 10 ps inside the core and 28 ps on the transmit bus against `tx_clk_out`, and shift-mode hold
-  misses on the scan inputs at the slow and typical corners.
+- Setup at the slow corner misses by up to 3.2 ns, with slew and capacitance over their limits on the same long
+  nets. The cause was the flow's wire parasitics, not the routes: the platform's values put Metal5 at under
+  half its extracted capacitance and vias at a tenth of their resistance (`runs/layer_rc.rst`). With values
+  fitted to sign-off's extraction the flow reads -3.04 ns at global route and repairs it to +0.003 ns. The
+  timing ECO on the routed database is now part of `make gds`.
+- Eight nets of the `clk` trunk with the double-width rule were written back open by the antenna rounds'
+  incremental routing, which also dropped the taper at the clk pad's pin (3 shorts); the same nets had partial
+  parasitics. The 84 signal ports lay on the bond pads' TopMetal2. The flow now routes the wide-rule nets whole
+  after every change and draws the ports on the pad cells' Metal5; on the second pass's database this made
+  sign-off's routing check pass.
+- 120 clock pins behind the slot map's clock gates had slews up to 580 ps at typical: the flow now splits
+  leaf nets that span more than 150 um behind cluster buffers.
+- Hold misses of 10 ps inside the core and 28 ps on the transmit bus against `tx_clk_out` (not yet addressed),
+  and shift-mode hold misses on the scan inputs at the slow and typical corners (the flow now repairs them).
 - Electromigration: 27 Metal1 follow-pins in the middle band carry up to 148.6% of half the LEF limit at
-  1.25 times the workload. IR drop is within its limit (0.56%).
+  1.25 times the workload. The TopMetal1 straps are now 5 um at 40 um pitch, to halve the distance between
+  the follow-pins' via stacks.
+- LVS finds the same eight trunk nets open (26 of 27 items pass). DRC had not finished when this was written:
+  its finished decks show 1,085 markers of the kit's recommended pad exit-length rules, 33 fill-density
+  markers and 11 minimum-area markers, whose causes have not been read yet (`runs/clean_signoff.rst`).
+- The third pass's detailed route converges slowly, with its markers at the edges of `u_ctx_sts1`, where the
+  nets that cross that SRAM north to south turn (`runs/third_pass.rst`).
 - The bench has known weaknesses, listed in `signoff/pending` as `bench-*` rows.
 - The design is about twice the planned 33,000 cells at the smallest allowed `NUM_GROUPS`.
 
@@ -79,16 +92,16 @@ sign-off tool and does not carry.
 | `.ci/run` | the test command: `make ci` |
 | `make ci` | lock, design and bench checks with mutants, the flow through placement, the floorplan check and its failing case, and the early sign-off run |
 | `make place` | synthesis, pad ring, floorplan, scan, power grid and placement in `build/flow/` |
-| `make gds` | clock trees, routing, antenna repair, fill, seal ring and GDS in `build/backend/` |
-| `make eco` | timing ECO on the routed database (`flow/eco.tcl`), not yet part of `make gds` |
+| `make gds` | clock trees, routing, antenna repair, fill, the timing ECO (`make eco`), seal ring and GDS in `build/backend/` |
 | `make checks` | our own checks on the final database and netlist; `make supply-maps` draws the IR and EM maps after it |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff` and the project's own checks |
 
-The stages of the second pass took about 10 minutes for synthesis, 12 for placement, 10 for the clock trees and
-global routing, 84 for detailed routing, 32 for antenna repair and fill and 12 for the GDS, on 8 threads, and the
-sign-off run over an hour (`runs/signoff.rst`). They ran stage by stage, so `make signoff` has not yet been timed
-from a clean checkout in one go. `build/` may be a link to a cache folder. Each stage saves a database and reruns only when the content of
-its inputs changes.
+`make signoff` from a clean checkout of commit 781c3c8 reached GDS in 2 hours 29 minutes (1.6 minutes of
+synthesis, 8 of placement, 1.5 of clock trees, 7 of global route, 85 of detailed route, 36 of antenna repair
+and fill, 11 for the streamed layout) and had run sign-off for another 2.5 hours, with its DRC decks still
+running, when this was written (`runs/clean_signoff.rst`). That
+flow had no timing ECO; the third pass's ECO stage has not been timed yet. `build/` may be a link to a cache
+folder. Each stage saves a database and reruns only when the content of its inputs changes.
 
 ## Layout of the repository
 
