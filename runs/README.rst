@@ -95,7 +95,7 @@ this table give the cause and the fix.
      - -3.200 / -196.2 at sign-off
      - -0.010 at sign-off
      - 0
-     - not finished after 2.5 hours; 1,129 markers in the finished decks
+     - DRC 44 markers, LVS 8 opens
      - same as the second pass
      - clean_signoff.rst
    * - third pass, clock trees

@@ -46,10 +46,9 @@ From the modification times of each stage's database in the run's build folder:
      - 19:26:06
      - 10.7
 
-GDS came 2 hours 29 minutes after the start, and sign-off began at 19:26. Its layout decks ran longest: by
-21:55 UTC, 2 hours 29 minutes later, every check had reported except ``drc``, whose deck ``extra0`` (one
-KLayout process) was still running, and the project checks after it; our own checks run after sign-off. This
-record was written then, so the run's end, its verdict line and its total time are not in it.
+GDS came 2 hours 29 minutes after the start, and sign-off began at 19:26. Its DRC finished last, 10,236 s
+(2 hours 51 minutes) after sign-off's start, and LVS at 6,491 s; our own checks followed. ``make signoff``
+ended at 22:21:15 with exit status 2, 5 hours 24 minutes (19,462 s) after the start.
 
 Sign-off
 --------
@@ -89,14 +88,33 @@ and each stage gave the same figures. Sign-off's verdict per check:
      - fail (no pending row at the time)
      - 26 of 27 items; 8 opens, the same trunk nets (``clknet_0_u_core/net41908_regs`` in 3 pieces)
    * - drc
-     - still running at 21:55
-     - decks done by then: ``front``, ``wells``, ``extra1`` to ``extra4`` without markers; ``back`` 1,085
-       markers, all of the recommended pad exit-length rules ``Pad.fR_M2`` to ``Pad.fR_TM2`` (574 on Metal2);
-       ``density`` 33 (Metal2 to Metal5 fill coverage under 25% in some 800 um windows, global Metal2 and
-       Activ density under 35%); ``extra5`` 11 minimum-area markers on Metal2 to Metal4 (``M2.d``, ``M3.d``,
-       ``M4.d``), as many as the routing check's minimum-area markers on the trunk nets; their places were
-       not compared
+     - fail (no pending row at the time)
+     - 3 of 13 items; 44 markers: minimum area on Metal2 to Metal4 (``M2.d`` 3, ``M3.d`` 5, ``M4.d`` 3, at
+       the trunk nets' minimum-area places of the routing check), fill coverage under 25% in 800 um windows
+       (``M2Fil.h`` 12, ``M3Fil.h`` 7, ``M4Fil.h`` 5, ``M5Fil.h`` 2, ``AFil.g2`` 5), global density under 35%
+       (``M2.j``, ``AFil.g``). Sign-off did not count 1,085 markers of the recommended pad exit-length rules
+       inside black boxes, where a bond pad meets its I/O cell
+   * - goals
+     - pass
+     - 3 of 3
+   * - record
+     - error
+     - ``runs/signoff.csv`` has no row yet: it is written by a run with ``--record``
+   * - levels, faults
+     - not applicable
+     - no hardened block; no project fault listed
 
-The LVS miss was not on the pending list, so this run's verdict is SIGNOFF FAIL whatever ``drc`` gives; the
-list now has a row for it. The DRC markers found so far are new; their causes have not been read yet (the
-markers' places were not looked at), and they stand in ``signoff/pending`` under ``drc`` with these figures.
+Its figures line: ``synth_cells=1.3544e+05 die_area_um2=8.7797e+06 core_area_um2=4.3685e+06
+cell_area_um2=1.5334e+06 wire_length_um=6.6293e+06 power_mw=198.56 period_ns=8.695 setup_slack_ns=-3.1999
+hold_slack_ns=-1.1892``. The verdict: ``SIGNOFF FAIL hopt_chip (not signed off): 21 passed; failed: drc, lvs,
+record; open: routing, parasitics, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels,
+faults`` (lock is not applicable in a clone outside the project's folder).
+
+Our own checks after it: four-state (RTL and netlist), utilization (52.5%), clock-trunk width (9 nets at
+2.00 times) and scan shift (16 chains at 25 MHz) pass, and the core-latency benches pass; electromigration
+fails as before (27 of 133,000 grid shapes, worst 148.6% on a VSS Metal1 follow-pin).
+
+The LVS and DRC misses were not on the pending list, so the verdict is FAIL rather than OPEN; the list now has
+rows for both and for the record. The minimum-area markers and the LVS opens come from the trunk nets that the
+third-pass flow routes whole. The fill-density misses belong to the stream stage: the kit's metal fill runs
+there and its Activ fill is left out (``flow/backend.mk``); that stage has not been changed yet.

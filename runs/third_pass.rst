@@ -79,7 +79,7 @@ Figures
      - 1,563,198 um2 (84,058 cells)
    * - detailed route
      - 59,961 markers after iteration 0, 0 after 30
-     - 70,987 markers after iteration 0, 769 after iteration 10, when this was written
+     - 70,987 markers after iteration 0, 421 after iteration 12 (22:27 UTC), when this was written
 
 Before repair on the global routes the flow now reads -3.04 ns, close to what sign-off read on the second
 pass's routed layout (-3.20 ns); ``repair_design`` (255 buffers, 43 resized) and ``repair_timing`` then bring

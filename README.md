@@ -39,7 +39,7 @@ its layout has not been to sign-off yet, so no figure below comes from it unless
 | scan | 16 chains through the line-bus pads, shift at 25 MHz | 14 chains of 900 to 912 flops on `clk`, 587 on `rx_clk`, 73 on `tx_clk`; shift passes on the final netlist | `make check-scan` |
 | IR drop | 1.6% at workload power | 0.56% (VDD), 0.47% (VSS) at 127 mW | sign-off |
 | electromigration | half the LEF's DC limits at 1.25 times | 27 Metal1 follow-pins over, worst 148.6% | `make check-em` |
-| DRC, LVS | clean | LVS: 8 opens (the trunk nets), 26 of 27 items pass; DRC: not finished after 2.5 hours, 1,129 markers in the finished decks | `runs/clean_signoff.rst` |
+| DRC, LVS | clean | LVS: 8 opens (the trunk nets), 26 of 27 items pass; DRC: 44 markers (11 minimum area on the trunk nets, 33 fill density) | `runs/clean_signoff.rst` |
 
 ## Status
 
@@ -72,9 +72,10 @@ detailed routing and has not been judged):
 - Electromigration: 27 Metal1 follow-pins in the middle band carry up to 148.6% of half the LEF limit at
   1.25 times the workload. The TopMetal1 straps are now 5 um at 40 um pitch, to halve the distance between
   the follow-pins' via stacks.
-- LVS finds the same eight trunk nets open (26 of 27 items pass). DRC had not finished when this was written:
-  its finished decks show 1,085 markers of the kit's recommended pad exit-length rules, 33 fill-density
-  markers and 11 minimum-area markers, whose causes have not been read yet (`runs/clean_signoff.rst`).
+- LVS finds the same eight trunk nets open (26 of 27 items pass). DRC finds 44 markers: minimum area on the
+  same trunk nets (11), and fill coverage and global density under the kit's limits on Metal2 to Metal5 and
+  Activ (33), from the stream stage, whose fill has not been changed (`runs/clean_signoff.rst`).
+- `runs/signoff.csv` (the record check) is not written yet.
 - The third pass's detailed route converges slowly, with its markers at the edges of `u_ctx_sts1`, where the
   nets that cross that SRAM north to south turn (`runs/third_pass.rst`).
 - The bench has known weaknesses, listed in `signoff/pending` as `bench-*` rows.
@@ -98,8 +99,8 @@ sign-off tool and does not carry.
 
 `make signoff` from a clean checkout of commit 781c3c8 reached GDS in 2 hours 29 minutes (1.6 minutes of
 synthesis, 8 of placement, 1.5 of clock trees, 7 of global route, 85 of detailed route, 36 of antenna repair
-and fill, 11 for the streamed layout) and had run sign-off for another 2.5 hours, with its DRC decks still
-running, when this was written (`runs/clean_signoff.rst`). That
+and fill, 11 for the streamed layout) and ended 5 hours 24 minutes after the start, sign-off's DRC deck being
+the longest step (2 hours 51 minutes) (`runs/clean_signoff.rst`). That
 flow had no timing ECO; the third pass's ECO stage has not been timed yet. `build/` may be a link to a cache
 folder. Each stage saves a database and reruns only when the content of its inputs changes.
 
