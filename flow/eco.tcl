@@ -43,9 +43,38 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [footprint $inst]
 }
+global_route -start_incremental
+
+# Transmit bus hold
+# flow/forwarded_clock.tcl and sign-off, one corner at a time, read the transmit ports 12 to 28 ps short of hold
+# against tx_clk_out at the fast corner, where a data pad's falling edge is 0.46 ns faster than the clock pad's
+# rising one. Repair here cannot see them (flow/backend_open.tcl), so each port gets one delay cell ahead of its
+# pad, about 0.17 ns at the fast corner; setup against tx_clk_out had 3 ns to spare at the slow corner.
+set core [$block getCoreArea]
+set inserted 0
+foreach port [get_ports {tx_data[*] tx_spe[*] tx_j1[*]}] {
+    set pad {}
+    foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+        set pad [$iterm getInst]
+    }
+    set box [[$pad findITerm c2p] getBBox]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax])}]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins [$pad getName]/c2p] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name [$pad getName]_hold -net_name [$pad getName]_hold
+    foreach iterm [[[$pad findITerm c2p] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            [$iterm getInst] setDoNotTouch 1
+            lappend held [$iterm getInst]
+        }
+    }
+    incr inserted
+}
+puts "Transmit bus: $inserted delay cells ahead of the pads"
+
 # Repair starts with slew and capacitance; setup is repaired to a margin for what differs between this
 # extraction and sign-off's, and hold last.
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
