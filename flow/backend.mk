@@ -57,9 +57,10 @@ eco: route
 	$(call backend_stage,5_4_eco,5_3_route,eco.tcl,$(BACKEND)/5_3_route.spef)
 
 # Layout stream
-# The seal ring generator takes the die's height as its width. Fill goes into the stream alone: GatPoly in tiles
-# around the cells' outlines, metal by the kit's own fill script. The kit's Activ fill is left out: it flattens
-# every cell, and the rows' fill cells already bring Activ to its density.
+# The seal ring generator takes the die's height as its width. Fill goes into the stream alone. The kit's own
+# fill script places the metal and top metal squares. flow/layout_fill.py then places Activ and GatPoly in tiles
+# around the cells' outlines, and metal strips between the routes where a layer stays below 30%. The kit's
+# Activ fill is left out, because it flattens every cell and does not finish on this die.
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
 KLAYOUT = taskset -c $(BACKEND_CPUS) klayout
@@ -86,9 +87,10 @@ gds: eco
 	        -rd out_file=$(BACKEND)/6_1_merged.gds -rd tech_file=$(BACKEND)/klayout.lyt \
 	        -rd layer_map= \
 	        -r $(FLOW_HOME)/util/def2stream.py > $(BACKEND)/logs/6_1_merge.log 2>&1
-	$(STAGE) $(BACKEND)/6_2_gatpoly.gds "$(BACKEND)/6_1_merged.gds flow/gatpoly_fill.py" \
-	    $(KLAYOUT) -zz -rd input=$(BACKEND)/6_1_merged.gds -rd output=$(BACKEND)/6_2_gatpoly.gds \
-	        -r flow/gatpoly_fill.py > $(BACKEND)/logs/6_2_gatpoly_fill.log 2>&1
-	$(STAGE) $(BACKEND)/6_final.gds "$(BACKEND)/6_2_gatpoly.gds" sh -c '\
+	$(STAGE) $(BACKEND)/6_2_metal_fill.gds "$(BACKEND)/6_1_merged.gds" sh -c '\
 	    $(KIT_KLAYOUT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
-	        -rd output_file=$(BACKEND)/6_final.gds -rd no_activ $(BACKEND)/6_2_gatpoly.gds > $(BACKEND)/logs/6_3_metal_fill.log 2>&1'
+	        -rd output_file=$(BACKEND)/6_2_metal_fill.gds -rd no_activ $(BACKEND)/6_1_merged.gds \
+	        > $(BACKEND)/logs/6_2_metal_fill.log 2>&1'
+	$(STAGE) $(BACKEND)/6_final.gds "$(BACKEND)/6_2_metal_fill.gds flow/layout_fill.py" \
+	    $(KLAYOUT) -zz -rd input=$(BACKEND)/6_2_metal_fill.gds -rd output=$(BACKEND)/6_final.gds \
+	        -r flow/layout_fill.py > $(BACKEND)/logs/6_3_layout_fill.log 2>&1
