@@ -95,5 +95,14 @@ iterations. The nets named there at global route cross the SRAM north to south a
 much room the strips beside it have left was not measured. Spreading those routes (less capacity along the
 macro's side edges at global route, or fewer crossing nets from placement) is the next step.
 
+Two scratch global routes on this pass's database (guides cleared, 60 congestion iterations, 3 threads, 20
+minutes each, no repair) tried the first idea. Unchanged, the router reached 0 overflow after 44 iterations, as
+in the stage. With the capacity of Metal2 to Metal5 cut by 0.7 within 3 um of every SRAM's side edges it kept
+13 overflows after 60. Cutting Metal2 and Metal4 inside the two-port SRAMs' side edges changed nothing, since
+their obstructions already take those tracks. At mid-height of ``u_ctx_sts1`` (y = 2,730 um) the stage's global
+routes cross the west strip with 243 nets on Metal2 and 383 on Metal4, and the east strip with 218 and 364. A
+strip's Metal2 has about 280 tracks after the 0.35 reduction, so Metal2 there is 78 to 87% used. The strips are
+short of room rather than badly shared, so the next pass has to bring fewer nets across them.
+
 Not done in this pass when it was recorded: the end of detailed routing, antenna repair, the timing ECO, GDS
 and sign-off. The run was stopped there when the session's time ran out.

@@ -67,14 +67,17 @@ detailed routing and has not been judged):
   sign-off's routing check pass.
 - 120 clock pins behind the slot map's clock gates had slews up to 580 ps at typical: the flow now splits
   leaf nets that span more than 150 um behind cluster buffers.
-- Hold misses of 10 ps inside the core and 28 ps on the transmit bus against `tx_clk_out` (not yet addressed),
-  and shift-mode hold misses on the scan inputs at the slow and typical corners (the flow now repairs them).
+- Hold misses of 10 ps inside the core and 28 ps on the transmit bus against `tx_clk_out`, and shift-mode hold
+  misses on the scan inputs at the slow and typical corners. The flow now repairs the scan inputs, and the ECO
+  stage puts a delay cell ahead of each transmit pad (+0.27 ns in the flow's fast-corner check of the 781c3c8
+  database).
 - Electromigration: 27 Metal1 follow-pins in the middle band carry up to 148.6% of half the LEF limit at
   1.25 times the workload. The TopMetal1 straps are now 5 um at 40 um pitch, to halve the distance between
   the follow-pins' via stacks.
 - LVS finds the same eight trunk nets open (26 of 27 items pass). DRC finds 44 markers: minimum area on the
   same trunk nets (11), and fill coverage and global density under the kit's limits on Metal2 to Metal5 and
-  Activ (33), from the stream stage, whose fill has not been changed (`runs/clean_signoff.rst`).
+  Activ (33) (`runs/clean_signoff.rst`). The stream now adds Activ, GatPoly and metal strip fill, and the kit's
+  density deck found nothing on that layout streamed with it (`runs/layout_fill.rst`).
 - `runs/signoff.csv` (the record check) is not written yet.
 - The third pass's detailed route converges slowly, with its markers at the edges of `u_ctx_sts1`, where the
   nets that cross that SRAM north to south turn (`runs/third_pass.rst`).
