@@ -511,7 +511,8 @@ a write of any expected-trace word clears.
 The transmit FIFO holds 16 words. Its read side starts once it holds 8, and it recentres the same way after an
 underflow or an overflow, which sets ``TX_UNDERFLOW`` or ``TX_OVERFLOW``. After an overflow the write side
 drops words until the FIFO is empty. A datapath reset stops the writes, so it also ends in an underflow. The
-receive FIFO holds 16 words.
+receive FIFO holds 16 words. When it is full, arriving words are dropped and ``RX_OVERFLOW`` is set, and the
+words that it holds still come out in order, each once.
 
 Memory BIST
 -----------

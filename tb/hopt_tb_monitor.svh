@@ -45,6 +45,7 @@ int mon_marker_checks = 0;
 int mon_exempt = 0;
 int mon_lost = 0;
 int mon_marker_errors = 0;
+int mon_gap_lost = 0;
 
 // the word sent when a reset ended, or the end of the SPI write that ended it; the first word out after the
 // gap must follow closely
@@ -168,14 +169,23 @@ task automatic monitor_skip(int count, int policy);
             mon_seq = entry.seq + 1;
         end
         mon_lost++;
+        mon_gap_lost++;
     end
 endtask
+
+function automatic bit idle_word(out_word_t word);
+    return word.data == 0 && word.spe == 0 && word.j1 == 0;
+endfunction
 
 task automatic monitor_search(out_word_t seen);
     int found = -1;
     int first;
     int depth;
-    bit idle = seen.data == 0 && seen.spe == 0 && seen.j1 == 0;
+    int next;
+    longint first_out;
+    int taken[$];
+    out_word_t taken_word[$];
+    bit idle = idle_word(seen);
     if (idle && mon_history.size() == 0)
         return;
     mon_history.push_back(seen);
@@ -199,14 +209,40 @@ task automatic monitor_search(out_word_t seen);
            mon_history[mon_history.size() - depth - 2].data == sent_queue[found - depth - 1].data)
         depth++;
     first = found - depth;
-    if (first > 0 && mon_gap == GAP_NONE)
-        check(1'b0, $sformatf("%0d words lost before word %0d", first, sent_queue[first].seq));
-    monitor_skip(first, mon_gap);
+
+    // output words ahead of that run must be input words sent since the last one out, each once and in order
+    next = 0;
+    for (int i = 0; i < mon_history.size() - depth - 1; i++) begin
+        if (idle_word(mon_history[i]))
+            continue;
+        while (next < first && sent_queue[next].data != mon_history[i].data)
+            next++;
+        if (next < first) begin
+            taken.push_back(next);
+            taken_word.push_back(mon_history[i]);
+            next++;
+        end
+        else
+            check(1'b0, $sformatf("output word %08x is no input word after word %0d and before word %0d, so it is repeated or out of order",
+                                  mon_history[i].data, sent_queue[0].seq - 1, sent_queue[first].seq));
+    end
+    if (first > taken.size() && mon_gap == GAP_NONE)
+        check(1'b0, $sformatf("%0d words lost before word %0d", first - taken.size(), sent_queue[first].seq));
+
+    // out words go to the model unchecked, lost ones as the gap says
+    first_out = sent_queue[taken.size() > 0 ? taken[0] : first].seq;
+    for (int i = 0; i < first; i++)
+        if (taken.size() > 0 && taken[0] == i) begin
+            monitor_take(sent_queue.pop_front(), taken_word.pop_front(), 1'b0);
+            void'(taken.pop_front());
+        end
+        else
+            monitor_skip(1, mon_gap);
     if (mon_release_by_write)
         mon_release_seq = spi_last_seq;
     if (mon_release_seq >= 0)
-        check(sent_queue[0].seq <= mon_release_seq + RELEASE_WORDS,
-              $sformatf("first word out after the reset was sent %0d words after it ended", sent_queue[0].seq - mon_release_seq));
+        check(first_out <= mon_release_seq + RELEASE_WORDS,
+              $sformatf("first word out after the reset was sent %0d words after it ended", first_out - mon_release_seq));
     note($sformatf("output matched again from word %0d", sent_queue[0].seq));
     mon_release_seq = -1;
     mon_release_by_write = 1'b0;
@@ -250,11 +286,16 @@ end
 
 task automatic monitor_expect_gap(int policy);
     mon_gap = policy;
+    mon_gap_lost = 0;
 endtask
 
-task automatic monitor_end_gap();
+// max_lost bounds the words that the gap may lose
+task automatic monitor_end_gap(int max_lost = -1);
     wait (mon_locked);
     mon_gap = GAP_NONE;
+    note($sformatf("%0d words lost in the gap", mon_gap_lost));
+    if (max_lost >= 0)
+        check(mon_gap_lost <= max_lost, $sformatf("%0d words lost in the gap, at most %0d expected", mon_gap_lost, max_lost));
 endtask
 
 // waits until the model has seen every word that left the core

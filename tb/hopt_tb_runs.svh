@@ -255,20 +255,33 @@ task automatic run_clocks();
     fifo_sticky_check(32'd0, FIFO_STICKY, "sticky bits after a short pause of both line clocks");
 
     // rx_clk runs at 5 ns for 48 words, faster than the core reads, so the receive FIFO overflows; tx_clk
-    // follows, so the surplus cannot overflow the transmit FIFO, and rx_clk then stops for 3 us
+    // stays fast until the core has caught up, so the surplus cannot overflow the transmit FIFO
     wait_row(5);
-    note("rx_clk fast, then stopped");
+    note("rx_clk fast");
     monitor_expect_gap(GAP_RX);
     exempt_range(sent_seq - 8, sent_seq + 64);
     begin
         real rx_line_ns = rx_ns;
         real tx_line_ns = tx_ns;
-        rx_ns = 5.0;
-        tx_ns = 5.0;
-        repeat (48) @(negedge rx_clk);
+        real fast_ns = 5.0;
+        int burst = 48;
+        rx_ns = fast_ns;
+        tx_ns = fast_ns;
+        repeat (burst) @(negedge rx_clk);
         rx_ns = rx_line_ns;
+        repeat (32) @(negedge rx_clk);
         tx_ns = tx_line_ns;
+        repeat (32) @(negedge rx_clk);
+
+        // Every word that finds room in the FIFO must come out. The gap may lose the burst less the words
+        // that the core reads meanwhile (one per cycle) and less 12 free places (16 words, about 4 in use at
+        // the line rate), plus 3 for the pointer synchronisers.
+        monitor_end_gap(burst - int'($floor(burst * fast_ns / clk_ns)) - 12 + 3);
     end
+
+    // rx_clk stops for 3 us
+    note("rx_clk stopped");
+    monitor_expect_gap(GAP_RX);
     rx_running = 1'b0;
     void'(model_op(OP_RECEIVE_RESET, 16'd0, 32'd0, sent_seq));
     wait_us(1.0);
@@ -719,6 +732,8 @@ task automatic run_poh();
         slot_write(t, 0, 1'b0, 1'b0, (t == 2 || t == 3 || t == 8) ? 8'h13 : 8'h16);
     for (int t = 20; t < 28; t++)
         slot_write(t, 0, t >= 24, t < 24, 8'h16);
+    for (int t = 36; t < 48; t++)
+        slot_write(t, 0, 1'b0, 1'b0, t < 40 ? 8'h13 : (t < 44 ? 8'h00 : 8'h16));
     group_write(0, 48'hFFFF_00FF_FFFF);
     group_write(1, 48'h0000_0F00_0000);
     for (int h = 0; h < 48; h++)
@@ -739,6 +754,23 @@ task automatic run_poh();
             c2[2] = 8'h13;
         if (frame == 4)
             c2[5] = 8'h1A;
+
+        // Paths 36 to 47 carry another C2 for two or three frames, too few to be accepted, so PLM and UNEQ
+        // must stay as the accepted 0x13 gives them while the last C2 byte says otherwise.
+        if (frame == 7)
+            for (int h = 36; h < 48; h++)
+                c2[h] = h >= 40 && h < 44 ? 8'h00 : 8'h16;
+        if (frame == 9) begin
+            for (int t = 36; t < 48; t++) begin
+                path_check(t);
+                check(last_value[5:4] == (t < 40 ? 2'b00 : 2'b01),
+                      $sformatf("PATH[%0d] %08x: PLM and UNEQ must follow the accepted C2, not the last C2 byte", t, last_value));
+            end
+            window_check(WIN_POH_ACCEPTED, 33, 3, "accepted C2 while the line carries another");
+            window_check(WIN_POH_LIVE, 33, 3, "live C2 while the line carries another");
+            for (int h = 36; h < 48; h++)
+                c2[h] = 8'h13;
+        end
         if (frame == 6)
             for (int h = 20; h < 24; h++)
                 b3_inject(h, 8'h81);
