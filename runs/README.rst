@@ -116,3 +116,21 @@ this table give the cause and the fix.
      - not run
      - 1,563,198
      - third_pass.rst
+   * - third pass, detailed route
+     - 71194e3
+     - detailed route, 29 iterations in 4 h 27 min
+     - +0.003 / 0 before routing
+     - -0.108 before routing
+     - 0 after 44 congestion iterations
+     - router: 0 markers
+     - 1,563,198
+     - third_pass.rst
+   * - layout fill on the stream of 781c3c8
+     - 71194e3
+     - GDS streamed again, the kit's density deck
+     - not run
+     - not run
+     - not run
+     - density deck: 0 markers (33 before)
+     - not read
+     - layout_fill.rst

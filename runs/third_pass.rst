@@ -5,8 +5,8 @@ This pass took the frozen RTL (commit 71194e3, synthesis unchanged) through the 
 a505f00, stage by stage with ``make gds`` at 8 threads in the working build folder. It answers the first
 sign-off run (runs/signoff.rst): timing that the flow saw met and sign-off saw 3.2 ns short, trunk nets open,
 ports above Metal5, slow clock pins behind the slot map's gates, shift-mode hold on the scan inputs and the
-Metal1 follow-pins' current. The pass had reached detailed routing when this record was written; its layout
-has not been to sign-off yet. Timing figures are the flow's own (both corners in one session, 5% derate,
+Metal1 follow-pins' current. Detailed routing ran twice from the same global route, the second time to the end;
+antenna repair was running when this record was last written, and the layout has not been to sign-off yet. Timing figures are the flow's own (both corners in one session, 5% derate,
 uncertainty, propagated clocks after the tree, parasitics estimated from placement or from the global routes
 with the fitted values of runs/layer_rc.rst).
 
@@ -79,7 +79,8 @@ Figures
      - 1,563,198 um2 (84,058 cells)
    * - detailed route
      - 59,961 markers after iteration 0, 0 after 30
-     - 70,987 markers after iteration 0, 421 after iteration 12 (22:27 UTC), when this was written
+     - 70,987 markers after iteration 0, 421 after iteration 12, 0 after iteration 29 (4 h 27 min, 15.6 h of
+       processor time); 6,670,836 um of wire, 738,744 vias
 
 Before repair on the global routes the flow now reads -3.04 ns, close to what sign-off read on the second
 pass's routed layout (-3.20 ns); ``repair_design`` (255 buffers, 43 resized) and ``repair_timing`` then bring
@@ -91,9 +92,14 @@ then), and on few cores at a time: iteration 8 took 13 minutes of processor time
 its 8 threads, since the markers sit in a few places. In the report of iteration 8, 1,058 shorts and 223 spacing markers on Metal2 to Metal5, nearly all
 at the west and east edges of ``u_ctx_sts1`` (x = 560 to 600 um and 1,280 to 1,300 um, y = 2,620 to 2,800 um)
 and near x = 1,220 to 1,300 um, y = 2,940 um: the gcells that overflowed at global route with 30 congestion
-iterations. The nets named there at global route cross the SRAM north to south and turn at its corners; how
-much room the strips beside it have left was not measured. Spreading those routes (less capacity along the
+iterations. The nets named there at global route cross the SRAM north to south and turn at its corners; the
+room left in the strips beside it is measured below. Spreading those routes (less capacity along the
 macro's side edges at global route, or fewer crossing nets from placement) is the next step.
+
+The second run of the stage, at the same 8 threads, repeated the first one's marker counts iteration by
+iteration, then went on: 336 after iteration 13, 126 after 15, 67 after 16 and 17, 26 after 21, and 0 after
+29, the last eight in the router's stubborn-tile mode. Its last iterations took 6 to 15 minutes each on an
+average of 3.5 busy threads.
 
 Two scratch global routes on this pass's database (guides cleared, 60 congestion iterations, 3 threads, 20
 minutes each, no repair) tried the first idea. Unchanged, the router reached 0 overflow after 44 iterations, as
@@ -101,8 +107,20 @@ in the stage. With the capacity of Metal2 to Metal5 cut by 0.7 within 3 um of ev
 13 overflows after 60. Cutting Metal2 and Metal4 inside the two-port SRAMs' side edges changed nothing, since
 their obstructions already take those tracks. At mid-height of ``u_ctx_sts1`` (y = 2,730 um) the stage's global
 routes cross the west strip with 243 nets on Metal2 and 383 on Metal4, and the east strip with 218 and 364. A
-strip's Metal2 has about 280 tracks after the 0.35 reduction, so Metal2 there is 78 to 87% used. The strips are
-short of room rather than badly shared, so the next pass has to bring fewer nets across them.
+strip's Metal2 has about 280 tracks after the 0.35 reduction, so Metal2 there is 78 to 87% used. The second pass's guides, in its routed
+database, crossed the same line with 223 and 336 nets (west) and 226 and 333 (east): the third pass brings 8%
+more wires through the strips (1,208 against 1,118), where the second pass's detailed route converged in 30
+iterations. That the difference alone makes the slow tail above was not shown. The strips are short of room rather than badly shared, so
+the next pass has to bring fewer nets across them or give them more tracks.
 
-Not done in this pass when it was recorded: the end of detailed routing, antenna repair, the timing ECO, GDS
-and sign-off. The run was stopped there when the session's time ran out.
+The strips have rows, so the supply grid drops a via stack from each TopMetal1 strap to every Metal1
+follow-pin there: in the west strip beside ``u_ctx_sts1`` 365 vias of VDD and 450 of VSS, in columns 5 um wide
+every 20 um (x = 388, 408, ... 568 um), with a 5 x 0.44 um pad on Metal2 to Metal5 at each row. Those columns
+take a quarter of the strips' vertical tracks, and the global router, which sees a pad 0.44 um tall in a gcell
+7.2 um tall, counts most of them as free. The strips beside ``u_ctx_sts1`` still hold 80 cells (west) and 70
+(east): logic that the soft blockages let in, antenna cells and a clock-trunk buffer at (480, 2,660) um. Cutting
+the strips' rows, with a hard blockage so that those cells go elsewhere, removes the follow-pins and the stacks
+with them. That is the next floorplan change; it has not been tried.
+
+Not done in this pass when it was recorded: antenna repair (126 nets in the first round), the timing ECO,
+GDS and sign-off.

@@ -19,8 +19,8 @@ bounding the middle band, and the free strips beside them that carry the wires b
 Figures come from the RTL frozen at commit 71194e3 and the flow of commit 403d68a, or from the run named,
 which `runs/` records. "Sign-off" means `signoff run signoff/hopt_chip.toml` on that layout. `make signoff`
 from a clean checkout of commit 781c3c8 rebuilt the same layout and gave the same sign-off figures
-(`runs/clean_signoff.rst`). The flow has changed since (commits daaaea6 and a505f00, `runs/third_pass.rst`);
-its layout has not been to sign-off yet, so no figure below comes from it unless the row says so.
+(`runs/clean_signoff.rst`). The flow has changed since (commits daaaea6, a505f00, fe2a2ea and 189a630,
+`runs/third_pass.rst`, `runs/layout_fill.rst`); its layout has not been to sign-off yet, so no figure below comes from it unless the row says so.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -35,7 +35,7 @@ its layout has not been to sign-off yet, so no figure below comes from it unless
 | routing | clean, no open | router: 0 markers after 30 iterations, antenna clean; sign-off: 8 trunk nets open, 84 ports above Metal5, 3 shorts; the same database with the trunk nets routed whole and the ports moved: routing check passes | `runs/second_pass.rst`, sign-off, `runs/third_pass.rst` |
 | bench | every run passes | 7 runs, 12 of 12 items | sign-off |
 | coverage | 90% of lines and branches | 99.1% lines, 97.6% branches | sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20) | sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | `signoff run --only lock,design,bench,mutants,coverage` on the bench of commit 2ace1c5 |
 | scan | 16 chains through the line-bus pads, shift at 25 MHz | 14 chains of 900 to 912 flops on `clk`, 587 on `rx_clk`, 73 on `tx_clk`; shift passes on the final netlist | `make check-scan` |
 | IR drop | 1.6% at workload power | 0.56% (VDD), 0.47% (VSS) at 127 mW | sign-off |
 | electromigration | half the LEF's DC limits at 1.25 times | 27 Metal1 follow-pins over, worst 148.6% | `make check-em` |
@@ -79,8 +79,10 @@ detailed routing and has not been judged):
   Activ (33) (`runs/clean_signoff.rst`). The stream now adds Activ, GatPoly and metal strip fill, and the kit's
   density deck found nothing on that layout streamed with it (`runs/layout_fill.rst`).
 - `runs/signoff.csv` (the record check) is not written yet.
-- The third pass's detailed route converges slowly, with its markers at the edges of `u_ctx_sts1`, where the
-  nets that cross that SRAM north to south turn (`runs/third_pass.rst`).
+- The third pass's detailed route reached 0 markers, but after 29 iterations and 4 hours 27 minutes (85 minutes
+  in the second pass), its last markers at the side edges of `u_ctx_sts1`. The strips beside that SRAM carry
+  8% more wires than in the second pass, and a quarter of their vertical tracks lie under the supply grid's
+  via stacks, which the next floorplan can remove by cutting the strips' rows (`runs/third_pass.rst`).
 - The bench has known weaknesses, listed in `signoff/pending` as `bench-*` rows.
 - The design is about twice the planned 33,000 cells at the smallest allowed `NUM_GROUPS`.
 
