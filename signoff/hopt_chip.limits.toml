@@ -114,3 +114,8 @@ output_ns = [0.0, 3.1]
 [[goal]]
 figure = "bench_peak_words_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: 52% utilization of cells and macros gives a core of 1,127.5 x 3,916.1 um and a die of 1,888 x 4,680 um
+[[goal]]
+figure = "die_area_um2"
+max = 8836000

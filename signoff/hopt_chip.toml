@@ -124,11 +124,7 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops replace the functional ones after synthesis and the chains are stitched after global placement"
 
-# Outline fixed at RTL freeze (commit 71194e3): die 1,888 x 4,680 um, core 1,127.5 x 3,916.1 um at 52%
-[[goal]]
-figure = "die_area_um2"
-max = 8836000
-
+# Core outline fixed at RTL freeze (commit 71194e3): 1,127.5 x 3,916.1 um at 52%; the die's goal is in the limits
 [[goal]]
 figure = "core_area_um2"
 max = 4416000
