@@ -147,19 +147,37 @@ foreach inst $macros {
 }
 
 # Channels
-# The strips beside the two-port macros, about 190 um wide between the core's edge and the halo, carry every
-# wire between the middle band and the north and south blocks, the line buses and the clock trunk: the placer
-# keeps out of them, so that their vertical tracks serve those wires.
+# The strips beside the two-port macros, about 186 um wide between the core's edge and the halo, carry every
+# wire between the middle band and the north and south blocks, the line buses and the clock trunk. They hold no
+# rows and a hard blockage: without rows the grid draws no follow-pins there, and so no via stacks from the
+# TopMetal1 straps, which took a quarter of the strips' vertical tracks on Metal2 and Metal4.
+set strips {}
 foreach inst [list $context_north $context_south] {
     set box [$inst getBBox]
     set low [expr {[$box yMin] - $reach}]
     set high [expr {[$box yMax] + $reach}]
     foreach {left right} [list [$core xMin] [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}] [$core xMax]] {
         if {$right > $left} {
-            set blockage [odb::dbBlockage_create $block $left $low $right $high]
-            $blockage setSoft
+            odb::dbBlockage_create $block $left $low $right $high
+            lappend strips [list $left $low $right $high]
         }
     }
 }
+set cut 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach strip $strips {
+        lassign $strip left low right high
+        if {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $high && [$box yMax] > $low} {
+            if {[$box xMin] < $left || [$box xMax] > $right} {
+                error "row [$row getName] reaches beyond a strip beside a two-port SRAM"
+            }
+            odb::dbRow_destroy $row
+            incr cut
+            break
+        }
+    }
+}
+puts "Channels: $cut row pieces removed from [llength $strips] strips"
 
 write_db $::env(STAGE_OUTPUT)

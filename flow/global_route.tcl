@@ -12,6 +12,7 @@ foreach net [$block getNets] {
 }
 # The third pass's placement left 46 overflows after 30 congestion iterations, all in gcells over the edges of
 # u_ctx_sts1, on nets that cross that SRAM north to south; more iterations let the router take them round it.
+set stack_columns [block_stack_columns]
 global_route -congestion_iterations 60 -congestion_report_file $::env(BACKEND)/congestion.rpt -verbose
 foreach net $wide_nets {
     if {[$net getNonDefaultRule] eq "NULL"} {
@@ -49,4 +50,5 @@ report_checks -corner slow -path_delay max -group_path_count 5 -format end
 report_checks -corner slow -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3
 report_checks -corner fast -path_delay min -group_path_count 5 -format end
 
+clear_stack_columns $stack_columns
 write_db $::env(STAGE_OUTPUT)

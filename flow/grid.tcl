@@ -17,16 +17,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # Supply enters at mid-length and flows north and south, so the vertical TopMetal1 straps carry it; TopMetal2 spreads it across the core.
-# The TopMetal1 straps are 5 um wide at a 40 um pitch for each net, not 10 um at 80 um: with a via stack to the
-# Metal1 follow-pins every 80 um, the follow-pins of the middle band's busiest rows carried up to 148.6% of half
-# the LEF's DC limit at 1.25 times the workload (runs/signoff.rst). Half the distance between feeds halves
-# that current, with the same TopMetal1 area and the same share of Metal2 to Metal5 under the via stacks.
+# The follow-pins take supply only from the straps' via stacks and stop at the core's edge. Joined to the core
+# ring, the follow-pins beside the supply pads ran in parallel with TopMetal2 from the ring to the first straps,
+# and carried up to 148.6% of half the LEF's DC limit at 1.25 times the workload (runs/em_follow_pins.rst).
+# A stack feeds the cells along 80 um of one follow-pin, some 10 uA, so two cuts on each via level are ample.
+# Stacks as wide as the strap put a pad on Metal2 to Metal5 at every row and took a quarter of the vertical
+# tracks; two cuts leave a pad 0.7 um wide on Metal2 to Metal4.
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 20 -spacings 5 -core_offsets 7.5 -connect_to_pads
-add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 5 -pitch 40 -spacing 15 -offset 10 -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 10 -pitch 80 -spacing 30 -offset 20 -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 10 -pitch 150 -spacing 65 -offset 30 -extend_to_core_ring
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # SRAM grid

@@ -35,3 +35,53 @@ proc route_again {args} {
     }
     detailed_route {*}$args
 }
+
+# Supply via stacks as the global router sees them
+# Each stack from a TopMetal1 strap to a follow-pin puts a pad on Metal2 and Metal4 at every row, so the
+# vertical tracks under a column of stacks are lost along its whole length. The global router sees only pads
+# shorter than a gcell and counts most of those tracks as free, so each column becomes an obstruction on both
+# layers while the global router runs. The obstructions are removed before the database is written.
+proc block_stack_columns {} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set gap [ord::microns_to_dbu 8.0]
+    set pads {}
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] && [$box getBlockVia] ne "NULL" && [string match via1_2_* [[$box getBlockVia] getName]]} {
+                    lappend pads [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+                }
+            }
+        }
+    }
+    set columns [dict create]
+    foreach pad [lsort -integer -index 2 $pads] {
+        dict lappend columns "[lindex $pad 0] [lindex $pad 1]" [lrange $pad 2 3]
+    }
+    set obstructions {}
+    dict for {span rows} $columns {
+        lassign $span left right
+        lassign [lindex $rows 0] low high
+        foreach row [concat [lrange $rows 1 end] [list {}]] {
+            if {$row ne {} && [lindex $row 0] - $high <= $gap} {
+                set high [lindex $row 1]
+                continue
+            }
+            foreach layer {Metal2 Metal4} {
+                lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $left $low $right $high]
+            }
+            if {$row ne {}} {
+                lassign $row low high
+            }
+        }
+    }
+    puts "Supply via stacks: [expr {[llength $obstructions] / 2}] columns held as obstructions on Metal2 and Metal4"
+    return $obstructions
+}
+
+proc clear_stack_columns {obstructions} {
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+}

@@ -126,6 +126,37 @@ foreach inst $macros {
     }
 }
 
+# The strips between those macros' halos and the core's edge hold no row and no cell
+set strips {}
+foreach inst $macros {
+    if {[string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} {
+        lassign [bounds $inst $halo] x0 y0 x1 y1
+        lappend strips [list $core_left $y0 $x0 $y1] [list $x1 $y0 $core_right $y1]
+    }
+}
+set strip_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set shape [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    foreach strip $strips {
+        if {[overlap $shape $strip]} {
+            incr strip_rows
+        }
+    }
+}
+judge [expr {$strip_rows == 0}] "$strip_rows rows reach into the strips beside the two-port SRAMs"
+set strip_cells 0
+set strip_cell ""
+foreach cell $cells {
+    foreach strip $strips {
+        if {[overlap [bounds $cell] $strip]} {
+            incr strip_cells
+            set strip_cell [$cell getName]
+        }
+    }
+}
+judge [expr {$strip_cells == 0}] "$strip_cells cells lie in the strips beside the two-port SRAMs, such as $strip_cell"
+
 # Pin sides
 # Receive bus west, transmit bus and its clocks east, core clock and SPI north, reset and test south.
 proc side {inst} {
