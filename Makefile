@@ -53,7 +53,8 @@ place: floorplan
 check-floorplan: place
 	DATABASE=$(BUILD)/3_3_placed.odb openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
-# The check must reject a placed database with an SRAM turned to R180, a cell in a halo and signals allowed onto TopMetal2
+# The check must reject a placed database with an SRAM turned to R180, a cell in a halo, a row and a cell in a
+# strip beside a two-port SRAM, and signals allowed onto TopMetal2
 check-floorplan-fails: place
 	@mkdir -p $(BUILD)/tests
 	DATABASE=$(BUILD)/3_3_placed.odb BAD_DATABASE=$(BUILD)/tests/bad_floorplan.odb \
@@ -63,6 +64,8 @@ check-floorplan-fails: place
 	grep "is in R180, not R0 or MX" $(BUILD)/tests/bad_floorplan.log
 	grep "cells lie inside a macro halo" $(BUILD)/tests/bad_floorplan.log
 	grep "signals may route up to TopMetal2" $(BUILD)/tests/bad_floorplan.log
+	grep "1 rows reach into the strips beside the two-port SRAMs" $(BUILD)/tests/bad_floorplan.log
+	grep "1 cells lie in the strips beside the two-port SRAMs" $(BUILD)/tests/bad_floorplan.log
 
 early: place
 	signoff run signoff/hopt_chip.toml --early $(BUILD)/3_3_placed.odb --out build/signoff-early
@@ -80,10 +83,20 @@ core-test:
 	$(MAKE) -C tests/core
 
 # Continuous integration: sign-off's function checks, the flow through placement with its checks, the early
-# sign-off run, and each of our own checks on a bad input
+# sign-off run, and each of our own checks on a bad input. The three groups share no build folder and run side by
+# side: the function checks take about 15 minutes and the flow to placement about 12.
+.PHONY: ci-function ci-tests ci-flow
+
 ci:
+	$(MAKE) -j3 --output-sync=target ci-function ci-tests ci-flow
+
+ci-function:
 	signoff run signoff/hopt_chip.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
+
+ci-tests:
 	$(MAKE) model-test core-test check-four-state-rtl
+
+ci-flow:
 	$(MAKE) check-floorplan check-floorplan-fails early checks-fail
 
 # Sign-off from a clean checkout: every view to GDS, then signoff and our own checks, which also run when

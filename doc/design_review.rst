@@ -108,3 +108,31 @@ second reading are marked with a letter S.
      - Gray-pointer paths in both FIFOs are bounded to the shorter period, 8.695 ns, less the launch clock's
        skew.
      - signoff timing of the ``set_max_delay`` on both pointer sets, ``func`` mode, every corner
+   * - C1. Supply via stacks block vertical tracks
+     - Each via stack from a TopMetal1 strap to a Metal1 follow-pin was as wide as the strap, with a pad on
+       Metal2 to Metal5 at every row. Beside ``u_ctx_sts1`` these columns took a quarter of the vertical
+       tracks on Metal2 and Metal4, and the global router, which saw pads shorter than a gcell, counted most
+       of them as free. Detailed routing took 29 iterations and 4 h 27 min.
+     - serious
+     - Stacks of two cuts on each via level (0.7 um pads), sized for the 17 uA that a stack feeds. Each
+       column of stacks is an obstruction on Metal2 and Metal4 while the global router runs.
+     - runs/fourth_pass.rst (global-route resources and detailed-route markers against the third pass)
+   * - C2. Crossing strips keep rows and cells
+     - The strips beside the two-port SRAMs had rows under a soft blockage, so follow-pins and via stacks stood
+       there, and 150 cells and a clock-trunk buffer were placed in them.
+     - serious
+     - The strips lose their rows under a hard blockage. The floorplan check fails on a row or a cell in a
+       strip.
+     - ``make check-floorplan`` and ``make check-floorplan-fails``, runs/fourth_pass.rst
+   * - C3. Follow-pins over the electromigration limit
+     - Follow-pins beside the supply pads carried up to 0.26 mA, 148.6% of half the LEF limit at 1.25 times
+       the workload, about 16 times what their cells draw. pdngen had cut back most TopMetal2 straps at the
+       ring's joins to the pads, and the follow-pins, joined to the ring, carried the supply from the ring to
+       the outermost straps. Halving the TopMetal1 pitch does not change this. The check also added the
+       solver's pin stubs to the rail beside them.
+     - serious
+     - Follow-pins stop at the core's edge, the ring is joined to the eight core supply pads only, so that
+       every TopMetal2 strap reaches it, and the TopMetal1 straps are 10 um at 80 um pitch again. The check
+       judges a pin stub alone.
+     - runs/em_follow_pins.rst, ``make check-em`` on the next sign-off run's currents, ``make check-em-fails``
+       (pin-stub case)

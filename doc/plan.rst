@@ -250,11 +250,13 @@ Power
 -----
 
 Core supply enters through two VDD and two VSS pads at mid-length of each of the west and east edges. The core
-ring is TopMetal1 and TopMetal2, 20 um per net. Current flows north and south from mid-length, so the
-vertical TopMetal1 straps carry it: VDD and VSS 10 um wide at 80 um pitch per net in the plan, built as 5 um
-at 40 um pitch since the third pass (below). Horizontal TopMetal2 straps, 10 um at 150 um pitch, spread the
-pad current across the core. Metal1 follow-pins join TopMetal1 through via stacks. Metal5 carries supply only over the SRAMs, as a macro grid from their Metal4 pins to
-TopMetal1, so the logic keeps all of Metal5 for signals.
+ring is TopMetal1 and TopMetal2, 20 um per net, and is joined to those eight pads only. The other pads take core
+supply along the pad ring's own rails. Current flows north and south from mid-length, so the vertical TopMetal1
+straps carry it, VDD and VSS 10 um wide at 80 um pitch per net. Horizontal TopMetal2 straps, 10 um at 150 um
+pitch, reach the ring on both sides and spread the pad current across the core. The Metal1 follow-pins stop at
+the core's edge and join the TopMetal1 straps through via stacks of two cuts on each level. Metal5 carries supply
+only over the SRAMs, as a macro grid from their Metal4 pins to TopMetal1, so the logic keeps all of Metal5 for
+signals.
 
 The IR limit is 1.6% of 1.2 V at workload power, 19.2 mV, which is 2% (24 mV) at 1.25 times that power. A
 TopMetal1 strap (0.021 ohm per square) from mid-length to the end of the core is 1,960 um long and 10 um wide,
@@ -269,11 +271,18 @@ TopVia2 5 mA and TopMetal2 at half its stated limit. A strap half at 3.7 mA need
 narrowest places are the via stacks under the straps and the SRAM grids: a context SRAM at full rate draws
 about 7 mA at 1.25 times, so its macro grid needs at least 8 um of Metal5 and 40 Via4 cuts per net.
 
-The first sign-off run (runs/signoff.rst) found the Metal1 follow-pins, not the straps or vias, over the limit:
-27 follow-pins of the middle band, where the transmit FIFO's registers stand densest, at up to 148.6% of half
-the LEF limit, with the via stacks 80 um apart on each net. The current in a follow-pin grows with the distance
-to its next via stack, so the TopMetal1 straps became 5 um wide at 40 um pitch per net: the same TopMetal1
-area and the same share of Metal2 to Metal5 under the via stacks, with the stacks half as far apart.
+The via stacks are sized for the cells that they feed. A stack feeds 80 um of one follow-pin, where the cells
+draw about 17 uA, so two cuts of 0.2 mA each on every via level leave a wide margin. A stack as wide as its
+strap would have a 10 um pad on Metal2 to Metal5 at every row and take a quarter of the vertical tracks on
+Metal2 and Metal4. With two cuts the pad is 0.7 um wide and takes two of the 83 tracks between two stacks.
+
+The second pass joined the follow-pins to the ring and let pdngen join the ring to every pad. pdngen then cut
+back each TopMetal2 strap that met a join of the other net, so that 20 of the 28 VDD straps stopped short of the
+west ring. The follow-pins beside the supply pads became the path from the ring to the outermost TopMetal1
+straps, and carried up to 0.26 mA, 148.6% of half the LEF limit at 1.25 times the workload, where their own
+cells draw about 17 uA (runs/em_follow_pins.rst). Halving the TopMetal1 pitch does not change that current,
+since a follow-pin's share of a sideways current does not depend on how often it is tapped, so the straps went
+back to 10 um at 80 um pitch.
 
 Test
 ----

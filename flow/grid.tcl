@@ -44,6 +44,30 @@ add_pdn_stripe -grid sram_grid -layer Metal5 -width 4 -pitch 20 -spacing 6 -offs
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
+# Ring joins
+# pdngen joins the core ring to every pad with a core supply pin and cuts back each TopMetal2 strap that meets a
+# join of the other net: on the second pass 20 of the 28 VDD straps stopped short of the west ring, and the
+# nearest one that reached it lay 950 um from a VDD pad. Only the eight core supply pads need joins, since the
+# other pads take core supply along the pad ring's own rails. Their supply pins are taken off the nets while
+# the grid is built, and put back after.
+set held {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isPad] || [$master getName] in {sg13g2_IOPadVdd sg13g2_IOPadVss}} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getName] in {VDD VSS}} {
+            lappend held $iterm $net
+            $iterm disconnect
+        }
+    }
+}
 pdngen
+foreach {iterm net} $held {
+    $iterm connect $net
+}
+puts "Ring joins: [expr {[llength $held] / 2}] supply pins of other pads held off the grid while it was built"
 
 write_db $::env(STAGE_OUTPUT)

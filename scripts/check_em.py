@@ -58,14 +58,16 @@ def read_grid(path):
                 if fields[0] == "wire" and len(fields) == 7:
                     net, layer = fields[1:3]
                     box = tuple(float(value) for value in fields[3:7])
-                    add({"kind": "wire", "net": net, "layer": layer, "box": box, "segments": ([], [])}, layer)
+                    add({"kind": "wire", "net": net, "layer": layer, "box": box, "segments": ([], []),
+                         "stubs": ([], [])}, layer)
                 elif fields[0] == "via" and len(fields) == 9:
                     net, bottom, top = fields[1:4]
                     box = tuple(float(value) for value in fields[4:8])
                     add({"kind": "via", "net": net, "layers": (bottom, top), "box": box, "cuts": int(fields[8]),
                          "current": 0.0}, (bottom, top))
                     for layer in (bottom, top):
-                        add({"kind": "via metal", "net": net, "layer": layer, "box": box, "segments": ([], [])}, layer)
+                        add({"kind": "via metal", "net": net, "layer": layer, "box": box, "segments": ([], []),
+                             "stubs": ([], [])}, layer)
                 else:
                     raise ValueError
             except (ValueError, IndexError):
@@ -90,6 +92,10 @@ def holders(index, key, x0, y0, x1, y1):
     return []
 
 
+def on_grid(index, key, x, y):
+    return any(inside(shape["box"], x, y) for shape in index.get(key + (math.floor(x / TILE), math.floor(y / TILE)), []))
+
+
 def read_currents(path, net, index, adjacent):
     """Adds each row's current to the wire or via of the grid that holds it; counts the rows that none holds."""
     outside = {"segments": [0, 0.0, ""], "vias": [0, 0.0, ""]}
@@ -111,7 +117,6 @@ def read_currents(path, net, index, adjacent):
                 raise CannotRun(f"{path} line {number} names a layer that the LEF does not route on")
             amperes = abs(amperes)
             if layer0 == layer1:
-                # The solver also joins pin nodes to a rail at a slant; such a segment counts along its longer side.
                 along = 0 if abs(x1 - x0) >= abs(y1 - y0) else 1
                 found = holders(index, (net, layer0), x0, y0, x1, y1)
                 if not found:
@@ -121,7 +126,14 @@ def read_currents(path, net, index, adjacent):
                     continue
                 widest = max(found, key=lambda shape: shape["box"][3 - along] - shape["box"][1 - along])
                 low, high = sorted((x0, x1) if along == 0 else (y0, y1))
-                widest["segments"][along].append((low, high, amperes))
+                # The solver joins each pin node to a rail node at a slant. The stub's current enters the rail at
+                # that node and is already in the rail's own segments, so a stub is judged alone and never added
+                # to the segments beside it.
+                slanted = x0 != x1 and y0 != y1
+                if slanted and not all(on_grid(index, (net, layer0), x, y) for x, y in ((x0, y0), (x1, y1))):
+                    widest["stubs"][along].append(amperes)
+                else:
+                    widest["segments"][along].append((low, high, amperes))
             else:
                 pair = tuple(sorted((layer0, layer1), key=adjacent.index))
                 found = holders(index, (net, pair), x0, y0, x1, y1)
@@ -180,8 +192,8 @@ def main():
         if shape["kind"] != "via":
             layer = shape["layer"]
             box = shape["box"]
-            flows = [(1e3 * LOAD * widest_flow(shape["segments"][along]), max(box[3 - along] - box[1 - along], 1e-6))
-                     for along in (0, 1)]
+            flows = [(1e3 * LOAD * max([widest_flow(shape["segments"][along])] + shape["stubs"][along]),
+                      max(box[3 - along] - box[1 - along], 1e-6)) for along in (0, 1)]
             milliamps, width = max(flows, key=lambda flow: flow[0] / flow[1])
             allowed = DERATING * (limits.get(layer) or 0) * width
             unit = f"{milliamps:.3g} mA across {width:g} um of {shape['kind']}"

@@ -73,13 +73,19 @@ supply-maps:
 	$(CHECK_PYTHON) scripts/supply_maps.py --ir $(IR_FOLDER) --ratios $(CHECKS_BUILD)/em/ratios.tsv --volts $(SUPPLY_VOLTS) \
 	    --out $(MAPS)
 
-# The check must find the Metal1 wire at 170% of its limit in a hand-made grid and current file
+# The check must find the Metal1 wire at 170% of its limit in a hand-made grid and current file. In a second
+# pair the other follow-pin carries 0.15 mA beside a pin stub of 0.1 mA; the stub must not be added to it
+# (85.2%, not 142.0%).
 check-em-fails:
 	@mkdir -p $(CHECKS_BUILD)/cases
 	! $(CHECK_PYTHON) scripts/check_em.py --ir tests/cases/em_overload/ir --grid tests/cases/em_overload/grid.tsv \
 	    --lef $(CHECK_TECH_LEF) > $(CHECKS_BUILD)/cases/em_overload.log 2>&1
 	grep "^Electromigration: FAIL (1 of 3 grid shapes" $(CHECKS_BUILD)/cases/em_overload.log
 	grep "VDD Metal1 170.5%" $(CHECKS_BUILD)/cases/em_overload.log
+	! $(CHECK_PYTHON) scripts/check_em.py --ir tests/cases/em_pin_stub/ir --grid tests/cases/em_pin_stub/grid.tsv \
+	    --lef $(CHECK_TECH_LEF) --ratios $(CHECKS_BUILD)/cases/em_pin_stub_ratios.tsv > $(CHECKS_BUILD)/cases/em_pin_stub.log 2>&1
+	grep "^Electromigration: FAIL (1 of 2 grid shapes" $(CHECKS_BUILD)/cases/em_pin_stub.log
+	awk -F '\t' '$$5 == "600.0" && $$8 == "0.8523" { found = 1 } END { exit !found }' $(CHECKS_BUILD)/cases/em_pin_stub_ratios.tsv
 
 # Scan shift through every chain of the final netlist
 check-scan:
