@@ -72,6 +72,7 @@ early: place
 
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 .PHONY: signoff model-test core-test
 
@@ -104,5 +105,5 @@ ci-flow:
 signoff: gds
 	status=0; \
 	signoff run signoff/hopt_chip.toml || status=1; \
-	$(MAKE) -k checks core-test || status=1; \
+	$(MAKE) -k checks handoff-checks core-test || status=1; \
 	exit $$status

@@ -128,7 +128,8 @@ Grid change
 -----------
 
 The follow-pins no longer reach the core ring (``-extend_to_core_ring`` dropped from the Metal1 follow-pins
-in ``flow/grid.tcl``), so they take supply only from the straps' via stacks. The TopMetal1 straps return to
+in ``flow/grid.tcl``), so they take supply only from the straps' via stacks, and the ring is joined to the
+core supply pads only. The TopMetal1 straps return to
 10 um at 80 um pitch with two cuts per via level, since the pitch was not the cause. Via stacks that carried
 most at 1.25 times the workload on the second pass:
 
@@ -158,10 +159,12 @@ edge carries 82.3 uA. The check shares a via's current evenly over its cuts.
 Not checked
 -----------
 
-The changed grid has not been built or run. Without the follow-pins at the ring, the current that they took
-between the ring and the straps (up to 34 mA on one side of VDD) must go along the ring to the TopMetal2
-straps that reach it, up to 950 um away beside ``u_pad_vdd_w1``. The 20 um ring is about 1 milliohm per um,
-so VDD's drop may rise by several millivolts. Sign-off's IR run on the next layout decides it. The stub fix was
+Without the follow-pins at the ring, the current that they took between the ring and the straps (up to
+34 mA on one side of VDD) must enter the core through the TopMetal2 straps, so the ring is now joined to the
+eight core supply pads only, and the straps are no longer cut back at the other pads' joins. The same
+pdngen run on the floorplan database then had 27 of 28 VDD straps reaching the west ring and 26 the east
+ring (8 and 10 before), with one within 150 um of each supply pad, and ``check_power_grid`` found every
+shape of both nets connected. Sign-off's IR run on the next layout decides the drop. The stub fix was
 run on the second-pass data and the hand-made cases only. Ohm's law was tried on VSS follow-pins only,
 because no pin sits on the nodes of the VDD ones outside the core. How much the unlisted pin connections hide
 in other shapes was not measured.
