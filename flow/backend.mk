@@ -9,7 +9,8 @@ BACKEND_CPUS ?= 0-7
 # Buffers every 400 um gave 1 ns less insertion than every 100 um, at the same skew.
 export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-    -distance_between_buffers 400 -buf_list {$(CTS_BUFFERS)} -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none
+    -distance_between_buffers 400 -buf_list {$(CTS_BUFFERS)} -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none \
+    -macro_clustering_size 2 -macro_clustering_max_diameter 100
 
 # The ECO stage reads the routed database's parasitics for each corner from here
 export ECO_SPEF = $(BACKEND)/5_3_route_CORNER.spef

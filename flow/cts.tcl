@@ -28,20 +28,7 @@ proc net_loads {net} {
 }
 
 set core [$block getCoreArea]
-set core_centre [expr {([microns [$core xMin]] + [microns [$core xMax]]) / 2}]
 set trunk_buffer sg13g2_buf_16
-
-# Middle band
-# It lies between the two context SRAMs, so its centre is found from them.
-set context {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match *u_ctx_* [$inst getName]]} {
-        lappend context $inst
-    }
-}
-set band_low [microns [tcl::mathfunc::min {*}[lmap inst $context {[$inst getBBox] yMax}]]]
-set band_high [microns [tcl::mathfunc::max {*}[lmap inst $context {[$inst getBBox] yMin}]]]
-set band_centre [expr {($band_low + $band_high) / 2}]
 
 # Root buffer
 # It sits in the top row between the clk pad and the spi_miso pad, so that both the trunk and the MISO branch
@@ -51,7 +38,6 @@ set miso_pin [[$block findInst u_pad_spi_miso] findITerm c2p]
 proc pin_x {iterm} {
     return [microns [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]]
 }
-set trunk_x [pin_x $pad_pin]
 set root_x [expr {([pin_x $pad_pin] + [pin_x $miso_pin]) / 2}]
 set top_y [expr {[microns [$core yMax]] - 10}]
 set root [add_buffer clk_root [list $root_x $top_y] [$pad_pin getNet]]
@@ -89,11 +75,24 @@ foreach pin [net_loads [output_net $root]] {
     }
 }
 
-# Trunk down the west strip
-# The trunk runs west along the top row to above the clk pad, south down the west strip and east to the centre of
-# the middle band. Repeaters at even steps carry the clock, and the last one, at the centre, drives the tree of
-# the middle band and of the north and south blocks.
-set corners [list [list $root_x $top_y] [list $trunk_x $top_y] [list $trunk_x $band_centre] [list $core_centre $band_centre]]
+# Trunk to the centre
+# The tree builder starts its H-tree at the centre of the registers' bounding box, which lies in the middle band,
+# so the trunk ends there. It runs straight south from the root buffer, west of the north block's SRAM column
+# and over the west end of u_ctx_sts1, then east to that centre, with repeaters at even steps of at most 600 um.
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set xs {}
+set ys {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    lassign [pin_centre [sta::sta_to_db_pin $pin]] x y
+    lappend xs $x
+    lappend ys $y
+}
+set tap_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+set tap_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+set corners [list [list $root_x $top_y] [list $root_x $tap_y] [list $tap_x $tap_y]]
 proc trunk_point {corners distance} {
     foreach start [lrange $corners 0 end-1] end [lrange $corners 1 end] {
         lassign $start x0 y0
@@ -107,8 +106,8 @@ proc trunk_point {corners distance} {
     }
     return [lindex $corners end]
 }
-set trunk_length [expr {abs($root_x - $trunk_x) + ($top_y - $band_centre) + abs($core_centre - $trunk_x)}]
-set segments 5
+set trunk_length [expr {($top_y - $tap_y) + abs($tap_x - $root_x)}]
+set segments [expr {int(ceil($trunk_length / 600.0))}]
 set step [expr {$trunk_length / $segments}]
 lappend trunk [add_buffer clk_trunk [trunk_point $corners $step] [output_net $root] $trunk_loads]
 for {set index 2} {$index <= $segments} {incr index} {
@@ -131,7 +130,61 @@ foreach inst [$block getInsts] {
 foreach pad {u_pad_rx_clk u_pad_tx_clk} {
     lappend clock_nets [[[[$block findInst $pad] findITerm p2c] getNet] getName]
 }
+# The clock gates and SRAMs share one tree of their own. Left to the default clustering, it hung three slot-map
+# gates 1,100 um apart on one leaf, and their registers came 1.2 ns after the mean, so CTS_ARGS keeps its
+# clusters to two within 100 um.
 clock_tree_synthesis -clk_nets [join $clock_nets " "] {*}$::env(CTS_ARGS)
+
+# Tree buffers nearer their loads
+# The H-tree spreads its branch points evenly over the core, but the registers crowd into the middle band and the
+# SRAMs hold none, so a branch point pushed off an SRAM can drive leaf buffers 1,000 um away with 1 ns of slew.
+# From the leaves up, each buffer of the clk tree whose loads reach more than 300 um from it moves to the median
+# of its loads and its driver, or halfway to its one load. Legalisation follows in the detailed placement below.
+set tree_buffers {}
+set queue [list $tap_net]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] getName] in $::env(CTS_BUFFERS) && [output_net $inst] ne "NULL"} {
+            lappend tree_buffers $inst
+            lappend queue [output_net $inst]
+        }
+    }
+}
+set moved 0
+foreach inst [lreverse $tree_buffers] {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    lassign [pin_centre [$inst findITerm X]] here_x here_y
+    set xs {}
+    set ys {}
+    set reach 0
+    foreach iterm [[output_net $inst] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [pin_centre $iterm] x y
+            lappend xs $x
+            lappend ys $y
+            set reach [expr {max($reach, abs($x - $here_x) + abs($y - $here_y))}]
+        }
+    }
+    if {$driver eq "NULL" || $reach <= 300} {
+        continue
+    }
+    lassign [pin_centre $driver] driver_x driver_y
+    if {[llength $xs] == 1} {
+        set x [expr {([lindex $xs 0] + $driver_x) / 2}]
+        set y [expr {([lindex $ys 0] + $driver_y) / 2}]
+    } else {
+        set xs [lsort -real [concat $xs $driver_x]]
+        set ys [lsort -real [concat $ys $driver_y]]
+        set x [lindex $xs [expr {[llength $xs] / 2}]]
+        set y [lindex $ys [expr {[llength $ys] / 2}]]
+    }
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    incr moved
+}
+puts "Clock tree: $moved buffers moved nearer their loads"
 
 # Leaf clusters
 # The tree builder gives a gated clock of a dozen registers two leaf nets however far apart the registers lie:
@@ -139,10 +192,6 @@ clock_tree_synthesis -clk_nets [join $clock_nets " "] {*}$::env(CTS_ARGS)
 # slew at the typical corner (runs/signoff.rst). The clock pins of a leaf net whose driver and loads span more
 # than 150 um go in clusters of at most 8 within 60 um of the one farthest from the driver, each behind a buffer
 # at its centre.
-proc pin_centre {iterm} {
-    set box [$iterm getBBox]
-    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
 proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
