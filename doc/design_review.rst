@@ -136,3 +136,14 @@ second reading are marked with a letter S.
        judges a pin stub alone.
      - runs/em_follow_pins.rst, ``make check-em`` on the next sign-off run's currents, ``make check-em-fails``
        (pin-stub case)
+   * - C4. Clock insertion over the plan
+     - The plan counted 2.2 ns of ``clk`` insertion at the slow corner. On the third-pass placement the tree
+       read 0.69 to 4.60 ns, mean 3.84 ns: 0.48 ns in the pad, 1.41 ns in a 3,100 um trunk that ended 400 um
+       short of the H-tree's start, and 1.9 ns in nine buffer levels, with leaf nets of up to 1,100 um. The
+       skew of those leaves cost 0.4 ns of setup.
+     - serious
+     - Trunk straight to the H-tree's start with repeaters every 600 um at most, tree buffers moved nearer far
+       loads, clock gates and SRAMs clustered by two within 100 um. The plan gives the measured budget of
+       3.35 ns and derives the floor of about 2.6 ns.
+     - runs/clock_insertion.rst (clock-tree stage, mean 3.35 ns, max 3.95 ns, setup +0.025 ns),
+       runs/fourth_pass.rst, ``make check-clock-trunk`` on the routed database

@@ -196,11 +196,17 @@ synchronisers for levels and toggles for pulses. The Gray pointers of both FIFOs
 of the two periods (8.695 ns) less the launch clock's skew, so that no two bits of a pointer change can reach
 the other side out of order.
 
-The ``clk`` tree starts at a buffer beside the north pad, runs down the west strip to the centre of the middle
-band, and fans out there to the middle band and back to the north and south blocks. Trunks from the pad
-through the top two buffer levels are routed at twice minimum width and spacing. We expect about 2.2 ns of
-insertion at the slow corner. That is too much for ``spi_miso``: the pin allows 8.695 - 3.1 - 0.25 = 5.35 ns
-after the clock edge at the pin, and 1.05 x (2.2 + 0.5 + 3.5) is 6.5 ns with 0.5 ns of clock-to-output and
+The ``clk`` tree starts at a buffer beside the north pad. Its trunk runs straight south past the north block's
+SRAM column and then east to the centre of the registers' bounding box in the middle band, where the tree
+builder starts an H-tree over the whole core. Trunks from the pad through the top two buffer levels are routed
+at twice minimum width and spacing. The farthest registers lie about 5 mm of wire from the pad. With the flow's
+clock-wire estimate a chain of ``sg13g2_buf_16`` every 560 um takes 0.40 ns a millimetre, so with 0.48 ns in
+the pad and the fanout limit of 8 over 12,800 registers no balanced tree comes below about 2.6 ns, and the
+2.2 ns first planned here cannot be reached. The clock-tree stage reads 3.35 ns of mean insertion at the slow
+corner and at most 3.95 ns on the third pass's placement. The 1.58 ns of trunk is shared by every pair of
+registers, so its derate is given back as reconvergence pessimism and only the tree below costs slack. That is
+too much for ``spi_miso``: the pin allows 8.695 - 3.1 - 0.25 = 5.35 ns after the clock edge at the pin, and
+1.05 x (3.35 + 0.5 + 3.5) is 7.7 ns with 0.5 ns of clock-to-output and
 3.5 ns through ``sg13g2_IOPadTriOut16mA`` into the 5 pF board load. The MISO data and enable registers
 therefore take a short branch from the root buffer, about 0.5 ns, which gives 1.05 x (0.5 + 0.5 + 3.5) =
 4.7 ns. They are listed as registers clocked apart for pin timing.
