@@ -1,151 +1,380 @@
 Dauphin-HOPT integration notes
 ==============================
 
-Dauphin-HOPT is a flat chip in IHP SG13G2 with 98 pads. It keeps the board pinout of the previous part: the
-receive bus on the west edge, the transmit bus on the east edge, and core clock, SPI, reset and test pins on
-the north and south edges. This note gives what a board or package designer needs. Register and bus
-behaviour is in the interface document.
+Dauphin-HOPT terminates the 48 high-order paths of an STS-48/STM-16 signal on a line card, between the framer
+and the packet mapper. It takes a 32-bit telecom bus with a forwarded clock, passes every byte through
+unchanged to a second 32-bit bus with per-byte SPE and J1 markers and its own forwarded clock, and is set up
+and read over SPI. The chip ``hopt_chip`` is built flat in IHP SG13G2 with 98 pads and keeps the board pinout
+of the previous part. The behaviour at the pins and in the registers is specified in the interface document
+(doc/interface.rst), and every pad with its cell and bond-pad position is listed in the pinout
+(doc/pinout.rst).
 
-Pinout
-------
+Supplies and pads
+-----------------
 
-Pads are listed in ring order. Input pads are ``sg13g2_IOPadIn``, the transmit bus and ``tx_clk_out`` use
-``sg13g2_IOPadOut16mA``, and ``spi_miso`` uses ``sg13g2_IOPadTriOut16mA``. Core supply uses ``sg13g2_IOPadVdd``
-and ``sg13g2_IOPadVss``, pad supply ``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``.
+The core supply enters only through four VDD and four VSS pads, two of each at mid-length of the west edge
+and two of each at mid-length of the east edge. The core's power ring is joined to these eight pads and to no
+other, so the board must feed all eight. The pads on the north and south edges have no supply pads beside
+them and take both supplies along the pad ring's own rails.
 
-.. list-table:: West edge, north to south (40 pads)
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - pads
+     - feeds
+   * - ``VDD``, ``VSS``
+     - 2 and 2 on the west edge, 2 and 2 on the east edge, all at mid-length
+     - core logic, SRAMs, and the core side of every signal pad
+   * - ``IOVDD``, ``IOVSS``
+     - 1 and 1 on the west edge, 2 and 2 on the east edge
+     - pad drivers and receivers
+
+Timing is checked at three corners, each with the pad library of the same name: slow (``VDD`` 1.08 V,
+``IOVDD`` 3.0 V, 125 C), typical (1.2 V, 3.3 V, 25 C) and fast (1.32 V, 3.6 V, -40 C).
+
+.. list-table::
    :header-rows: 1
 
    * - pads
      - cell
-     - board
-   * - ``rx_data[31:16]``
+     - drive
+     - load
+   * - every input, clocks included
      - ``sg13g2_IOPadIn``
-     - from the framer, timed to ``rx_clk``
-   * - IOVDD, VDD, VSS
-     - supply pads
-     - 3.3 V pad supply, 1.2 V core supply and ground
-   * - ``rx_clk``, ``rx_j0``
-     - ``sg13g2_IOPadIn``
-     - forwarded receive clock and frame pulse
-   * - VSS, VDD, IOVSS
-     - supply pads
      -
-   * - ``rx_data[15:0]``
-     - ``sg13g2_IOPadIn``
-     - also the scan inputs under ``test_mode``
-
-.. list-table:: East edge, north to south (50 pads)
-   :header-rows: 1
-
-   * - pads
-     - cell
-     - board
-   * - ``tx_data[31:16]``
+     - 0.24 pF of pad capacitance at the typical corner
+   * - ``tx_data[31:0]``, ``tx_spe[3:0]``, ``tx_j1[3:0]``, ``tx_clk_out``
      - ``sg13g2_IOPadOut16mA``
-     - 8 pF each, timed to ``tx_clk_out``
-   * - IOVDD, IOVSS
-     - supply pads
-     -
-   * - ``tx_spe[3:0]``
-     - ``sg13g2_IOPadOut16mA``
-     - 8 pF
-   * - VDD, VSS
-     - supply pads
-     -
-   * - ``tx_clk``
-     - ``sg13g2_IOPadIn``
-     - transmit clock from the card
-   * - ``tx_clk_out``
-     - ``sg13g2_IOPadOut16mA``
-     - 8 pF, forwarded with the transmit bus
-   * - VSS, VDD
-     - supply pads
-     -
-   * - ``tx_j1[3:0]``
-     - ``sg13g2_IOPadOut16mA``
-     - 8 pF
-   * - IOVSS, IOVDD
-     - supply pads
-     -
-   * - ``tx_data[15:0]``
-     - ``sg13g2_IOPadOut16mA``
-     - 8 pF, also the scan outputs under ``test_mode``
-
-.. list-table:: North edge, west to east (5 pads)
-   :header-rows: 1
-
-   * - pad
-     - cell
-     - board
-   * - ``spi_sck``
-     - ``sg13g2_IOPadIn``
-     - SPI clock, at most 10 MHz
-   * - ``clk``
-     - ``sg13g2_IOPadIn``
-     - 115 MHz core clock
-   * - ``spi_cs_n``, ``spi_mosi``
-     - ``sg13g2_IOPadIn``
-     -
+     - 16 mA
+     - 8 pF on the board
    * - ``spi_miso``
      - ``sg13g2_IOPadTriOut16mA``
-     - 5 pF board load assumed, high impedance while ``spi_cs_n`` is high
+     - 16 mA
+     - 5 pF on the board, high impedance while ``spi_cs_n`` is high
+   * - ``VDD``, ``VSS``
+     - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``
+     -
+     -
+   * - ``IOVDD``, ``IOVSS``
+     - ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``
+     -
+     -
 
-.. list-table:: South edge, west to east (3 pads)
+The four corners are ``sg13g2_Corner`` cells. The constraints time every input as driven by a
+``sg13g2_buf_4`` cell on the board. The board loads of the output pads lie above the 2.1 pF capacitance
+limit in the pads' Liberty models but inside their delay tables, which reach 15 pF, so sign-off takes the
+loads as they are, with the reason written in its configuration (signoff/hopt_chip.toml).
+
+Clocks and bus timing
+---------------------
+
+The three input clocks are asynchronous to each other. Data crosses between them only through the receive
+and transmit FIFOs and through synchronisers.
+
+.. list-table::
    :header-rows: 1
 
-   * - pad
-     - cell
-     - board
-   * - ``rst_n``
-     - ``sg13g2_IOPadIn``
-     - chip reset, active low
-   * - ``scan_en``, ``test_mode``
-     - ``sg13g2_IOPadIn``
-     - tie low on the card
+   * - clock
+     - direction
+     - frequency
+     - pad
+     - use
+   * - ``clk``
+     - in
+     - 115 MHz
+     - north edge
+     - core clock, also samples the SPI pins
+   * - ``rx_clk``
+     - in
+     - 77.76 MHz
+     - west edge, mid-length
+     - forwarded by the framer with the receive bus
+   * - ``tx_clk``
+     - in
+     - 77.76 MHz
+     - east edge, mid-length
+     - transmit clock from its own source, frequency-locked to ``rx_clk``, of unknown phase
+   * - ``tx_clk_out``
+     - out
+     - 77.76 MHz
+     - east edge, beside ``tx_clk``
+     - ``tx_clk`` buffered to its pad and forwarded with the transmit bus
 
-Core supply enters only through the four VDD and four VSS pads at mid-length of the west and east edges, so
-the board must feed all eight. Pad supply pads are spread along both long edges.
+``tx_clk`` must be locked in frequency to ``rx_clk``, and its phase is free. The transmit FIFO starts reading
+when half full, so the two line clocks may wander against each other by about 4 words (about 50 ns) before the
+FIFO runs out or over and recentres, as the plan (doc/plan.rst) derives. The packet mapper must capture the
+transmit bus with ``tx_clk_out``, because the bus is timed to that clock and not to ``tx_clk``.
 
-Interface timing
-----------------
+The constraints give these budgets at the pins. A delay is measured from the rising edge of the reference
+clock at its own pin.
 
 .. list-table::
    :header-rows: 1
 
    * - pins
      - reference
-     - budget
-   * - ``rx_data``, ``rx_j0``
-     - ``rx_clk`` at its pin
-     - input delay 1.0 ns minimum, 5.8 ns maximum
-   * - ``tx_data``, ``tx_spe``, ``tx_j1``
-     - ``tx_clk_out`` at its pin
-     - output delay 6.4 ns, 8 pF
+     - input delay, min / max
+     - output delay, min / max
+     - board load
+   * - ``rx_data[31:0]``, ``rx_j0``
+     - ``rx_clk``
+     - 1.0 / 5.8 ns
+     -
+     -
+   * - ``tx_data[31:0]``, ``tx_spe[3:0]``, ``tx_j1[3:0]``
+     - ``tx_clk_out``
+     -
+     - 0.0 / 6.4 ns
+     - 8 pF
    * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
-     - ``clk`` at its pin
-     - input delay 3.5 ns
+     - ``clk``
+     - 0.0 / 3.5 ns
+     -
+     -
    * - ``spi_miso``
-     - ``clk`` at its pin
-     - output delay 3.1 ns, 5 pF
+     - ``clk``
+     -
+     - 0.0 / 3.1 ns
+     - 5 pF
 
-The SPI pins are sampled by ``clk``, so SCK may be at most 10 MHz, with at least 5 core cycles in each SCK
-phase. ``rx_clk`` and ``tx_clk`` must be locked in frequency to each other. Their phase is free.
+On the receive bus the framer's data and ``rx_j0`` must change no earlier than 1.0 ns and settle no later
+than 5.8 ns after the rising edge of ``rx_clk`` at the chip's pins. On the transmit bus each word changes no
+earlier than the rising edge of ``tx_clk_out`` at the pins and is stable 6.4 ns before the next one. The SPI
+pins are asynchronous to ``clk`` and are sampled by it, so SCK may run at 10 MHz at most. Their budgets
+bound only the paths between the pads and the ``clk`` flops next to them.
 
-Clocks and resets
------------------
+Register access
+---------------
 
-``clk``, ``rx_clk`` and ``tx_clk`` are asynchronous to each other. ``rst_n`` is asynchronous on assertion and
-must be low for at least 3 cycles of the slowest running clock. After ``rst_n`` rises the chip clears its
-memories for about 512 core cycles. SPI register accesses work during that time, and memory windows answer
-with ``WINDOW_BUSY``. Software then writes the slot map, the group masks and the expected traces.
+SPI is mode 0. MOSI is sampled on the rising edge of SCK and MISO changes within 3 core cycles after the
+falling edge. A transfer starts when ``spi_cs_n`` falls and ends when it rises, and every field is sent most
+significant bit first.
 
-If ``rx_clk`` or ``tx_clk`` stops, the chip holds that domain in reset and releases it by itself when the
-clock returns.
+.. list-table::
+   :header-rows: 1
 
-Test pins
+   * - transfer
+     - bits
+     - fields in order
+   * - write
+     - 56
+     - command ``0x02`` (8 bits), word address (16), data (32)
+   * - read
+     - 64
+     - command ``0x03`` (8 bits), word address (16), dummy (8), data on ``spi_miso`` (32)
+
+A write takes place after its last data bit. A transfer that ends early has no effect, other commands are
+ignored until ``spi_cs_n`` rises, and bits after the 64th are ignored. ``spi_miso`` is low outside the data
+bits of a read and is not driven while ``spi_cs_n`` is high.
+
+The dummy byte of a read gives the chip its turnaround. At 10 MHz it lasts 92 core cycles, and a read of a
+memory window waits at most 64 core cycles for its port, so every read is ready in time at any SCK rate up to
+10 MHz. Registers answer as usual at all times. The memory windows are busy while BIST or a clearing sweep
+runs or waits to run. A window read then returns 0 and a window write is dropped, and both set
+``STICKY.WINDOW_BUSY``.
+Software should wait for ``STATUS.BIST_BUSY`` and ``STATUS.SWEEP_BUSY`` to be low before it uses a window,
+and can read ``STICKY`` afterwards to confirm the access. Sticky bits are cleared by writing 1, and a bit whose
+event comes in the cycle of the clearing write stays set. The register map, the memory windows and the order
+of requests that meet on one resource are in the interface document.
+
+Resets
+------
+
+``rst_n`` is the chip reset. It is asserted asynchronously and is released through a reset synchroniser in
+each clock domain, so every domain leaves reset on its own clock edges. Each line domain and the core
+datapath can also be reset alone from ``CTRL``, which keeps the rest of the chip running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - source
+     - what it clears
+     - port while in reset
+     - after the reset ends
+   * - chip
+     - ``rst_n`` low
+     - everything, configuration included
+     - SPI is held with the rest of the chip
+     - Registers answer as usual. The clearing sweep writes zeros to all eleven memories and sets
+       ``STATUS.TRACE_REWRITE``, and the windows are busy until ``SWEEP_BUSY`` falls.
+   * - receive
+     - ``CTRL.RX_RESET``, or loss of ``rx_clk``
+     - the receive FIFO, both pointer sets together, and the frame alignment
+     - the receive bus is ignored
+     - The first word after the reset is taken. The core aligns on the next ``rx_j0`` (``STATUS.ALIGNED``).
+   * - transmit
+     - ``CTRL.TX_RESET``, or loss of ``tx_clk``
+     - the transmit FIFO
+     - ``tx_data``, ``tx_spe`` and ``tx_j1`` are low
+     - The bus stays low until the FIFO holds 8 words and has recentred (``STATUS.TX_CENTRED``).
+   * - core datapath
+     - ``CTRL.DP_RESET`` set to 1
+     - pipeline, pointer states, B3 sums, alignment, path status and counters
+     - Configuration, SPI and the expected traces are kept, and the windows keep their contents and answer.
+     - The clearing sweep writes zeros to every memory except the expected traces, and the windows are busy
+       until ``SWEEP_BUSY`` falls.
+
+Because a transfer starts when ``spi_cs_n`` falls, ``spi_cs_n`` should be high while ``rst_n`` is low. After a
+chip reset, software reads ``ID`` (``0x484F5054``) to check the connection, waits for ``SWEEP_BUSY`` to fall,
+writes the slot map and group masks, and writes the expected traces, which clears ``TRACE_REWRITE``.
+
+A datapath reset stops the writes into the transmit FIFO, so it ends in an underflow, which sets
+``STICKY.TX_UNDERFLOW``. The FIFO then recentres in the same way as after a transmit reset.
+
+A line clock is taken as lost after 16 core cycles without an edge of it, and as back after 16 of its own
+edges with no such gap between them. The loss sets ``STICKY.RX_CLK_LOSS`` or ``STICKY.TX_CLK_LOSS``, and
+``STATUS.RX_CLK_LOST`` or ``STATUS.TX_CLK_LOST`` is high while the clock is lost. The chip holds that domain
+in reset and releases it by itself once the clock is back, with no action from software. Both line clocks are
+taken as present at reset, so a line clock that is not running when ``rst_n`` rises is found lost shortly
+after, and its domain waits for it. ``clk`` has no such monitor and must run whenever SPI is used.
+
+Memory BIST
+-----------
+
+The memory BIST runs March C- on all eleven SRAMs at once through their BIST ports. It takes every port of
+every macro, so it runs only while the core datapath is held in reset. Software runs it as follows, with
+``RX_RESET`` and ``TX_RESET`` left at 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - access
+     - what happens
+   * - 1
+     - write ``CTRL`` = ``0x00000001``
+     - ``DP_RESET`` holds the core datapath.
+   * - 2
+     - write ``CTRL`` = ``0x00000011``
+     - ``BIST_START`` is taken because ``DP_RESET`` was already 1 and stays 1. ``STATUS.BIST_BUSY`` goes
+       high.
+   * - 3
+     - read ``STATUS`` until ``BIST_DONE`` (bit 5) is 1
+     - The march takes 5,125 core cycles from the write of step 2 (44.6 us at 115 MHz).
+   * - 4
+     - read ``BIST_RESULT`` (``0x0004``)
+     - Bit n is set when memory n failed. ``STATUS.BIST_FAIL`` (bit 6) is their OR.
+   * - 5
+     - write ``CTRL`` = ``0x00000000``
+     - The datapath is released.
+   * - 6
+     - read ``STATUS`` until ``SWEEP_BUSY`` (bit 7) is 0, then write the expected traces
+     - The first expected-trace write clears ``TRACE_REWRITE`` (bit 9). A path's trace check is disabled
+       while its expected trace is written.
+
+A ``BIST_START`` written without ``DP_RESET`` held before and in the same write, or while BIST runs, is
+ignored and sets ``STICKY.BIST_REJECTED``. The datapath stays held until BIST ends, even if ``DP_RESET`` is
+cleared meanwhile. When BIST ends, the clearing sweep writes zeros to all eleven memories, expected traces
+and counters included, and sets ``STATUS.TRACE_REWRITE``. Releasing ``DP_RESET`` starts the datapath's own
+sweep as well, so step 6 waits for both. The windows are busy throughout BIST and the sweeps.
+
+The bits of ``BIST_RESULT`` follow the order of the memory windows in the interface document:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - memory
+     - instance
+   * - 0, 1
+     - live and accepted path overhead
+     - ``u_poh_live``, ``u_poh_accepted``
+   * - 2
+     - multiframe table
+     - ``u_mframe``
+   * - 3, 4
+     - received trace 0 and 1
+     - ``u_trace_rx0``, ``u_trace_rx1``
+   * - 5, 6
+     - expected trace 0 and 1
+     - ``u_trace_exp0``, ``u_trace_exp1``
+   * - 7, 8
+     - snapshot and live counters
+     - ``u_cnt_snap``, ``u_cnt_live``
+   * - 9, 10
+     - path context
+     - ``u_ctx_sts1``, ``u_ctx_multi``
+
+On the final netlist of the second-pass layout, a bench that drives the pins only, with SPI at 10 MHz, read
+``BIST_DONE`` 53.2 us after the start and ``BIST_RESULT`` 0. With one read of ``u_trace_rx1`` forced wrong it
+read ``BIST_RESULT`` ``0x010`` and ``BIST_FAIL`` set (runs/scan_bist_netlist.rst).
+
+Scan test
 ---------
 
-``test_mode`` high selects scan: ``rx_data[15:0]`` feed the 16 scan chains, ``tx_data[15:0]`` carry their
-outputs, and ``rst_n`` drives every flop's reset directly. ``scan_en`` high shifts. In shift mode all three
-clock pins run at up to 25 MHz. On the card both pins are tied low.
+``test_mode`` and ``scan_en`` are held low on the card. With ``test_mode`` high, the 16 scan chains take their
+inputs from ``rx_data[15:0]`` and drive ``tx_data[15:0]``, and the reset synchronisers pass ``rst_n``
+straight to every flop, so ``rst_n`` must stay high while the chains shift. ``scan_en`` high selects shift
+and also enables every clock gate. In shift mode all three clock pads, ``clk``, ``rx_clk`` and ``tx_clk``, run
+at 25 MHz. Every chain is clocked from one pad only, so no chain needs a lockup latch.
+
+Chain k runs from ``rx_data[k]`` to ``tx_data[k]``. The lengths below are those traced in the second-pass
+database and shifted through its netlist (runs/scan_bist_netlist.rst). All 13,416 scan flops are on a chain,
+and a full load takes as many shift clocks as the longest chain has flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock pad
+     - flops
+   * - 0
+     - ``clk``
+     - 900
+   * - 1 to 13
+     - ``clk``
+     - 912 each
+   * - 14
+     - ``tx_clk``
+     - 73
+   * - 15
+     - ``rx_clk``
+     - 587
+
+In shift mode each scan pin on ``rx_data[15:0]`` and ``tx_data[15:0]`` keeps the functional budget of its
+bus pin, measured against its own chain's clock at that clock's pin. The other bus pins and the SPI pins keep
+their functional budgets against their functional clocks. ``make scan-order``
+writes the order of every flop in every chain from the final database. Only shifting was simulated. No
+capture cycle and no pattern from a test generator has been run.
+
+Status and open items
+---------------------
+
+The design is not signed off. The last sign-off run judged the second-pass layout, and the flow has changed
+since then. Each open item below stands in signoff/pending with its latest figure, and the README gives the
+state of the work on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - what is open
+   * - ``hopt_chip:slack``
+     - Setup of ``clk`` at the slow corner. Hold at the fast corner inside the core and on the transmit bus
+       against ``tx_clk_out``. Hold on the scan inputs in shift mode.
+   * - ``hopt_chip:electrical``
+     - Slew and capacitance on long internal nets, and slew at some SRAM inputs.
+   * - ``hopt_chip:clocks``
+     - Clock-pin slew on registers behind the slot map's clock gates.
+   * - ``hopt_chip:routing``, ``hopt_chip:parasitics``, ``hopt_chip:lvs``
+     - Open nets in the ``clk`` trunk, shorts at the ``clk`` pad's pin, and signal ports drawn on the bond
+       pads above Metal5.
+   * - ``hopt_chip:drc``
+     - Minimum-area markers on the ``clk`` trunk and fill density. A layout with the new fill has not been to
+       sign-off.
+   * - ``hopt_chip:record``
+     - The sign-off record is not written yet.
+   * - ``check-em``
+     - Electromigration on Metal1 follow-pins beside the core supply pads. The supply grid has been changed
+       since and has not been measured again.
+   * - ``bench-*``
+     - Known weaknesses of the chip testbench: B3 during a partial change of concatenation, received trace
+       bytes at high indices, and surviving mutants in the SPI, reset, status and delay-tracker logic.
+
+The pinout, the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF and SDC) and the scan and
+BIST simulations were made from the second-pass layout (runs/handoff_views.rst, runs/scan_bist_netlist.rst)
+and will be made again from the final one. That GDS does not carry the current layout fill. Its LEF abstract
+has the signal pins on the bond pads' TopMetal2, while the current flow draws them on the pad cells' Metal5,
+so the next abstract will differ there. No tool other than OpenROAD has read these views.
