@@ -56,7 +56,7 @@ second reading are marked with a letter S.
      - bench ``test=pointer`` (B3 counts exact after acquisition and after LOP exit), signoff gatesim from
        random and all-ones starts, the four-state Icarus run (``make check-four-state``)
    * - BIST during traffic
-     - BIST takes every port of every macro, so datapath and SPI writes are dropped for 5,200 cycles, reads
+     - BIST takes every port of every macro, so datapath and SPI writes are dropped for 5,125 cycles, reads
        return March data, and the expected traces are left at zero.
      - serious
      - BIST starts only while the datapath is held in reset. Windows answer busy during BIST. A clearing sweep

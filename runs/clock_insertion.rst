@@ -52,7 +52,7 @@ farthest load.
      - 51
      - 3.773
 
-The pad takes 0.50 ns, the root and trunk 1.41 ns over about 3,100 um, and the tree below the tap 1.88 ns in
+The pad takes 0.48 ns and its wire 0.01 ns, the root and trunk 1.41 ns over about 3,100 um, and the tree below the tap 1.88 ns in
 nine buffer levels. The trunk went back to the pad's x, down to the middle band's centre (y = 1,934 um) and
 then 400 um back up to where the tree builder starts its H-tree, the centre of the registers' bounding box.
 The latest register (4.60 ns) hangs on a leaf net of 1,018 um with 0.97 ns of slew: the H-tree spreads its
