@@ -4,10 +4,10 @@ source flow/route_layers.tcl
 
 # Parasitics
 # They come from an extraction in a session of its own, since extract_parasitics alters the routed wires of the
-# session that runs it, and the router then stops on them (DRT-1010).
-# Nets that the repairs make or change have no extracted parasitics, so they are estimated from placement with
-# the flow's fitted wire parasitics; the rest keep the extraction of their corner.
-estimate_parasitics -placement
+# session that runs it, and the router then stops on them (DRT-1010). No estimate is made: after an estimate
+# from placement, read_spef left the resizer's parasitics inconsistent and the first inserted buffer stopped
+# it (EST-0104). Nets that the repairs make or change therefore count their pins' load only, until the
+# extraction after the repair.
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner [string map [list CORNER $corner] $::env(ECO_SPEF)]
 }
