@@ -147,3 +147,36 @@ second reading are marked with a letter S.
        3.35 ns and derives the floor of about 2.6 ns.
      - runs/clock_insertion.rst (clock-tree stage, mean 3.35 ns, max 3.95 ns, setup +0.025 ns),
        runs/fourth_pass.rst, ``make check-clock-trunk`` on the routed database
+   * - C5. B3 of a concatenation that does not fill its words
+     - With timeslot 42 set to STS-12c while its head, 8, is still an STS-1, the interface left B3 undefined.
+       Once defined (a path is compared only while every member is in CONC, and a slot-map write cancels a
+       waiting compare), the RTL counted path 1 while member 17 was out of CONC (8 errors against 3), counted
+       STS-3c paths before their members reached CONC, kept a compare armed across a slot-map write, and
+       summed a lone member on lanes 1 to 3 into no path.
+     - serious
+     - The interface and the model state the rule. The path context decides each compare per path at the
+       marked word with every restart lined up there, and sums each byte into the path that its own type
+       names.
+     - bench ``test=pointer`` (path 8 compared, an error in a frame whose SPE timeslot 42 spent in LOPC),
+       ``test=rate`` (errors on both sides of the members reaching CONC, member 30 of path 14 without CONC),
+       unit test ``tests/unit/path_ctx_tb.sv``, runs/b3_rtl_change.rst
+   * - C6. Surviving mutants and bench time
+     - Five mutants survived the bench. A transmit clock stopped through a chip reset came back one edge early
+       when the monitor's activity-reset synchroniser lost its first stage's reset, and the interface did not
+       say on which edge it is back. Bit 7 of received-trace memory 1 stuck at 0 needs a trace byte at index
+       32 or more, which no run reached. The bench took 39 to 50 s against sign-off's advice of 40 s.
+     - minor
+     - The interface gives the 18th rising edge after a chip reset and says that an unused address has no
+       other effect. The clocks run counts 17 and then 16 edges after a chip reset, the poh run reads trace
+       byte 32 of four paths, the bist run accesses unused addresses. The SPI early read, the POH sweep-busy OR
+       and the delay tracker's read-pending reset have no effect at the pins (signoff/pending). The line clocks
+       run on the same edges where their rates are equal, and the poh run at the core's period.
+     - bench ``test=clocks``, ``test=poh``, ``test=bist``, ``test=rate``; failing cases
+       ``tests/cases/bench_monitor_reset.patch`` and ``tests/cases/bench_trace_byte32.patch``; sign-off's
+       mutants check
+   * - C7. CI over its 20-minute aim
+     - CI ran sign-off's function checks (15 min), the model and core tests (2 min) and the flow to placement
+       with its checks (16 min) one after another: 33 minutes on a clean clone.
+     - minor
+     - ``make ci`` runs the three groups side by side; they share no build folder.
+     - ``.ci/run`` on a clean clone (README, Building)

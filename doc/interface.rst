@@ -133,6 +133,11 @@ STS-1 and STS-3c paths stay on one lane. STS-12c and STS-48c paths fill every la
 timeslot of a path must be given the same type. A path is known by its head timeslot, and its path
 settings (expected C2, trace check, group membership) are those written at the head.
 
+Software writes the map one word at a time, so during a change a timeslot can name a head whose own type is
+still another. The timeslot then belongs to the path of the head that its own type gives. For example, with
+timeslot 42 set to STS-12c while timeslot 8 is still an STS-1, timeslot 42 is a member of path 8, and
+timeslots 40, 41 and 43 in the same words remain paths of their own.
+
 A path may also be a member of virtual-concatenation groups. Each of the ``NUM_GROUPS`` groups (8 in this
 design) has a 48-bit member mask, one bit per head timeslot. Any path of a group is a member, and a path may
 belong to several groups.
@@ -249,6 +254,14 @@ by NDF or new pointer, entry to or from LOP or AIS, loss of alignment and a writ
 of the path's timeslots make the next J1 start a new sum and suppress the compare at the B3 byte that follows
 it. Such an event also cancels a compare that is still waiting from the last J1. Justification keeps the sum
 valid.
+
+A concatenated path whose member has lost its concatenation indication is not monitored, as a path in LOP is
+not. The B3 of a path is compared only while every member timeslot of the path is in CONC. A member entering
+or leaving CONC restarts the sum in the same way as the events above, and a sum started while a member is in
+LOPC or AISC is never compared. The marking still follows the head. Since a head that joins another path
+starts in LOPC, the path has no compare until that member has had three concatenation indications. In the
+example of a slot-map change above, path 8 is not compared from the write of timeslot 42 until timeslot 42 has
+reached CONC or left the path again, and then only after a whole SPE.
 
 Path overhead
 -------------
@@ -402,8 +415,8 @@ Registers
 
 A head's ``PATH`` word reads 0 in bits 3:2. A member timeslot's ``PATH`` word holds only its
 concatenation state. Bits without a field, ``GROUP`` and ``DELAY`` words at or above ``NUM_GROUPS``, and unused
-addresses read 0 and ignore writes. Reset values are 0, so every timeslot starts as an STS-1 with no
-check enabled. The memory windows are:
+addresses read 0 and ignore writes. An access to an unused address has no other effect. Reset values are 0, so
+every timeslot starts as an STS-1 with no check enabled. The memory windows are:
 
 .. list-table::
    :header-rows: 1
@@ -502,9 +515,11 @@ Resets
        configuration, SPI and the expected traces. When it ends, the clearing sweep writes zeros to every
        memory except the expected traces.
 
-A clock is lost after 16 core cycles without an edge of it, and back after 16 of its own edges with no such gap
-between them. A clock is taken as present at reset. The loss sets ``RX_CLK_LOSS`` or ``TX_CLK_LOSS``, and the
-domain's reset is released once the clock is back.
+A clock is lost after 16 core cycles without an edge of it, and back after 16 of its own rising edges with no such
+gap between them. A clock is taken as present at reset. The first two rising edges of a line clock after a chip
+reset release the monitor's own reset synchroniser and are not counted, so a clock that is stopped through a chip
+reset is back on its 18th rising edge. The loss sets ``RX_CLK_LOSS`` or ``TX_CLK_LOSS``, and the domain's reset
+is released once the clock is back.
 After BIST, the clearing sweep writes zeros to all eleven memories and sets ``STATUS.TRACE_REWRITE``, which
 a write of any expected-trace word clears.
 

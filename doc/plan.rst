@@ -90,7 +90,7 @@ Memories
      - one read-modify-write per word
    * - ``u_ctx_multi``
      - 2P 256x32
-     - running B3 of STS-3c and wider paths at the head's word slot, spanning paths merged into lane 0
+     - running B3 of STS-3c paths at the head's word slot and lane, STS-12c and STS-48c paths in lane 0
      - one read-modify-write per word, the same word every cycle for STS-48c
    * - ``u_poh_live``, ``u_poh_accepted``
      - 1P 256x32
@@ -133,8 +133,15 @@ match per lane. The one-cycle loop is the C2 register through the bypass select 
 all from flops. A two-port read and write of one address in one cycle is never relied on, because the macro
 has no collision handling.
 
-A per-path valid flop starts the sum without a read at the first J1 after reset, a pointer change, LOP, AIS,
-loss of alignment or a slot-map write, and suppresses the B3 compare that follows it.
+Each byte goes to the path that its own timeslot's type names, so a path whose members do not fill their
+words (timeslot 42 an STS-12c member while 8 is still an STS-1, during a slot-map rewrite) is still summed
+whole: STS-1 bytes go to ``u_ctx_sts1``, the others to ``u_ctx_multi``, and a head's finished sum is the XOR of
+both. STS-48c bytes that meet a word in which ``u_ctx_multi`` is needed at another slot wait in an 8-bit
+register for path 0. Whether a B3 byte is compared is decided for each path at the marked word, where every
+restart is lined up: per-path flops hold "sum valid" and "compare armed". A J1 arms the compare only if the
+sum that it closes was valid, and starts a valid sum only while every member is in CONC. A pointer change,
+LOP, AIS, loss of alignment, a slot-map write or a member leaving CONC clears both, so a compare already armed
+at the last J1 is cancelled too.
 
 Queues and the SPI wait bound
 -----------------------------
@@ -321,3 +328,8 @@ and 52% utilization of cells plus macros gave a core of 1,127.5 x 3,916.1 um (4,
 1,888 x 4,680 um (``die_area_um2`` 8,835,840). The sign-off configuration holds the outline to these figures as
 ceilings. The second pass on the same RTL synthesised to 62,300 logic cells and built a core of
 1,115.5 x 3,916.1 um (4,368,400 um2) in a die of 1,876 x 4,680 um (8,779,680 um2), inside both ceilings.
+
+One change has been made since. The bench's pointer and rate runs failed once the interface defined B3 for
+a concatenation whose members are not all in CONC, and the path context, slot map, pointer interpreters and
+POH block changed to follow it (runs/b3_rtl_change.rst). Layouts up to the fourth pass are built from the RTL
+of commit 71194e3.

@@ -157,6 +157,15 @@ module hopt_model #(
     b3_compare[head] = 1'b0;
   endtask
 
+  // A concatenated path whose member has lost its concatenation indication is a lost path, so its B3 is
+  // compared only while every timeslot that names its head is in CONC.
+  function automatic bit members_in_conc(input int head);
+    for (int t = 0; t < SLOTS; t++)
+      if (t != head && head_of(t) == head && state[t] != NORM)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   task automatic clear_runs(input int t);
     normal_run[t] = 0;
     invalid_run[t] = 0;
@@ -429,12 +438,14 @@ module hopt_model #(
   task automatic interpret_member(input int t, input bit [15:0] word);
     bit indication;
     bit alarm;
+    bit was_conc;
 
     indication = within_one_bit(word[15:12], 4'b1001) && word[9:0] == 10'h3FF;
     alarm = word == 16'hFFFF;
     normal_run[t] = indication ? saturate(normal_run[t]) : 0;
     ais_run[t] = alarm ? saturate(ais_run[t]) : 0;
     invalid_run[t] = (!indication && !alarm) ? saturate(invalid_run[t]) : 0;
+    was_conc = state[t] == NORM;
 
     if (normal_run[t] >= 3)
       state[t] = NORM;
@@ -442,6 +453,10 @@ module hopt_model #(
       state[t] = LOP;
     else if (ais_run[t] >= 3)
       state[t] = AIS;
+
+    // entering or leaving CONC restarts the path's sum
+    if (was_conc != (state[t] == NORM))
+      b3_restart(head_of(t));
   endtask
 
   // Every H2 byte of a frame precedes every H3 byte, so all new pointers take effect at the first H3 word.
@@ -605,7 +620,7 @@ module hopt_model #(
       b3_compare[head] = b3_valid[head];
       b3_finished[head] = b3_sum[head];
       b3_sum[head] = value;
-      b3_valid[head] = 1'b1;
+      b3_valid[head] = members_in_conc(head);
     end
     else
       b3_sum[head] ^= value;

@@ -251,6 +251,7 @@ module hopt_core #(
     wire [47:0]  lane_b3_restart;
     wire [95:0]  lane_ptr_state;
     wire [95:0]  lane_conc_state;
+    wire [47:0]  lane_conc_lost;
     wire [479:0] lane_ptr_value;
 
     genvar lane;
@@ -293,6 +294,7 @@ module hopt_core #(
                 .b3_restart(lane_b3_restart[12*lane +: 12]),
                 .ptr_state(lane_ptr_state[24*lane +: 24]),
                 .conc_state(lane_conc_state[24*lane +: 24]),
+                .conc_lost(lane_conc_lost[12*lane +: 12]),
                 .ptr_value(lane_ptr_value[120*lane +: 120])
             );
         end
@@ -305,6 +307,7 @@ module hopt_core #(
     wire [47:0]  ptr_restart;
     wire [95:0]  ptr_state;
     wire [95:0]  conc_state;
+    wire [47:0]  conc_lost;
     wire [479:0] ptr_value;
 
     genvar timeslot;
@@ -319,14 +322,15 @@ module hopt_core #(
             assign ptr_restart[timeslot] = lane_b3_restart[12*LANE+SLOT];
             assign ptr_state[2*timeslot +: 2] = lane_ptr_state[24*LANE+2*SLOT +: 2];
             assign conc_state[2*timeslot +: 2] = lane_conc_state[24*LANE+2*SLOT +: 2];
+            assign conc_lost[timeslot] = lane_conc_lost[12*LANE+SLOT];
             assign ptr_value[10*timeslot +: 10] = lane_ptr_value[120*LANE+10*SLOT +: 10];
         end
     endgenerate
 
     // path context
     wire [3:0]  mark_b3_valid;
-    wire [3:0]  mark_b3_compare;
     wire [31:0] mark_b3_sum;
+    wire [47:0] b3_due;
 
     hopt_path_ctx u_path_ctx (
         .clk(clk),
@@ -336,13 +340,17 @@ module hopt_core #(
         .mark_data(mark_data),
         .mark_spe(mark_spe),
         .mark_j1(mark_j1),
+        .mark_poh(mark_poh),
+        .mark_poh_row(mark_poh_row),
         .mark_head(mark_head),
         .mark_type(mark_type),
+        .slot_type(slot_type),
+        .conc_lost(conc_lost),
         .ptr_restart(ptr_restart),
         .map_restart(map_restart),
         .mark_b3_valid(mark_b3_valid),
-        .mark_b3_compare(mark_b3_compare),
         .mark_b3_sum(mark_b3_sum),
+        .b3_due(b3_due),
         .sweep_start(sweep_start),
         .sweep_busy(path_ctx_sweep_busy),
         .bist_en(bist_en),
@@ -397,8 +405,8 @@ module hopt_core #(
         .mark_poh_row(mark_poh_row),
         .mark_head(mark_head),
         .mark_b3_valid(mark_b3_valid),
-        .mark_b3_compare(mark_b3_compare),
         .mark_b3_sum(mark_b3_sum),
+        .b3_due(b3_due),
         .slot_c2(slot_c2),
         .ptr_state(ptr_state),
         .bus_req(bus_req),

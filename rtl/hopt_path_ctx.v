@@ -1,9 +1,11 @@
 // B3 accumulation per path in the two path-context memories
 //
-// Lane-confined STS-1 paths keep their running B3 in u_ctx_sts1, one word per word slot and a byte lane per
-// path. STS-3c paths use u_ctx_multi at their head's word slot, and STS-12c and STS-48c paths merge the four
-// bytes of each word into lane 0 of u_ctx_multi at their head's slot. At each J1 the finished sum leaves with
-// a flag that says whether it covers a whole SPE, which a per-path valid flop decides.
+// Each byte is summed into the path that its own timeslot's type names. STS-1 bytes keep their running B3 in
+// u_ctx_sts1 at their word slot and lane, STS-3c bytes go to u_ctx_multi at the head's slot and lane, and STS-12c
+// and STS-48c bytes are merged into lane 0 of u_ctx_multi at the head's slot. A path's sum is the XOR of its byte
+// in both memories, and its J1 restarts both, so a path whose timeslots are of several types while the map is
+// rewritten is still summed whole. Whether a finished sum is compared is decided per path at the marked word, from
+// its J1 and B3 bytes, the restarts and the concatenation states of its members.
 
 module hopt_path_ctx (
     input  wire        clk,
@@ -13,13 +15,17 @@ module hopt_path_ctx (
     input  wire [31:0] mark_data,
     input  wire [3:0]  mark_spe,
     input  wire [3:0]  mark_j1,
+    input  wire [3:0]  mark_poh,
+    input  wire [15:0] mark_poh_row,
     input  wire [23:0] mark_head,
     input  wire [7:0]  mark_type,
+    input  wire [95:0] slot_type,
+    input  wire [47:0] conc_lost,
     input  wire [47:0] ptr_restart,
     input  wire [47:0] map_restart,
     output reg  [3:0]  mark_b3_valid,
-    output reg  [3:0]  mark_b3_compare,
     output reg  [31:0] mark_b3_sum,
+    output reg  [47:0] b3_due,
     input  wire        sweep_start,
     output reg         sweep_busy,
     input  wire        bist_en,
@@ -31,40 +37,55 @@ module hopt_path_ctx (
     output wire [31:0] ctx_multi_dout
 );
 
-    // word decode; the STS-1 lanes of a word share one slot, and so do the heads of its STS-3c lanes
-    wire spanning = mark_type[1];
-
+    // lanes of the word by their own type; J1 bytes of heads 0 to 15 also restart the head's u_ctx_multi byte
     reg [3:0]  sts1_lanes;
-    reg [3:0]  multi_lanes;
+    reg [3:0]  sts3_lanes;
+    reg [3:0]  sts12_lanes;
+    reg [3:0]  sts48_lanes;
+    reg [3:0]  j1_lanes;
+    reg [3:0]  j1_multi;
     reg [3:0]  sts1_slot;
     reg [3:0]  multi_slot;
-    reg [7:0]  merged_byte;
+    reg [7:0]  sts12_byte;
+    reg [7:0]  sts48_byte;
 
     always @(*) begin
         sts1_slot = 4'd0;
         multi_slot = 4'd0;
-        merged_byte = 8'd0;
+        sts12_byte = 8'd0;
+        sts48_byte = 8'd0;
         for (integer lane = 0; lane < 4; lane = lane + 1) begin
-            sts1_lanes[lane] = mark_valid && mark_spe[lane] && !spanning && mark_type[2*lane +: 2] == 2'd0;
-            multi_lanes[lane] = mark_valid && mark_spe[lane] && !spanning && mark_type[2*lane +: 2] == 2'd1;
-            if (sts1_lanes[lane]) begin
+            sts1_lanes[lane] = mark_valid && mark_spe[lane] && mark_type[2*lane +: 2] == 2'd0;
+            sts3_lanes[lane] = mark_valid && mark_spe[lane] && mark_type[2*lane +: 2] == 2'd1;
+            sts12_lanes[lane] = mark_valid && mark_spe[lane] && mark_type[2*lane +: 2] == 2'd2;
+            sts48_lanes[lane] = mark_valid && mark_spe[lane] && mark_type[2*lane +: 2] == 2'd3;
+            j1_lanes[lane] = mark_valid && mark_j1[lane];
+            j1_multi[lane] = j1_lanes[lane] && mark_head[6*lane+4 +: 2] == 2'd0;
+            if (sts1_lanes[lane] || j1_lanes[lane]) begin
                 sts1_slot = sts1_slot | mark_head[6*lane+2 +: 4];
             end
-            if (multi_lanes[lane]) begin
+            if (sts3_lanes[lane] || sts12_lanes[lane] || j1_multi[lane]) begin
                 multi_slot = multi_slot | mark_head[6*lane+2 +: 4];
             end
-            if (mark_spe[lane]) begin
-                merged_byte = merged_byte ^ mark_data[31-8*lane -: 8];
+            if (sts12_lanes[lane]) begin
+                sts12_byte = sts12_byte ^ mark_data[31-8*lane -: 8];
+            end
+            if (sts48_lanes[lane]) begin
+                sts48_byte = sts48_byte ^ mark_data[31-8*lane -: 8];
             end
         end
     end
 
-    // a spanning path writes its merged byte to lane 0 at its head's slot
-    wire       span_active = mark_valid && spanning && (|mark_spe);
-    wire [3:0] multi_mask = spanning ? {3'b000, span_active} : multi_lanes;
-    wire [3:0] multi_restart = spanning ? {3'b000, span_active && mark_j1[0]} : (multi_lanes & mark_j1);
-    wire [7:0] multi_addr = spanning ? {4'd0, mark_head[5:2]} : {4'd0, multi_slot};
-    wire [31:0] multi_data = spanning ? {merged_byte, 24'd0} : mark_data;
+    // STS-48c bytes in a word that needs u_ctx_multi at another slot are summed in a spare register of path 0
+    wire        spare = multi_slot != 4'd0;
+    wire        multi_lane0 = (|sts12_lanes) || ((|sts48_lanes) && !spare);
+    wire [7:0]  lane0_byte = (sts3_lanes[0] ? mark_data[31:24] : 8'd0) ^ sts12_byte ^ (spare ? 8'd0 : sts48_byte);
+    wire [3:0]  multi_mask = sts3_lanes | j1_multi | {3'b000, multi_lane0};
+    wire [31:0] multi_data = {lane0_byte, sts3_lanes[1] ? mark_data[23:16] : 8'd0,
+                              sts3_lanes[2] ? mark_data[15:8] : 8'd0, sts3_lanes[3] ? mark_data[7:0] : 8'd0};
+    wire [3:0]  sts1_mask = sts1_lanes | j1_lanes;
+    wire [31:0] sts1_data = {sts1_lanes[0] ? mark_data[31:24] : 8'd0, sts1_lanes[1] ? mark_data[23:16] : 8'd0,
+                             sts1_lanes[2] ? mark_data[15:8] : 8'd0, sts1_lanes[3] ? mark_data[7:0] : 8'd0};
 
     // clearing sweep of both macros
     reg [7:0] sweep_addr;
@@ -99,9 +120,9 @@ module hopt_path_ctx (
         .rst_n(rst_n),
         .dp_rst_n(dp_rst_n),
         .word_addr({4'd0, sts1_slot}),
-        .word_mask(sts1_lanes),
-        .word_restart(sts1_lanes & mark_j1),
-        .word_data(mark_data),
+        .word_mask(sts1_mask),
+        .word_restart(j1_lanes),
+        .word_data(sts1_data),
         .sweep_busy(sweep_busy),
         .sweep_addr(sweep_addr),
         .rd_en(sts1_rd_en),
@@ -127,9 +148,9 @@ module hopt_path_ctx (
         .clk(clk),
         .rst_n(rst_n),
         .dp_rst_n(dp_rst_n),
-        .word_addr(multi_addr),
+        .word_addr({4'd0, multi_slot}),
         .word_mask(multi_mask),
-        .word_restart(multi_restart),
+        .word_restart(j1_multi),
         .word_data(multi_data),
         .sweep_busy(sweep_busy),
         .sweep_addr(sweep_addr),
@@ -200,70 +221,57 @@ module hopt_path_ctx (
     assign ctx_sts1_dout = sts1_rd_data;
     assign ctx_multi_dout = multi_rd_data;
 
+    // spare sum of path 0, handed over at its J1, which is in word slot 0 and never needs the spare
+    wire       j1_path0 = j1_lanes[0] && mark_head[5:0] == 6'd0;
+    reg  [7:0] spare_sum;
+    reg  [7:0] spare_finished;
+
+    always @(posedge clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+            spare_sum <= 8'd0;
+            spare_finished <= 8'd0;
+        end else if (sweep_busy) begin
+            spare_sum <= 8'd0;
+        end else if (j1_path0) begin
+            spare_sum <= 8'd0;
+            spare_finished <= spare_sum;
+        end else if (spare) begin
+            spare_sum <= spare_sum ^ sts48_byte;
+        end
+    end
+
     // J1 pipeline beside the macro pipelines
-    reg [3:0]  c0_j1;
-    reg [3:0]  c0_multi;
-    reg [23:0] c0_head;
-    reg [3:0]  c1_j1;
-    reg [3:0]  c1_multi;
-    reg [23:0] c1_head;
-    reg [3:0]  c2_j1;
-    reg [3:0]  c2_multi;
-    reg [3:0]  c2_compare;
+    reg [3:0] c0_j1;
+    reg [3:0] c0_multi;
+    reg       c0_spare;
+    reg [3:0] c1_j1;
+    reg [3:0] c1_multi;
+    reg       c1_spare;
+    reg [3:0] c2_j1;
+    reg [3:0] c2_multi;
+    reg       c2_spare;
 
     always @(posedge clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             c0_j1 <= 4'd0;
             c0_multi <= 4'd0;
-            c0_head <= 24'd0;
+            c0_spare <= 1'b0;
             c1_j1 <= 4'd0;
             c1_multi <= 4'd0;
-            c1_head <= 24'd0;
-        end else begin
-            c0_j1 <= (sts1_lanes & mark_j1) | multi_restart;
-            c0_multi <= multi_mask;
-            c0_head <= mark_head;
-            c1_j1 <= c0_j1;
-            c1_multi <= c0_multi;
-            c1_head <= c0_head;
-        end
-    end
-
-    // per-path valid flops, read and set in C1
-    reg  [47:0] path_valid;
-    wire [47:0] path_clear = ptr_restart | map_restart;
-    reg  [47:0] path_set;
-    reg  [3:0]  compare_next;
-
-    always @(*) begin
-        path_set = 48'd0;
-        for (integer lane = 0; lane < 4; lane = lane + 1) begin
-            compare_next[lane] = path_valid[c1_head[6*lane +: 6]] && !path_clear[c1_head[6*lane +: 6]];
-            if (c1_j1[lane]) begin
-                path_set[c1_head[6*lane +: 6]] = 1'b1;
-            end
-        end
-    end
-
-    always @(posedge clk or negedge dp_rst_n) begin
-        if (!dp_rst_n) begin
-            path_valid <= 48'd0;
-        end else if (sweep_busy) begin
-            path_valid <= 48'd0;
-        end else begin
-            path_valid <= path_set | (path_valid & ~path_clear);
-        end
-    end
-
-    always @(posedge clk or negedge dp_rst_n) begin
-        if (!dp_rst_n) begin
+            c1_spare <= 1'b0;
             c2_j1 <= 4'd0;
             c2_multi <= 4'd0;
-            c2_compare <= 4'd0;
+            c2_spare <= 1'b0;
         end else begin
+            c0_j1 <= j1_lanes;
+            c0_multi <= j1_multi;
+            c0_spare <= j1_path0;
+            c1_j1 <= c0_j1;
+            c1_multi <= c0_multi;
+            c1_spare <= c0_spare;
             c2_j1 <= c1_j1;
             c2_multi <= c1_multi;
-            c2_compare <= compare_next & c1_j1 & {4{!sweep_busy}};
+            c2_spare <= c1_spare;
         end
     end
 
@@ -271,19 +279,82 @@ module hopt_path_ctx (
     always @(posedge clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             mark_b3_valid <= 4'd0;
-            mark_b3_compare <= 4'd0;
             mark_b3_sum <= 32'd0;
         end else begin
             mark_b3_valid <= c2_j1;
-            mark_b3_compare <= c2_compare;
             for (integer lane = 0; lane < 4; lane = lane + 1) begin
-                if (!c2_compare[lane]) begin
-                    mark_b3_sum[8*lane +: 8] <= 8'd0;
-                end else if (c2_multi[lane]) begin
-                    mark_b3_sum[8*lane +: 8] <= multi_previous[31-8*lane -: 8];
-                end else begin
-                    mark_b3_sum[8*lane +: 8] <= sts1_previous[31-8*lane -: 8];
+                if (c2_j1[lane]) begin
+                    mark_b3_sum[8*lane +: 8] <= sts1_previous[31-8*lane -: 8]
+                                              ^ (c2_multi[lane] ? multi_previous[31-8*lane -: 8] : 8'd0)
+                                              ^ (lane == 0 && c2_spare ? spare_finished : 8'd0);
                 end
+            end
+        end
+    end
+
+    // paths with a member timeslot out of CONC, which only heads 0 to 15 can have
+    reg [15:0] lost_next;
+    reg [15:0] members_lost;
+
+    always @(*) begin
+        lost_next = 16'd0;
+        for (integer timeslot = 0; timeslot < 48; timeslot = timeslot + 1) begin
+            case (slot_type[2*timeslot +: 2])
+                2'd1: lost_next[timeslot % 16] = lost_next[timeslot % 16] || conc_lost[timeslot];
+                2'd2: lost_next[4 * ((timeslot % 16) / 4)] = lost_next[4 * ((timeslot % 16) / 4)]
+                                                            || conc_lost[timeslot];
+                2'd3: lost_next[0] = lost_next[0] || conc_lost[timeslot];
+                default: ;
+            endcase
+        end
+    end
+
+    always @(posedge clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+            members_lost <= 16'd0;
+        end else begin
+            members_lost <= lost_next;
+        end
+    end
+
+    // per-path J1 and B3 bytes of the marked word, which sit on the head's lane
+    reg [47:0] path_j1;
+    reg [47:0] path_b3;
+
+    always @(*) begin
+        for (integer path = 0; path < 48; path = path + 1) begin
+            path_j1[path] = j1_lanes[path % 4] && mark_head[6*(path % 4) +: 6] == path[5:0];
+            path_b3[path] = mark_valid && mark_poh[path % 4] && mark_poh_row[4*(path % 4) +: 4] == 4'd1
+                            && mark_head[6*(path % 4) +: 6] == path[5:0];
+        end
+    end
+
+    // A sum is valid from a J1 with every member in CONC until a restart, and a J1 arms the compare of the B3
+    // byte that follows it when the sum it finishes was valid. Restarts, and members out of CONC, also disarm it.
+    wire [47:0] path_lost = {32'd0, members_lost};
+    wire [47:0] path_restart = ptr_restart | map_restart | path_lost;
+    reg  [47:0] path_valid;
+    reg  [47:0] path_armed;
+
+    always @(posedge clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+            path_valid <= 48'd0;
+            path_armed <= 48'd0;
+            b3_due <= 48'd0;
+        end else if (sweep_busy) begin
+            path_valid <= 48'd0;
+            path_armed <= 48'd0;
+            b3_due <= 48'd0;
+        end else begin
+            for (integer path = 0; path < 48; path = path + 1) begin
+                if (path_j1[path]) begin
+                    path_valid[path] <= !path_lost[path];
+                    path_armed[path] <= path_valid[path] && !path_restart[path];
+                end else begin
+                    path_valid[path] <= path_valid[path] && !path_restart[path];
+                    path_armed[path] <= path_armed[path] && !path_restart[path] && !path_b3[path];
+                end
+                b3_due[path] <= path_b3[path] && path_armed[path] && !path_restart[path];
             end
         end
     end

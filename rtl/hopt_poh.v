@@ -3,7 +3,8 @@
 // Every POH byte waits in the queue of its lane and is then served in a two-cycle slot, in which it is
 // written to its own byte lane of the live memory. C2 and G1 bytes first read the byte that they replace,
 // so a persistence count per path accepts a value after 5 identical frames. The B3 byte is compared with the
-// expected sum that the datapath hands over at J1, and B3 bit errors and REI counts go to the counters.
+// sum that the datapath hands over at J1 if the datapath marks the byte as due, and B3 bit errors and REI counts
+// go to the counters.
 
 module hopt_poh #(
     parameter B3_DELAY = 4
@@ -19,10 +20,10 @@ module hopt_poh #(
     input  wire [15:0]  mark_poh_row,
     input  wire [23:0]  mark_head,
 
-    // finished B3 sums, B3_DELAY cycles after their J1 word
+    // finished B3 sums, B3_DELAY cycles after their J1 word, and the B3 bytes to compare, a cycle after theirs
     input  wire [3:0]   mark_b3_valid,
-    input  wire [3:0]   mark_b3_compare,
     input  wire [31:0]  mark_b3_sum,
+    input  wire [47:0]  b3_due,
 
     // path settings and pointer states
     input  wire [383:0] slot_c2,
@@ -397,8 +398,12 @@ module hopt_poh #(
                 end else begin
                     if (b3_load) begin
                         expected_b3 <= mark_b3_sum[8*(head % 4) +: 8];
-                        expected_armed <= mark_b3_compare[head % 4];
-                    end else if (hit && compare_b3) begin
+                    end
+
+                    // a J1 also disarms, so that a B3 byte lost to a full queue leaves nothing behind
+                    if (b3_due[head]) begin
+                        expected_armed <= 1'b1;
+                    end else if (b3_load || (hit && compare_b3)) begin
                         expected_armed <= 1'b0;
                     end
 

@@ -43,6 +43,7 @@ module hopt_ptr_interp #(
     output reg  [11:0]  b3_restart,
     output wire [23:0]  ptr_state,
     output wire [23:0]  conc_state,
+    output wire [11:0]  conc_lost,
     output wire [119:0] ptr_value
 );
 
@@ -464,6 +465,19 @@ module hopt_ptr_interp #(
         end
     end
 
+    // A lost alignment restarts the sums when the word that lost it reaches the marked-word stage, three cycles
+    // after the position stage, so that the words ahead of it keep their J1 and B3 bytes. Role changes need no
+    // restart here, because they come from slot-map writes, whose restart the map sends.
+    reg [1:0] lost_line;
+
+    always @(posedge clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+            lost_line <= 2'd0;
+        end else begin
+            lost_line <= {lost_line[0], align_lost};
+        end
+    end
+
     // counter events and B3 restarts of heads
     always @(posedge clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
@@ -476,8 +490,7 @@ module hopt_ptr_interp #(
                 ptr_inc[slot] <= head_write && e2_slot == slot[3:0] && adjust && e2_inc;
                 ptr_dec[slot] <= head_write && e2_slot == slot[3:0] && adjust && e2_dec;
                 ptr_ndf[slot] <= head_write && e2_slot == slot[3:0] && event_ndf;
-                b3_restart[slot] <= align_lost || role_changed[slot]
-                                  || (head_write && e2_slot == slot[3:0] && restart);
+                b3_restart[slot] <= lost_line[1] || (head_write && e2_slot == slot[3:0] && restart);
             end
         end
     end
@@ -490,6 +503,7 @@ module hopt_ptr_interp #(
             assign head_norm[index] = slot_role[index] && slot_state[2*index +: 2] == NORM;
             assign ptr_state[2*index +: 2] = slot_role[index] ? slot_state[2*index +: 2] : LOP;
             assign conc_state[2*index +: 2] = slot_role[index] ? LOPC : slot_state[2*index +: 2];
+            assign conc_lost[index] = !slot_role[index] && slot_state[2*index +: 2] != CONC;
         end
     endgenerate
 

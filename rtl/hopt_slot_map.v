@@ -117,16 +117,35 @@ module hopt_slot_map #(
         end
     endgenerate
 
-    // B3 restart of the old and the new head of a written timeslot
+    // B3 restart of the old and the new head of a written timeslot. The write is kept for three cycles and the
+    // restart leaves in the fourth, the cycle in which the first word marked with the new map reaches the path
+    // context, so that the sums of the words still in flight are restarted after them.
+    reg [2:0]  write_line_valid;
+    reg [17:0] write_line_slot;
+    reg [5:0]  write_line_old;
+    reg [5:0]  write_line_new;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_line_valid <= 3'd0;
+            write_line_slot <= 18'd0;
+            write_line_old <= 6'd0;
+            write_line_new <= 6'd0;
+        end else begin
+            write_line_valid <= {write_line_valid[1:0], write && slot_page};
+            write_line_slot <= {write_line_slot[11:0], slot_index};
+            write_line_old <= {write_line_old[3:0], slot_type[2*slot_index +: 2]};
+            write_line_new <= {write_line_new[3:0], bus_wdata[1:0]};
+        end
+    end
+
     reg [47:0] restart_next;
 
     always @(*) begin
         restart_next = 48'd0;
-        for (integer timeslot = 0; timeslot < 48; timeslot = timeslot + 1) begin
-            if (write && slot_page && slot_index == timeslot[5:0]) begin
-                restart_next[head_of(timeslot[5:0], slot_type[2*timeslot +: 2])] = 1'b1;
-                restart_next[head_of(timeslot[5:0], bus_wdata[1:0])] = 1'b1;
-            end
+        if (write_line_valid[2]) begin
+            restart_next[head_of(write_line_slot[17:12], write_line_old[5:4])] = 1'b1;
+            restart_next[head_of(write_line_slot[17:12], write_line_new[5:4])] = 1'b1;
         end
     end
 

@@ -76,6 +76,9 @@ bit restart_pending[48];
 int j1_since[48];
 bit b3_unknown[48];
 
+// frames until the members of a concatenated path reach CONC, which restarts its sum
+int conc_wait[48];
+
 function automatic int unsigned rnd32();
     gen_rng ^= gen_rng << 13;
     gen_rng ^= gen_rng >> 17;
@@ -98,6 +101,13 @@ endfunction
 
 function automatic int tx_head(int t);
     return head_of(t, tx_type[t]);
+endfunction
+
+function automatic bit has_members(int h);
+    for (int t = 0; t < 48; t++)
+        if (t != h && tx_head(t) == h)
+            return 1'b1;
+    return 1'b0;
 endfunction
 
 function automatic int popcount8(logic [7:0] value);
@@ -155,6 +165,7 @@ task automatic gen_init();
         restart_pending[h] = 1'b0;
         j1_since[h] = 0;
         b3_unknown[h] = 1'b0;
+        conc_wait[h] = 0;
     end
 endtask
 
@@ -168,6 +179,10 @@ task automatic gen_pointer_frame();
         if (restart_pending[h] || ev_kind[h] == EV_NDF)
             j1_since[h] = 0;
         restart_pending[h] = 1'b0;
+        if (conc_wait[h] > 0) begin
+            conc_wait[h]--;
+            j1_since[h] = 0;
+        end
         case (ev_kind[h])
             EV_NDF: begin
                 ptr[h] = ev_value[h];

@@ -172,16 +172,19 @@ task automatic rate_config(int kinds[48]);
 endtask
 
 // B3 errors in two SPEs of most paths, and every path's B3 count checked
-task automatic rate_traffic(int label);
+task automatic rate_traffic(int label, int also_second = -1);
     int heads[$];
     line_check = 1'b1;
     for (int t = 0; t < 48; t++)
         if (tx_head(t) == t)
             heads.push_back(t);
+
+    // members reach CONC in the third aligned frame, so errors of the first frame below fall on either side of it
+    step_frames(2);
     for (int frame = 0; frame < 2; frame++) begin
         step_frame();
         foreach (heads[i])
-            if ((heads[i] + frame) % 3 != 0)
+            if ((heads[i] + frame) % 3 != 0 || (frame == 1 && heads[i] == also_second))
                 b3_inject(heads[i], 8'(8'h01 << ((heads[i] + frame + label) % 8)) | 8'(frame == 1 ? 8'h10 : 8'h00));
     end
     step_frame();
@@ -217,14 +220,38 @@ task automatic run_rate();
     check(per_kcycle >= 1000, $sformatf("%0d words per 1000 core cycles", per_kcycle));
     fifo_sticky_check(32'd0, FIFO_STICKY | (32'd1 << STICKY_WINDOW_BUSY), "no FIFO overflow or underflow at one word per cycle");
 
+    // Member 30 of path 14 never reaches CONC, so path 14 has no B3 compare, also not in the second SPE after
+    // member 46 has reached CONC, which carries an error.
+    ci_force[30] = {4'b1001, 2'b00, 10'h3FE};
+    b3_unknown[14] = 1'b1;
     rate_config(rate_kinds[1]);
-    rate_traffic(1);
+    rate_traffic(1, 14);
+    ci_force[30] = -1;
     rate_config(rate_kinds[2]);
     rate_traffic(2);
     fifo_sticky_check(32'd0, (32'd1 << STICKY_RX_OVERFLOW) | (32'd1 << STICKY_TX_OVERFLOW), "no FIFO overflow in the rate run");
 endtask
 
 // Clock loss and return on rx_clk and tx_clk, alignment slip and loss
+localparam logic [31:0] LINE_CLOCKS_LOST = (32'd1 << STATUS_RX_CLK_LOST) | (32'd1 << STATUS_TX_CLK_LOST);
+localparam logic [31:0] LINE_CLOCK_LOSS = (32'd1 << STICKY_RX_CLK_LOSS) | (32'd1 << STICKY_TX_CLK_LOSS);
+
+// exactly this many rising edges of both stopped line clocks
+task automatic line_edges(int count);
+    fork
+        begin
+            rx_running = 1'b1;
+            repeat (count) @(posedge rx_clk);
+            rx_running = 1'b0;
+        end
+        begin
+            tx_running = 1'b1;
+            repeat (count) @(posedge tx_clk);
+            tx_running = 1'b0;
+        end
+    join
+endtask
+
 task automatic run_clocks();
     for (int h = 0; h < 48; h++)
         ptr[h] = (300 + 11 * h) % 783;
@@ -266,11 +293,11 @@ task automatic run_clocks();
         real fast_ns = 5.0;
         int burst = 48;
         rx_ns = fast_ns;
-        tx_ns = fast_ns;
+        tx_own_rate(fast_ns);
         repeat (burst) @(negedge rx_clk);
         rx_ns = rx_line_ns;
         repeat (32) @(negedge rx_clk);
-        tx_ns = tx_line_ns;
+        tx_back_with_rx(tx_line_ns);
         repeat (32) @(negedge rx_clk);
 
         // Every word that finds room in the FIFO must come out. The gap may lose the burst less the words
@@ -347,6 +374,44 @@ task automatic run_clocks();
     status_check();
     path_sample();
     sticky_clear();
+    status_check();
+
+    // Both line clocks stop through a chip reset. The first two edges after it are not counted, so after 17
+    // edges both clocks are still lost and no new loss is flagged. Sixteen more bring them back, and the pause
+    // after those is a new loss.
+    note("line clocks stopped through a chip reset");
+    gen_j0_enable = 1'b0;
+    fork
+        begin
+            @(posedge rx_clk);
+            rx_running = 1'b0;
+        end
+        begin
+            @(posedge tx_clk);
+            tx_running = 1'b0;
+        end
+    join
+    chip_reset();
+    mon_release_seq = -1;
+    wait_us(0.5);
+    reg_expect(REG_STATUS, LINE_CLOCKS_LOST, LINE_CLOCKS_LOST, "line clocks lost after a chip reset without them");
+    fifo_sticky_check(LINE_CLOCK_LOSS, LINE_CLOCK_LOSS, "loss of both line clocks after a chip reset");
+    sticky_clear(LINE_CLOCK_LOSS);
+    line_edges(17);
+    wait_us(0.5);
+    reg_expect(REG_STATUS, LINE_CLOCKS_LOST, LINE_CLOCKS_LOST, "line clocks lost after 17 edges from a chip reset");
+    fifo_sticky_check(32'd0, LINE_CLOCK_LOSS, "no new loss after 17 edges from a chip reset");
+    line_edges(16);
+    wait_us(0.5);
+    fifo_sticky_check(LINE_CLOCK_LOSS, LINE_CLOCK_LOSS, "line clocks back after 16 more edges and lost again");
+    mon_release_seq = sent_seq + 16;
+    rx_running = 1'b1;
+    tx_running = 1'b1;
+    wait_sweep();
+    align_and_acquire();
+    monitor_end_gap();
+    step_frame();
+    path_sample();
     status_check();
 endtask
 
@@ -501,6 +566,13 @@ task automatic run_bist();
     reg_check(REG_SLOT + 16'd5, 32'hFFFFFFFF, "slot map after a transfer with another command");
     reg_check(REG_SLOT + 16'd6, 32'hFFFFFFFF, "slot map after a write cut short");
     reg_check(WIN_TRACE_EXP + 16'd1, 32'hFFFFFFFF, "expected trace after a write cut short");
+
+    // unused addresses read 0 and ignore writes, also where the address without bit 15 is a register
+    reg_write(16'h8000 | (REG_SLOT + 16'd5), 32'h0000_1302);
+    reg_write(REG_SLOT + 16'd48, 32'h0000_1302);
+    reg_check(REG_SLOT + 16'd5, 32'hFFFFFFFF, "slot map after a write to its address with bit 15 set");
+    reg_expect(16'h8000 | REG_ID, 32'd0, 32'hFFFFFFFF, "ID address with bit 15 set");
+    reg_expect(REG_SLOT + 16'd48, 32'd0, 32'hFFFFFFFF, "slot map word 48");
     spi_long_write(REG_GROUP + 16'd14, 32'h0000_5A5A, REG_GROUP + 16'd12, 32'h0000_A5A5);
     reg_check(REG_GROUP + 16'd14, 32'hFFFFFFFF, "group mask written by a transfer of 192 bits");
     reg_check(REG_GROUP + 16'd12, 32'hFFFFFFFF, "group mask named after the 64th bit");
@@ -640,8 +712,9 @@ task automatic run_pointer();
                     schedule(h, EV_WORD, {normal_code[h][3:0], 2'b00, 10'(ptr[h]) ^ 10'h155});
                 end
 
-                // timeslot 42 joins path 8 for two frames, which restarts paths 42 and 8 but not path 10 in the
-                // same word slot
+                // Timeslot 42 joins path 8 as a lone STS-12c member for two frames, which restarts paths 42 and
+                // 8 but not path 10 in the same word slot. It stays in LOPC, so path 8 has no B3 compare until
+                // it leaves.
                 slot_write(42, 2, 1'b0, 1'b0, 8'h00);
                 b3_inject(10, 8'h18);
                 b3_unknown[42] = 1'b1;
@@ -661,6 +734,9 @@ task automatic run_pointer();
                 b3_inject(1, 8'h05);
                 b3_inject(9, 8'h11);
                 b3_inject(10, 8'h22);
+
+                // path 8's B3 byte in this frame closes an SPE that timeslot 42 spent in LOPC
+                b3_inject(8, 8'h81);
                 slot_write(42, 0, 1'b0, 1'b0, 8'h00);
                 schedule(42, EV_NDF, ptr[42]);
                 schedule(3, EV_DEC);
@@ -688,9 +764,8 @@ task automatic run_pointer();
     wait_quiet();
     snapshot();
 
-    // path 8 had a lone STS-12c member for two frames, which leaves its B3 undefined
     for (int t = 0; t < 48; t++)
-        if (tx_head(t) == t && t != 8)
+        if (tx_head(t) == t)
             counter_check(0, t);
     foreach (counted_heads[i])
         for (int k = 2; k < 5; k++)
@@ -700,6 +775,10 @@ endtask
 
 // Path overhead: C2, G1, H4 and group delay, and four paths of one word slot at different pointers
 task automatic run_poh();
+    // The line runs at the core's rate, the tighter case for the overhead queues. Its frames take two thirds of
+    // the core cycles, which matters for the 33 frames that trace byte 32 needs.
+    rx_ns = clk_ns;
+    tx_ns = clk_ns;
     for (int h = 0; h < 48; h++) begin
         ptr[h] = (400 + 7 * h) % 783;
         c2[h] = 8'h13;
@@ -719,7 +798,16 @@ task automatic run_poh();
         for (int i = 32; i < 62; i++)
             trace[h][i] = 8'hC0 | 8'(i);
     end
-    bring_up(all_sts1, 1'b0, 1'b0, 1'b0);
+
+    // these four carry their first trace byte in the frame of acquisition, so byte 32, with bit 7 set, goes to
+    // the second received-trace memory 32 frames later
+    for (int h = 28; h < 32; h++) begin
+        ptr[h] = 20 * (h - 27);
+        for (int i = 32; i < 62; i++)
+            trace[h][i] = 8'h80 | 8'(i + h);
+    end
+    bring_up(all_sts1, 1'b0, 1'b0, 1'b0, 1'b1);
+    start_frame = gen_frame;
 
     // the checker finds each trace's start at its CR LF, so the four paths end up at indices 3 apart
     for (int h = 20; h < 24; h++)
@@ -807,6 +895,15 @@ task automatic run_poh();
               $sformatf("DELAY[%0d] %08x, valid only for groups with members", g, last_value));
     end
     status_check();
+
+
+    // trace byte 32 of paths 28 to 31
+    while (gen_frame < start_frame + 32)
+        wait_row(0);
+    wait_row(4);
+    reg_check(WIN_TRACE_RX + 16'(512 + 7), 32'hFFFFFFFF, "received trace byte 32");
+    check(last_value[31:24] == trace[28][32], $sformatf("received trace byte 32 of path 28 is %02x, the line carried %02x",
+                                                        last_value[31:24], trace[28][32]));
 endtask
 
 // Trace acceptance and mismatch over three full cycles of 64 bytes (about 200 frames, outside the sign-off runs)

@@ -36,6 +36,9 @@ task automatic slot_write(int t, int kind, bit member, bit trace_check, logic [7
     logic [15:0] value = {expected_c2, 4'd0, trace_check, member, 2'(kind)};
     gen_set_type(t, kind);
     if (value != slot_value[t]) begin
+        // a head that joins a path as a member starts in LOPC and needs three concatenation indications
+        if (head_of(t, slot_value[t][1:0]) == t && head_of(t, kind) != t)
+            conc_wait[head_of(t, kind)] = 3;
         slot_value[t] = value;
         reg_write(REG_SLOT + t, value, 1'b1);
     end
@@ -56,6 +59,9 @@ endtask
 
 // alignment from the next rx_j0, then every head acquires its pointer by NDF in that frame
 task automatic align_and_acquire(bit restart_traces = 1'b0);
+    // the core has no alignment yet, so the line starts its row 8 at once instead of up to a frame later
+    gen_row = 8;
+    gen_word = 0;
     wait_row(8);
     for (int h = 0; h < 48; h++)
         if (tx_head(h) == h) begin
@@ -63,6 +69,8 @@ task automatic align_and_acquire(bit restart_traces = 1'b0);
             ev_value[h] = ptr[h];
             if (restart_traces)
                 trace_index[h] = 0;
+            if (has_members(h))
+                conc_wait[h] = 3;
         end
     gen_j0_enable = 1'b1;
     wait_frames(1);

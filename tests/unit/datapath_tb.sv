@@ -164,6 +164,7 @@ module datapath_tb;
     wire [47:0]  lane_restart;
     wire [95:0]  lane_ptr_state;
     wire [95:0]  lane_conc_state;
+    wire [47:0]  lane_conc_lost;
     wire [479:0] lane_ptr_value;
 
     genvar lane_index;
@@ -208,6 +209,7 @@ module datapath_tb;
                 .b3_restart(lane_restart[12*lane_index +: 12]),
                 .ptr_state(lane_ptr_state[24*lane_index +: 24]),
                 .conc_state(lane_conc_state[24*lane_index +: 24]),
+                .conc_lost(lane_conc_lost[12*lane_index +: 12]),
                 .ptr_value(lane_ptr_value[120*lane_index +: 120])
             );
         end
@@ -220,6 +222,7 @@ module datapath_tb;
     wire [47:0]  ptr_restart;
     wire [95:0]  ptr_state;
     wire [95:0]  conc_state;
+    wire [47:0]  conc_lost;
     wire [479:0] ptr_value;
 
     generate
@@ -231,6 +234,7 @@ module datapath_tb;
                 assign ptr_restart[4*slot_index+lane_index] = lane_restart[12*lane_index+slot_index];
                 assign ptr_state[2*(4*slot_index+lane_index) +: 2] = lane_ptr_state[24*lane_index+2*slot_index +: 2];
                 assign conc_state[2*(4*slot_index+lane_index) +: 2] = lane_conc_state[24*lane_index+2*slot_index +: 2];
+                assign conc_lost[4*slot_index+lane_index] = lane_conc_lost[12*lane_index+slot_index];
                 assign ptr_value[10*(4*slot_index+lane_index) +: 10] = lane_ptr_value[120*lane_index+10*slot_index +: 10];
             end
         end
@@ -238,8 +242,8 @@ module datapath_tb;
 
     // path context
     wire [3:0]  mark_b3_valid;
-    wire [3:0]  mark_b3_compare;
     wire [31:0] mark_b3_sum;
+    wire [47:0] b3_due;
     reg         sweep_start = 1'b0;
     wire        sweep_busy;
     wire [31:0] ctx_sts1_dout;
@@ -253,13 +257,17 @@ module datapath_tb;
         .mark_data(mark_data),
         .mark_spe(mark_spe),
         .mark_j1(mark_j1),
+        .mark_poh(mark_poh),
+        .mark_poh_row(mark_poh_row),
         .mark_head(mark_head),
         .mark_type(mark_type),
+        .slot_type(slot_type),
+        .conc_lost(conc_lost),
         .ptr_restart(ptr_restart),
         .map_restart(map_restart),
         .mark_b3_valid(mark_b3_valid),
-        .mark_b3_compare(mark_b3_compare),
         .mark_b3_sum(mark_b3_sum),
+        .b3_due(b3_due),
         .sweep_start(sweep_start),
         .sweep_busy(sweep_busy),
         .bist_en(1'b0),
@@ -658,6 +666,7 @@ module datapath_tb;
     reg        snapshot_role [0:47];
     integer    snapshot_frame = -1;
     reg        restart_set [0:47];
+    reg        blocked_set [0:47];
     reg        restart_pending = 1'b0;
 
     task drop_alignment;
@@ -710,6 +719,12 @@ module datapath_tb;
                     ref_head_norm[t] = ref_role[t] && ref_state[t] == 0;
                     ref_mark_active[t] = ref_active[t];
                     restart_set[t] = ref_restart[t];
+                    blocked_set[t] = 1'b0;
+                end
+                for (t = 0; t < 48; t = t + 1) begin
+                    if (!ref_role[t] && ref_state[t] != 0) begin
+                        blocked_set[head_of(t, cfg_type[t])] = 1'b1;
+                    end
                 end
                 restart_pending = 1'b1;
             end
@@ -830,12 +845,16 @@ module datapath_tb;
     integer poh_seen = 0;
     integer spe_bytes = 0;
     reg     ref_b3_valid [0:47];
+    reg     ref_b3_armed [0:47];
+    reg     ref_b3_known [0:47];
+    reg     ref_blocked [0:47];
     reg [7:0] ref_b3_sum [0:47];
     reg [3:0]  b3_expect_valid [0:4];
-    reg [3:0]  b3_expect_compare [0:4];
+    reg [3:0]  b3_expect_known [0:4];
     reg [31:0] b3_expect_sum [0:4];
+    reg [47:0] due_expect;
     integer b3_compared = 0;
-    integer b3_suppressed = 0;
+    integer b3_sums = 0;
     integer read_times [0:DEPTH-1];
     integer read_count = 0;
     integer write_count = 0;
@@ -849,51 +868,50 @@ module datapath_tb;
     integer frame_count_seen = -1;
     integer status_frame = -1;
 
+    // every byte is summed into the path that its own timeslot names; a J1 arms the next B3 byte's compare when
+    // the sum it finishes was started with every member in CONC and not restarted since
     task check_b3_word;
         reg [3:0] valid;
-        reg [3:0] compare;
+        reg [3:0] known;
         reg [31:0] sum;
-        reg [7:0] contribution;
+        reg [47:0] due;
         integer lane;
         integer h;
         begin
             valid = 4'd0;
-            compare = 4'd0;
+            known = 4'd0;
             sum = 32'd0;
-            if (mark_valid && mark_type[1]) begin
-                h = mark_head[5:0];
-                contribution = 8'd0;
-                for (lane = 0; lane < 4; lane = lane + 1) begin
-                    if (mark_spe[lane]) begin
-                        contribution = contribution ^ mark_data[31-8*lane -: 8];
-                    end
+            due = 48'd0;
+            for (h = 0; h < 48; h = h + 1) begin
+                if (ref_blocked[h]) begin
+                    ref_b3_valid[h] = 1'b0;
+                    ref_b3_armed[h] = 1'b0;
                 end
-                if (mark_j1[0]) begin
-                    valid[0] = 1'b1;
-                    compare[0] = ref_b3_valid[h];
-                    sum[7:0] = ref_b3_valid[h] ? ref_b3_sum[h] : 8'd0;
-                    ref_b3_sum[h] = contribution;
-                    ref_b3_valid[h] = 1'b1;
-                end else if (mark_spe != 4'd0) begin
-                    ref_b3_sum[h] = ref_b3_sum[h] ^ contribution;
-                end
-            end else if (mark_valid) begin
+            end
+            if (mark_valid) begin
                 for (lane = 0; lane < 4; lane = lane + 1) begin
                     h = mark_head[6*lane +: 6];
                     if (mark_j1[lane]) begin
                         valid[lane] = 1'b1;
-                        compare[lane] = ref_b3_valid[h];
-                        sum[8*lane +: 8] = ref_b3_valid[h] ? ref_b3_sum[h] : 8'd0;
+                        known[lane] = ref_b3_known[h];
+                        sum[8*lane +: 8] = ref_b3_sum[h];
+                        ref_b3_armed[h] = ref_b3_valid[h];
+                        ref_b3_valid[h] = !ref_blocked[h];
+                        ref_b3_known[h] = 1'b1;
                         ref_b3_sum[h] = mark_data[31-8*lane -: 8];
-                        ref_b3_valid[h] = 1'b1;
                     end else if (mark_spe[lane]) begin
                         ref_b3_sum[h] = ref_b3_sum[h] ^ mark_data[31-8*lane -: 8];
+                    end
+                    if (mark_poh[lane] && mark_poh_row[4*lane +: 4] == 4'd1) begin
+                        due[h] = ref_b3_armed[h];
+                        ref_b3_armed[h] = 1'b0;
                     end
                 end
             end
             b3_expect_valid[0] = valid;
-            b3_expect_compare[0] = compare;
+            b3_expect_known[0] = known;
             b3_expect_sum[0] = sum;
+            due_expect = due;
         end
     endtask
 
@@ -945,18 +963,21 @@ module datapath_tb;
                 spe_bytes = spe_bytes + mark_spe[t_check];
             end
 
-            // restarts of this frame reach the sums before the first payload word of row 3
-            if (mark_row == 4'd3 && mark_word == 11'd36 && restart_pending) begin
+            // restarts and member states of this frame reach the sums after the last H2 word of row 3
+            if (mark_row == 4'd3 && mark_word == 11'd24 && restart_pending) begin
                 for (t_check = 0; t_check < 48; t_check = t_check + 1) begin
                     if (restart_set[t_check]) begin
                         ref_b3_valid[t_check] = 1'b0;
+                        ref_b3_armed[t_check] = 1'b0;
                     end
+                    ref_blocked[t_check] = blocked_set[t_check];
                 end
                 restart_pending = 1'b0;
             end
             if (mark_row == 4'd0 && mark_word == 11'd24 && !mark_j0) begin
                 for (t_check = 0; t_check < 48; t_check = t_check + 1) begin
                     ref_b3_valid[t_check] = ref_b3_valid[t_check] && aligned;
+                    ref_b3_armed[t_check] = ref_b3_armed[t_check] && aligned;
                 end
             end
 
@@ -1013,24 +1034,40 @@ module datapath_tb;
             slip_count = slip_count + j0_slip_event;
         end
 
-        // B3 sums four cycles after the J1 word
+        // B3 sums four cycles after the J1 word, compare decisions one cycle after the B3 byte
         if (dp_rst_n) begin
-            if (mark_b3_valid !== b3_expect_valid[3] || mark_b3_compare !== b3_expect_compare[3]
-                || mark_b3_sum !== b3_expect_sum[3]) begin
+            if (mark_b3_valid !== b3_expect_valid[3]) begin
                 fail("B3 sum");
                 if (errors < 30) begin
-                    $display("  valid %b/%b compare %b/%b sum %h/%h", mark_b3_valid, b3_expect_valid[3],
-                             mark_b3_compare, b3_expect_compare[3], mark_b3_sum, b3_expect_sum[3]);
+                    $display("  valid %b/%b", mark_b3_valid, b3_expect_valid[3]);
                 end
             end
             for (t_check = 0; t_check < 4; t_check = t_check + 1) begin
-                b3_compared = b3_compared + (mark_b3_valid[t_check] && mark_b3_compare[t_check]);
-                b3_suppressed = b3_suppressed + (mark_b3_valid[t_check] && !mark_b3_compare[t_check]);
+                if (b3_expect_valid[3][t_check] && b3_expect_known[3][t_check]
+                    && mark_b3_sum[8*t_check +: 8] !== b3_expect_sum[3][8*t_check +: 8]) begin
+                    fail("B3 sum");
+                    if (errors < 30) begin
+                        $display("  lane %0d sum %h/%h", t_check, mark_b3_sum[8*t_check +: 8],
+                                 b3_expect_sum[3][8*t_check +: 8]);
+                    end
+                end
+            end
+            if (b3_due !== due_expect) begin
+                fail("B3 compare");
+                if (errors < 30) begin
+                    $display("  due %h/%h", b3_due, due_expect);
+                end
+            end
+            for (t_check = 0; t_check < 48; t_check = t_check + 1) begin
+                b3_compared = b3_compared + due_expect[t_check];
+            end
+            for (t_check = 0; t_check < 4; t_check = t_check + 1) begin
+                b3_sums = b3_sums + mark_b3_valid[t_check];
             end
         end
         for (t_check = 4; t_check > 0; t_check = t_check - 1) begin
             b3_expect_valid[t_check] = b3_expect_valid[t_check-1];
-            b3_expect_compare[t_check] = b3_expect_compare[t_check-1];
+            b3_expect_known[t_check] = b3_expect_known[t_check-1];
             b3_expect_sum[t_check] = b3_expect_sum[t_check-1];
         end
         check_b3_word();
@@ -1154,6 +1191,7 @@ module datapath_tb;
             end
             for (t = 0; t < 48; t = t + 1) begin
                 ref_b3_valid[t] = 1'b0;
+                ref_b3_armed[t] = 1'b0;
             end
         end
     endtask
@@ -1210,13 +1248,18 @@ module datapath_tb;
             reset_timeslot(t_init);
             ref_head_norm[t_init] = 1'b0;
             ref_b3_valid[t_init] = 1'b0;
+            ref_b3_armed[t_init] = 1'b0;
+            ref_b3_known[t_init] = 1'b0;
+            ref_blocked[t_init] = 1'b0;
+            blocked_set[t_init] = 1'b0;
             ref_b3_sum[t_init] = 8'd0;
             ref_mark_active[t_init] = 0;
             restart_set[t_init] = 1'b0;
         end
+        due_expect = 48'd0;
         for (t_init = 0; t_init < 5; t_init = t_init + 1) begin
             b3_expect_valid[t_init] = 4'd0;
-            b3_expect_compare[t_init] = 4'd0;
+            b3_expect_known[t_init] = 4'd0;
             b3_expect_sum[t_init] = 32'd0;
         end
         phases = 4;
@@ -1264,7 +1307,7 @@ module datapath_tb;
 
         $display("INFO %0d words, %0d SPE bytes, %0d J1, %0d POH marks, %0d status checks", words_checked,
                  spe_bytes, j1_seen, poh_seen, status_checks);
-        $display("INFO %0d B3 sums compared, %0d suppressed, %0d transmit words", b3_compared, b3_suppressed,
+        $display("INFO %0d B3 bytes compared, %0d sums handed over, %0d transmit words", b3_compared, b3_sums,
                  tx_words);
         for (t_init = 0; t_init < 48; t_init = t_init + 1) begin
             events_inc = events_inc + ref_inc_count[t_init];

@@ -41,19 +41,32 @@ module hopt_poh_tb;
     wire [5:0]   event_head;
     wire [3:0]   event_count;
 
+    // B3 bytes to compare are marked due a cycle after their word, as the datapath marks them
+    reg [47:0] b3_due_pending = 48'd0;
+    reg [47:0] b3_due_stage = 48'd0;
+    reg [47:0] b3_due = 48'd0;
+
+    always @(posedge clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+            b3_due_stage <= 48'd0;
+            b3_due <= 48'd0;
+        end else begin
+            b3_due_stage <= b3_due_pending;
+            b3_due <= b3_due_stage;
+            b3_due_pending = 48'd0;
+        end
+    end
+
     // B3 sums follow their J1 word by B3_DELAY cycles, as the datapath gives them
     reg [3:0]  b3_valid_line [0:B3_DELAY-1];
-    reg [3:0]  b3_compare_line [0:B3_DELAY-1];
     reg [31:0] b3_sum_line [0:B3_DELAY-1];
     integer    line;
 
     always @(posedge clk) begin
         b3_valid_line[0] <= b3_valid_now;
-        b3_compare_line[0] <= b3_compare_now;
         b3_sum_line[0] <= b3_sum_now;
         for (line = 1; line < B3_DELAY; line = line + 1) begin
             b3_valid_line[line] <= b3_valid_line[line-1];
-            b3_compare_line[line] <= b3_compare_line[line-1];
             b3_sum_line[line] <= b3_sum_line[line-1];
         end
     end
@@ -68,8 +81,8 @@ module hopt_poh_tb;
         .mark_poh_row(mark_poh_row),
         .mark_head(mark_head),
         .mark_b3_valid(b3_valid_line[B3_DELAY-1]),
-        .mark_b3_compare(b3_compare_line[B3_DELAY-1]),
         .mark_b3_sum(b3_sum_line[B3_DELAY-1]),
+        .b3_due(b3_due),
         .slot_c2(slot_c2),
         .ptr_state(ptr_state),
         .bus_req(bus_req),
@@ -205,6 +218,7 @@ module hopt_poh_tb;
             live_model[address] = data;
             if (row == 1 && b3_armed[head]) begin
                 b3_total_model[head] = b3_total_model[head] + popcount8(data ^ b3_expected[head]);
+                b3_due_pending[head] = 1'b1;
                 b3_armed[head] = 1'b0;
             end
             if (row == 2) begin

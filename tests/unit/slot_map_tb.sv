@@ -92,7 +92,7 @@ module slot_map_tb;
         end
     endtask
 
-    // a restart pulse is one cycle long, the cycle after the write
+    // a restart pulse is one cycle long, the fourth cycle after the write
     reg [47:0] restart_seen = 48'd0;
 
     always @(posedge clk) begin
@@ -184,6 +184,10 @@ module slot_map_tb;
             bus_write(16'h0100 + t, value);
             @(negedge clk);
             model_type[t] = value[1:0];
+            if (restart_seen !== 48'd0) begin
+                fail("restart before the first word marked with the new map");
+            end
+            repeat (3) @(negedge clk);
             if (restart_seen !== expected_restart) begin
                 fail("restart of the old and the new head");
             end
