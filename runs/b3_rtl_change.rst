@@ -42,10 +42,10 @@ unchanged. A generic synthesis of the changed modules counted about 104 more flo
      - every run passes, ``FIGURE peak_words_per_kcycle 1000``
    * - coverage, lines / branches
      - not run (a run fails)
-     - 99.15% / 97.63%
+     - 99.15% / 97.64%
    * - mutants, whole draw / control
      - not run (a run fails)
-     - 27 of 30 / 19 of 20
+     - 28 of 30 / 18 of 20
 
 The unit tests of the path context, slot map, POH block and datapath were changed to the new ports and rules.
 The path-context test checks sums, valid bits and due compares in every cycle against a per-path reference,
@@ -56,8 +56,11 @@ test passes at 4 cycles.
 Known windows of one or two words remain in which the RTL and the model differ and no bench run reaches: a
 slot-map write that adds an out-of-CONC member reaches the member check two words early, an alignment loss
 one word early, and a J1 that arrives while its path's B3 byte still waits in the POH queue (a pointer jump)
-compares that byte against the new J1's value or not at all. One new mutant survives: member timeslot 30
-out of CONC ignored for path 14, whose other member leaves CONC at the same time in every run.
+compares that byte against the new J1's value or not at all. A mutant that ignored member timeslot 30 out of
+CONC for path 14 survived the first bench, since the other member left CONC at the same time in every run; the
+rate run now keeps timeslot 30 without CONC while timeslot 46 reaches it. The figures above are from
+``signoff run --only lock,design,bench,mutants,coverage`` on the RTL and bench of commit f6999f1, which also
+holds the mutant and bench-time changes (runs/README.rst, signoff/pending for the survivors).
 
 Not run on the changed RTL yet: gate-level simulation, synthesis, timing and the rest of the flow. The layout
 of the fourth pass (runs/fourth_pass.rst) is built from RTL 71194e3.
