@@ -97,8 +97,9 @@ ci-function:
 ci-tests:
 	$(MAKE) model-test core-test check-four-state-rtl
 
+# The checks on bad inputs read the placed database without naming it as a prerequisite, so this group runs in order
 ci-flow:
-	$(MAKE) check-floorplan check-floorplan-fails early checks-fail
+	$(MAKE) -j1 check-floorplan check-floorplan-fails early checks-fail
 
 # Sign-off from a clean checkout: every view to GDS, then signoff and our own checks, which also run when
 # signoff fails, so that one run reports every miss
