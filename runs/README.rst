@@ -134,3 +134,48 @@ this table give the cause and the fix.
      - density deck: 0 markers (33 before)
      - not read
      - layout_fill.rst
+   * - clock trees, trunk change, on the third pass's placement (scratch)
+     - 71194e3
+     - clock-tree synthesis
+     - +0.025 / 0
+     - -0.029
+     - not run
+     - not run
+     - 1,536,421
+     - clock_insertion.rst
+   * - fourth pass, global route
+     - 71194e3
+     - global route, two repair rounds
+     - +0.005 / 0
+     - +0.041
+     - 0 after 5 congestion iterations
+     - not run
+     - 1,552,103
+     - fourth_pass.rst
+   * - fourth pass, detailed route
+     - 71194e3
+     - detailed route, 7 iterations in 1 h 02 min, antenna repair, fill cells
+     - +0.005 / 0 before routing
+     - +0.041 before routing
+     - 0 after 5 congestion iterations
+     - router: 0 markers
+     - 1,552,103 before antenna diodes
+     - fourth_pass.rst
+   * - fourth pass, timing ECO, GDS and sign-off (all but DRC and the function checks)
+     - 71194e3
+     - GDS; sign-off with ``--only``
+     - -1.134 / -10.37 at sign-off (25 scan-input paths in ``func``; every functional path met)
+     - met at sign-off
+     - 0
+     - router: 0 markers; routing check passes; LVS not finished, DRC not run
+     - 1,554,955
+     - fourth_pass.rst
+   * - function checks after the B3 change
+     - f6999f1
+     - RTL simulation
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - b3_rtl_change.rst

@@ -10,80 +10,66 @@ eleven SRAMs.
 
 <img src="runs/routed.png" width="200" alt="routed hopt_chip">
 
-The routed chip (runs/routed.png, from the second pass): receive pads on the west, transmit pads on the east,
+The routed chip (runs/routed.png, from the fourth pass): receive pads on the west, transmit pads on the east,
 trace and overhead SRAMs in the north column, counter and multiframe SRAMs in the south, the two context SRAMs
-bounding the middle band, and the free strips beside them that carry the wires between the blocks.
+bounding the middle band, and beside them the strips without rows that carry the wires between the blocks.
 
 ## Targets and results
 
-Figures come from the RTL frozen at commit 71194e3 and the flow of commit 403d68a, or from the run named,
-which `runs/` records. "Sign-off" means `signoff run signoff/hopt_chip.toml` on that layout. `make signoff`
-from a clean checkout of commit 781c3c8 rebuilt the same layout and gave the same sign-off figures
-(`runs/clean_signoff.rst`). The flow has changed since (commits daaaea6, a505f00, fe2a2ea and 189a630,
-`runs/third_pass.rst`, `runs/layout_fill.rst`); its layout has not been to sign-off yet, so no figure below comes from it unless the row says so.
+Layout figures come from the fourth pass (`runs/fourth_pass.rst`): the RTL of commit 71194e3 through the flow
+of commit 13f0e13, and sign-off on that layout with every check except the function checks, DRC and the
+record (`signoff run signoff/hopt_chip.toml --only ...`). Function figures come from the RTL and bench of
+commit f6999f1, which changed the B3 rules after freeze (`runs/b3_rtl_change.rst`). No layout of that RTL
+exists yet, and no single `make signoff` has produced these figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | one word per core cycle | `FIGURE peak_words_per_kcycle 1000` | sign-off bench |
-| core latency | constant, at most 10 cycles | 4 cycles, constant | `make core-test` |
-| size | about 33,000 cells planned | 62,300 logic cells, 13,416 flops at `NUM_GROUPS = 8` | `runs/second_pass.rst` |
-| core utilization | 52% of cells plus macros | 52.5% routed; core 1,115.5 x 3,916.1 um, die 1,876 x 4,680 um | `make check-utilization` on the second-pass layout |
-| `clk` at 115 MHz, slow corner | WNS >= 0 at sign-off | -3.20 ns, 502 endpoints (TNS -196 ns); third pass before detailed routing, flow's estimate: +0.003 ns | sign-off; `runs/third_pass.rst` |
-| line clocks at 77.76 MHz | WNS >= 0 | +3.68 ns (`rx_clk`), +4.99 ns (`tx_clk`), +3.05 ns (transmit bus at its pins) | sign-off |
-| hold, fast corner | >= 0 | -0.010 ns on 4 endpoints; `tx_data` against `tx_clk_out` -0.028 ns on 12 ports | sign-off |
-| global-route overflow | none | 0 (second and third pass) | `runs/second_pass.rst`, `runs/third_pass.rst` |
-| routing | clean, no open | router: 0 markers after 30 iterations, antenna clean; sign-off: 8 trunk nets open, 84 ports above Metal5, 3 shorts; the same database with the trunk nets routed whole and the ports moved: routing check passes | `runs/second_pass.rst`, sign-off, `runs/third_pass.rst` |
-| bench | every run passes | 7 runs, 12 of 12 items | sign-off |
-| coverage | 90% of lines and branches | 99.1% lines, 97.6% branches | sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | `signoff run --only lock,design,bench,mutants,coverage` on the bench of commit 2ace1c5 |
-| scan | 16 chains through the line-bus pads, shift at 25 MHz | 14 chains of 900 to 912 flops on `clk`, 587 on `rx_clk`, 73 on `tx_clk`; shift passes on the final netlist | `make check-scan` |
-| IR drop | 1.6% at workload power | 0.56% (VDD), 0.47% (VSS) at 127 mW | sign-off |
-| electromigration | half the LEF's DC limits at 1.25 times | 27 Metal1 follow-pins over, worst 148.6% | `make check-em` |
-| DRC, LVS | clean | LVS: 8 opens (the trunk nets), 26 of 27 items pass; DRC: 44 markers (11 minimum area on the trunk nets, 33 fill density) | `runs/clean_signoff.rst` |
+| throughput | one word per core cycle | `FIGURE peak_words_per_kcycle 1000` | sign-off bench, f6999f1 |
+| core latency | constant, at most 10 cycles | 4 cycles, constant | `make core-test`, f6999f1 |
+| size | about 33,000 cells planned | 62,300 logic cells at `NUM_GROUPS = 8` (second pass); 83,708 cells with buffers, tree and repairs, 1,554,955 um2 | `runs/second_pass.rst`, fourth pass |
+| core utilization | 52% of cells plus macros | 53.0% routed; core 1,115.5 x 3,916.1 um, die 1,876 x 4,680 um | `make check-utilization`, fourth pass |
+| `clk` at 115 MHz, slow corner | WNS >= 0 at sign-off | every functional path met; -1.134 ns on 25 scan-input paths into the chains' first flops (SCD), 10.37 ns in all | sign-off, fourth pass |
+| line clocks at 77.76 MHz | WNS >= 0 | met; transmit bus +3.05 ns setup at its pins | sign-off, forwarded-clock check, fourth pass |
+| hold, fast corner, both modes | >= 0 | met, transmit bus against `tx_clk_out` +0.119 ns | sign-off, fourth pass |
+| clock insertion | plan: 2.2 ns, now 3.35 ns measured budget | 0.68 to 4.86 ns, mean 3.11 ns before detailed routing | `runs/clock_insertion.rst`, `runs/fourth_pass.rst` |
+| global-route overflow | none | 0 after 5 congestion iterations | `runs/fourth_pass.rst` |
+| detailed route | clean, under about 90 min | 0 markers after 7 iterations, 62 min at 7 threads (third pass: 4 h 27 min) | `runs/fourth_pass.rst` |
+| routing, parasitics, clocks | clean | pass (only their old pending rows fail) | sign-off, fourth pass |
+| slew and capacitance | Liberty limits | 7 pins of slew (worst 1.432 ns at `u_pad_test_mode/p2c`, 0.634 ns at the clock pins of `u_ctx_sts1`), 3 pins up to 305.4 fF | sign-off, fourth pass |
+| antenna | clean | 1 net (ratio 329.8 against 200) | sign-off, fourth pass |
+| bench | every run passes | 7 runs, 12 of 12 items; 45 s against the 40 s advice | sign-off, f6999f1 |
+| coverage | 90% of lines and branches | 99.15% lines, 97.64% branches | sign-off, f6999f1 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 90% (18 of 20) | sign-off, f6999f1 |
+| scan | 16 chains through the line-bus pads, shift at 25 MHz | 14 chains of 900 to 912 flops on `clk`, 587 on `rx_clk`, 73 on `tx_clk`; shift passes on the final netlist | `make check-scan`, fourth pass |
+| memory BIST on the final netlist | every pass flag, `TRACE_REWRITE` | pass; a stuck bit in one SRAM model is reported | `make bist-netlist`, second pass (`runs/scan_bist_netlist.rst`) |
+| IR drop | 1.6% at workload power, 2% at 1.25 times | 1.31% (VDD), 1.11% (VSS); 19.7 mV and 16.6 mV at 1.25 times | sign-off and `make supply-maps`, fourth pass |
+| electromigration | half the LEF's DC limits at 1.25 times | 1 Metal1 follow-pin over, 110.4% (27 and 148.6% on the second pass) | `make check-em`, fourth pass |
+| DRC, LVS | clean | second pass: 44 markers, 8 opens; fourth pass: not finished | `runs/clean_signoff.rst` |
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 71194e3 (see doc/plan.rst). The second pass took
-it through synthesis, placement, clock trees, routing, antenna repair, fill, seal ring and GDS, and sign-off
-judged that layout; `make signoff` from a clean checkout of commit 781c3c8 rebuilt it in one go and judged it
-again with the same figures (`runs/clean_signoff.rst`). What failed stands in `signoff/pending` with its figure.
+The design is **not signed off**. The fourth pass took the frozen RTL through the whole flow, and sign-off
+passed every timing, clock, routing, parasitic, power, IR, grid and structure check on it except the items
+below. The RTL has changed once since freeze, for the B3 rules (commit f6999f1), so the next layout is built
+from that RTL. What fails stands in `signoff/pending` with its figure.
 
 Closed: the function checks (bench, coverage, mutants, gate simulation, equivalence, RTL match, structure,
-crossings), placement, macros, grid, antenna, IR drop, power, corners, constraints, and our own checks of
-four-state start-up, utilization, clock-trunk width, scan shift and core latency.
+crossings), placement, macros, grid, IR drop, power, corners, constraints, clocks, routing, parasitics, and our
+own checks of four-state start-up, utilization, clock-trunk width, scan shift, core latency and the pinout.
 
-Open, with what the third pass of the flow does about each (`runs/third_pass.rst`; its layout has reached
-detailed routing and has not been judged):
+Open:
 
-- Setup at the slow corner misses by up to 3.2 ns, with slew and capacitance over their limits on the same long
-  nets. The cause was the flow's wire parasitics, not the routes: the platform's values put Metal5 at under
-  half its extracted capacitance and vias at a tenth of their resistance (`runs/layer_rc.rst`). With values
-  fitted to sign-off's extraction the flow reads -3.04 ns at global route and repairs it to +0.003 ns. The
-  timing ECO on the routed database is now part of `make gds`.
-- Eight nets of the `clk` trunk with the double-width rule were written back open by the antenna rounds'
-  incremental routing, which also dropped the taper at the clk pad's pin (3 shorts); the same nets had partial
-  parasitics. The 84 signal ports lay on the bond pads' TopMetal2. The flow now routes the wide-rule nets whole
-  after every change and draws the ports on the pad cells' Metal5; on the second pass's database this made
-  sign-off's routing check pass.
-- 120 clock pins behind the slot map's clock gates had slews up to 580 ps at typical: the flow now splits
-  leaf nets that span more than 150 um behind cluster buffers.
-- Hold misses of 10 ps inside the core and 28 ps on the transmit bus against `tx_clk_out`, and shift-mode hold
-  misses on the scan inputs at the slow and typical corners. The flow now repairs the scan inputs, and the ECO
-  stage puts a delay cell ahead of each transmit pad (+0.27 ns in the flow's fast-corner check of the 781c3c8
-  database).
-- Electromigration: 27 Metal1 follow-pins in the middle band carry up to 148.6% of half the LEF limit at
-  1.25 times the workload. The TopMetal1 straps are now 5 um at 40 um pitch, to halve the distance between
-  the follow-pins' via stacks.
-- LVS finds the same eight trunk nets open (26 of 27 items pass). DRC finds 44 markers: minimum area on the
-  same trunk nets (11), and fill coverage and global density under the kit's limits on Metal2 to Metal5 and
-  Activ (33) (`runs/clean_signoff.rst`). The stream now adds Activ, GatPoly and metal strip fill, and the kit's
-  density deck found nothing on that layout streamed with it (`runs/layout_fill.rst`).
-- `runs/signoff.csv` (the record check) is not written yet.
-- The third pass's detailed route reached 0 markers, but after 29 iterations and 4 hours 27 minutes (85 minutes
-  in the second pass), its last markers at the side edges of `u_ctx_sts1`. The strips beside that SRAM carry
-  8% more wires than in the second pass, and a quarter of their vertical tracks lie under the supply grid's
-  via stacks, which the next floorplan can remove by cutting the strips' rows (`runs/third_pass.rst`).
-- The bench has known weaknesses, listed in `signoff/pending` as `bench-*` rows.
+- Setup in `func` on 25 scan-input paths (-1.134 ns). Shift-mode hold on the chains' first flops needs about
+  1.6 ns of padding at the slow corner with `clk` at 3.3 ns of insertion, and the functional crossing bound
+  on the same paths allows about 1.4 ns; the flow hid the second from itself. The fix is not decided.
+- Slew at one pad's core-side pin and at the clock pins of `u_ctx_sts1`, capacitance on three pins just over
+  300 fF, one antenna net after the ECO's antenna rounds.
+- One Metal1 follow-pin at 110.4% of the electromigration limit; its cause has not been traced.
+- LVS and DRC have not been run to the end on the fourth pass; `runs/signoff.csv` (the record) is not written.
+- The bench takes 45 s against sign-off's advice of 40 s, and four mutants survive, three of them with no
+  effect at the pins (`signoff/pending`).
+- The chain-order script loses five chains after their last flop on the fourth pass's database, while the
+  shift simulation finds them whole.
 - The design is about twice the planned 33,000 cells at the smallest allowed `NUM_GROUPS`.
 
 ## Building
@@ -96,18 +82,35 @@ sign-off tool and does not carry.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` |
-| `make ci` | lock, design and bench checks with mutants, the flow through placement, the floorplan check and its failing case, and the early sign-off run |
+| `make ci` | lock, design, bench, coverage and mutant checks, the model and core tests, the flow through placement, the floorplan check and its failing case, the early sign-off run and our checks' failing cases |
 | `make place` | synthesis, pad ring, floorplan, scan, power grid and placement in `build/flow/` |
 | `make gds` | clock trees, routing, antenna repair, fill, the timing ECO (`make eco`), seal ring and GDS in `build/backend/` |
 | `make checks` | our own checks on the final database and netlist; `make supply-maps` draws the IR and EM maps after it |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff` and the project's own checks |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff`, the project's own checks and the hand-off checks |
+| `make handoff-checks` | the pinout (`make pinout`, which writes `doc/pinout.rst`), chain order, memory BIST on the final netlist, each with its failing case, and the views |
 
-`make signoff` from a clean checkout of commit 781c3c8 reached GDS in 2 hours 29 minutes (1.6 minutes of
-synthesis, 8 of placement, 1.5 of clock trees, 7 of global route, 85 of detailed route, 36 of antenna repair
-and fill, 11 for the streamed layout) and ended 5 hours 24 minutes after the start, sign-off's DRC deck being
-the longest step (2 hours 51 minutes) (`runs/clean_signoff.rst`). That
-flow had no timing ECO; the third pass's ECO stage has not been timed yet. `build/` may be a link to a cache
-folder. Each stage saves a database and reruns only when the content of its inputs changes.
+`make ci` runs sign-off's function checks, the model and core tests, and the flow to placement with its checks
+side by side. On a clean clone of commit 4b53b43 with an empty home folder, on 7 pinned processors, `.ci/run`
+passed in 1,249 s (33 minutes before the groups ran side by side).
+
+The fourth pass's stages took, at 7 threads: 10 minutes of placement, 3 of clock trees, 5 of global route, 68
+of repair and detailed route, 42 of antenna repair and fill, 8 of extraction, 56 of timing ECO with its
+antenna rounds, and 14 for the final database and the streamed layout with fill, about 3.5 hours from the
+floorplan. Sign-off's DRC deck took 2 hours 51 minutes on the second pass (`runs/clean_signoff.rst`), so a
+clean `make signoff` takes about 6.5 hours; most of the back end's time after detailed routing goes to the
+incremental routes of the antenna rounds. `build/` may be a link to a cache folder. Each stage saves a
+database and reruns only when the content of its inputs changes.
+
+Hand-off views (`make views`, from the final database, into `build/views/`; not committed):
+
+| view | command | output |
+|---|---|---|
+| GDS with seal ring and fill | copy of the `make gds` stream | `build/views/hopt_chip.gds` |
+| LEF abstract | `write_abstract_lef` | `build/views/hopt_chip.lef` |
+| Liberty, slow, typical and fast | `write_timing_model`, `func` mode, that corner's SPEF, one session a corner | `build/views/hopt_chip_{slow,typ,fast}.lib` |
+| netlist without and with supply pins | `write_verilog`, `write_verilog -include_pwr_gnd` | `build/views/hopt_chip.v`, `build/views/hopt_chip_pg.v` |
+| SPEF, slow, typical and fast | `flow/extract.tcl` (capacitance times 1.12, 1 and 0.88) | `build/views/hopt_chip_{slow,typ,fast}.spef` |
+| SDC, `func` and `shift` | `write_sdc` after reading `constraints/` on the final database | `build/views/hopt_chip_{func,shift}.sdc` |
 
 ## Layout of the repository
 
