@@ -173,3 +173,16 @@ Not run
   each would take a change to ``scripts/scan_shift_tb.v``.
 - The fault was injected in one macro, at one read. The other macros' fail bits were seen only to stay clear.
 - These figures are from the second-pass layout. The third-pass layout has not reached the end of the flow.
+
+Fourth pass
+-----------
+
+The same targets ran on the fourth pass's final database (runs/fourth_pass.rst, RTL 71194e3, flow of commit
+13f0e13). ``make check-scan`` passed: all 16 chains give back at least 64 bits each after their lengths
+(900, 13 x 912, 73 and 587 flops). ``make bist-netlist`` passed (March C- on 11 memories, ``BIST_DONE`` and
+``TRACE_REWRITE`` set, ``BIST_RESULT`` 0, 53.2 us from the start to the ``BIST_DONE`` read), and
+``make bist-netlist-fails`` saw ``u_trace_rx1`` reported failed. ``make scan-order`` failed: it traced every
+chain to its full length, but for chains 8 and 10 to 13 it did not find the path from the last flop to the
+``tx_data`` pad, on a database where the timing ECO has added buffers and a delay cell ahead of each transmit
+pad. The shift simulation shows those chains whole, so the script misses a path; why has not been traced
+(signoff/pending). ``make scan-fails`` still named chain 5 in both of its checks.

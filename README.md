@@ -41,7 +41,7 @@ exists yet, and no single `make signoff` has produced these figures.
 | coverage | 90% of lines and branches | 99.15% lines, 97.64% branches | sign-off, f6999f1 |
 | mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 90% (18 of 20) | sign-off, f6999f1 |
 | scan | 16 chains through the line-bus pads, shift at 25 MHz | 14 chains of 900 to 912 flops on `clk`, 587 on `rx_clk`, 73 on `tx_clk`; shift passes on the final netlist | `make check-scan`, fourth pass |
-| memory BIST on the final netlist | every pass flag, `TRACE_REWRITE` | pass; a stuck bit in one SRAM model is reported | `make bist-netlist`, second pass (`runs/scan_bist_netlist.rst`) |
+| memory BIST on the final netlist | every pass flag, `TRACE_REWRITE` | pass, 53.2 us from start to `BIST_DONE`; a stuck bit at one read of `u_trace_rx1` is reported as that SRAM failing | `make bist-netlist` and `make bist-netlist-fails`, fourth pass (`runs/scan_bist_netlist.rst`) |
 | IR drop | 1.6% at workload power, 2% at 1.25 times | 1.31% (VDD), 1.11% (VSS); 19.7 mV and 16.6 mV at 1.25 times | sign-off and `make supply-maps`, fourth pass |
 | electromigration | half the LEF's DC limits at 1.25 times | 1 Metal1 follow-pin over, 110.4% (27 and 148.6% on the second pass) | `make check-em`, fourth pass |
 | DRC, LVS | clean | second pass: 44 markers, 8 opens; fourth pass: not finished | `runs/clean_signoff.rst` |
