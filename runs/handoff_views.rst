@@ -112,3 +112,13 @@ Not done
 - The third-pass flow puts the signal ports on the pad cells' Metal5 (``flow/pad_ports.tcl``), so an abstract
   of its database will show Metal5 pins at the pad cells and not at the bond pads.
 - ``doc/pinout.rst`` was not rendered, because docutils is not installed.
+
+Fourth pass
+-----------
+
+On the fourth pass's final database (runs/fourth_pass.rst), ``make pinout`` passed (98 pads in the board order,
+core supply through 4 VDD and 4 VSS pads) and wrote ``doc/pinout.rst``, ``make pinout-fails`` reported its four
+problems, and ``make views`` wrote every view listed in the README (GDS 193 MB with the layout fill, LEF,
+Liberty at the three corners, both netlists, SPEF at the three corners, SDC for ``func`` and ``shift``) in
+about 4 minutes. No tool other than OpenROAD has read the views, and the Liberty models were not compared with
+the flat netlist.
