@@ -19,9 +19,10 @@ set_false_path -hold -from [get_ports scan_en]
 set scan_inputs [get_ports {rx_data[0] rx_data[1] rx_data[2] rx_data[3] rx_data[4] rx_data[5] rx_data[6]
     rx_data[7] rx_data[8] rx_data[9] rx_data[10] rx_data[11] rx_data[12] rx_data[13]}]
 set_input_delay -clock clk -min 1.0 -add_delay $scan_inputs
-# In function scan_en is 0 and no flop takes its scan input, but with scan_en free the functional receive budget
-# (5.8 ns after rx_clk) also runs into the chains' scan inputs, and the hold repair would not add the delay that
-# shift mode needs there without breaking that setup. Shift mode's own setup budget is 40 ns.
+# Each chain's scan input enters through an AND gate with scan_en (flow/scan_stitch.tcl), so in function, where
+# scan_en is 0, no path runs from these pins to a scan input. With scan_en free here, the functional receive
+# budget (5.8 ns after rx_clk) would still reach them, and the hold repair would not add the delay that shift
+# mode needs without breaking that setup. Shift mode's own setup budget is 40 ns.
 # Before scan insertion there are no scan inputs.
 set scan_pins [get_pins -hierarchical -filter "direction == input" */SCD]
 if {[llength $scan_pins]} {

@@ -186,6 +186,50 @@ foreach inst [lreverse $tree_buffers] {
 }
 puts "Clock tree: $moved buffers moved nearer their loads"
 
+# SRAM clock pins
+# The tree builder hung both clock pins of u_ctx_sts1 on a branch net, 400 um from its buffer, and they saw
+# 0.63 ns of slew at the slow corner against the SRAM's 0.595 ns limit. The clock pins that one net brings to an
+# SRAM from a driver farther than 60 um away get a buffer beside them, as the tree gave the other SRAMs.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set groups {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && [string match *CLK [[$iterm getMTerm] getName]] && $net ne "NULL"} {
+            dict lappend groups [$net getName] $iterm
+        }
+    }
+    dict for {name iterms} $groups {
+        set driver [[$block findNet $name] getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [pin_centre $driver] driver_x driver_y
+        set x 0.0
+        set y 0.0
+        foreach iterm $iterms {
+            lassign [pin_centre $iterm] pin_x pin_y
+            set x [expr {$x + $pin_x / [llength $iterms]}]
+            set y [expr {$y + $pin_y / [llength $iterms]}]
+        }
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= 60} {
+            continue
+        }
+        set pins {}
+        foreach pin [get_pins -of_objects [get_nets $name]] {
+            if {[sta::sta_to_db_pin $pin] in $iterms} {
+                lappend pins $pin
+            }
+        }
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $name -load_pins $pins -location [list $x $y] -buffer_name clksram
+        incr sram_buffers
+    }
+}
+puts "SRAM clock pins: $sram_buffers buffers beside SRAMs far from their tree buffer"
+
 # Leaf clusters
 # The tree builder gives a gated clock of a dozen registers two leaf nets however far apart the registers lie:
 # the slot map's settings registers spread over up to 400 x 800 um, and their clock pins saw up to 580 ps of

@@ -11,7 +11,7 @@ foreach {cell port} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PO
 
 # Electrical repair
 estimate_parasitics -placement
-repair_design
+repair_electrical
 
 # Setup repair by sizing
 # Only upsizing and pin swaps run here, so the slack that remains is the logic's own. Buffering waits for the clock tree.

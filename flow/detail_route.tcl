@@ -6,7 +6,7 @@ source flow/route_layers.tcl
 # Legalising the first repair's buffers reroutes their neighbours, and the gated slot-map clocks then arrived up to
 # 0.8 ns late (setup -0.80 ns, hold -0.48 ns), so a second round runs on the new routes before detailed routing.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_electrical -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0
 for {set pass 1} {$pass <= 2} {incr pass} {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -25,7 +25,7 @@ report_slack route_before_repair
 
 # Electrical and timing repair
 # Slew and capacitance keep a tenth of their limits in hand for what detailed routing adds to the global routes.
-repair_design -slew_margin 10 -cap_margin 10
+repair_electrical -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0
 for {set pass 1} {$pass <= 4} {incr pass} {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -35,3 +35,12 @@ foreach query $queries {
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/layer_rc.tcl
+
+# Electrical repair
+# Both modes hold test_mode by case analysis, and the repair leaves a constant net alone, so the pad's 25 loads
+# across the die had 1.43 ns of slew at the pad pin. The case is lifted while the repair runs.
+proc repair_electrical {args} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design {*}$args
+    set_case_analysis 0 [get_ports test_mode]
+}

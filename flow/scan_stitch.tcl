@@ -99,7 +99,16 @@ proc stitch {chain flops} {
     while {[incr last -1] > 0 && [string match *stage1* [[lindex $flops $last] getName]]} {}
     set flops [list {*}[lreplace $flops $last $last] [lindex $flops $last]]
 
-    set previous $scan_in
+    # The scan input enters through an AND gate with scan_en. In function the gate holds the chain's first scan
+    # input at 0, so the bus pin reaches no scan input there and the delay that shift-mode hold needs on this path
+    # (the clk tree's latency against the pin's 1.0 ns minimum input delay) costs no functional setup.
+    set head [lindex $flops 0]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] scan_in_gate_$chain]
+    $gate setLocation {*}[centre $head]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $scan_in
+    [$gate findITerm B] connect $scan_enable
+    set previous [iterm_net $gate X]
     foreach inst $flops {
         [$inst findITerm SCD] connect $previous
         [$inst findITerm SCE] connect $scan_enable
