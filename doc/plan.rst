@@ -306,6 +306,13 @@ mixes clocks and no lockup latch is needed. Chains are stitched by location afte
 ends on a synchroniser's first stage. Clock gates are ``sg13g2_slgcp_1`` with ``scan_en`` on their test
 enable. In shift mode all three clock pads run at 25 MHz.
 
+Each chain's scan input passes an AND gate with ``scan_en`` before its first flop. The ``clk`` tree reaches
+its registers about 3.3 ns after the pad, while a scan input may change 1.0 ns after the clock, so shift-mode
+hold needs about 1.6 ns of delay cells on that path at the slow corner. Without the gate the same pin also
+reached the scan input in function, timed as a receive-bus crossing into ``clk`` with 8.695 ns, and the
+delay cells took 1.1 ns more than that allowed (fourth pass, runs/fourth_pass.rst). With ``scan_en`` low the
+gate holds the scan input at 0, so in function no bus pin reaches it.
+
 The memory BIST runs March C- (10 operations per address over 512 addresses, 5,120 cycles) on all eleven
 SRAMs at once through their BIST ports, which share the functional clock. A start is taken only while the
 core datapath is held in reset, and SPI windows answer busy meanwhile, because BIST takes every port of every

@@ -275,11 +275,34 @@ proc loads {net} {
     return $found
 }
 
+# Whether a net is scan_en itself or a buffered copy of it
+proc carries_scan_enable {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst getName] eq "u_pad_scan_en"} {
+            return 1
+        }
+        if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            return [carries_scan_enable [[$inst findITerm A] getNet]]
+        }
+    }
+    return 0
+}
+
+# Scan flops behind a net, also through the AND gate with scan_en at a chain's head
 proc scan_loads {net} {
     set found {}
     foreach iterm [loads $net] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-            lappend found [$iterm getInst]
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD"} {
+            lappend found $inst
+        } elseif {$pin in {A B} && [regexp {^sg13g2_and2_\d+$} [[$inst getMaster] getName]]} {
+            set other [[$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet]
+            if {$other ne "NULL" && [carries_scan_enable $other]} {
+                lappend found {*}[scan_loads [[$inst findITerm X] getNet]]
+            }
         }
     }
     return $found

@@ -9,6 +9,8 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]+)?\s*\)")
 # Cells that repairs may put on a scan link
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate\w*)_\d+$")
+# AND gate with scan_en at the head of a chain
+HEAD_GATE = re.compile(r"^sg13g2_and2_\d+$")
 
 
 def read(path):
@@ -28,7 +30,20 @@ def read(path):
     return cells, loads
 
 
-def scan_loads(net, cells, loads):
+def buffered(net, cells, loads):
+    found = set()
+    pending = [net]
+    while pending:
+        net = pending.pop()
+        found.add(net)
+        for name, pin in loads.get(net, []):
+            master, pins = cells[name]
+            if PASS_THROUGH.match(master) and pin == "A" and "X" in pins:
+                pending.append(pins["X"])
+    return found
+
+
+def scan_loads(net, cells, loads, enable):
     found = []
     pending = [net]
     while pending:
@@ -38,6 +53,9 @@ def scan_loads(net, cells, loads):
                 found.append(name)
             elif PASS_THROUGH.match(master) and pin == "A" and "X" in pins:
                 pending.append(pins["X"])
+            elif HEAD_GATE.match(master) and pin in ("A", "B") and "X" in pins:
+                if pins.get("B" if pin == "A" else "A") in enable:
+                    pending.append(pins["X"])
     return found
 
 
@@ -46,6 +64,10 @@ def main():
         sys.exit("usage: scan_chains.py NETLIST")
     cells, loads = read(sys.argv[1])
     flops = sum(1 for master, pins in cells.values() if "SCD" in pins)
+    enable_pad = cells.get("u_pad_scan_en")
+    if enable_pad is None or "p2c" not in enable_pad[1]:
+        sys.exit("no pad u_pad_scan_en with a p2c net")
+    enable = buffered(enable_pad[1]["p2c"], cells, loads)
     chained = 0
     for chain in range(CHAINS):
         pad = cells.get(f"u_pad_rx_data_{chain}")
@@ -55,7 +77,7 @@ def main():
         length = 0
         seen = set()
         while True:
-            following = scan_loads(net, cells, loads)
+            following = scan_loads(net, cells, loads, enable)
             if not following:
                 break
             if len(following) > 1:

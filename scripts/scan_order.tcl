@@ -34,7 +34,24 @@ proc origin {net} {
     return $found
 }
 
-# Scan flop behind a net, through buffers and delay cells
+# Whether a net is scan_en itself or a buffered copy of it
+proc carries_scan_enable {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[$inst getName] eq "u_pad_scan_en"} {
+            return 1
+        }
+        if {[regexp {^sg13g2_(buf|dlygate\w*)_\d+$} [[$inst getMaster] getName]]} {
+            return [carries_scan_enable [[$inst findITerm A] getNet]]
+        }
+    }
+    return 0
+}
+
+# Scan flop behind a net, through buffers, delay cells and the AND gate with scan_en at a chain's head
 proc next_flops {net} {
     set found {}
     set pending [list $net]
@@ -43,17 +60,25 @@ proc next_flops {net} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
+            set master [[$inst getMaster] getName]
             if {$pin eq "SCD"} {
                 lappend found $inst
-            } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate\w*)_\d+$} [[$inst getMaster] getName]]} {
+            } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate\w*)_\d+$} $master]} {
                 lappend pending [[$inst findITerm X] getNet]
+            } elseif {$pin in {A B} && [regexp {^sg13g2_and2_\d+$} $master]} {
+                set other [[$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet]
+                if {$other ne "NULL" && [carries_scan_enable $other]} {
+                    lappend pending [[$inst findITerm X] getNet]
+                }
             }
         }
     }
     return $found
 }
 
-# Nets within three cells ahead of a pad's c2p pin
+# Nets within three gates ahead of a pad's c2p pin
+# Buffers and delay cells are not counted, because the timing ECO puts a delay cell ahead of every transmit
+# pad and repairs may buffer the scan output before the pad-side multiplexer.
 proc nets_behind {inst} {
     set nets {}
     set pending [list [list [[$inst findITerm c2p] getNet] 0]]
@@ -61,15 +86,18 @@ proc nets_behind {inst} {
         set pending [lassign $pending entry]
         lassign $entry net depth
         lappend nets $net
-        if {$depth == 3} {
-            continue
-        }
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isCore]} {
-                foreach input [[$iterm getInst] getITerms] {
-                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                        lappend pending [list [$input getNet] [expr {$depth + 1}]]
-                    }
+            set driver [$iterm getInst]
+            if {![$iterm isOutputSignal] || ![[$driver getMaster] isCore] || [$driver findITerm Q] ne "NULL"} {
+                continue
+            }
+            set next [expr {[regexp {^sg13g2_(buf|dlygate\w*)_\d+$} [[$driver getMaster] getName]] ? $depth : $depth + 1}]
+            if {$next > 3} {
+                continue
+            }
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend pending [list [$input getNet] $next]
                 }
             }
         }
