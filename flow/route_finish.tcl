@@ -1,15 +1,12 @@
-# Antenna repair and fill cells on the routed database
+# Fill cells on the routed database
 source flow/backend_open.tcl
 source flow/route_layers.tcl
 
-set route_options [list -verbose 1 -output_drc $::env(BACKEND)/5_3_route_drc.rpt]
-
 # Antennas
-# Each repair reroutes the changed nets, so it runs until the router's check is clean or three rounds have passed.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas $::env(ANTENNA_CELL) -ratio_margin 30
-    route_again {*}$route_options
-}
+# Only checked here. The timing ECO reroutes every net that it touches and then repairs antennas until its
+# check is clean, so rounds here (about 40 minutes) would be repeated there. The parasitics that the ECO repairs
+# on therefore lack the diodes and their short wires, about 1 fF each at the pin (225 diodes on some 110 nets
+# in the fourth pass), which is small against its 0.1 ns setup margin. Its own extraction afterwards has them.
 check_antennas -report_file $::env(BACKEND)/5_3_antennas.rpt
 
 # Fill cells
