@@ -193,5 +193,7 @@ at workload power, and 19.7 mV against 24 mV at 1.25 times (``make supply-maps``
 
 Our own checks on this layout: utilization 53.0%, clock-trunk width (every trunk net at 2.00 times), four-state
 on the RTL and the netlist, and the scan shift through all 16 chains pass. The hand-off pinout check passes, and
-the chain-order script loses chains 8 and 10 to 13 between their last flop and the ``tx_data`` pad, where the
-shift simulation finds every chain whole (signoff/pending).
+the chain-order script lost chains 8, 10 to 13 and 15 between their last flop and the ``tx_data`` pad, where the
+shift simulation finds every chain whole. It counted the ECO's delay cells and the wire buffers ahead of the
+pads as gates of the pad's multiplexer; the script of commit e10d57a finds all 16 chains on this database
+(runs/scan_bist_netlist.rst).

@@ -184,5 +184,11 @@ The same targets ran on the fourth pass's final database (runs/fourth_pass.rst, 
 ``make bist-netlist-fails`` saw ``u_trace_rx1`` reported failed. ``make scan-order`` failed: it traced every
 chain to its full length, but for chains 8 and 10 to 13 it did not find the path from the last flop to the
 ``tx_data`` pad, on a database where the timing ECO has added buffers and a delay cell ahead of each transmit
-pad. The shift simulation shows those chains whole, so the script misses a path; why has not been traced
-(signoff/pending). ``make scan-fails`` still named chain 5 in both of its checks.
+pad. The shift simulation shows those chains whole, so the script missed a path. ``make scan-fails`` still
+named chain 5 in both of its checks.
+
+The cause was traced afterwards on the same database. The script looked for the chain's last flop at most
+three cells ahead of the ``tx_data`` pad and counted buffers and delay cells among the three. The timing ECO's
+delay cell ahead of each transmit pad and placement's wire buffers put the last flop of chains 8, 10 to 13 and
+15 further away, six chains and not five as first read. The script (commit e10d57a) now counts only the gates
+that are neither buffers nor delay cells, and finds all 16 chains and 13,416 flops on that database.
