@@ -63,6 +63,7 @@ logic [2:0] rdi[48];
 logic [7:0] trace[48][64];
 int trace_length[48];
 int trace_index[48];
+int trace_restart[48];
 int mfi[48];
 logic [7:0] sq[48];
 
@@ -153,6 +154,7 @@ task automatic gen_init();
         rdi[h] = 3'd0;
         gen_set_trace(h, $sformatf("DAUPHIN PATH %02d", h), 64);
         trace_index[h] = 0;
+        trace_restart[h] = 0;
         mfi[h] = 0;
         sq[h] = h;
         ev_value[h] = 0;

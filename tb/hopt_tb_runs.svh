@@ -89,7 +89,13 @@ task automatic run_workload();
         ptr[h] = 100;
         c2[h] = 8'h1B;
     end
-    bring_up(all_sts1, 1'b1, 1'b1, 1'b1);
+
+    // Odd timeslots restart their traces four bytes before CR LF, so from the fifth frame their trace index is
+    // four behind that of the even ones. Each byte of the J1 burst then waits in its lane queue behind a byte
+    // of another index and must still be stored at its own.
+    for (int h = 1; h < 48; h += 2)
+        trace_restart[h] = 60;
+    bring_up(all_sts1, 1'b1, 1'b1, 1'b1, 1'b1);
     line_check = 1'b1;
 
     // multiframe numbers lag by 0 to 3 frames; every member sees MFI1 14 before its first entry

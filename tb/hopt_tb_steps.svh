@@ -68,7 +68,7 @@ task automatic align_and_acquire(bit restart_traces = 1'b0);
             ev_kind[h] = EV_NDF;
             ev_value[h] = ptr[h];
             if (restart_traces)
-                trace_index[h] = 0;
+                trace_index[h] = trace_restart[h];
             if (has_members(h))
                 conc_wait[h] = 3;
         end
