@@ -38,6 +38,22 @@ task automatic reach_word(int row, int word);
         @(negedge rx_clk);
 endtask
 
+// The workload's slot map is read back in its idle stretches, each read started only where it ends before the
+// line reaches a word that the run waits for.
+int slot_readback = 0;
+
+task automatic slot_readback_until(int row, int word);
+    int lead = int'(24.0 * sck_ns / rx_ns) + 2;
+    int read_words = int'(70.0 * sck_ns / rx_ns);
+    int frame_words = 9 * WORDS_PER_ROW;
+    while (slot_readback < 48 &&
+           (row * WORDS_PER_ROW + word - gen_row * WORDS_PER_ROW - gen_word + frame_words) % frame_words >
+           lead + read_words) begin
+        reg_check(REG_SLOT + 16'(slot_readback), 32'hFFFFFFFF, "slot map");
+        slot_readback++;
+    end
+endtask
+
 // a window word while a datapath queue holds the port
 task automatic read_during(logic [15:0] addr, int row, int word, string what);
     reach_word(row, word);
@@ -114,6 +130,7 @@ task automatic run_workload();
     // B3 and REI bursts of all 48 paths in 12 words, counters read between them
     for (int round = 0; round < 2; round++) begin
         note($sformatf("round %0d", round));
+        slot_readback_until(0, 0);
         wait_row(0);
         for (int h = 0; h < 48; h++) begin
             b3_inject(h, 8'(1 << ((h + round) % 8)) | ((h % 3 == 0) ? 8'h80 : 8'h00));
@@ -121,8 +138,10 @@ task automatic run_workload();
             rei_once[h] = 1'b1;
         end
         read_during(WIN_MFRAME + 16'(round), 0, 198, "multiframe table during the H4 burst");
+        slot_readback_until(4, 195);
         read_during(WIN_TRACE_RX + 16'(12 * round + 1), 4, 195, "received trace during the J1 burst");
         read_during(WIN_POH_LIVE + 16'd96 + 16'(round), 5, 192, "live overhead during the B3 burst");
+        slot_readback_until(8, 0);
         wait_row(8);
         if (round == 1)
             snapshot_during_copy(WIN_SNAPSHOT + 16'd47);
@@ -136,8 +155,11 @@ task automatic run_workload();
     end
 
     // pointer counters, H4 entries and group delays
-    while (gen_frame < start_frame + 9)
+    while (gen_frame < start_frame + 9) begin
+        slot_readback_until(8, 0);
         step_frame();
+    end
+    slot_readback_until(4, 0);
     wait_row(4);
     note("final checks");
     snapshot();
@@ -150,8 +172,9 @@ task automatic run_workload();
         reg_check(REG_DELAY + 16'(g), 32'hFFFFFFFF, "DELAY");
         check(last_value == 32'h0001_0003, $sformatf("DELAY[%0d] %08x, the line has 3 frames", g, last_value));
     end
-    for (int t = 0; t < 48; t++)
+    for (int t = slot_readback; t < 48; t++)
         reg_check(REG_SLOT + 16'(t), 32'hFFFFFFFF, "slot map");
+    note($sformatf("%0d slot-map words read back in idle stretches", slot_readback));
     window_check(WIN_TRACE_RX, 0, 6, "received trace");
     window_check(WIN_POH_LIVE, 18, 12, "live overhead");
     window_check(WIN_POH_ACCEPTED, 24, 6, "accepted overhead");
@@ -368,10 +391,11 @@ task automatic run_clocks();
     status_check();
     path_sample();
 
-    // three frames without rx_j0
+    // three frames without rx_j0, and alignment is lost at the J0 word of the third
     note("J0 missing");
     gen_j0_enable = 1'b0;
-    step_frames(4);
+    step_frames(3);
+    wait_row(1);
     status_check();
     path_sample();
     gen_j0_enable = 1'b1;
@@ -518,8 +542,34 @@ task automatic run_resets();
     status_check();
 endtask
 
+// Transfers that the chip ignores and unused addresses
+task automatic ignored_transfers();
+    // another command, a write cut short, a read cut short
+    spi_ignored(8'h05, REG_SLOT + 16'd5, 32'h0000_1307, 56);
+    spi_ignored(8'h02, REG_SLOT + 16'd6, 32'h0000_1307, 55);
+    spi_ignored(8'h02, WIN_TRACE_EXP + 16'd1, 32'h1234_5678, 40);
+    spi_ignored(8'h03, REG_ID, 32'd0, 30);
+    reg_check(REG_SLOT + 16'd5, 32'hFFFFFFFF, "slot map after a transfer with another command");
+    reg_check(REG_SLOT + 16'd6, 32'hFFFFFFFF, "slot map after a write cut short");
+    reg_check(WIN_TRACE_EXP + 16'd1, 32'hFFFFFFFF, "expected trace after a write cut short");
+
+    // unused addresses read 0 and ignore writes, also where the address without bit 15 is a register
+    reg_write(16'h8000 | (REG_SLOT + 16'd5), 32'h0000_1302);
+    reg_write(REG_SLOT + 16'd48, 32'h0000_1302);
+    reg_check(REG_SLOT + 16'd5, 32'hFFFFFFFF, "slot map after a write to its address with bit 15 set");
+    reg_expect(16'h8000 | REG_ID, 32'd0, 32'hFFFFFFFF, "ID address with bit 15 set");
+    reg_expect(REG_SLOT + 16'd48, 32'd0, 32'hFFFFFFFF, "slot map word 48");
+    spi_long_write(REG_GROUP + 16'd14, 32'h0000_5A5A, REG_GROUP + 16'd12, 32'h0000_A5A5);
+    reg_check(REG_GROUP + 16'd14, 32'hFFFFFFFF, "group mask written by a transfer of 192 bits");
+    reg_check(REG_GROUP + 16'd12, 32'hFFFFFFFF, "group mask named after the 64th bit");
+endtask
+
 // Memory BIST, refused in traffic, SPI while it runs, traffic after it
 task automatic run_bist();
+    // BIST and the register port run on clk alone, so the line runs at the core's rate, where a frame takes
+    // 9,720 core cycles instead of 14,380
+    rx_ns = clk_ns;
+    tx_ns = clk_ns;
     for (int h = 0; h < 48; h++)
         ptr[h] = (700 + 5 * h) % 783;
     bring_up(all_sts1, 1'b0, 1'b0, 1'b0);
@@ -564,25 +614,7 @@ task automatic run_bist();
     acquire_all();
     monitor_end_gap();
 
-    // transfers that the chip ignores: another command, a write cut short, a read cut short
-    spi_ignored(8'h05, REG_SLOT + 16'd5, 32'h0000_1307, 56);
-    spi_ignored(8'h02, REG_SLOT + 16'd6, 32'h0000_1307, 55);
-    spi_ignored(8'h02, WIN_TRACE_EXP + 16'd1, 32'h1234_5678, 40);
-    spi_ignored(8'h03, REG_ID, 32'd0, 30);
-    reg_check(REG_SLOT + 16'd5, 32'hFFFFFFFF, "slot map after a transfer with another command");
-    reg_check(REG_SLOT + 16'd6, 32'hFFFFFFFF, "slot map after a write cut short");
-    reg_check(WIN_TRACE_EXP + 16'd1, 32'hFFFFFFFF, "expected trace after a write cut short");
-
-    // unused addresses read 0 and ignore writes, also where the address without bit 15 is a register
-    reg_write(16'h8000 | (REG_SLOT + 16'd5), 32'h0000_1302);
-    reg_write(REG_SLOT + 16'd48, 32'h0000_1302);
-    reg_check(REG_SLOT + 16'd5, 32'hFFFFFFFF, "slot map after a write to its address with bit 15 set");
-    reg_expect(16'h8000 | REG_ID, 32'd0, 32'hFFFFFFFF, "ID address with bit 15 set");
-    reg_expect(REG_SLOT + 16'd48, 32'd0, 32'hFFFFFFFF, "slot map word 48");
-    spi_long_write(REG_GROUP + 16'd14, 32'h0000_5A5A, REG_GROUP + 16'd12, 32'h0000_A5A5);
-    reg_check(REG_GROUP + 16'd14, 32'hFFFFFFFF, "group mask written by a transfer of 192 bits");
-    reg_check(REG_GROUP + 16'd12, 32'hFFFFFFFF, "group mask named after the 64th bit");
-    step_frames(3);
+    step_frames(2);
     path_sample();
     status_check();
 endtask
@@ -593,6 +625,11 @@ int pointer_kinds[48];
 task automatic run_pointer();
     int counted_heads[$] = '{0, 1, 2, 3, 4, 8, 9, 10, 11, 12, 13, 14, 15, 18, 19};
     int quiet_heads[$] = '{16, 18, 19, 24, 25, 26, 27, 28, 29, 30, 31, 32, 34, 35, 40, 41, 43, 44, 45, 46, 47};
+
+    // pointers are read once per frame at any word rate, and at the core's rate the 14 frames of events take a
+    // third fewer core cycles
+    rx_ns = clk_ns;
+    tx_ns = clk_ns;
     for (int t = 0; t < 48; t++)
         pointer_kinds[t] = t % 16 == 1 ? 1 : (t % 16 >= 4 && t % 16 < 8 ? 2 : 0);
     for (int h = 0; h < 48; h++)
@@ -902,6 +939,8 @@ task automatic run_poh();
     end
     status_check();
 
+    // SPI transfers that must have no effect, while paths 28 to 31 wait for trace byte 32
+    ignored_transfers();
 
     // trace byte 32 of paths 28 to 31
     while (gen_frame < start_frame + 32)
