@@ -164,16 +164,24 @@ second reading are marked with a letter S.
      - Five mutants survived the bench. A transmit clock stopped through a chip reset came back one edge early
        when the monitor's activity-reset synchroniser lost its first stage's reset, and the interface did not
        say on which edge it is back. Bit 7 of received-trace memory 1 stuck at 0 needs a trace byte at index
-       32 or more, which no run reached. The bench took 39 to 50 s against sign-off's advice of 40 s.
+       32 or more, which no run reached. Once the poh run's line moved to the core's rate, a trace checker
+       that loads its stage index only in cycles that neither issue nor stage a byte survived too. Such a
+       checker stores a byte that waits in its lane queue at the index of the byte before it. Only the
+       workload and poh runs read the received traces, and in the workload's J1 burst, the one place where
+       bytes queue, every path had the same index. The bench took 39 to 57 s against sign-off's advice of
+       40 s.
      - minor
      - The interface gives the 18th rising edge after a chip reset and says that an unused address has no
        other effect. The clocks run counts 17 and then 16 edges after a chip reset, the poh run reads trace
-       byte 32 of four paths, the bist run accesses unused addresses. The SPI early read, the POH sweep-busy OR
-       and the delay tracker's read-pending reset have no effect at the pins (signoff/pending). The line clocks
-       run on the same edges where their rates are equal, and the poh run at the core's period.
-     - bench ``test=clocks``, ``test=poh``, ``test=bist``, ``test=rate``; failing cases
-       ``tests/cases/bench_monitor_reset.patch`` and ``tests/cases/bench_trace_byte32.patch``; sign-off's
-       mutants check
+       byte 32 of four paths and, while it waits for that byte, accesses unused addresses. In the workload the
+       odd timeslots restart their traces four bytes before CR LF, so the J1 burst queues bytes whose indices
+       are four apart. The SPI early read, the POH sweep-busy OR and the delay tracker's read-pending reset
+       have no effect at the pins (signoff/pending). The line clocks run on the same edges where their rates
+       are equal, and the poh, pointer and bist runs at the core's period. The workload reads its slot map
+       back in the idle stretches between its bursts.
+     - bench ``test=clocks``, ``test=poh``, ``test=workload``, ``test=bist``, ``test=rate``; failing cases
+       ``tests/cases/bench_monitor_reset.patch``, ``tests/cases/bench_trace_byte32.patch`` and
+       ``tests/cases/bench_trace_stage_load.patch``; sign-off's mutants check
    * - C7. CI over its 20-minute aim
      - CI ran sign-off's function checks (15 min), the model and core tests (2 min) and the flow to placement
        with its checks (16 min) one after another: 33 minutes on a clean clone.
