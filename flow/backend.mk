@@ -1,8 +1,8 @@
 # Back end: clock trees, routing and the streamed layout, each stage in $(BACKEND) from the placed database
 
 BACKEND ?= build/backend
-BACKEND_CORES ?= 8
-BACKEND_CPUS ?= 0-7
+BACKEND_CORES ?= 14
+BACKEND_CPUS ?= 0-13
 
 # Clock tree
 # The library's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks.
