@@ -145,9 +145,26 @@ foreach nets $levels level {0 1 2} {
                 set where [format "%.2f um on %s at (%.1f, %.1f)" [microns $width] [$layer getName] [microns $x_min] [microns $y_min]]
             }
         }
+        # A net between buffers that the tree builder placed in abutting rows runs wholly over them, so it has no
+        # trunk wire to judge. It passes when each of its cells touches another.
         if {!$segments} {
-            lappend failures "$name (level $level) has no wire outside its cells"
-            puts [format "Level %d %-32s no wire outside its cells" $level $name]
+            set touching [expr {[llength $cells] >= 2 && [llength $cells] == [llength $pins]}]
+            foreach a $cells {
+                set touches 0
+                foreach b $cells {
+                    if {$a ne $b && [$a xMin] <= [$b xMax] && [$a xMax] >= [$b xMin]
+                        && [$a yMin] <= [$b yMax] && [$a yMax] >= [$b yMin]} {
+                        set touches 1
+                    }
+                }
+                set touching [expr {$touching && $touches}]
+            }
+            if {$touching} {
+                puts [format "Level %d %-32s only over its %d abutting cells" $level $name [llength $cells]]
+            } else {
+                lappend failures "$name (level $level) has no wire outside its cells"
+                puts [format "Level %d %-32s no wire outside its cells" $level $name]
+            }
             continue
         }
         set worst_ratio [expr {min($worst_ratio, $narrowest)}]
