@@ -12,8 +12,9 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clusteri
     -distance_between_buffers 400 -buf_list {$(CTS_BUFFERS)} -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none \
     -macro_clustering_size 2 -macro_clustering_max_diameter 100
 
-# The ECO stage reads the routed database's parasitics for each corner from here
+# The ECO stages read the routed database's parasitics for each corner from here
 export ECO_SPEF = $(BACKEND)/5_3_route_CORNER.spef
+export RESIDUAL_SPEF = $(BACKEND)/5_4_eco_CORNER.spef
 
 # Hold is repaired to this margin at the fast corner, setup at the slow corner to none
 export HOLD_MARGIN = 0.04
@@ -56,6 +57,11 @@ eco: route
 	    sh -c 'STAGE_INPUT=$(BACKEND)/5_3_route.odb SPEF_OUTPUT=$(BACKEND)/5_3_route.spef taskset -c $(BACKEND_CPUS) \
 	        openroad -no_init -exit -threads $(BACKEND_CORES) -log $(BACKEND)/logs/5_3_extract.log flow/extract.tcl'
 	$(call backend_stage,5_4_eco,5_3_route,eco.tcl,$(BACKEND)/5_3_route.spef)
+	$(STAGE) $(BACKEND)/5_4_eco.spef "flow/extract.tcl $(BACKEND_SHARED) $(BACKEND)/5_4_eco.odb" \
+	    sh -c 'STAGE_INPUT=$(BACKEND)/5_4_eco.odb SPEF_OUTPUT=$(BACKEND)/5_4_eco.spef ECO_SPEF=$(RESIDUAL_SPEF) \
+	        taskset -c $(BACKEND_CPUS) openroad -no_init -exit -threads $(BACKEND_CORES) -log $(BACKEND)/logs/5_4_extract.log \
+	        flow/extract.tcl'
+	$(call backend_stage,5_5_eco_residual,5_4_eco,eco_residual.tcl,$(BACKEND)/5_4_eco.spef)
 
 # Layout stream
 # The seal ring generator takes the die's height as its width. Fill goes into the stream alone. The kit's own
@@ -68,7 +74,7 @@ KLAYOUT = taskset -c $(BACKEND_CPUS) klayout
 STREAM_GDS = $(GDS_FILES)
 
 gds: eco
-	$(call backend_stage,6_final,5_4_eco,finish.tcl,flow/pad_ports.tcl)
+	$(call backend_stage,6_final,5_5_eco_residual,finish.tcl,flow/pad_ports.tcl)
 	$(STAGE) $(BACKEND)/6_forwarded_clock.log "$(BACKEND)/6_final.odb flow/forwarded_clock.tcl" sh -c '\
 	    for corner in slow fast; do \
 	        CORNERS=$$corner STAGE_INPUT=$(BACKEND)/6_final.odb SPEF_FILE=$(BACKEND)/6_final.spef \
