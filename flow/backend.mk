@@ -56,12 +56,12 @@ eco: route
 	$(STAGE) $(BACKEND)/5_3_route.spef "flow/extract.tcl $(BACKEND_SHARED) $(BACKEND)/5_3_route.odb" \
 	    sh -c 'STAGE_INPUT=$(BACKEND)/5_3_route.odb SPEF_OUTPUT=$(BACKEND)/5_3_route.spef taskset -c $(BACKEND_CPUS) \
 	        openroad -no_init -exit -threads $(BACKEND_CORES) -log $(BACKEND)/logs/5_3_extract.log flow/extract.tcl'
-	$(call backend_stage,5_4_eco,5_3_route,eco.tcl,$(BACKEND)/5_3_route.spef)
+	$(call backend_stage,5_4_eco,5_3_route,eco.tcl,flow/antenna_rounds.tcl $(BACKEND)/5_3_route.spef)
 	$(STAGE) $(BACKEND)/5_4_eco.spef "flow/extract.tcl $(BACKEND_SHARED) $(BACKEND)/5_4_eco.odb" \
 	    sh -c 'STAGE_INPUT=$(BACKEND)/5_4_eco.odb SPEF_OUTPUT=$(BACKEND)/5_4_eco.spef ECO_SPEF=$(RESIDUAL_SPEF) \
 	        taskset -c $(BACKEND_CPUS) openroad -no_init -exit -threads $(BACKEND_CORES) -log $(BACKEND)/logs/5_4_extract.log \
 	        flow/extract.tcl'
-	$(call backend_stage,5_5_eco_residual,5_4_eco,eco_residual.tcl,$(BACKEND)/5_4_eco.spef)
+	$(call backend_stage,5_5_eco_residual,5_4_eco,eco_residual.tcl,flow/antenna_rounds.tcl $(BACKEND)/5_4_eco.spef)
 
 # Layout stream
 # The seal ring generator takes the die's height as its width. Fill goes into the stream alone. The kit's own

@@ -81,20 +81,11 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental
-set drc_report $::env(BACKEND)/5_5_eco_residual_drc.rpt
-route_again -verbose 1 -output_drc $drc_report
+route_again -verbose 1 -output_drc $::env(BACKEND)/5_5_eco_residual_drc.rpt
 
 # Antennas
-# Rounds until the check is clean, at most five
-set antenna_report $::env(BACKEND)/5_5_eco_residual_antennas.rpt
-for {set round 1} {$round <= 5 && [set count [check_antennas -report_file $antenna_report]]} {incr round} {
-    puts "Antenna round $round: $count nets"
-    repair_antennas $::env(ANTENNA_CELL) -ratio_margin 30
-    route_again -verbose 1 -output_drc $drc_report
-}
-if {[set count [check_antennas -report_file $antenna_report]]} {
-    error "ECO residual: $count nets break an antenna rule after five rounds, see $antenna_report"
-}
+source flow/antenna_rounds.tcl
+repair_antenna_rounds 5_5_eco_residual
 
 # Fill again
 filler_placement $::env(FILL_CELLS)
