@@ -134,8 +134,8 @@ second reading are marked with a letter S.
      - Follow-pins stop at the core's edge, the ring is joined to the eight core supply pads only, so that
        every TopMetal2 strap reaches it, and the TopMetal1 straps are 10 um at 80 um pitch again. The check
        judges a pin stub alone.
-     - runs/em_follow_pins.rst, ``make check-em`` on the next sign-off run's currents, ``make check-em-fails``
-       (pin-stub case)
+     - runs/em_follow_pins.rst, ``make check-em-fails`` (pin-stub case), ``make check-em`` on the fifth pass's
+       sign-off currents (runs/fifth_pass.rst): one VSS follow-pin above ``u_ctx_sts1`` still at 102.6%, open
    * - C4. Clock insertion over the plan
      - The plan counted 2.2 ns of ``clk`` insertion at the slow corner. On the third-pass placement the tree
        read 0.69 to 4.60 ns, mean 3.84 ns: 0.48 ns in the pad, 1.41 ns in a 3,100 um trunk that ended 400 um
@@ -146,7 +146,8 @@ second reading are marked with a letter S.
        loads, clock gates and SRAMs clustered by two within 100 um. The plan gives the measured budget of
        3.35 ns and derives the floor of about 2.6 ns.
      - runs/clock_insertion.rst (clock-tree stage, mean 3.35 ns, max 3.95 ns, setup +0.025 ns),
-       runs/fourth_pass.rst, ``make check-clock-trunk`` on the routed database
+       runs/fourth_pass.rst, runs/fifth_pass.rst (0.61 to 4.85 ns, mean 2.98 ns after the ECO),
+       ``make check-clock-trunk`` on the routed database
    * - C5. B3 of a concatenation that does not fill its words
      - With timeslot 42 set to STS-12c while its head, 8, is still an STS-1, the interface left B3 undefined.
        Once defined (a path is compared only while every member is in CONC, and a slot-map write cancels a

@@ -310,9 +310,10 @@ straight to every flop, so ``rst_n`` must stay high while the chains shift. ``sc
 and also enables every clock gate. In shift mode all three clock pads, ``clk``, ``rx_clk`` and ``tx_clk``, run
 at 25 MHz. Every chain is clocked from one pad only, so no chain needs a lockup latch.
 
-Chain k runs from ``rx_data[k]`` to ``tx_data[k]``. The lengths below are those traced in the second-pass
-database and shifted through its netlist (runs/scan_bist_netlist.rst). All 13,416 scan flops are on a chain,
-and a full load takes as many shift clocks as the longest chain has flops.
+Chain k runs from ``rx_data[k]`` to ``tx_data[k]``. Each scan input passes an AND gate with ``scan_en``
+ahead of the chain's first flop, so the receive bus reaches no scan input in function. The lengths below are
+those of the fifth-pass placement (runs/fifth_pass.rst). All 13,562 scan flops are on a chain, and a full
+load takes as many shift clocks as the longest chain has flops.
 
 .. list-table::
    :header-rows: 1
@@ -322,10 +323,10 @@ and a full load takes as many shift clocks as the longest chain has flops.
      - flops
    * - 0
      - ``clk``
-     - 900
+     - 916
    * - 1 to 13
      - ``clk``
-     - 912 each
+     - 922 each
    * - 14
      - ``tx_clk``
      - 73
@@ -342,39 +343,25 @@ capture cycle and no pattern from a test generator has been run.
 Status and open items
 ---------------------
 
-The design is not signed off. The last sign-off run judged the second-pass layout, and the flow has changed
-since then. Each open item below stands in signoff/pending with its latest figure, and the README gives the
-state of the work on it.
+The design is not signed off. The last sign-off runs judged the fifth-pass layout (runs/fifth_pass.rst), in
+parts and not as one run. Each open item below stands in signoff/pending with its latest figure, and the
+README gives the state of the work on it.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - what is open
-   * - ``hopt_chip:slack``
-     - Setup of ``clk`` at the slow corner. Hold at the fast corner inside the core and on the transmit bus
-       against ``tx_clk_out``. Hold on the scan inputs in shift mode.
-   * - ``hopt_chip:electrical``
-     - Slew and capacitance on long internal nets, and slew at some SRAM inputs.
-   * - ``hopt_chip:clocks``
-     - Clock-pin slew on registers behind the slot map's clock gates.
-   * - ``hopt_chip:routing``, ``hopt_chip:parasitics``, ``hopt_chip:lvs``
-     - Open nets in the ``clk`` trunk, shorts at the ``clk`` pad's pin, and signal ports drawn on the bond
-       pads above Metal5.
-   * - ``hopt_chip:drc``
-     - Minimum-area markers on the ``clk`` trunk and fill density. A layout with the new fill has not been to
-       sign-off.
+INTEGRATION_ROWS
    * - ``hopt_chip:record``
-     - The sign-off record is not written yet.
+     - The sign-off record is not written yet. It needs one whole sign-off run with ``--record``.
    * - ``check-em``
-     - Electromigration on Metal1 follow-pins beside the core supply pads. The supply grid has been changed
-       since and has not been measured again.
+     - One VSS follow-pin just above ``u_ctx_sts1`` at 102.6% of half the LEF's current limit at 1.25 times
+       the workload. IR drop is inside its limit (16.4 mV on VDD and 12.4 mV on VSS at workload power).
    * - ``bench-*``
-     - Known weaknesses of the chip testbench: B3 during a partial change of concatenation, received trace
-       bytes at high indices, and surviving mutants in the SPI, reset, status and delay-tracker logic.
+     - Known weaknesses of the chip testbench: three surviving mutants without an effect at the pins, and
+       the bench's run time over sign-off's advice.
 
 The pinout, the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF and SDC) and the scan and
-BIST simulations were made from the second-pass layout (runs/handoff_views.rst, runs/scan_bist_netlist.rst)
-and will be made again from the final one. That GDS does not carry the current layout fill. Its LEF abstract
-has the signal pins on the bond pads' TopMetal2, while the current flow draws them on the pad cells' Metal5,
-so the next abstract will differ there. No tool other than OpenROAD has read these views.
+BIST simulations were made from the fifth-pass layout (runs/handoff_views.rst, runs/scan_bist_netlist.rst).
+No tool other than OpenROAD has read these views.

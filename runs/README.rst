@@ -179,3 +179,21 @@ this table give the cause and the fix.
      - not run
      - not read
      - b3_rtl_change.rst
+   * - fifth pass, detailed placement to global route
+     - f6999f1
+     - global route, two repair rounds
+     - -0.147 / -0.452 (-0.012 after the repair ahead of routing)
+     - -0.065 (+0.043 after that repair)
+     - 0 after 5 congestion iterations
+     - not run
+     - 1,572,620
+     - fifth_pass.rst
+   * - fifth pass, detailed route and timing ECO
+     - f6999f1
+     - detailed route, 14 iterations in 1 h 47 min; timing ECO with two antenna rounds; GDS
+     - +0.395 / 0 after the ECO (its own extraction)
+     - -0.071 after the ECO (its own extraction)
+     - 0
+     - router: 0 markers; antenna check clean
+     - 1,575,322
+     - fifth_pass.rst

@@ -122,3 +122,12 @@ problems, and ``make views`` wrote every view listed in the README (GDS 193 MB w
 Liberty at the three corners, both netlists, SPEF at the three corners, SDC for ``func`` and ``shift``) in
 about 4 minutes. No tool other than OpenROAD has read the views, and the Liberty models were not compared with
 the flat netlist.
+
+Fifth pass
+----------
+
+On the first ECO's final database of the fifth pass (runs/fifth_pass.rst), ``make pinout`` passed (98 pads in
+the board order, core supply through 4 VDD and 4 VSS pads) and wrote ``doc/pinout.rst`` (die 1,888 x 4,680
+um), ``make pinout-fails`` reported its four problems, and ``make views`` wrote every view listed in the README
+(GDS 195 MB with seal ring and fill, LEF, Liberty at the three corners, both netlists, SPEF at the three
+corners, SDC for ``func`` and ``shift``). No tool other than OpenROAD has read the views.

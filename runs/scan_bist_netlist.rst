@@ -192,3 +192,15 @@ three cells ahead of the ``tx_data`` pad and counted buffers and delay cells amo
 delay cell ahead of each transmit pad and placement's wire buffers put the last flop of chains 8, 10 to 13 and
 15 further away, six chains and not five as first read. The script (commit e10d57a) now counts only the gates
 that are neither buffers nor delay cells, and finds all 16 chains and 13,416 flops on that database.
+
+Fifth pass
+----------
+
+On the first ECO's final database of the fifth pass (runs/fifth_pass.rst, RTL f6999f1), each chain's scan
+input passes an AND gate with ``scan_en`` ahead of its first flop. ``make check-scan`` passed: all 16 chains
+give back at least 64 bits each after their lengths (916, 13 x 922, 73 and 587 flops, 986 edges at 40 ns).
+``make scan-order`` passed (16 chains, 13,562 scan flops, one clock each), and ``make scan-fails`` named
+chain 5 in both of its checks. ``make bist-netlist`` passed (March C- on 11 memories, ``BIST_DONE`` and
+``TRACE_REWRITE`` set, ``BIST_RESULT`` 0, 53.2 us from the start to the ``BIST_DONE`` read), and ``make
+bist-netlist-fails`` saw ``u_trace_rx1`` reported failed (``BIST_RESULT`` 010). These targets have not been
+run on the database of the second ECO round.

@@ -10,66 +10,64 @@ eleven SRAMs.
 
 <img src="runs/routed.png" width="200" alt="routed hopt_chip">
 
-The routed chip (runs/routed.png, from the fourth pass): receive pads on the west, transmit pads on the east,
+The routed chip (runs/routed.png, from the fifth pass): receive pads on the west, transmit pads on the east,
 trace and overhead SRAMs in the north column, counter and multiframe SRAMs in the south, the two context SRAMs
 bounding the middle band, and beside them the strips without rows that carry the wires between the blocks.
 
 ## Targets and results
 
-Layout figures come from the fourth pass (`runs/fourth_pass.rst`): the RTL of commit 71194e3 through the flow
-of commit 13f0e13, and sign-off on that layout with every check except the function checks, DRC and the
-record (`signoff run signoff/hopt_chip.toml --only ...`). Function figures come from the RTL and bench of
-commit f6999f1, which changed the B3 rules after freeze (`runs/b3_rtl_change.rst`). No layout of that RTL
-exists yet, and no single `make signoff` has produced these figures.
+Layout figures come from the fifth pass (`runs/fifth_pass.rst`): the RTL of commit f6999f1 through the flow
+of commit 45403f6 from an empty build folder to the first timing ECO's layout, with sign-off on that layout in
+three parts (`signoff run signoff/hopt_chip.toml --only ...`, each part in its own folder). Function figures
+come from the bench of commit fb5ce35 on the same RTL. No single `make signoff` has produced these figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | one word per core cycle | `FIGURE peak_words_per_kcycle 1000` | sign-off bench, f6999f1 |
-| core latency | constant, at most 10 cycles | 4 cycles, constant | `make core-test`, f6999f1 |
-| size | about 33,000 cells planned | 62,300 logic cells at `NUM_GROUPS = 8` (second pass); 83,708 cells with buffers, tree and repairs, 1,554,955 um2 | `runs/second_pass.rst`, fourth pass |
-| core utilization | 52% of cells plus macros | 53.0% routed; core 1,115.5 x 3,916.1 um, die 1,876 x 4,680 um | `make check-utilization`, fourth pass |
-| `clk` at 115 MHz, slow corner | WNS >= 0 at sign-off | every functional path met; -1.134 ns on 25 scan-input paths into the chains' first flops (SCD), 10.37 ns in all | sign-off, fourth pass |
-| line clocks at 77.76 MHz | WNS >= 0 | met; transmit bus +3.05 ns setup at its pins | sign-off, forwarded-clock check, fourth pass |
-| hold, fast corner, both modes | >= 0 | met, transmit bus against `tx_clk_out` +0.119 ns | sign-off, fourth pass |
-| clock insertion | plan: 2.2 ns, now 3.35 ns measured budget | 0.68 to 4.86 ns, mean 3.11 ns before detailed routing | `runs/clock_insertion.rst`, `runs/fourth_pass.rst` |
-| global-route overflow | none | 0 after 5 congestion iterations | `runs/fourth_pass.rst` |
-| detailed route | clean, under about 90 min | 0 markers after 7 iterations, 62 min at 7 threads (third pass: 4 h 27 min) | `runs/fourth_pass.rst` |
-| routing, parasitics, clocks | clean | pass (only their old pending rows fail) | sign-off, fourth pass |
-| slew and capacitance | Liberty limits | 7 pins of slew (worst 1.432 ns at `u_pad_test_mode/p2c`, 0.634 ns at the clock pins of `u_ctx_sts1`), 3 pins up to 305.4 fF | sign-off, fourth pass |
-| antenna | clean | 1 net (ratio 329.8 against 200) | sign-off, fourth pass |
-| bench | every run passes | 7 runs, 12 of 12 items; 45 s against the 40 s advice | sign-off, f6999f1 |
-| coverage | 90% of lines and branches | 99.15% lines, 97.64% branches | sign-off, f6999f1 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 90% (18 of 20) | sign-off, f6999f1 |
-| scan | 16 chains through the line-bus pads, shift at 25 MHz | 14 chains of 900 to 912 flops on `clk`, 587 on `rx_clk`, 73 on `tx_clk`; shift passes on the final netlist | `make check-scan`, fourth pass |
-| memory BIST on the final netlist | every pass flag, `TRACE_REWRITE` | pass, 53.2 us from start to `BIST_DONE`; a stuck bit at one read of `u_trace_rx1` is reported as that SRAM failing | `make bist-netlist` and `make bist-netlist-fails`, fourth pass (`runs/scan_bist_netlist.rst`) |
-| IR drop | 1.6% at workload power, 2% at 1.25 times | 1.31% (VDD), 1.11% (VSS); 19.7 mV and 16.6 mV at 1.25 times | sign-off and `make supply-maps`, fourth pass |
-| electromigration | half the LEF's DC limits at 1.25 times | 1 Metal1 follow-pin over, 110.4% (27 and 148.6% on the second pass) | `make check-em`, fourth pass |
-| DRC, LVS | clean | second pass: 44 markers, 8 opens; fourth pass: not finished | `runs/clean_signoff.rst` |
+| throughput | one word per core cycle | `FIGURE peak_words_per_kcycle 1000` | sign-off bench, fb5ce35 |
+| core latency | constant, at most 10 cycles | 4 cycles, constant | `make core-test`, fifth pass |
+| size | about 33,000 cells planned | about 138,100 cells synthesised, buffers included (62,300 logic cells at `NUM_GROUPS = 8`, second pass); 85,114 cells placed, 1,575,322 um2 | sign-off size check and `runs/second_pass.rst`, fifth pass |
+| core utilization, outline | 52% of cells plus macros; die at most 8,836,000 um2 | 52.9% routed; core 1,127.5 x 3,916.1 um, die 1,888 x 4,680 um (8,835,840 um2) | `make check-utilization` and sign-off goals, fifth pass |
+| `clk` at 115 MHz, slow corner | WNS >= 0 at sign-off | -0.054 ns on 2 slot-map read paths (0.089 ns in all); every scan input met | sign-off, fifth pass, first ECO |
+| line clocks at 77.76 MHz | WNS >= 0 | met; transmit bus +2.757 ns setup at its pins | sign-off, forwarded-clock check, fifth pass |
+| hold, fast corner, both modes | >= 0 | -0.031 ns on 6 SPI shift-register endpoints; transmit bus against `tx_clk_out` +0.131 ns | sign-off and forwarded-clock check, fifth pass, first ECO |
+| clock insertion | plan: 2.2 ns, now 3.35 ns measured budget | 0.61 to 4.85 ns, mean 2.98 ns after the ECO | `runs/fifth_pass.rst` |
+| global-route overflow | none | 0 after 5 congestion iterations | `runs/fifth_pass.rst` |
+| detailed route | clean, under about 90 min | 0 markers after 14 iterations, 1 h 47 min at 8 threads | `runs/fifth_pass.rst` |
+| routing, parasitics, clocks | clean | pass | sign-off, fifth pass |
+| slew and capacitance | Liberty limits | 12 pins of slew (worst 2.275 ns at a BIST address pin of `u_ctx_sts1`), 2 pins up to 309 fF | sign-off, fifth pass, first ECO |
+| antenna | clean | pass | sign-off, fifth pass |
+| RTL match | final netlist equal to the RTL | outputs, clocks and resets proved; 4,980 registers' next states differ, 804 RTL registers unpaired | sign-off `rtl`, fifth pass |
+| bench | every run passes | 7 runs, 12 of 12 items; 50 s against the 40 s advice | sign-off, fb5ce35 |
+| coverage | 90% of lines and branches | 99.15% lines, 97.64% branches | sign-off, fb5ce35 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20) | sign-off, fb5ce35 |
+| scan | 16 chains through the line-bus pads, shift at 25 MHz | 14 chains of 916 to 922 flops on `clk`, 587 on `rx_clk`, 73 on `tx_clk`; shift passes on the final netlist | `make check-scan` and `make scan-order`, fifth pass |
+| memory BIST on the final netlist | every pass flag, `TRACE_REWRITE` | pass, 53.2 us from start to `BIST_DONE`; a stuck bit at one read of `u_trace_rx1` is reported as that SRAM failing | `make bist-netlist` and `make bist-netlist-fails`, fifth pass (`runs/scan_bist_netlist.rst`) |
+| IR drop | 1.6% at workload power, 2% at 1.25 times | 1.37% (VDD, 16.4 mV), 1.03% (VSS, 12.4 mV); 20.5 mV and 15.5 mV at 1.25 times | sign-off and `make supply-maps`, fifth pass |
+| electromigration | half the LEF's DC limits at 1.25 times | 1 of 73,208 grid shapes over, a VSS follow-pin at 102.6% | `make check-em`, fifth pass |
+| DRC, LVS | clean | clean (main rules and density; the extra rules are not run) | sign-off, fifth pass, first ECO |
 
 ## Status
 
-The design is **not signed off**. The fourth pass took the frozen RTL through the whole flow, and sign-off
-passed every timing, clock, routing, parasitic, power, IR, grid and structure check on it except the items
-below. The RTL has changed once since freeze, for the B3 rules (commit f6999f1), so the next layout is built
-from that RTL. What fails stands in `signoff/pending` with its figure.
+The design is **not signed off**. The fifth pass took the RTL of f6999f1 through the whole flow, and
+sign-off passed every layout, deck, timing, clock, power and structure check on the first ECO's layout except
+the items below. What fails stands in `signoff/pending` with its figure.
 
-Closed: the function checks (bench, coverage, mutants, gate simulation, equivalence, RTL match, structure,
-crossings), placement, macros, grid, IR drop, power, corners, constraints, clocks, routing, parasitics, and our
-own checks of four-state start-up, utilization, clock-trunk width, scan shift, core latency and the pinout.
+Closed: the function checks (bench, coverage, mutants, gate simulation, equivalence of the final and the
+synthesised netlist, structure, crossings), placement, macros, grid, routing, antenna, DRC, LVS, IR drop,
+power, corners, constraints, clocks, parasitics, and our own checks of four-state start-up, utilization,
+clock-trunk width, scan shift, chain order, memory BIST on the netlist, core latency and the pinout.
 
 Open:
 
-- Setup in `func` on 25 scan-input paths (-1.134 ns). Shift-mode hold on the chains' first flops needs about
-  1.6 ns of padding at the slow corner with `clk` at 3.3 ns of insertion, and the functional crossing bound
-  on the same paths allows about 1.4 ns; the flow hid the second from itself. The fix is not decided.
-- Slew at one pad's core-side pin and at the clock pins of `u_ctx_sts1`, capacitance on three pins just over
-  300 fF, one antenna net after the ECO's antenna rounds.
-- One Metal1 follow-pin at 110.4% of the electromigration limit; its cause has not been traced.
-- LVS and DRC have not been run to the end on the fourth pass; `runs/signoff.csv` (the record) is not written.
-- The bench takes 45 s against sign-off's advice of 40 s, and four mutants survive, three of them with no
-  effect at the pins (`signoff/pending`).
-- The chain-order script loses five chains after their last flop on the fourth pass's database, while the
-  shift simulation finds them whole.
+- Setup in `func` by 0.054 ns on 2 endpoints, hold by 0.031 ns on 6, slew on 12 pins and capacitance on 2,
+  all left by the timing ECO, whose repairs do not see the wires that they add. A second ECO round on the
+  first one's extraction (`flow/eco_residual.tcl`) is in the flow; its result is in `runs/fifth_pass.rst`.
+- The `rtl` check cannot pair 804 registers of the RTL with the netlist and finds 4,980 registers whose next
+  states differ, on the RTL of f6999f1; the cause is not confirmed.
+- One Metal1 follow-pin at 102.6% of the electromigration limit.
+- `runs/signoff.csv` (the record) is not written, since no single sign-off run has judged this layout.
+- The bench takes 50 s against sign-off's advice of 40 s, and three mutants survive with no effect at the
+  pins (`signoff/pending`).
 - The design is about twice the planned 33,000 cells at the smallest allowed `NUM_GROUPS`.
 
 ## Building
@@ -84,21 +82,23 @@ sign-off tool and does not carry.
 | `.ci/run` | the test command: `make ci` |
 | `make ci` | lock, design, bench, coverage and mutant checks, the model and core tests, the flow through placement, the floorplan check and its failing case, the early sign-off run and our checks' failing cases |
 | `make place` | synthesis, pad ring, floorplan, scan, power grid and placement in `build/flow/` |
-| `make gds` | clock trees, routing, antenna repair, fill, the timing ECO (`make eco`), seal ring and GDS in `build/backend/` |
+| `make gds` | clock trees, routing, antenna repair, fill, the timing ECO and its second round on the first one's extraction (`make eco`), seal ring and GDS in `build/backend/` |
 | `make checks` | our own checks on the final database and netlist; `make supply-maps` draws the IR and EM maps after it |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff`, the project's own checks and the hand-off checks |
 | `make handoff-checks` | the pinout (`make pinout`, which writes `doc/pinout.rst`), chain order, memory BIST on the final netlist, each with its failing case, and the views |
 
 `make ci` runs sign-off's function checks, the model and core tests, and the flow to placement with its checks
-side by side. On a clean clone of commit 4b53b43 with an empty home folder, on 7 pinned processors, `.ci/run`
-passed in 1,249 s (33 minutes before the groups ran side by side).
+side by side. On a clean clone of commit cf7b396 with an empty home folder, on 4 pinned processors while the
+fifth pass's detailed route ran on eight others, `.ci/run` passed in 2,262 s; on 7 processors of an idle
+machine it had taken 1,249 s (commit 4b53b43).
 
-The fourth pass's stages took, at 7 threads: 10 minutes of placement, 3 of clock trees, 5 of global route, 68
-of repair and detailed route, 42 of antenna repair and fill, 8 of extraction, 56 of timing ECO with its
-antenna rounds, and 14 for the final database and the streamed layout with fill, about 3.5 hours from the
-floorplan. Sign-off's DRC deck took 2 hours 51 minutes on the second pass (`runs/clean_signoff.rst`), so a
-clean `make signoff` takes about 6.5 hours; most of the back end's time after detailed routing goes to the
-incremental routes of the antenna rounds. `build/` may be a link to a cache folder. Each stage saves a
+The fifth pass took 3 h 28 min from an empty build folder to the streamed layout: 18 minutes to detailed
+placement, 3 of clock trees and 7 of global route, 1 h 56 min of repair and detailed route at 8 threads,
+and 47 minutes for the timing ECO with its antenna rounds at 14 threads; the second ECO round was added
+afterwards (`runs/fifth_pass.rst`). The back end runs at 14 threads on processors 0 to 13 unless
+`BACKEND_CORES` and `BACKEND_CPUS` say otherwise. Sign-off leaves out the kit's extra DRC rules, which a
+release of this size leaves out as well, and its three parts took 65 minutes side by side on the first
+ECO's layout, so a clean `make signoff` should take about 5.5 hours; it has not been timed in one run. `build/` may be a link to a cache folder. Each stage saves a
 database and reruns only when the content of its inputs changes.
 
 Hand-off views (`make views`, from the final database, into `build/views/`; not committed):
