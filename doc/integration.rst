@@ -352,7 +352,15 @@ README gives the state of the work on it.
 
    * - item
      - what is open
-INTEGRATION_ROWS
+   * - ``hopt_chip:slack``
+     - Setup of ``clk`` at the slow corner on two slot-map read paths (0.054 ns) and hold at the fast corner
+       on six endpoints of the SPI shift register (0.031 ns), in both modes.
+   * - ``hopt_chip:electrical``
+     - Slew at a BIST address pin of ``u_ctx_sts1`` and on two nets loaded by antenna diodes, capacitance
+       on two pins just over 300 fF.
+   * - ``hopt_chip:rtl``
+     - Sign-off cannot pair some registers of the RTL with the netlist. The netlist is proved equal to the
+       synthesised one and passes the bench.
    * - ``hopt_chip:record``
      - The sign-off record is not written yet. It needs one whole sign-off run with ``--record``.
    * - ``check-em``
