@@ -177,9 +177,9 @@ only a run with the bench measures. The ``rtl`` check is new on this RTL, since 
 frozen RTL of 71194e3. Ports, the 42 outputs, every register's clock and reset are proved equal, but 804
 registers of the RTL and 203 of the netlist have no partner, and the next states of 4,980 registers and 427
 macro inputs differ. The final netlist is proved equal to the synthesised one, and the bench passes on both
-(gatesim). The unpaired registers include the restart pipelines of the two context read-modify-write units,
-of which the netlist keeps ``u_rmw_sts1/c2_restart`` and ``u_rmw_multi/c1_restart``, so we suspect that
-synthesis merged equal registers there that the check then cannot pair. This has not been confirmed.
+(gatesim). The netlist does hold registers named ``u_rmw_sts1/c2_restart[0]`` to ``[2]``, which the check
+did not pair with the RTL's, and the two read-modify-write units' restart inputs differ, so a merge of equal
+registers between them does not explain it. The cause has not been traced.
 
 The scan-input paths of the fourth pass are gone: in ``func`` no bus pin reaches a scan input, and hold in
 ``shift`` is met on every scan input. The slew at ``u_pad_test_mode/p2c`` and at the clock pins of

@@ -63,7 +63,7 @@ Open:
   all left by the timing ECO, whose repairs do not see the wires that they add. A second ECO round on the
   first one's extraction (`flow/eco_residual.tcl`) is in the flow; its result is in `runs/fifth_pass.rst`.
 - The `rtl` check cannot pair 804 registers of the RTL with the netlist and finds 4,980 registers whose next
-  states differ, on the RTL of f6999f1; the cause is not confirmed.
+  states differ, on the RTL of f6999f1; the cause has not been traced.
 - One Metal1 follow-pin at 102.6% of the electromigration limit.
 - `runs/signoff.csv` (the record) is not written, since no single sign-off run has judged this layout.
 - The bench takes 50 s against sign-off's advice of 40 s, and three mutants survive with no effect at the
