@@ -132,7 +132,9 @@ rounds then ran as below, and the check after round 2 was clean.
      -
      - 0.611 to 4.853 ns, mean 2.979 ns
 
-As in the fourth pass, the figures after the repair read one unscaled extraction at both corners, and the
+The stage's log (``5_4_eco.log``) was later overwritten when ``make eco`` started this stage again, after the
+antenna rounds moved into ``flow/antenna_rounds.tcl``, and was stopped at once; the figures above were read
+from it before. As in the fourth pass, the figures after the repair read one unscaled extraction at both corners, and the
 hold repair's last figure (+0.041 ns) was taken before the new wires were extracted.
 
 Stage times, from the empty build folder: synthesis to detailed placement 18 minutes (8 threads), clock
@@ -208,3 +210,82 @@ The clock-trunk check failed on ``u_core/net44334_regs``, a level-2 net between 
 tree builder placed in abutting rows: its whole route (6.6 um of Metal3 at 0.4 um) lies over the two cells, and
 the check took that as no wire. The check now passes such a net with a line of its own (commit 1197fce), and
 every other trunk net is at 2.00 times the minimum width.
+
+Second ECO round
+----------------
+
+``flow/eco_residual.tcl`` reads the first ECO's database with its own extraction at each corner (capacitance
+scaled as sign-off scales it), repairs slew and capacitance a tenth inside their limits, setup to 0.1 ns and
+hold to the fast corner's margin, and reroutes only the nets that it changes. On this database it read the
+same misses as sign-off:
+
+.. code-block:: text
+
+   eco_residual_before: setup slow all          worst  -0.054 ns  total    -0.089 ns
+   eco_residual_before: hold  fast all          worst  -0.031 ns  total    -0.113 ns
+   [INFO RSZ-0034] Found 6 slew violations.
+   [INFO RSZ-0035] Found 17 fanout violations.
+   [INFO RSZ-0036] Found 18 capacitance violations.
+   [INFO RSZ-0038] Inserted 27 buffers in 41 nets.
+   [INFO RSZ-0032] Inserted 26 hold buffers.
+   ECO residual: 713 nets rerouted
+
+Its first run repaired antennas in plain rounds and kept ``u_core/_107419_`` at a ratio of 273 against 200
+on Metal3 and Metal4 through two of them, so it was stopped, and the antenna rounds of the first ECO, which
+lift the guides of a net that breaks a rule again, moved into ``flow/antenna_rounds.tcl`` for both stages. The
+second run, on 7 threads beside other jobs, needed a second antenna round for another net.
+The antenna check after round 2 was clean, and the round's own extraction (one unscaled copy at both corners,
+as in the first ECO) read:
+
+.. code-block:: text
+
+   eco_residual_after: setup slow all          worst  -0.194 ns  total    -0.436 ns
+   eco_residual_after: hold  fast all          worst   0.005 ns  total     0.000 ns
+   eco_residual_after: cells 85171, cell area 1575986 um2
+
+Hold is met, but setup is worse than before the round, and the first ECO's unscaled figure after its repair
+(+0.395 ns) stood against -0.054 ns at sign-off. The round has the first ECO's blind spot: the 27 buffers and
+26 hold buffers it adds drive wires that it sees only after the reroute. The next step is to give the repairs
+an estimate of those wires (for example from the incremental global route) before the reroute, rather than
+another round of the same kind.
+
+The round's database was finished by ``flow/finish.tcl`` into a folder of its own (``build/eco2``, run by hand
+with the flow's settings and not streamed to GDS), and sign-off judged it with ``--only
+slack,electrical,antenna,routing,parasitics,clocks,corners,sdc,constrained,exceptions,placement,structure,equiv
+-D final=build/eco2/6_final``:
+
+.. code-block:: text
+
+   PASS  structure, placement, equiv, antenna, parasitics, corners
+   OPEN  electrical   fail slew/func/slow_1p08V_125C: 3 pins over; worst u_core/_136760_/B 2.626 ns (at most 2.507)
+                      fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_core/_182008_/Y 309 fF
+   OPEN  slack        38 of 39 items passed
+                      fail setup/func/slow_1p08V_125C: -0.82473 ns, u_core/u_slot_map/g_slot[31].settings[1]
+                      $_DFF_PN0_/Q to u_core/u_regs/access_rdata[25]$_DFFE_PN0P_/D; 4 of 28375 endpoints miss
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off
+     - first ECO
+     - second ECO round
+   * - setup, func, slow
+     - -0.054 ns on 2 endpoints
+     - -0.825 ns on 4 endpoints (2.971 ns in all)
+   * - hold, fast, func and shift
+     - -0.031 ns on 6 endpoints
+     - met
+   * - slew / capacitance
+     - 12 pins (2.275 ns at an SRAM BIST pin) / 2 pins (309 fF)
+     - 3 pins (2.626 ns against 2.507) / 2 pins (309 fF)
+   * - antenna
+     - met
+     - met
+   * - transmit bus against ``tx_clk_out`` (flow's check)
+     - +2.757 ns setup, +0.131 ns hold
+     - +2.757 ns setup, +0.132 ns hold
+
+The round fixed hold and the SRAM pin's slew and made the slot-map read paths 0.77 ns slower, on the same
+register-read multiplexer whose address driver (``u_core/u_regs/bus_addr[3]``) the repair could not buffer
+(RSZ-0075). Its checks for drc, lvs, routing and clocks did not run in this part, and the layout was not
+streamed. Neither layout closes, and the flow as committed ends with this round.

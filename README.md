@@ -60,8 +60,10 @@ clock-trunk width, scan shift, chain order, memory BIST on the netlist, core lat
 Open:
 
 - Setup in `func` by 0.054 ns on 2 endpoints, hold by 0.031 ns on 6, slew on 12 pins and capacitance on 2,
-  all left by the timing ECO, whose repairs do not see the wires that they add. A second ECO round on the
-  first one's extraction (`flow/eco_residual.tcl`) is in the flow; its result is in `runs/fifth_pass.rst`.
+  all left by the timing ECO, whose repairs do not see the wires that they add. The second ECO round on the
+  first one's extraction (`flow/eco_residual.tcl`, now the flow's last repair) met hold and the SRAM pin's
+  slew, but left setup at -0.825 ns on 4 slot-map read endpoints, slew on 3 pins and capacitance on 2
+  (`runs/fifth_pass.rst`). The repairs need an estimate of their own wires.
 - The `rtl` check cannot pair 804 registers of the RTL with the netlist and finds 4,980 registers whose next
   states differ, on the RTL of f6999f1; the cause has not been traced.
 - One Metal1 follow-pin at 102.6% of the electromigration limit.
