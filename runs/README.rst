@@ -197,3 +197,21 @@ this table give the cause and the fix.
      - router: 0 markers; antenna check clean
      - 1,575,322
      - fifth_pass.rst
+   * - fifth pass, sign-off of the first ECO's layout (three parts, no function checks)
+     - f6999f1
+     - GDS; sign-off with ``--only``
+     - -0.054 / -0.089 at sign-off (2 slot-map read endpoints)
+     - -0.031 at sign-off (6 SPI endpoints)
+     - 0
+     - DRC and LVS clean; antenna clean
+     - 1,575,322
+     - fifth_pass.rst
+   * - fifth pass, second ECO round (timing checks only)
+     - f6999f1
+     - final database, not streamed; sign-off with ``--only``
+     - -0.825 / -2.971 at sign-off (4 slot-map read endpoints)
+     - met at sign-off
+     - 0
+     - not run; antenna clean
+     - 1,575,986
+     - fifth_pass.rst
