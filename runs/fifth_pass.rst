@@ -287,5 +287,5 @@ slack,electrical,antenna,routing,parasitics,clocks,corners,sdc,constrained,excep
 
 The round fixed hold and the SRAM pin's slew and made the slot-map read paths 0.77 ns slower, on the same
 register-read multiplexer whose address driver (``u_core/u_regs/bus_addr[3]``) the repair could not buffer
-(RSZ-0075). Its checks for drc, lvs, routing and clocks did not run in this part, and the layout was not
-streamed. Neither layout closes, and the flow as committed ends with this round.
+(RSZ-0075). Of that part, routing, clocks, sdc, constrained and exceptions had not reported when the run
+was stopped, DRC and LVS were not run, and the layout was not streamed. Neither layout closes, and the flow as committed ends with this round.
