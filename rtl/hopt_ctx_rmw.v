@@ -23,7 +23,8 @@ module hopt_ctx_rmw (
     output reg  [7:0]  wr_addr,
     output reg  [31:0] wr_data,
     output wire [31:0] wr_mask,
-    output wire [31:0] previous
+    output wire [31:0] previous,
+    output wire [3:0]  previous_restart
 );
 
     localparam SELECT_READ = 2'd0;
@@ -155,6 +156,7 @@ module hopt_ctx_rmw (
     end
 
     assign previous = merged;
+    assign previous_restart = c2_restart;
 
     // C2 result register, which is also the write port register; the sweep takes it over
     always @(posedge clk or negedge rst_n) begin

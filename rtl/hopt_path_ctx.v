@@ -114,6 +114,7 @@ module hopt_path_ctx (
     wire [31:0] sts1_wr_data;
     wire [31:0] sts1_wr_mask;
     wire [31:0] sts1_previous;
+    wire [3:0]  sts1_restart;
 
     hopt_ctx_rmw u_rmw_sts1 (
         .clk(clk),
@@ -132,7 +133,8 @@ module hopt_path_ctx (
         .wr_addr(sts1_wr_addr),
         .wr_data(sts1_wr_data),
         .wr_mask(sts1_wr_mask),
-        .previous(sts1_previous)
+        .previous(sts1_previous),
+        .previous_restart(sts1_restart)
     );
 
     wire        multi_rd_en;
@@ -143,6 +145,7 @@ module hopt_path_ctx (
     wire [31:0] multi_wr_data;
     wire [31:0] multi_wr_mask;
     wire [31:0] multi_previous;
+    wire [3:0]  multi_restart;
 
     hopt_ctx_rmw u_rmw_multi (
         .clk(clk),
@@ -161,7 +164,8 @@ module hopt_path_ctx (
         .wr_addr(multi_wr_addr),
         .wr_data(multi_wr_data),
         .wr_mask(multi_wr_mask),
-        .previous(multi_previous)
+        .previous(multi_previous),
+        .previous_restart(multi_restart)
     );
 
     // BIST reads on port A and writes on port B
@@ -240,37 +244,19 @@ module hopt_path_ctx (
         end
     end
 
-    // J1 pipeline beside the macro pipelines
-    reg [3:0] c0_j1;
-    reg [3:0] c0_multi;
-    reg       c0_spare;
-    reg [3:0] c1_j1;
-    reg [3:0] c1_multi;
-    reg       c1_spare;
-    reg [3:0] c2_j1;
-    reg [3:0] c2_multi;
-    reg       c2_spare;
+    // J1 of the spare path, beside the macro pipelines, which flag the other J1 words themselves
+    reg c0_spare;
+    reg c1_spare;
+    reg c2_spare;
 
     always @(posedge clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
-            c0_j1 <= 4'd0;
-            c0_multi <= 4'd0;
             c0_spare <= 1'b0;
-            c1_j1 <= 4'd0;
-            c1_multi <= 4'd0;
             c1_spare <= 1'b0;
-            c2_j1 <= 4'd0;
-            c2_multi <= 4'd0;
             c2_spare <= 1'b0;
         end else begin
-            c0_j1 <= j1_lanes;
-            c0_multi <= j1_multi;
             c0_spare <= j1_path0;
-            c1_j1 <= c0_j1;
-            c1_multi <= c0_multi;
             c1_spare <= c0_spare;
-            c2_j1 <= c1_j1;
-            c2_multi <= c1_multi;
             c2_spare <= c1_spare;
         end
     end
@@ -281,11 +267,11 @@ module hopt_path_ctx (
             mark_b3_valid <= 4'd0;
             mark_b3_sum <= 32'd0;
         end else begin
-            mark_b3_valid <= c2_j1;
+            mark_b3_valid <= sts1_restart;
             for (integer lane = 0; lane < 4; lane = lane + 1) begin
-                if (c2_j1[lane]) begin
+                if (sts1_restart[lane]) begin
                     mark_b3_sum[8*lane +: 8] <= sts1_previous[31-8*lane -: 8]
-                                              ^ (c2_multi[lane] ? multi_previous[31-8*lane -: 8] : 8'd0)
+                                              ^ (multi_restart[lane] ? multi_previous[31-8*lane -: 8] : 8'd0)
                                               ^ (lane == 0 && c2_spare ? spare_finished : 8'd0);
                 end
             end
