@@ -1,7 +1,8 @@
 # Second timing ECO, on the first one's routed database and its extraction
 # The first ECO sees no wire on the nets that its own repairs make, so a buffer it adds can drive a long net
-# blind: in the fifth pass a sg13g2_buf_1 left 2.3 ns of slew at an SRAM's BIST address pin, and its new wires
-# cost 0.1 ns of hold. This round repairs what is left on the extracted wires and reroutes only what it changes.
+# blind: in the fifth pass a sg13g2_buf_1 left 2.3 ns of slew at an SRAM's BIST address pin. A round of the same
+# kind repeats the fault (its 27 fanout and slew buffers cost 0.77 ns of setup on the register read multiplexer),
+# so this one keeps every net's route: it resizes drivers, swaps pins and adds hold buffers beside their loads.
 source flow/backend_open.tcl
 source flow/route_layers.tcl
 
@@ -43,8 +44,136 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-repair_electrical -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+# Slew and capacitance
+# Each net over a limit gets a stronger driver: the next size of its cell or, where the cell has no larger
+# size, a sg13g2_buf_4 beside it that takes over the loads. Pads' own board pins are judged by sign-off against
+# the pad's tables and are left out here, as are the held cells.
+proc violators {check} {
+    sta::redirect_string_begin
+    report_check_types -$check -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {![string match *VIOLATED* $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+            error "violators: unparsed line '$line'"
+        }
+        lappend pins $name
+    }
+    if {[llength $pins] != [sta::${check}_violation_count]} {
+        error "violators: [llength $pins] $check pins read, [sta::${check}_violation_count] counted"
+    }
+    return $pins
+}
+
+proc next_size {cell} {
+    if {![regexp {^(.*)_([0-9]+)$} $cell -> base size]} {
+        return ""
+    }
+    foreach larger {2 4 8 16} {
+        if {$larger > $size && [llength [get_lib_cells -quiet $base\_$larger]]} {
+            return $base\_$larger
+        }
+    }
+    return ""
+}
+
+# The buffer takes over every load of the driver's net and stands beside the driver, so that the net's wire
+# stays where it is behind the buffer.
+proc buffer_driver {name inst driver} {
+    set box [[sta::sta_to_db_inst $inst] getBBox]
+    set buffer [regsub -all {[^A-Za-z0-9_/]} $name _]_drive
+    insert_buffer -buffer_cell sg13g2_buf_4 \
+        -load_pins [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] \
+        -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name $buffer -net_name $buffer
+    dict set ::buffered $name $buffer
+}
+
+proc strengthen_drivers {held} {
+    set drivers {}
+    foreach name [concat [violators max_slew] [violators max_capacitance]] {
+        set pin [get_pins $name]
+        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            set inst [get_cells -of_objects $driver]
+            set cell [get_property $inst ref_name]
+            if {![string match sg13g2_* $cell] || [string match sg13g2_IOPad* $cell]
+                || [lsearch -exact $held [sta::sta_to_db_inst $inst]] >= 0} {
+                continue
+            }
+            dict set drivers [get_full_name $inst] [list $inst $driver $cell]
+        }
+    }
+    set actions 0
+    dict for {name entry} $drivers {
+        lassign $entry inst driver cell
+        if {[dict exists $::buffered $name]} {
+            continue
+        }
+        incr actions
+        set larger [next_size $cell]
+        if {$larger ne ""} {
+            puts "Electrical: $name $cell -> $larger"
+            replace_cell $inst $larger
+        } else {
+            puts "Electrical: $name $cell gets a sg13g2_buf_4"
+            buffer_driver $name $inst $driver
+        }
+    }
+    return $actions
+}
+
+# A driver that gets a buffer keeps the extracted wire of its old net, where only a stub will be left after
+# the reroute, so the same net reads over its limit until then and is not taken again.
+set buffered {}
+set rounds 0
+while {[strengthen_drivers $held] > 0} {
+    if {[incr rounds] == 4} {
+        error "Electrical: limits still broken after 3 rounds of stronger drivers"
+    }
+}
+
+# Setup
+# Sizes and pin swaps cannot speed up a driver that has no larger size and drives a long wire (fifth pass: a
+# sg13g2_nand4_1 took 1.77 ns into 120 fF on the register read multiplexer). Each such driver on a path within
+# the setup margin, with over 1 ns of slew at its output, first gets a buffer beside it.
+proc slow_drivers {margin held} {
+    sta::redirect_string_begin
+    report_checks -path_delay max -slack_max $margin -group_path_count 100 -fields {fanout cap slew} -digits 4
+    set text [sta::redirect_string_end]
+    set drivers {}
+    set points 0
+    foreach line [split $text \n] {
+        if {![regexp {^\s+[0-9]+\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+ [v^] (\S+) \((\S+)\)$} $line -> slew pin cell]} {
+            continue
+        }
+        incr points
+        if {$slew <= 1.0 || [next_size $cell] ne "" || ![string match sg13g2_* $cell]
+            || [string match sg13g2_IOPad* $cell] || [string match *lgcp* $cell]} {
+            continue
+        }
+        set driver [get_pins $pin]
+        set inst [get_cells -of_objects $driver]
+        if {[lsearch -exact $held [sta::sta_to_db_inst $inst]] < 0} {
+            dict set drivers [get_full_name $inst] [list $inst $driver $cell]
+        }
+    }
+    if {$points == 0 && [string match *VIOLATED* $text]} {
+        error "slow drivers: no path point read from a report that has violations"
+    }
+    return $drivers
+}
+
+dict for {name entry} [slow_drivers 0.1 $held] {
+    lassign $entry inst driver cell
+    if {![dict exists $buffered $name]} {
+        puts "Setup: $name $cell gets a sg13g2_buf_4"
+        buffer_driver $name $inst $driver
+    }
+}
+repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set locked {}
 foreach inst [$block getInsts] {
