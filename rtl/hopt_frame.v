@@ -23,6 +23,7 @@ module hopt_frame (
     output reg         pos_stuff,
     output reg         pos_aligned,
     output reg         align_lost,
+    output wire        align_lost_marked,
     output reg         mark_valid,
     output reg  [31:0] mark_data,
     output reg  [3:0]  mark_row,
@@ -86,6 +87,20 @@ module hopt_frame (
             align_lost <= 1'b0;
         end
     end
+
+    // align_lost again two cycles later, one cycle ahead of the word that lost alignment at the marked-word
+    // stage, so that each lane's B3 restart, registered once more, lines up with that word
+    reg [1:0] lost_line;
+
+    always @(posedge clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+            lost_line <= 2'd0;
+        end else begin
+            lost_line <= {lost_line[0], align_lost};
+        end
+    end
+
+    assign align_lost_marked = lost_line[1];
 
     // row, word, slot and column count
     always @(posedge clk or negedge dp_rst_n) begin

@@ -23,6 +23,7 @@ module hopt_ptr_interp #(
     input  wire         pos_stuff,
     input  wire         pos_aligned,
     input  wire         align_lost,
+    input  wire         align_lost_marked,
     input  wire [95:0]  slot_type,
     input  wire [47:0]  slot_is_head,
     input  wire [11:0]  lane0_norm,
@@ -466,18 +467,9 @@ module hopt_ptr_interp #(
     end
 
     // A lost alignment restarts the sums when the word that lost it reaches the marked-word stage, three cycles
-    // after the position stage, so that the words ahead of it keep their J1 and B3 bytes. Role changes need no
-    // restart here, because they come from slot-map writes, whose restart the map sends.
-    reg [1:0] lost_line;
-
-    always @(posedge clk or negedge dp_rst_n) begin
-        if (!dp_rst_n) begin
-            lost_line <= 2'd0;
-        end else begin
-            lost_line <= {lost_line[0], align_lost};
-        end
-    end
-
+    // after the position stage, so that the words ahead of it keep their J1 and B3 bytes. The frame unit delays
+    // it once for all lanes. Role changes need no restart here, because they come from slot-map writes, whose
+    // restart the map sends.
     // counter events and B3 restarts of heads
     always @(posedge clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
@@ -490,7 +482,7 @@ module hopt_ptr_interp #(
                 ptr_inc[slot] <= head_write && e2_slot == slot[3:0] && adjust && e2_inc;
                 ptr_dec[slot] <= head_write && e2_slot == slot[3:0] && adjust && e2_dec;
                 ptr_ndf[slot] <= head_write && e2_slot == slot[3:0] && event_ndf;
-                b3_restart[slot] <= lost_line[1] || (head_write && e2_slot == slot[3:0] && restart);
+                b3_restart[slot] <= align_lost_marked || (head_write && e2_slot == slot[3:0] && restart);
             end
         end
     end

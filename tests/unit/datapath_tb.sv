@@ -72,6 +72,7 @@ module datapath_tb;
     wire        pos_stuff;
     wire        pos_aligned;
     wire        align_lost;
+    wire        align_lost_marked;
     wire        mark_valid;
     wire [31:0] mark_data;
     wire [3:0]  mark_row;
@@ -101,6 +102,7 @@ module datapath_tb;
         .pos_stuff(pos_stuff),
         .pos_aligned(pos_aligned),
         .align_lost(align_lost),
+        .align_lost_marked(align_lost_marked),
         .mark_valid(mark_valid),
         .mark_data(mark_data),
         .mark_row(mark_row),
@@ -189,6 +191,7 @@ module datapath_tb;
                 .pos_stuff(pos_stuff),
                 .pos_aligned(pos_aligned),
                 .align_lost(align_lost),
+                .align_lost_marked(align_lost_marked),
                 .slot_type(slot_type),
                 .slot_is_head(slot_is_head),
                 .lane0_norm(lane_norm[11:0]),
