@@ -344,28 +344,25 @@ Status and open items
 ---------------------
 
 The design is not signed off. The last sign-off runs judged the fifth-pass layout (runs/fifth_pass.rst), in
-parts and not as one run. Each open item below stands in signoff/pending with its latest figure, and the
-README gives the state of the work on it.
+parts and not as one run, and the second ECO round of the present flow on that layout (runs/eco_residual.rst),
+which met every timing and electrical check. The present RTL has no routed layout yet. Each open item below
+stands in signoff/pending with its latest figure, and the README gives the state of the work on it.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - what is open
-   * - ``hopt_chip:slack``
-     - Setup of ``clk`` at the slow corner on two slot-map read paths (0.054 ns) and hold at the fast corner
-       on six endpoints of the SPI shift register (0.031 ns), in both modes.
-   * - ``hopt_chip:electrical``
-     - Slew at a BIST address pin of ``u_ctx_sts1`` and on two nets loaded by antenna diodes, capacitance
-       on two pins just over 300 fF.
    * - ``hopt_chip:rtl``
-     - Sign-off cannot pair some registers of the RTL with the netlist. The netlist is proved equal to the
-       synthesised one and passes the bench.
+     - On the fifth pass sign-off could not pair some registers of the RTL with the netlist, because synthesis
+       merged the lanes' equal copies of a restart delay. The RTL now has one copy, and a placed database of
+       it passes the check, but no layout of it has been judged.
    * - ``hopt_chip:record``
      - The sign-off record is not written yet. It needs one whole sign-off run with ``--record``.
    * - ``check-em``
      - One VSS follow-pin just above ``u_ctx_sts1`` at 102.6% of half the LEF's current limit at 1.25 times
-       the workload. IR drop is inside its limit (16.4 mV on VDD and 12.4 mV on VSS at workload power).
+       the workload on the fifth pass. The supply straps are now twice as close, which no layout has been
+       judged with yet. IR drop is inside its limit (16.4 mV on VDD and 12.4 mV on VSS at workload power).
    * - ``bench-*``
      - Known weaknesses of the chip testbench: three surviving mutants without an effect at the pins, and
        the bench's run time over sign-off's advice.

@@ -265,29 +265,37 @@ Power
 Core supply enters through two VDD and two VSS pads at mid-length of each of the west and east edges. The core
 ring is TopMetal1 and TopMetal2, 20 um per net, and is joined to those eight pads only. The other pads take core
 supply along the pad ring's own rails. Current flows north and south from mid-length, so the vertical TopMetal1
-straps carry it, VDD and VSS 10 um wide at 80 um pitch per net. Horizontal TopMetal2 straps, 10 um at 150 um
+straps carry it, VDD and VSS 5 um wide at 40 um pitch per net. Horizontal TopMetal2 straps, 10 um at 150 um
 pitch, reach the ring on both sides and spread the pad current across the core. The Metal1 follow-pins stop at
 the core's edge and join the TopMetal1 straps through via stacks of two cuts on each level. Metal5 carries supply
 only over the SRAMs, as a macro grid from their Metal4 pins to TopMetal1, so the logic keeps all of Metal5 for
 signals.
 
 The IR limit is 1.6% of 1.2 V at workload power, 19.2 mV, which is 2% (24 mV) at 1.25 times that power. A
-TopMetal1 strap (0.021 ohm per square) from mid-length to the end of the core is 1,960 um long and 10 um wide,
-196 squares or 4.1 ohm. At an assumed 100 mW, 1.25 times is 104 mA per rail, and the 14 straps per net of a
-1,128 um core carry it north and south, 3.7 mA per strap half. A uniformly loaded strap fed at one end drops
+TopMetal1 strap (0.021 ohm per square) from mid-length to the end of the core is 1,960 um long and 5 um wide,
+392 squares or 8.2 ohm. At an assumed 100 mW, 1.25 times is 104 mA per rail, and the 28 straps per net of a
+1,128 um core carry it north and south, 1.9 mA per strap half. A uniformly loaded strap fed at one end drops
 half its current times its resistance, 7.6 mV, which leaves about 16 mV for the ring, the TopMetal2 straps and
 the via stacks. The power run replaces these estimates.
 
 Electromigration is checked at 1.25 times peak-workload power against half of the technology LEF's DC limits:
 Metal1 0.5 mA/um, Metal2 to Metal5 1 mA/um, Via1 to Via4 0.2 mA per cut, TopVia1 0.7 mA, TopMetal1 7.5 mA/um,
-TopVia2 5 mA and TopMetal2 at half its stated limit. A strap half at 3.7 mA needs 0.5 um of TopMetal1. The
+TopVia2 5 mA and TopMetal2 at half its stated limit. A strap half at 1.9 mA needs 0.25 um of TopMetal1. The
 narrowest places are the via stacks under the straps and the SRAM grids: a context SRAM at full rate draws
 about 7 mA at 1.25 times, so its macro grid needs at least 8 um of Metal5 and 40 Via4 cuts per net.
 
-The via stacks are sized for the cells that they feed. A stack feeds 80 um of one follow-pin, where the cells
-draw about 17 uA, so two cuts of 0.2 mA each on every via level leave a wide margin. A stack as wide as its
-strap would have a 10 um pad on Metal2 to Metal5 at every row and take a quarter of the vertical tracks on
-Metal2 and Metal4. With two cuts the pad is 0.7 um wide and takes two of the 83 tracks between two stacks.
+The via stacks are sized for the cells that they feed. A stack feeds 40 um of one follow-pin, where the cells
+draw about 9 uA on average, so two cuts of 0.2 mA each on every via level leave a wide margin. A stack as wide
+as its strap would have a pad as wide as the strap on Metal2 to Metal5 at every row and take a quarter of the
+vertical tracks on Metal2 and Metal4. With two cuts the pad is 0.7 um wide and takes two of the 42 tracks
+between two stacks.
+
+The follow-pin itself is the narrow part. It carries the current of its cells to the nearest stack, and the
+clock tree's sg13g2_buf_16 can stand several to a row. On the fifth pass, with each net's straps 80 um apart,
+six of them above ``u_ctx_sts1`` sent 0.226 mA at 1.25 times the workload along one VSS follow-pin into its
+stack, 102.6% of half the LEF limit (runs/fifth_pass.rst), and on the fourth pass six beside
+``u_poh_accepted`` did the same at a row end. At 40 um no cell is more than 20 um from a stack of each net,
+and the extra straps at cut rows that the fifth pass had are no longer needed.
 
 The second pass joined the follow-pins to the ring and let pdngen join the ring to every pad. pdngen then cut
 back each TopMetal2 strap that met a join of the other net, so that 20 of the 28 VDD straps stopped short of the
@@ -295,7 +303,7 @@ west ring. The follow-pins beside the supply pads became the path from the ring 
 straps, and carried up to 0.26 mA, 148.6% of half the LEF limit at 1.25 times the workload, where their own
 cells draw about 17 uA (runs/em_follow_pins.rst). Halving the TopMetal1 pitch does not change that current,
 since a follow-pin's share of a sideways current does not depend on how often it is tapped, so the straps went
-back to 10 um at 80 um pitch.
+back to 10 um at 80 um pitch until the local current above showed the need for closer stacks.
 
 Test
 ----

@@ -215,3 +215,39 @@ this table give the cause and the fix.
      - not run; antenna clean
      - 1,575,986
      - fifth_pass.rst
+   * - fifth pass, reworked second ECO round without its setup step (by hand; timing checks only)
+     - f6999f1
+     - final database, not streamed; sign-off with ``--only``
+     - -0.070 / -0.070 at sign-off (1 register read endpoint)
+     - +0.041 at sign-off
+     - 0
+     - not run; antenna and routing pass; slew and capacitance met
+     - 1,575,832
+     - eco_residual.rst
+   * - fifth pass, reworked second ECO round with its setup step (by hand; timing checks only)
+     - f6999f1
+     - final database, not streamed; sign-off with ``--only``
+     - +0.121 / 0 at sign-off
+     - +0.032 at sign-off
+     - 0
+     - not run; antenna and routing pass; slew and capacitance met
+     - 1,575,864
+     - eco_residual.rst
+   * - rtl check on placed databases of four RTL versions (scratch checkouts)
+     - 71194e3; 0d1ae55 as committed, with the old restart and with one restart delay
+     - detailed placement; sign-off ``rtl`` alone
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - rtl_check.rst
+   * - sixth pass, through detailed route
+     - 0d1ae55
+     - detailed route, 12 iterations in 1 h 20 min at 14 threads
+     - -0.236 / -3.311 before routing; -0.563 / -28.379 on the routed extraction
+     - +0.006 before routing; -0.058 on the routed extraction
+     - 0 after global route
+     - router: 0 markers
+     - 1,572,934 before routing
+     - sixth_pass.rst

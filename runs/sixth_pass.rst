@@ -1,0 +1,76 @@
+Sixth pass: 40 um supply straps and the reworked second ECO round
+================================================================
+
+This pass took the RTL of commit 0d1ae55 (the J1 flags from the read-modify-write pipelines, runs/rtl_check.rst)
+through the flow of commit cd98bda from an empty build folder with ``make gds NUM_CORES=8``, the back end at
+14 threads on processors 0 to 13. Other jobs (the ECO runs of runs/eco_residual.rst and the rtl checks of
+runs/rtl_check.rst) shared processors 8 to 14 for most of it. Timing figures are the flow's own.
+
+Changes against the fifth pass
+------------------------------
+
+- Supply grid (``flow/grid.tcl``): TopMetal1 straps 5 um wide every 40 um for each net, in place of 10 um every
+  80 um, and no extra straps at the cut rows (doc/plan.rst, Power).
+- The second ECO round keeps every wire (runs/eco_residual.rst).
+- RTL: no J1 pipeline beside the read-modify-write pipelines. The function checks passed on it (bench 12 of 12
+  in 45 s, lines 99.15%, branches 97.63%, mutants 28 of 30 and 19 of 20).
+
+Through detailed routing
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - fifth pass
+     - sixth pass
+   * - synthesis to detailed placement
+     - 18 min
+     - 17 min
+   * - clock trees, global route
+     - 3 min, 7 min
+     - 4 min, 7 min
+   * - global-route overflow
+     - 0
+     - 0
+   * - setup / hold WNS after the repair ahead of routing
+     - -0.012 / +0.043 ns
+     - -0.236 / +0.006 ns
+   * - detailed-route markers after iterations 0 to 4
+     - 52,971, 24,626, 21,983, 1,592, 330
+     - 54,013, 25,170, 22,260, 1,423, 259
+   * - detailed route
+     - 0 after 14 iterations, 1 h 47 min at 8 threads (10.7 h of processor time)
+     - 0 after 12 iterations, 1 h 20 min at 14 threads, shared (9.6 h of processor time)
+   * - wire, vias
+     - 6,420,912 um, 691,356
+     - 6,353,926 um, 692,856
+   * - antenna check after routing
+     - 111 nets
+     - 106 nets
+
+The straps at 40 um add a column of via stacks every 20 um, and the marker counts of the first iterations
+stayed within 3% of the fifth pass's. The router needed two fewer iterations and 1% less processor time.
+
+On the routed database's extraction (scaled as sign-off scales it), setup missed by 0.563 ns on 256 endpoints
+(28.4 ns in all), mostly slot-map and register read paths, and hold by 0.058 ns:
+
+.. code-block:: text
+
+   eco_before: setup slow all          worst  -0.563 ns  total   -28.379 ns
+   eco_before: hold  fast all          worst  -0.058 ns  total    -0.192 ns
+
+The first timing ECO repaired slew and capacitance on 39 nets with 6 buffers, resized 16 cells and swapped
+pins on 9 for setup, which it left at -0.319 ns by its own count (the nets it makes carry no wire yet), put in
+54 hold buffers and rerouted 722 nets. The routed stage had only checked antennas (106 nets), so the ECO's
+first antenna round repaired 111 nets and routed again. That reroute was still running when this record was
+written, and the second round, the stream and sign-off of this pass had not run. The pass judges the grid and
+the reworked ECO, but its RTL is the one before the restart fix (runs/rtl_check.rst), so its ``rtl`` check
+will fail as the fifth pass's did.
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 16 instances: 16 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 54 hold buffers.
+   ECO: 722 nets rerouted
+   Antenna round 1: 111 nets, 0 of them repaired before

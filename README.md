@@ -18,57 +18,62 @@ bounding the middle band, and beside them the strips without rows that carry the
 
 Layout figures come from the fifth pass (`runs/fifth_pass.rst`): the RTL of commit f6999f1 through the flow
 of commit 45403f6 from an empty build folder to the first timing ECO's layout, with sign-off on that layout in
-three parts (`signoff run signoff/hopt_chip.toml --only ...`, each part in its own folder). Function figures
-come from the bench of commit fb5ce35 on the same RTL. No single `make signoff` has produced these figures.
+three parts (`signoff run signoff/hopt_chip.toml --only ...`, each part in its own folder). Slack and
+electrical figures marked "second round" come from the second ECO round of commit cd98bda, run by hand on
+that layout and judged by sign-off's timing checks alone (`runs/eco_residual.rst`). Function figures come
+from sign-off's function checks on the RTL of commit 57efad9. No single `make signoff` has produced these
+figures, and the present RTL has no routed layout yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | one word per core cycle | `FIGURE peak_words_per_kcycle 1000` | sign-off bench, fb5ce35 |
+| throughput | one word per core cycle | `FIGURE peak_words_per_kcycle 1000` | sign-off bench, 57efad9 |
 | core latency | constant, at most 10 cycles | 4 cycles, constant | `make core-test`, fifth pass |
 | size | about 33,000 cells planned | about 138,100 cells synthesised, buffers included (62,300 logic cells at `NUM_GROUPS = 8`, second pass); 85,114 cells placed, 1,575,322 um2 | sign-off size check and `runs/second_pass.rst`, fifth pass |
 | core utilization, outline | 52% of cells plus macros; die at most 8,836,000 um2 | 52.9% routed; core 1,127.5 x 3,916.1 um, die 1,888 x 4,680 um (8,835,840 um2) | `make check-utilization` and sign-off goals, fifth pass |
-| `clk` at 115 MHz, slow corner | WNS >= 0 at sign-off | -0.054 ns on 2 slot-map read paths (0.089 ns in all); every scan input met | sign-off, fifth pass, first ECO |
+| `clk` at 115 MHz, slow corner | WNS >= 0 at sign-off | +0.121 ns, second round (first ECO: -0.054 ns on 2 slot-map read paths); every scan input met | sign-off, fifth pass |
 | line clocks at 77.76 MHz | WNS >= 0 | met; transmit bus +2.757 ns setup at its pins | sign-off, forwarded-clock check, fifth pass |
-| hold, fast corner, both modes | >= 0 | -0.031 ns on 6 SPI shift-register endpoints; transmit bus against `tx_clk_out` +0.131 ns | sign-off and forwarded-clock check, fifth pass, first ECO |
+| hold, fast corner, both modes | >= 0 | +0.032 ns in `func` and `shift`, second round (first ECO: -0.031 ns on 6 SPI endpoints); transmit bus against `tx_clk_out` +0.131 ns | sign-off and forwarded-clock check, fifth pass |
 | clock insertion | plan: 2.2 ns, now 3.35 ns measured budget | 0.61 to 4.85 ns, mean 2.98 ns after the ECO | `runs/fifth_pass.rst` |
 | global-route overflow | none | 0 after 5 congestion iterations | `runs/fifth_pass.rst` |
-| detailed route | clean, under about 90 min | 0 markers after 14 iterations, 1 h 47 min at 8 threads | `runs/fifth_pass.rst` |
+| detailed route | clean, under about 90 min | fifth pass: 0 markers after 14 iterations, 1 h 47 min at 8 threads; sixth pass: 0 after 12 iterations, 1 h 20 min at 14 threads beside other jobs | `runs/fifth_pass.rst`, `runs/sixth_pass.rst` |
 | routing, parasitics, clocks | clean | pass | sign-off, fifth pass |
-| slew and capacitance | Liberty limits | 12 pins of slew (worst 2.275 ns at a BIST address pin of `u_ctx_sts1`), 2 pins up to 309 fF | sign-off, fifth pass, first ECO |
+| slew and capacitance | Liberty limits | met, second round (first ECO: 12 pins of slew, worst 2.275 ns at a BIST address pin of `u_ctx_sts1`, and 2 pins up to 309 fF) | sign-off, fifth pass |
 | antenna | clean | pass | sign-off, fifth pass |
-| RTL match | final netlist equal to the RTL | outputs, clocks and resets proved; 4,980 registers' next states differ, 804 RTL registers unpaired | sign-off `rtl`, fifth pass |
-| bench | every run passes | 7 runs, 12 of 12 items; 50 s against the 40 s advice | sign-off, fb5ce35 |
-| coverage | 90% of lines and branches | 99.15% lines, 97.64% branches | sign-off, fb5ce35 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20) | sign-off, fb5ce35 |
+| RTL match | final netlist equal to the RTL | fifth pass: 4,980 registers' next states differ; cause found and fixed in the RTL, whose placed database passes the check (6 of 6); no layout of it judged | sign-off `rtl`, fifth pass and `runs/rtl_check.rst` |
+| bench | every run passes | 7 runs, 12 of 12 items; 39.3 s against the 40 s advice (44.7 to 57 s in earlier runs) | sign-off, 57efad9 |
+| coverage | 90% of lines and branches | 99.15% lines, 97.63% branches | sign-off, 57efad9 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20) | sign-off, 57efad9 |
 | scan | 16 chains through the line-bus pads, shift at 25 MHz | 14 chains of 916 to 922 flops on `clk`, 587 on `rx_clk`, 73 on `tx_clk`; shift passes on the final netlist | `make check-scan` and `make scan-order`, fifth pass |
 | memory BIST on the final netlist | every pass flag, `TRACE_REWRITE` | pass, 53.2 us from start to `BIST_DONE`; a stuck bit at one read of `u_trace_rx1` is reported as that SRAM failing | `make bist-netlist` and `make bist-netlist-fails`, fifth pass (`runs/scan_bist_netlist.rst`) |
 | IR drop | 1.6% at workload power, 2% at 1.25 times | 1.37% (VDD, 16.4 mV), 1.03% (VSS, 12.4 mV); 20.5 mV and 15.5 mV at 1.25 times | sign-off and `make supply-maps`, fifth pass |
-| electromigration | half the LEF's DC limits at 1.25 times | 1 of 73,208 grid shapes over, a VSS follow-pin at 102.6% | `make check-em`, fifth pass |
+| electromigration | half the LEF's DC limits at 1.25 times | fifth pass: 1 of 73,208 grid shapes over, a VSS follow-pin at 102.6% beside six clock buffers; the straps are now 40 um apart, not yet judged | `make check-em`, fifth pass |
 | DRC, LVS | clean | clean (main rules and density; the extra rules are not run) | sign-off, fifth pass, first ECO |
 
 ## Status
 
-The design is **not signed off**. The fifth pass took the RTL of f6999f1 through the whole flow, and
-sign-off passed every layout, deck, timing, clock, power and structure check on the first ECO's layout except
-the items below. What fails stands in `signoff/pending` with its figure.
+The design is **not signed off**. On the fifth pass's layout (RTL f6999f1), sign-off passed every layout,
+deck, power and structure check, and with the second ECO round of the present flow every timing, clock and
+electrical check as well. What is open stands in `signoff/pending` with its figure.
 
 Closed: the function checks (bench, coverage, mutants, gate simulation, equivalence of the final and the
 synthesised netlist, structure, crossings), placement, macros, grid, routing, antenna, DRC, LVS, IR drop,
-power, corners, constraints, clocks, parasitics, and our own checks of four-state start-up, utilization,
-clock-trunk width, scan shift, chain order, memory BIST on the netlist, core latency and the pinout.
+power, corners, constraints, clocks, parasitics, slack and electrical (second round, by hand), and our own
+checks of four-state start-up, utilization, clock-trunk width, scan shift, chain order, memory BIST on the
+netlist, core latency and the pinout.
 
 Open:
 
-- Setup in `func` by 0.054 ns on 2 endpoints, hold by 0.031 ns on 6, slew on 12 pins and capacitance on 2,
-  all left by the timing ECO, whose repairs do not see the wires that they add. The second ECO round on the
-  first one's extraction (`flow/eco_residual.tcl`, now the flow's last repair) met hold and the SRAM pin's
-  slew, but left setup at -0.825 ns on 4 slot-map read endpoints, slew on 3 pins and capacitance on 2
-  (`runs/fifth_pass.rst`). The repairs need an estimate of their own wires.
-- The `rtl` check cannot pair 804 registers of the RTL with the netlist and finds 4,980 registers whose next
-  states differ, on the RTL of f6999f1; the cause has not been traced.
-- One Metal1 follow-pin at 102.6% of the electromigration limit.
-- `runs/signoff.csv` (the record) is not written, since no single sign-off run has judged this layout.
-- The bench takes 50 s against sign-off's advice of 40 s, and three mutants survive with no effect at the
+- The `rtl` check failed on the fifth pass, because the four lanes' equal copies of the B3 restart delay were
+  merged by synthesis into one flop that the check did not pair. The frame unit now delays `align_lost` once
+  for all lanes, and a placed database of that RTL passes the check (`runs/rtl_check.rst`), but no layout of
+  the present RTL has been routed or judged.
+- One Metal1 follow-pin at 102.6% of the electromigration limit on the fifth pass, beside six clock-tree
+  `sg13g2_buf_16`. The TopMetal1 straps are now 5 um wide every 40 um per net. The sixth pass, with those
+  straps and the RTL before the restart fix, had finished detailed routing (0 markers) and was in its
+  timing ECO when this was written (`runs/sixth_pass.rst`).
+- `runs/signoff.csv` (the record) is not written, since no single sign-off run has judged a layout of the
+  present flow and RTL.
+- The bench took 39.3 s on its last run, but 44.7 to 57 s on earlier ones, against sign-off's advice of 40 s, and three mutants survive with no effect at the
   pins (`signoff/pending`).
 - The design is about twice the planned 33,000 cells at the smallest allowed `NUM_GROUPS`.
 
