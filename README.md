@@ -39,7 +39,7 @@ figures, and the present RTL has no routed layout yet.
 | routing, parasitics, clocks | clean | pass | sign-off, fifth pass |
 | slew and capacitance | Liberty limits | met, second round (first ECO: 12 pins of slew, worst 2.275 ns at a BIST address pin of `u_ctx_sts1`, and 2 pins up to 309 fF) | sign-off, fifth pass |
 | antenna | clean | pass | sign-off, fifth pass |
-| RTL match | final netlist equal to the RTL | fifth pass: 4,980 registers' next states differ; cause found and fixed in the RTL, whose placed database passes the check (6 of 6); no layout of it judged | sign-off `rtl`, fifth pass and `runs/rtl_check.rst` |
+| RTL match | final netlist equal to the RTL | fifth pass: 4,980 registers' next states differ; traced to per-lane copies of a restart delay, which the RTL no longer has, and a placed database of it passes the check (6 of 6); no layout of it judged | sign-off `rtl`, fifth pass and `runs/rtl_check.rst` |
 | bench | every run passes | 7 runs, 12 of 12 items; 39.3 s against the 40 s advice (44.7 to 57 s in earlier runs) | sign-off, 57efad9 |
 | coverage | 90% of lines and branches | 99.15% lines, 97.63% branches | sign-off, 57efad9 |
 | mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20) | sign-off, 57efad9 |
@@ -68,13 +68,14 @@ Open:
   for all lanes, and a placed database of that RTL passes the check (`runs/rtl_check.rst`), but no layout of
   the present RTL has been routed or judged.
 - One Metal1 follow-pin at 102.6% of the electromigration limit on the fifth pass, beside six clock-tree
-  `sg13g2_buf_16`. The TopMetal1 straps are now 5 um wide every 40 um per net. The sixth pass, with those
+  `sg13g2_buf_16`. The TopMetal1 straps are now 5 um wide every 40 um per net. The clock tree builds every
+  buffer from `sg13g2_buf_16`, its characterization buffer, which has not been looked into. The sixth pass, with those
   straps and the RTL before the restart fix, had finished detailed routing (0 markers) and was in its
   timing ECO when this was written (`runs/sixth_pass.rst`).
 - `runs/signoff.csv` (the record) is not written, since no single sign-off run has judged a layout of the
   present flow and RTL.
-- The bench took 39.3 s on its last run, but 44.7 to 57 s on earlier ones, against sign-off's advice of 40 s, and three mutants survive with no effect at the
-  pins (`signoff/pending`).
+- The bench took 39.3 s on its last run, but 44.7 to 57 s on earlier ones, against sign-off's advice of
+  40 s, and three mutants survive with no effect at the pins (`signoff/pending`).
 - The design is about twice the planned 33,000 cells at the smallest allowed `NUM_GROUPS`.
 
 ## Building
