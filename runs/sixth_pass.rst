@@ -63,10 +63,9 @@ On the routed database's extraction (scaled as sign-off scales it), setup missed
 The first timing ECO repaired slew and capacitance on 39 nets with 6 buffers, resized 16 cells and swapped
 pins on 9 for setup, which it left at -0.319 ns by its own count (the nets it makes carry no wire yet), put in
 54 hold buffers and rerouted 722 nets. The routed stage had only checked antennas (106 nets), so the ECO's
-first antenna round repaired 111 nets and routed again. That reroute was still running when this record was
-written, and the second round, the stream and sign-off of this pass had not run. The pass judges the grid and
-the reworked ECO, but its RTL is the one before the restart fix (runs/rtl_check.rst), so its ``rtl`` check
-will fail as the fifth pass's did.
+first antenna round repaired 111 nets and routed again; the second round found 10 nets, 8 of them repaired
+before, and lifted their guides, after which the check was clean. The stage took 1 h 33 min (23:43 to 01:16)
+beside other jobs, most of it in the three detailed routes.
 
 .. code-block:: text
 
@@ -74,3 +73,23 @@ will fail as the fifth pass's did.
    [INFO RSZ-0032] Inserted 54 hold buffers.
    ECO: 722 nets rerouted
    Antenna round 1: 111 nets, 0 of them repaired before
+   Antenna round 2: 10 nets, 8 of them repaired before
+
+On its own extraction, scaled as sign-off scales it, one setup endpoint was left at -0.371 ns and hold was
+met. The second round gave three drivers a larger size for slew, buffered four unsizeable slow drivers
+(``sg13g2_nand3_1``, ``a221oi_1``, ``a22oi_1`` and a ``nor3_2``), resized 14 cells and swapped pins on 15 for
+setup and put in 16 hold buffers:
+
+.. code-block:: text
+
+   eco_residual_before: setup slow all          worst  -0.371 ns  total    -0.371 ns
+   eco_residual_before: hold  fast all          worst   0.023 ns  total     0.000 ns
+   Electrical: u_core/place38231 sg13g2_buf_4 -> sg13g2_buf_8
+   Setup: u_core/_137371_ sg13g2_nand3_1 gets a sg13g2_buf_4
+   [INFO RSZ-0051] Resized 14 instances: 14 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 16 hold buffers.
+   ECO residual: 152 nets rerouted
+
+Its reroute was running when this record was written. The stream and a whole sign-off run with
+``--record`` follow in the same build folder. The pass judges the grid and the reworked ECO, but its RTL is
+the one before the restart fix (runs/rtl_check.rst), so its ``rtl`` check will fail as the fifth pass's did.
