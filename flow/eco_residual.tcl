@@ -84,7 +84,9 @@ proc next_size {cell} {
 # stays where it is behind the buffer.
 proc buffer_driver {name inst driver} {
     set box [[sta::sta_to_db_inst $inst] getBBox]
-    set buffer [regsub -all {[^A-Za-z0-9_/]} $name _]_drive
+    # insert_buffer puts the buffer in its driver's module and prefixes that module's path to the name given,
+    # so the name carries no path (a full one came out as u_core/u_core/..., which read_spef did not find)
+    set buffer [regsub -all {[^A-Za-z0-9_]} [lindex [split $name /] end] _]_drive
     insert_buffer -buffer_cell sg13g2_buf_4 \
         -load_pins [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] \
         -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]] \
