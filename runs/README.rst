@@ -242,9 +242,9 @@ this table give the cause and the fix.
      - not run
      - not read
      - rtl_check.rst
-   * - sixth pass, through detailed route
+   * - sixth pass, to GDS (3 h 18 min); sign-off not reported yet
      - 0d1ae55
-     - detailed route, 12 iterations in 1 h 20 min at 14 threads
+     - GDS; detailed route, 12 iterations in 1 h 20 min at 14 threads
      - -0.236 / -3.311 before routing; -0.563 / -28.379 on the routed extraction
      - +0.006 before routing; -0.058 on the routed extraction
      - 0 after global route

@@ -90,6 +90,9 @@ setup and put in 16 hold buffers:
    [INFO RSZ-0032] Inserted 16 hold buffers.
    ECO residual: 152 nets rerouted
 
-Its reroute was running when this record was written. The stream and a whole sign-off run with
-``--record`` follow in the same build folder. The pass judges the grid and the reworked ECO, but its RTL is
+Its reroute needed one antenna round. ``make gds`` then ended with status 0 at 02:08, 3 h 18 min after its
+start, and the forwarded-clock check read the transmit bus at +2.964 ns of setup and +0.070 ns of hold
+against ``tx_clk_out``. The round's own report after its extraction, one unscaled copy at both corners, read
+hold at -0.005 ns on one endpoint; only sign-off judges it. A whole sign-off run with ``--record`` on this
+layout started at 02:08 and had not reported when this record was written. The pass judges the grid and the reworked ECO, but its RTL is
 the one before the restart fix (runs/rtl_check.rst), so its ``rtl`` check will fail as the fifth pass's did.
