@@ -70,8 +70,8 @@ Open:
 - One Metal1 follow-pin at 102.6% of the electromigration limit on the fifth pass, beside six clock-tree
   `sg13g2_buf_16`. The TopMetal1 straps are now 5 um wide every 40 um per net. The clock tree builds every
   buffer from `sg13g2_buf_16`, its characterization buffer, which has not been looked into. The sixth pass, with those
-  straps and the RTL before the restart fix, had finished detailed routing (0 markers) and was in its
-  timing ECO when this was written (`runs/sixth_pass.rst`).
+  straps and the RTL before the restart fix, reached GDS in 3 h 18 min from an empty build folder, and its
+  sign-off had not reported when this was written (`runs/sixth_pass.rst`).
 - `runs/signoff.csv` (the record) is not written, since no single sign-off run has judged a layout of the
   present flow and RTL.
 - The bench took 39.3 s on its last run, but 44.7 to 57 s on earlier ones, against sign-off's advice of
