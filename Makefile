@@ -74,7 +74,7 @@ include flow/backend.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 
-.PHONY: signoff model-test core-test
+.PHONY: signoff signoff-own model-test core-test
 
 # Reference model and core latency, outside sign-off
 model-test:
@@ -101,10 +101,19 @@ ci-tests:
 ci-flow:
 	$(MAKE) -j1 check-floorplan check-floorplan-fails early checks-fail
 
-# Sign-off from a clean checkout: every view to GDS, then signoff and our own checks, which also run when
-# signoff fails, so that one run reports every miss
+# Sign-off from a clean checkout: every view to GDS, then one recorded signoff run with our own checks beside it
+# on their own cores, then the supply checks, which read signoff's currents. Every part runs when another fails, so
+# that one run reports every miss.
+SIGNOFF_CPUS ?= 0-12
+OWN_CPUS ?= 13-14
 signoff: gds
 	status=0; \
-	signoff run signoff/hopt_chip.toml || status=1; \
-	$(MAKE) -k checks handoff-checks core-test || status=1; \
+	taskset -c $(OWN_CPUS) $(MAKE) -k signoff-own NUM_CORES=2 BACKEND_CORES=2 BACKEND_CPUS=$(OWN_CPUS) \
+	    HANDOFF_CPUS=$(OWN_CPUS) > build/signoff-own.log 2>&1 & own=$$!; \
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/hopt_chip.toml --record || status=1; \
+	$(MAKE) -k check-em supply-maps || status=1; \
+	wait $$own || { status=1; echo "own checks failed: see build/signoff-own.log"; }; \
+	tail -n 40 build/signoff-own.log; \
 	exit $$status
+
+signoff-own: check-four-state check-utilization check-clock-trunk check-scan handoff-checks core-test routed-picture
