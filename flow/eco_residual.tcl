@@ -48,22 +48,42 @@ global_route -start_incremental
 # Each net over a limit gets a stronger driver: the next size of its cell or, where the cell has no larger
 # size, a sg13g2_buf_4 beside it that takes over the loads. Pads' own board pins are judged by sign-off against
 # the pad's tables and are left out here, as are the held cells.
-proc violators {check} {
+# Pins at or within a margin of their limit. The reroute after this round and the antenna diodes that it may
+# add change a net's load by a few femtofarads: on the sixth pass a net at 300.04 fF against 300 fF read 302 fF
+# at sign-off. So a driver is strengthened from 95% of its limit on, in capacitance and in slew. The report
+# lists pins by slack, in fF and ps here for the digits, and must reach a pin outside the margin.
+set limit_margin 0.05
+proc near_limit {check margin} {
+    set units [dict get {max_slew {-time ps ns} max_capacitance {-capacitance fF pF}} $check]
+    set_cmd_units [lindex $units 0] [lindex $units 1]
     sta::redirect_string_begin
-    report_check_types -$check -violators
+    report_check_types -$check -max_count 2000
     set text [sta::redirect_string_end]
+    set_cmd_units [lindex $units 0] [lindex $units 2]
     set pins {}
+    set violated 0
+    set outside 0
     foreach line [split $text \n] {
-        if {![string match *VIOLATED* $line]} {
+        if {![string match *(VIOLATED)* $line] && ![string match *(MET)* $line]} {
             continue
         }
-        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
-            error "violators: unparsed line '$line'"
+        if {![regexp {^(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+([-0-9.]+) \((VIOLATED|MET)\)$} $line -> name limit slack state]} {
+            error "near_limit: unparsed line '$line'"
         }
-        lappend pins $name
+        if {$state eq "VIOLATED"} {
+            incr violated
+        }
+        if {$slack < $margin * $limit} {
+            lappend pins $name
+        } else {
+            set outside 1
+        }
     }
-    if {[llength $pins] != [sta::${check}_violation_count]} {
-        error "violators: [llength $pins] $check pins read, [sta::${check}_violation_count] counted"
+    if {$violated < [sta::${check}_violation_count]} {
+        error "near_limit: $violated $check violations read, [sta::${check}_violation_count] counted"
+    }
+    if {!$outside} {
+        error "near_limit: the $check report ends inside the margin"
     }
     return $pins
 }
@@ -96,7 +116,7 @@ proc buffer_driver {name inst driver} {
 
 proc strengthen_drivers {held} {
     set drivers {}
-    foreach name [concat [violators max_slew] [violators max_capacitance]] {
+    foreach name [concat [near_limit max_slew $::limit_margin] [near_limit max_capacitance $::limit_margin]] {
         set pin [get_pins $name]
         foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
             set inst [get_cells -of_objects $driver]
@@ -132,8 +152,11 @@ proc strengthen_drivers {held} {
 set buffered {}
 set rounds 0
 while {[strengthen_drivers $held] > 0} {
-    if {[incr rounds] == 4} {
-        error "Electrical: limits still broken after 3 rounds of stronger drivers"
+    if {[incr rounds] == 3} {
+        # Three rounds take a driver from size 1 to 8; what is left is reported, and sign-off judges it
+        puts "Electrical: after 3 rounds, still near or over a limit:"
+        puts "  [near_limit max_slew $limit_margin] [near_limit max_capacitance $limit_margin]"
+        break
     }
 }
 
