@@ -96,3 +96,22 @@ against ``tx_clk_out``. The round's own report after its extraction, one unscale
 hold at -0.005 ns on one endpoint; only sign-off judges it. A whole sign-off run with ``--record`` on this
 layout started at 02:08 and had not reported when this record was written. The pass judges the grid and the reworked ECO, but its RTL is
 the one before the restart fix (runs/rtl_check.rst), so its ``rtl`` check will fail as the fifth pass's did.
+
+Sign-off on the sixth pass
+--------------------------
+
+The whole run was stopped before it reported. Sign-off then ran on the same layout in its own folder with
+``--only`` naming every check but ``rtl``, and reported these before the machine was restarted:
+
+- pass: ``equiv``, ``placement``, ``antenna``, ``grid``, ``parasitics``, ``corners``, ``exceptions``,
+  ``constrained``, ``clocks`` (22 of 22), ``sdc``, ``macros``, ``power``;
+- ``slack``: all 39 timing items met in ``func`` and ``shift`` at every corner; the check was marked failed
+  only because that worktree's ``signoff/pending`` still listed a ``slack`` row that the run found met;
+- ``electrical``: 17 of 19; capacitance at ``u_core/place34887/X`` (``sg13g2_buf_1``) was 302 fF against
+  300 fF at the slow corner in both modes. The residual ECO had read that net at 300.04 fF and, taking only
+  violators, left it; the net grew by its reroute and antenna diodes. The residual ECO now strengthens every
+  driver within 5% of its limit (commit 775bcff).
+
+``drc``, ``lvs``, ``ir``, ``routing`` and ``goals`` did not report before the restart, so the electromigration
+figure with the 40 um straps was not taken on this pass. The machine came back with an empty build cache, and
+the next figures come from one ``make signoff`` from an empty build folder (``runs/clean_signoff.rst``).

@@ -96,9 +96,10 @@ sign-off tool and does not carry.
 | `make handoff-checks` | the pinout (`make pinout`, which writes `doc/pinout.rst`), chain order, memory BIST on the final netlist, each with its failing case, and the views |
 
 `make ci` runs sign-off's function checks, the model and core tests, and the flow to placement with its checks
-side by side. On a clean clone of commit cf7b396 with an empty home folder, on 4 pinned processors while the
-fifth pass's detailed route ran on eight others, `.ci/run` passed in 2,262 s; on 7 processors of an idle
-machine it had taken 1,249 s (commit 4b53b43).
+side by side. On a clean clone of commit 775bcff with an empty home folder, on 6 pinned processors (9 to 14)
+while a clean `make signoff` ran its back end on processors 0 to 13, `.ci/run` passed in 754 s (12 min 34 s).
+Earlier: 2,262 s on 4 pinned processors beside a detailed route (commit cf7b396) and 1,249 s on 7 processors of
+an idle machine (commit 4b53b43).
 
 The fifth pass took 3 h 28 min from an empty build folder to the streamed layout: 18 minutes to detailed
 placement, 3 of clock trees and 7 of global route, 1 h 56 min of repair and detailed route at 8 threads,
