@@ -15,6 +15,13 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clusteri
 # The ECO stages read the routed database's parasitics for each corner from here
 export ECO_SPEF = $(BACKEND)/5_3_route_CORNER.spef
 export RESIDUAL_SPEF = $(BACKEND)/5_4_eco_CORNER.spef
+export FINAL_SPEF = $(BACKEND)/5_5_eco_residual_CORNER.spef
+
+# The last ECO round also judges the typical corner, where sign-off holds clock pins and macro inputs to their
+# tightest slew
+export TYP_LIB_FILES = $(IO_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(IO_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+    $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 
 # Hold is repaired to this margin at the fast corner, setup at the slow corner to none
 export HOLD_MARGIN = 0.04
@@ -62,6 +69,12 @@ eco: route
 	        taskset -c $(BACKEND_CPUS) openroad -no_init -exit -threads $(BACKEND_CORES) -log $(BACKEND)/logs/5_4_extract.log \
 	        flow/extract.tcl'
 	$(call backend_stage,5_5_eco_residual,5_4_eco,eco_residual.tcl,flow/antenna_rounds.tcl $(BACKEND)/5_4_eco.spef)
+	$(STAGE) $(BACKEND)/5_5_eco_residual.spef "flow/extract.tcl $(BACKEND_SHARED) $(BACKEND)/5_5_eco_residual.odb" \
+	    sh -c 'CORNERS="slow typ fast" STAGE_INPUT=$(BACKEND)/5_5_eco_residual.odb \
+	        SPEF_OUTPUT=$(BACKEND)/5_5_eco_residual.spef ECO_SPEF=$(FINAL_SPEF) \
+	        taskset -c $(BACKEND_CPUS) openroad -no_init -exit -threads $(BACKEND_CORES) \
+	        -log $(BACKEND)/logs/5_5_extract.log flow/extract.tcl'
+	$(call backend_stage,5_6_eco_final,5_5_eco_residual,eco_final.tcl,flow/antenna_rounds.tcl $(BACKEND)/5_5_eco_residual.spef)
 
 # Layout stream
 # The seal ring generator takes the die's height as its width. Fill goes into the stream alone. The kit's own
@@ -74,7 +87,7 @@ KLAYOUT = taskset -c $(BACKEND_CPUS) klayout
 STREAM_GDS = $(GDS_FILES)
 
 gds: eco
-	$(call backend_stage,6_final,5_5_eco_residual,finish.tcl,flow/pad_ports.tcl)
+	$(call backend_stage,6_final,5_6_eco_final,finish.tcl,flow/pad_ports.tcl)
 	$(STAGE) $(BACKEND)/6_forwarded_clock.log "$(BACKEND)/6_final.odb flow/forwarded_clock.tcl" sh -c '\
 	    for corner in slow fast; do \
 	        CORNERS=$$corner STAGE_INPUT=$(BACKEND)/6_final.odb SPEF_FILE=$(BACKEND)/6_final.spef \
