@@ -138,12 +138,12 @@ proc centre {pins} {
     return [list [ord::dbu_to_microns [expr {round($x / $n)}]] [ord::dbu_to_microns [expr {round($y / $n)}]]]
 }
 
-# A buffer that takes over some loads of a net and stands at their centre; detailed placement moves it to the
-# nearest free site.
+# A buffer that takes over some loads of a net and stands at the centre of the given pins: those loads, or the
+# driver; detailed placement moves it to the nearest free site.
 set added 0
-proc buffer_loads {cell loads why} {
+proc buffer_loads {cell loads why {at {}}} {
     set name eco_final_[incr ::added]
-    lassign [centre $loads] x y
+    lassign [centre [expr {[llength $at] ? $at : $loads}]] x y
     insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] -buffer_name $name -net_name $name
     puts [format "%s: %s at (%.1f, %.1f) takes %d loads, first %s" $why $name $x $y [llength $loads] \
         [get_full_name [lindex $loads 0]]]
@@ -153,7 +153,8 @@ proc buffer_loads {cell loads why} {
 # A net whose driver is a clock gate or a clock-tree buffer is left to sign-off: its size sets the latency of a
 # whole branch. A net whose pins near the limit are macro inputs gets a buffer beside those pins, since their
 # slew comes from the wire's resistance as much as from the driver (the bit-mask net above). Any other net gets
-# the next size of its driver, and, where there is none, a buffer beside its loads.
+# the next size of its driver, and, where there is none, a buffer beside the driver that drives the wire (a
+# buffer beside the loads left a sg13g2_nor3_2 at 2.62 ns into its long wire on a trial of this round).
 set drivers {}
 set macro_loads {}
 foreach name [concat [near_limit max_slew $limit_margin] [near_limit max_capacitance $limit_margin]] {
@@ -200,7 +201,7 @@ dict for {name entry} $drivers {
     } else {
         set driver [get_pins -of_objects $inst -filter "direction==output"]
         buffer_loads sg13g2_buf_4 [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] \
-            "Electrical: loads of $name $cell"
+            "Electrical: loads of $name $cell" $driver
     }
 }
 
