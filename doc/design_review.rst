@@ -136,8 +136,9 @@ second reading are marked with a letter S.
        the limit on the fifth pass carried the current of six ``sg13g2_buf_16`` of the clock tree into a stack
        80 um from the next, so the TopMetal1 straps are now 5 um wide at 40 um pitch per net.
      - runs/em_follow_pins.rst, ``make check-em-fails`` (pin-stub case), ``make check-em`` on the fifth pass's
-       sign-off currents (runs/fifth_pass.rst: one VSS follow-pin above ``u_ctx_sts1`` at 102.6%); the sixth
-       pass with the 40 um straps has not been judged yet, open
+       sign-off currents (runs/fifth_pass.rst: one VSS follow-pin above ``u_ctx_sts1`` at 102.6%) and on the
+       seventh pass's with the 40 um straps (runs/seventh_pass.rst: pass, worst 85.3% on a Metal1
+       follow-pin)
    * - C4. Clock insertion over the plan
      - The plan counted 2.2 ns of ``clk`` insertion at the slow corner. On the third-pass placement the tree
        read 0.69 to 4.60 ns, mean 3.84 ns: 0.48 ns in the pad, 1.41 ns in a 3,100 um trunk that ended 400 um

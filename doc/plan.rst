@@ -295,7 +295,9 @@ clock tree's sg13g2_buf_16 can stand several to a row. On the fifth pass, with e
 six of them above ``u_ctx_sts1`` sent 0.226 mA at 1.25 times the workload along one VSS follow-pin into its
 stack, 102.6% of half the LEF limit (runs/fifth_pass.rst), and on the fourth pass six beside
 ``u_poh_accepted`` did the same at a row end. At 40 um no cell is more than 20 um from a stack of each net,
-and the extra straps at cut rows that the fifth pass had are no longer needed.
+and the extra straps at cut rows that the fifth pass had are no longer needed. On the seventh pass, the first
+layout with these straps that sign-off judged, the worst grid shape was a Metal1 follow-pin at 85.3% of half the
+LEF limit at 1.25 times the workload, and the worst via 21.4% (runs/seventh_pass.rst).
 
 The second pass joined the follow-pins to the ring and let pdngen join the ring to every pad. pdngen then cut
 back each TopMetal2 strap that met a join of the other net, so that 20 of the 28 VDD straps stopped short of the
