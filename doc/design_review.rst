@@ -173,7 +173,7 @@ second reading are marked with a letter S.
        checker stores a byte that waits in its lane queue at the index of the byte before it. Only the
        workload and poh runs read the received traces, and in the workload's J1 burst, the one place where
        bytes queue, every path had the same index. The bench took 39 to 57 s against sign-off's advice of
-       40 s.
+       40 s on the machine of the fifth and sixth passes.
      - minor
      - The interface gives the 18th rising edge after a chip reset and says that an unused address has no
        other effect. The clocks run counts 17 and then 16 edges after a chip reset, the poh run reads trace
@@ -185,7 +185,8 @@ second reading are marked with a letter S.
        back in the idle stretches between its bursts.
      - bench ``test=clocks``, ``test=poh``, ``test=workload``, ``test=bist``, ``test=rate``; failing cases
        ``tests/cases/bench_monitor_reset.patch``, ``tests/cases/bench_trace_byte32.patch`` and
-       ``tests/cases/bench_trace_stage_load.patch``; sign-off's mutants check
+       ``tests/cases/bench_trace_stage_load.patch``; sign-off's mutants check; sign-off's bench on the
+       seventh pass, 29.5 s and 30.0 s of RTL simulation (runs/seventh_pass.rst)
    * - C7. CI over its 20-minute aim
      - CI ran sign-off's function checks (15 min), the model and core tests (2 min) and the flow to placement
        with its checks (16 min) one after another: 33 minutes on a clean clone.

@@ -312,7 +312,7 @@ at 25 MHz. Every chain is clocked from one pad only, so no chain needs a lockup 
 
 Chain k runs from ``rx_data[k]`` to ``tx_data[k]``. Each scan input passes an AND gate with ``scan_en``
 ahead of the chain's first flop, so the receive bus reaches no scan input in function. The lengths below are
-those of the fifth-pass placement (runs/fifth_pass.rst). All 13,562 scan flops are on a chain, and a full
+those of the signed-off layout (``make scan-order``, runs/seventh_pass.rst). All 13,562 scan flops are on a chain, and a full
 load takes as many shift clocks as the longest chain has flops.
 
 .. list-table::
@@ -343,30 +343,22 @@ capture cycle and no pattern from a test generator has been run.
 Status and open items
 ---------------------
 
-The design is not signed off. The last sign-off runs judged the fifth-pass layout (runs/fifth_pass.rst), in
-parts and not as one run, and the second ECO round of the present flow on that layout (runs/eco_residual.rst),
-which met every timing and electrical check. The present RTL has no routed layout yet. Each open item below
-stands in signoff/pending with its latest figure, and the README gives the state of the work on it.
+Sign-off passed on the layout of commit 4c0a60e in one run with ``--record`` (runs/seventh_pass.rst,
+runs/signoff.csv): 29 checks in ``func`` and ``shift`` at the slow, typical and fast corners, with setup at
++0.145 ns and hold at +0.022 ns. Our own checks passed on the same layout, electromigration among them (worst
+85.7% of half the LEF limit at 1.25 times the workload). What stays open stands in signoff/pending:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - what is open
-   * - ``hopt_chip:rtl``
-     - On the fifth pass sign-off could not pair some registers of the RTL with the netlist, because synthesis
-       merged the lanes' equal copies of a restart delay. The RTL now has one copy, and a placed database of
-       it passes the check, but no layout of it has been judged.
-   * - ``hopt_chip:record``
-     - The sign-off record is not written yet. It needs one whole sign-off run with ``--record``.
-   * - ``check-em``
-     - One VSS follow-pin just above ``u_ctx_sts1`` at 102.6% of half the LEF's current limit at 1.25 times
-       the workload on the fifth pass. The supply straps are now twice as close, which no layout has been
-       judged with yet. IR drop is inside its limit (16.4 mV on VDD and 12.4 mV on VSS at workload power).
    * - ``bench-*``
-     - Known weaknesses of the chip testbench: three surviving mutants without an effect at the pins, and
-       the bench's run time over sign-off's advice.
+     - Known weaknesses of the chip testbench: three surviving mutants without an effect at the pins.
+
+Further limits that integration should know: sign-off does not run the kit's extra DRC rules on a design of
+this size; the SRAMs are black boxes to DRC and LVS; only scan shift was simulated, with no capture cycle.
 
 The pinout, the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF and SDC) and the scan and
-BIST simulations were made from the fifth-pass layout (runs/handoff_views.rst, runs/scan_bist_netlist.rst).
+BIST simulations were made from that layout by ``make signoff`` (``make handoff-checks`` and ``make views``).
 No tool other than OpenROAD has read these views.

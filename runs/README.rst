@@ -242,12 +242,30 @@ this table give the cause and the fix.
      - not run
      - not read
      - rtl_check.rst
-   * - sixth pass, to GDS (3 h 18 min); sign-off not reported yet
+   * - sixth pass, to GDS (3 h 18 min); sign-off in part, stopped by a restart
      - 0d1ae55
      - GDS; detailed route, 12 iterations in 1 h 20 min at 14 threads
-     - -0.236 / -3.311 before routing; -0.563 / -28.379 on the routed extraction
-     - +0.006 before routing; -0.058 on the routed extraction
+     - -0.236 / -3.311 before routing; all 39 slack items met at sign-off
+     - +0.006 before routing; met at sign-off
      - 0 after global route
-     - router: 0 markers
+     - not reported; capacitance 302 fF against 300 fF at one buffer
      - 1,572,934 before routing
      - sixth_pass.rst
+   * - seventh pass, ``make signoff`` from an empty build folder at 775bcff (2 h 42 min)
+     - 57efad9
+     - sign-off: FAIL on slack, clocks, electrical; 26 checks passed
+     - +0.107 at sign-off
+     - +0.019 at the fast corner; -0.248 at the slow corner
+     - 0 after global route
+     - 0 (sign-off); router 0 markers after 10 iterations in 44 min
+     - 1,569,783
+     - seventh_pass.rst
+   * - seventh pass with the third ECO round, ``make signoff`` at 4c0a60e
+     - 57efad9
+     - sign-off: PASS, 29 checks
+     - +0.145 at sign-off
+     - +0.022 (fast), +0.078 (typical), +0.123 (slow)
+     - 0 after global route
+     - 0 (sign-off)
+     - 1,570,185
+     - seventh_pass.rst

@@ -135,4 +135,76 @@ it, and:
 A trial of the round at 7 threads on this run's second-round database, with buffers beside the loads of
 drivers without a larger size, rerouted 105 nets (722 with the second round's rule) and left no setup or hold
 miss at any corner on its own extraction, but a ``sg13g2_nor3_2`` drove its long wire at 2.62 ns against
-2.51 ns; such a driver now gets the buffer beside itself. The result of ``make signoff`` with the round follows.
+2.51 ns; such a driver now gets the buffer beside itself.
+
+Sign-off with the third round
+-----------------------------
+
+``make signoff`` at commit 4c0a60e, in the same build folder, started 15:37:33 UTC. Every stage up to the
+second round's database had the same inputs by content and was kept; the second round's extraction at three
+corners had been written by an earlier start of the same command at 7437edd, stopped when the
+trial above showed the ``nor3_2``. The third round took 15.7 min and rerouted 105 nets:
+
+.. code-block:: text
+
+   eco_final_before: hold  slow    3 endpoints below 0 ns,    3 below 0.1 ns, worst -0.248 ns
+   eco_final_before: hold  typ     2 endpoints below 0 ns,    9 below 0.1 ns, worst -0.075 ns
+   Electrical: u_core/u_slot_map/g_slot[20].u_clock_gate/u_gate/GCLK on clock net u_core/u_slot_map/g_slot[20].slot_clk left to sign-off
+   Electrical: macro pins of u_core/net37569: eco_final_1 at (1102.3, 2957.6) takes 8 loads, first u_core/u_poh/u_poh_accepted/u_mem/A_BM[31]
+   Electrical: u_core/_218658_ sg13g2_nor2_1 -> sg13g2_nor2_2
+   Clock pin: u_core/u_counters/op_address[6]$_DFFE_PN0N_/CLK 0.160 ns at the typical corner
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+   ECO final: 105 nets rerouted
+   eco_final_after: hold  slow    0 endpoints below 0 ns,    1 below 0.1 ns, worst 0.098 ns
+   eco_final_after: hold  typ     0 endpoints below 0 ns,    5 below 0.1 ns, worst 0.078 ns
+   eco_final_after: hold  fast    0 endpoints below 0 ns,  180 below 0.1 ns, worst 0.019 ns
+
+In all it put five buffers beside macro pins, three beside drivers without a larger size and two
+``sg13g2_buf_16`` beside register clock pins, sized 20 drivers, added 4 hold buffers, and for setup sized one cell and swapped the pins of another. GDS followed at
+16:02:46, and the forwarded-clock check read the transmit bus at +2.812 ns setup and +0.033 ns hold.
+
+``signoff run signoff/hopt_chip.toml --record``: **SIGNOFF PASS hopt_chip: 29 passed; not applicable: frozen,
+rebuilt, levels, faults, record**. ``make signoff`` ended with status 0 at 16:47:12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - seventh pass, second round (775bcff)
+     - with the third round (4c0a60e)
+   * - setup WNS, slow corner
+     - +0.107 ns
+     - +0.145 ns
+   * - hold WNS, slow / typical / fast
+     - -0.248 / -0.075 / +0.019 ns
+     - +0.123 / +0.078 / +0.022 ns
+   * - slew pins over, slow corner
+     - 10
+     - 0
+   * - worst clock-pin slew, typical corner
+     - 156.9 ps
+     - 93.5 ps
+   * - cells placed, cell area
+     - 84,825, 1,569,783 um2
+     - 84,847, 1,570,185 um2
+   * - wire, vias
+     - 6,416,266 um, 695,197
+     - 6,417,410 um, 695,613
+   * - power, IR drop at the workload
+     - 199.6 mW, 1.27%
+     - 199.6 mW, 1.27% (15.2 mV)
+   * - bench RTL simulation
+     - 29.5 s
+     - 30.0 s
+   * - electromigration at 1.25 times (``make check-em``)
+     - 85.3%
+     - 85.7% (VSS Metal1 follow-pin, 0.189 mA); worst via 21.4%
+   * - static drop at 1.25 times (``make supply-maps``)
+     - 19.0 / 13.2 mV
+     - 19.0 / 13.2 mV (VDD / VSS)
+
+Our own checks passed again on this layout: four-state start-up on the RTL and the netlist, utilization
+52.7%, clock trunk, scan shift through 16 chains, pinout, scan order, memory BIST on the final netlist and
+its failing case, and core latency (4 cycles). The hand-off views were written to ``build/views/``.
+runs/signoff.csv is this run's record; runs/routed.png, doc/pinout.rst and the four supply maps (redrawn by
+scripts/supply_maps.py on the same run's files, now naming the run's commit and power) come from it.

@@ -71,7 +71,7 @@ check-em:
 # IR and electromigration pictures of each supply net, from the last check-em and signoff's voltages at the typical corner
 supply-maps:
 	$(CHECK_PYTHON) scripts/supply_maps.py --ir $(IR_FOLDER) --ratios $(CHECKS_BUILD)/em/ratios.tsv --volts $(SUPPLY_VOLTS) \
-	    --out $(MAPS)
+	    --out $(MAPS) --run $$(git rev-parse --short HEAD)
 
 # The check must find the Metal1 wire at 170% of its limit in a hand-made grid and current file. In a second
 # pair the other follow-pin carries 0.15 mA beside a pin stub of 0.1 mA; the stub must not be added to it

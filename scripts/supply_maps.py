@@ -1,7 +1,10 @@
-"""IR-drop and electromigration maps of each supply net as PNG pictures, at 1.25 times the workload's power."""
+"""IR-drop and electromigration maps of each supply net as PNG pictures, at 1.25 times the workload's power.
+
+Each map names the commit and the power of the sign-off run whose currents and voltages it draws."""
 
 import argparse
 import csv
+import json
 import struct
 import sys
 import zlib
@@ -63,21 +66,21 @@ def canvas(extent):
 
 
 def framed(picture, titles, low, high, unit):
-    """The picture under a header with two lines of title and a colour scale from low to high."""
-    header = numpy.empty((90, picture.shape[1], 3), numpy.uint8)
+    """The picture under a header with three lines of title and a colour scale from low to high."""
+    header = numpy.empty((110, picture.shape[1], 3), numpy.uint8)
     header[:] = BACKGROUND
-    text(header, titles[0], 8, 6, 12)
-    text(header, titles[1], 8, 26, 12)
+    for line, title in enumerate(titles):
+        text(header, title, 8, 6 + 20 * line, 12)
     scale_width = min(300, picture.shape[1] - 16)
-    header[52:64, 8:8 + scale_width] = colour(numpy.linspace(0, 1, scale_width))[None, :, :]
-    text(header, f"{low:g}", 8, 70, 11)
+    header[72:84, 8:8 + scale_width] = colour(numpy.linspace(0, 1, scale_width))[None, :, :]
+    text(header, f"{low:g}", 8, 90, 11)
     high_label = f"{high:.3g} {unit}"
-    text(header, high_label, max(8, 8 + scale_width - 9 * len(high_label)), 70, 11)
+    text(header, high_label, max(8, 8 + scale_width - 9 * len(high_label)), 90, 11)
     # Rows run from the top in a picture and from the bottom on the die
     return numpy.concatenate([header, picture[::-1]])
 
 
-def ir_map(path, net, volts, extent):
+def ir_map(path, net, volts, extent, run):
     """Drop at each cell and macro supply pin, scaled to 1.25 times the workload, worst pin in each pixel."""
     picture = canvas(extent)
     drop = numpy.full(picture.shape[:2], -1.0)
@@ -100,10 +103,10 @@ def ir_map(path, net, volts, extent):
     worst = drop.max()
     painted = drop >= 0
     picture[painted] = colour(drop[painted] / max(worst, 1e-9))
-    return framed(picture, [f"{net} IR DROP, {LOAD} X WORKLOAD", f"WORST {worst:.3g} MV"], 0, worst, "MV"), worst
+    return framed(picture, [f"{net} IR DROP, {LOAD} X WORKLOAD", run, f"WORST {worst:.3g} MV"], 0, worst, "MV"), worst
 
 
-def em_map(shapes, net, extent):
+def em_map(shapes, net, extent, run):
     """Each grid wire and via in its share of the derated limit, the worst drawn last."""
     picture = canvas(extent)
     worst = 0.0
@@ -112,7 +115,7 @@ def em_map(shapes, net, extent):
         left, bottom = int(x0 / MICRONS_PER_PIXEL), int(y0 / MICRONS_PER_PIXEL)
         right, top = int(x1 / MICRONS_PER_PIXEL) + 1, int(y1 / MICRONS_PER_PIXEL) + 1
         picture[bottom:top, left:right] = OVER if ratio > 1 else colour(numpy.array(ratio))
-    return framed(picture, [f"{net} EM, {LOAD} X WORKLOAD", f"WORST {100 * worst:.1f} PCT OF HALF LEF LIMIT"], 0, 100,
+    return framed(picture, [f"{net} EM, {LOAD} X WORKLOAD", run, f"WORST {100 * worst:.1f} PCT OF HALF LEF LIMIT"], 0, 100,
                   "PCT"), worst
 
 
@@ -122,7 +125,13 @@ def main():
     parser.add_argument("--ratios", required=True, help="check_em.py's shares of the limits")
     parser.add_argument("--volts", type=float, default=1.2, help="supply of the corner that the power run used")
     parser.add_argument("--out", required=True, help="folder for the pictures")
+    parser.add_argument("--run", required=True, help="the commit that the sign-off run judged")
     arguments = parser.parse_args()
+
+    # The workload's power from the same sign-off run's report, which lies beside its ir folder
+    report = json.loads((Path(arguments.ir).parent / "report.json").read_text())
+    power = report["figures"]["power_mw"]
+    run = f"RUN {arguments.run.upper()}, {power:.1f} MW AT 1 X"
 
     shapes = {}
     with open(arguments.ratios) as stream:
@@ -138,10 +147,10 @@ def main():
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     for net in sorted(shapes):
-        picture, worst = ir_map(Path(arguments.ir) / f"{net}.voltage.csv", net, arguments.volts, extent)
+        picture, worst = ir_map(Path(arguments.ir) / f"{net}.voltage.csv", net, arguments.volts, extent, run)
         write_png(out / f"{net}_ir.png", picture)
         print(f"{out / f'{net}_ir.png'}: worst drop {worst:.3g} mV at {LOAD} times the workload")
-        picture, worst = em_map(shapes[net], net, extent)
+        picture, worst = em_map(shapes[net], net, extent, run)
         write_png(out / f"{net}_em.png", picture)
         print(f"{out / f'{net}_em.png'}: worst {100 * worst:.1f}% of half the LEF limit")
     return 0
