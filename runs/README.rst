@@ -269,3 +269,12 @@ this table give the cause and the fix.
      - 0 (sign-off)
      - 1,570,185
      - seventh_pass.rst
+   * - release 1.0: sign-off with ``--release`` on the layout of 4c0a60e
+     - 57efad9
+     - sign-off: PASS, 30 checks, record within 2%
+     - +0.145 at sign-off
+     - +0.022 at sign-off
+     - 0 after global route
+     - 0 (sign-off)
+     - 1,570,185
+     - release_1_0.rst

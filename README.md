@@ -15,6 +15,12 @@ the east, trace and overhead SRAMs in the north column, counter and multiframe S
 context SRAMs bounding the middle band, and beside them the strips without rows that carry the wires between
 the blocks.
 
+## Release 1.0
+
+Release 1.0 is the layout built by `make signoff` at commit **4c0a60e**. `signoff run
+signoff/hopt_chip.toml --release` on it gave **SIGNOFF PASS** (30 checks, the record among them;
+`runs/release_1_0.rst`). The hand-off views (below) are built from it.
+
 ## Targets and results
 
 **SIGNOFF PASS** for `hopt_chip` in `func` and `shift` at the slow, typical and fast corners: 29 checks passed,
