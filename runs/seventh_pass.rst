@@ -208,3 +208,13 @@ Our own checks passed again on this layout: four-state start-up on the RTL and t
 its failing case, and core latency (4 cycles). The hand-off views were written to ``build/views/``.
 runs/signoff.csv is this run's record; runs/routed.png, doc/pinout.rst and the four supply maps (redrawn by
 scripts/supply_maps.py on the same run's files, now naming the run's commit and power) come from it.
+
+Reproduction from a clean checkout
+----------------------------------
+
+``make signoff`` on a clean checkout of 4c0a60e in an empty build folder started 16:13:08 UTC, at lower
+priority, beside the runs above, the release run and a CI run. Its final database, written at 18:32:54 (2 h 20
+min after the start), has the same SHA-256 as the signed-off one (``6_final.odb`` ee4497320bce, the figure that
+the release report names), and so do its final netlist and each earlier stage's database that was compared
+(``5_3_route.odb``, ``5_4_eco.odb``, ``5_5_eco_residual.odb``, ``5_6_eco_final.odb``). Its detailed route gave the
+same marker counts at every iteration. Its own sign-off had not finished when this was written.

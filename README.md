@@ -76,8 +76,9 @@ Open:
 - Clock insertion is 2.88 ns on average at sign-off against the plan's 2.2 ns; the plan gives the measured
   budget (doc/plan.rst).
 - Sign-off leaves out the kit's extra DRC rules, as its configuration does for a design of over 10,000 cells.
-- The whole run from an empty build folder to SIGNOFF PASS at 4c0a60e in one piece had not finished when this
-  was written; see `runs/seventh_pass.rst` for its state.
+- A clean checkout of 4c0a60e rebuilt the signed-off database bit for bit (same SHA-256) in 2 h 20 min from an
+  empty build folder, beside other runs; the sign-off part of that one-piece run had not finished when this was
+  written (`runs/seventh_pass.rst`).
 
 ## Building
 
