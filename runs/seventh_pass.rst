@@ -217,4 +217,4 @@ priority, beside the runs above, the release run and a CI run. Its final databas
 min after the start), has the same SHA-256 as the signed-off one (``6_final.odb`` ee4497320bce, the figure that
 the release report names), and so do its final netlist and each earlier stage's database that was compared
 (``5_3_route.odb``, ``5_4_eco.odb``, ``5_5_eco_residual.odb``, ``5_6_eco_final.odb``). Its detailed route gave the
-same marker counts at every iteration. Its own sign-off had not finished when this was written.
+same marker counts at every iteration. The run was stopped after that database, before its own sign-off.

@@ -77,8 +77,8 @@ Open:
   budget (doc/plan.rst).
 - Sign-off leaves out the kit's extra DRC rules, as its configuration does for a design of over 10,000 cells.
 - A clean checkout of 4c0a60e rebuilt the signed-off database bit for bit (same SHA-256) in 2 h 20 min from an
-  empty build folder, beside other runs; the sign-off part of that one-piece run had not finished when this was
-  written (`runs/seventh_pass.rst`).
+  empty build folder, beside other runs; that one-piece run was stopped before its own sign-off
+  (`runs/seventh_pass.rst`).
 
 ## Building
 
