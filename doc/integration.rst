@@ -359,6 +359,32 @@ runs/signoff.csv): 29 checks in ``func`` and ``shift`` at the slow, typical and 
 Further limits that integration should know: sign-off does not run the kit's extra DRC rules on a design of
 this size; the SRAMs are black boxes to DRC and LVS; only scan shift was simulated, with no capture cycle.
 
+Sign-off's DRC notes 1,085 markers of the kit's recommended pad exit-length rules (``Pad.fR_M2`` to
+``Pad.fR_TM2``) and does not count them. The rule asks that metal leaving a bond pad's ``dfpad`` shape keeps
+its width for at least 7 um. Every marker lies where one of the 98 bond pads (``bondpad_70x70``) meets its own
+I/O cell, in metal of those two kit cells, which sign-off treats as black boxes. Every pad has markers, and
+their number at a pad depends only on its pad cell. The markers stay because they come from the kit's own bond
+pad and I/O cell as placed together, at the offset of the flow's IHP platform, and removing them would mean
+changing the kit's cells. The counts below come from the DRC marker file of the sign-off run of 4c0a60e, and
+the release run (runs/release_1_0.rst) found the same. ``Pad.fR_M1`` found none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - markers
+   * - ``Pad.fR_M2``
+     - 574
+   * - ``Pad.fR_M3``, ``Pad.fR_M4``, ``Pad.fR_M5``, ``Pad.fR_TM1``
+     - 98 each
+   * - ``Pad.fR_TM2``
+     - 119
+   * - total
+     - 1,085
+
+The base layers of release 1.0 hold no spare gates or flops. Any later fix to this layout therefore needs new
+masks for every layer, not only for the metal layers. A later base release can carry spare cells.
+
 The pinout, the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF and SDC) and the scan and
 BIST simulations were made from that layout by ``make signoff`` (``make handoff-checks`` and ``make views``).
 No tool other than OpenROAD has read these views.

@@ -12,7 +12,7 @@ CHECK_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 .PHONY: checks checks-fail check-four-state check-four-state-rtl check-four-state-fails check-utilization \
     check-utilization-fails check-clock-trunk check-clock-trunk-fails check-em check-em-fails supply-maps \
-    check-scan check-scan-fails routed-picture
+    check-scan check-scan-fails routed-picture closeup-picture
 
 checks: check-four-state check-utilization check-clock-trunk check-em check-scan
 
@@ -115,3 +115,16 @@ layout-picture: place
 routed-picture:
 	klayout -zz -r scripts/layout_picture.py -rd input=$(BACKEND)/6_final.def -rd output=runs/routed.png \
 	    -rd lefs="$(LAYOUT_LEFS)" -rd width=480
+
+# Close-up of a routed DEF: CLOSEUP_WINDOW=x1,y1,x2,y2 in um, and CLOSEUP_INSTANCES names a file of instances
+# (one a line) that are drawn in red with the wires of every net on their pins
+CLOSEUP_DEF ?= $(BACKEND)/6_final.def
+CLOSEUP_PICTURE ?= $(CHECKS_BUILD)/closeup.png
+CLOSEUP_WIDTH ?= 480
+
+closeup-picture:
+	test -n "$(CLOSEUP_WINDOW)"
+	mkdir -p $(dir $(CLOSEUP_PICTURE))
+	klayout -zz -r scripts/layout_picture.py -rd input=$(CLOSEUP_DEF) -rd output=$(CLOSEUP_PICTURE) \
+	    -rd lefs="$(LAYOUT_LEFS)" -rd width=$(CLOSEUP_WIDTH) -rd window=$(CLOSEUP_WINDOW) \
+	    $(if $(CLOSEUP_INSTANCES),-rd highlight=$(CLOSEUP_INSTANCES))

@@ -10,10 +10,10 @@ eleven SRAMs.
 
 <img src="runs/routed.png" width="200" alt="routed hopt_chip">
 
-The routed chip (runs/routed.png, from the signed-off run below): receive pads on the west, transmit pads on
-the east, trace and overhead SRAMs in the north column, counter and multiframe SRAMs in the south, the two
-context SRAMs bounding the middle band, and beside them the strips without rows that carry the wires between
-the blocks.
+The routed chip of release 1.0 without its filler cells, with Metal4 in blue under the cells and Metal5 in
+orange over them (runs/routed.png, `make routed-picture`): receive pads on the west, transmit pads on the east,
+trace and overhead SRAMs in the north column, counter and multiframe SRAMs in the south, the two context SRAMs
+bounding the middle band, and beside them the strips without rows that carry the wires between the blocks.
 
 ## Release 1.0
 
@@ -76,9 +76,12 @@ Open:
 - Clock insertion is 2.88 ns on average at sign-off against the plan's 2.2 ns; the plan gives the measured
   budget (doc/plan.rst).
 - Sign-off leaves out the kit's extra DRC rules, as its configuration does for a design of over 10,000 cells.
-- A clean checkout of 4c0a60e rebuilt the signed-off database bit for bit (same SHA-256) in 2 h 20 min from an
-  empty build folder, beside other runs; that one-piece run was stopped before its own sign-off
-  (`runs/seventh_pass.rst`).
+- Sign-off's DRC notes and does not count 1,085 markers of the kit's recommended pad exit-length rules
+  (`Pad.fR_M2` 574, `Pad.fR_M3`, `Pad.fR_M4`, `Pad.fR_M5` and `Pad.fR_TM1` 98 each, `Pad.fR_TM2` 119, in the
+  sign-off run of 4c0a60e). Each lies where a bond pad meets its own I/O cell, inside those two cells of the kit
+  as they are placed together, so they stay (`doc/integration.rst`).
+- The base layers of release 1.0 hold no spare gates or flops, so any later fix needs new masks for every
+  layer. A later base release can carry them.
 
 ## Building
 
@@ -102,6 +105,11 @@ side by side. On a clean clone of commit 775bcff with an empty home folder, on 6
 while a clean `make signoff` ran its back end on processors 0 to 13, `.ci/run` passed in 754 s (12 min 34 s).
 Earlier: 2,262 s on 4 pinned processors beside a detailed route (commit cf7b396) and 1,249 s on 7 processors of
 an idle machine (commit 4b53b43).
+
+For release 1.0, `make signoff` on a clean checkout of commit caa7a2f (the code of release 1.0) in an empty
+build folder, on an idle machine of 15 processors, took 3 h 03 min. It gave SIGNOFF PASS (29 checks), and our
+own checks passed. It rebuilt the signed-off database bit for bit (`6_final.odb` SHA-256 ee4497320bce), and
+`runs/signoff.csv` stayed unchanged.
 
 `make signoff` from an empty build folder at commit 775bcff took 2 h 42 min on 15 processors: 1 h 52 min to
 the streamed layout (8 minutes to detailed placement, 9 for clock trees and global route, 44 for detailed
