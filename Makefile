@@ -73,6 +73,7 @@ early: place
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include eco/eco1.mk
 
 .PHONY: signoff signoff-own model-test core-test
 
@@ -96,6 +97,7 @@ ci-function:
 
 ci-tests:
 	$(MAKE) model-test core-test check-four-state-rtl
+	$(MAKE) eco1-ci
 
 # The checks on bad inputs read the placed database without naming it as a prerequisite, so this group runs in order
 ci-flow:

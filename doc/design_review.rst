@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work started, and again by a second reading of
 the plan later. Each finding below was worked through on a concrete case. The table keeps the failing case,
 its severity, the fix that the plan and design carry, and the test or run that covers it. Findings of the
-second reading are marked with a letter S.
+second reading are marked with a letter S. A change asked for after a release is marked with a letter P, and
+the findings of the review of release 1.0 with a letter E.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +194,20 @@ second reading are marked with a letter S.
      - minor
      - ``make ci`` runs the three groups side by side; they share no build folder.
      - ``.ci/run`` on a clean clone (README, Building)
+   * - P1. Equipped non-specific C2 raises PLM
+     - Older equipment sends C2 ``0x01`` (equipped, non-specific), and software sets ``0x01`` as the expected
+       C2 of a path whose payload type it does not check. Release 1.0 sets ``PLM`` whenever the accepted C2 is
+       not ``0x00`` and differs from the expected C2, so a working path that accepts ``0x1B`` against an
+       expected ``0x01``, or ``0x01`` against ``0x13``, reports a payload mismatch.
+     - serious
+     - Release 1.1 (ECO 1): ``PLM`` only when the accepted C2 is not ``0x00``, differs from the expected C2,
+       and neither of the two is ``0x01``. ``UNEQ``, the acceptance over 5 frames, the evaluation at each C2
+       byte and the hold through LOP and AIS stay as in release 1.0.
+     - bench ``test=c2_label``: paths 0 to 24 hold every pair of ``0x00``, ``0x01``, ``0x02``, ``0x13`` and
+       ``0x1B`` as expected and accepted C2, among them ``0x01`` against ``0x1B``, ``0x13`` against ``0x01``,
+       ``0x01`` against ``0x00`` with ``UNEQ``, ``0x13`` against ``0x02`` and ``0x01`` against ``0x01``. Path
+       28 has its expected C2 rewritten over SPI from ``0x13`` to ``0x01`` and back, path 29 the reverse, each
+       read before and after the next C2 byte. Paths 30 and 31 change their label between ``0x01`` and
+       ``0x1B``, and path 33 gets an expected ``0x01`` while in AIS. The model self-test has the five cases,
+       the rewrite and the label change on paths 24 to 30 and 43, and unit test ``tests/unit/hopt_poh_tb.sv``
+       an expected or received ``0x01`` on 11 of 48 heads.
