@@ -85,8 +85,9 @@ core-test:
 	$(MAKE) -C tests/core
 
 # Continuous integration: sign-off's function checks, the flow through placement with its checks, the early
-# sign-off run, and each of our own checks on a bad input. The three groups share no build folder and run side by
-# side: the function checks take about 15 minutes and the flow to placement about 12.
+# sign-off run, each of our own checks on a bad input, and the lock, design and bench of the ECO level on its
+# patched copy. The three groups share no build folder and run side by side: the function checks take about 15
+# minutes and the flow to placement about 12.
 .PHONY: ci-function ci-tests ci-flow
 
 ci:

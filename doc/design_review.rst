@@ -211,3 +211,37 @@ the findings of the review of release 1.0 with a letter E.
        ``0x1B``, and path 33 gets an expected ``0x01`` while in AIS. The model self-test has the five cases,
        the rewrite and the label change on paths 24 to 30 and 43, and unit test ``tests/unit/hopt_poh_tb.sv``
        an expected or received ``0x01`` on 11 of 48 heads.
+   * - E1. No spare cells
+     - The base layers of release 1.0 hold no spare gates or flops, so any later fix needs new masks for every
+       layer. ECO 1 shows it: its seven gates sit in sites where filler cells were.
+     - minor
+     - Listed as a known limit in the integration notes and the README. A later base release can carry spare
+       cells.
+     - runs/eco1.rst (cells added and removed, by sign-off's ``frozen`` figures)
+   * - E2. Hold at the fast corner
+     - Release 1.0 has +0.022 ns of hold at sign-off, with 180 endpoints below 0.1 ns at the fast corner, and
+       the ECO's reroute runs beside those paths.
+     - serious
+     - The ECO's repair stage judges setup and hold at the slow, typical and fast corners on the ECO's own
+       extraction before sign-off, and repairs any miss. Release 1.0 is judged by the same reports.
+     - ``make eco1-release-timing`` and the repair stage's report (runs/eco1.rst, before and after); sign-off
+       ``slack`` of ``hopt_chip_eco1``
+   * - E3. Run time of a release
+     - The README gave the time of a clean run of 775bcff, not of release 1.0, whose clean reproduction took
+       3 h 03 min.
+     - minor
+     - The README gives the whole clean run of release 1.0 and the time of each stage of release 1.1.
+     - README, Building; runs/eco1.rst
+   * - E4. README picture
+     - runs/routed.png showed the filler cells over the whole core, so cells, macro channels and routing could
+       not be seen.
+     - minor
+     - The routed picture leaves out filler cells and draws Metal4 under the cells and Metal5 over them. A close-up
+       mode draws a window with chosen cells and their wires.
+     - ``make routed-picture``, ``make eco1-picture`` (runs/eco1_closeup.png)
+   * - E5. Pad markers not counted
+     - Sign-off's DRC leaves out 1,085 markers of the kit's pad exit-length rules where each bond pad meets its
+       I/O cell, and only a run record named them.
+     - minor
+     - The integration notes and the README give their number by rule, their place and why they stay.
+     - Sign-off ``drc`` notes of both releases; the marker file of the sign-off run of 4c0a60e

@@ -67,7 +67,7 @@ ECO1_CHECK_VARS = FINAL_DATABASE=$(ECO1_FINAL).odb FINAL_NETLIST=$(ECO1_FINAL).v
     CHECKS_BUILD=$(ECO1)/checks HANDOFF_BUILD=$(ECO1)/handoff VIEWS=$(ECO1)/views RTL_ROOT=$(CURDIR)/$(ECO1_SOURCE) \
     IR_FOLDER=build/signoff/hopt_chip_eco1/ir
 
-.PHONY: eco1-check-logic eco1-check-logic-fails eco1-pinout eco1-own eco1-views eco1-signoff
+.PHONY: eco1-checks eco1-check-logic eco1-check-logic-fails eco1-pinout eco1-core-test eco1-views eco1-own eco1-signoff
 
 # The plm_flag registers of the ECO netlist take the release 1.1 term, those of release 1.0 do not
 eco1-check-logic:
@@ -77,7 +77,7 @@ eco1-check-logic-fails:
 	@mkdir -p $(ECO1)/cases
 	! $(CHECK_PYTHON) eco/eco1_nets.py --check --netlist $(BACKEND)/6_final.v --liberty $(ECO1_LIBERTY) \
 	    > $(ECO1)/cases/check_logic.log 2>&1
-	grep "^eco1_nets: FAIL, the plm_flag registers do not take the release 1.1 term alone" $(ECO1)/cases/check_logic.log
+	grep "^eco1_nets: FAIL, the plm_flag registers do not take the release 1.1 term" $(ECO1)/cases/check_logic.log
 
 # The pinout of the ECO layout must equal the released one
 eco1-pinout:
@@ -85,15 +85,18 @@ eco1-pinout:
 	$(PINOUT_ENV) DATABASE=$(ECO1_FINAL).odb PINOUT_RST=$(ECO1)/pinout.rst $(HANDOFF_OPENROAD) scripts/pinout.tcl
 	diff doc/pinout.rst $(ECO1)/pinout.rst
 
-eco1-own:
+eco1-checks:
 	$(MAKE) -k check-four-state check-utilization check-clock-trunk check-scan scan-order scan-fails \
 	    bist-netlist bist-netlist-fails pinout-fails $(ECO1_CHECK_VARS)
-	$(MAKE) -k eco1-pinout eco1-check-logic eco1-check-logic-fails
+
+eco1-core-test:
 	$(MAKE) -C $(ECO1_SOURCE)/tests/core
-	$(MAKE) eco1-views
 
 eco1-views:
 	$(MAKE) views $(ECO1_CHECK_VARS)
+
+# Each part runs when another fails (make -k)
+eco1-own: eco1-checks eco1-pinout eco1-check-logic eco1-check-logic-fails eco1-core-test eco1-views
 
 # Sign-off of release 1.1: one recorded signoff run with our own checks beside it, then the electromigration
 # check on signoff's currents

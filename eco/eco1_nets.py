@@ -303,10 +303,15 @@ def main():
     print(f'eco1_nets: PLM term of release 1.0 on {matches["1.0"]}, of release 1.1 on {matches["1.1"]}')
 
     if arguments.check:
-        if len(matches['1.1']) == 1 and not matches['1.0']:
+        # The registers take the term on the matching net that no other matching net's cone contains
+        found = [(net, release) for release in matches for net, _ in matches[release]]
+        last = [(net, release) for net, release in found
+                if not any(net in netlist.cone(other) for other, _ in found if other != net)]
+        print(f'eco1_nets: the plm_flag registers take the term on {last}')
+        if len(last) == 1 and last[0][1] == '1.1':
             print('eco1_nets: PASS, the plm_flag registers take the release 1.1 term')
             return
-        print('eco1_nets: FAIL, the plm_flag registers do not take the release 1.1 term alone')
+        print('eco1_nets: FAIL, the plm_flag registers do not take the release 1.1 term')
         sys.exit(1)
 
     if len(matches['1.0']) != 1:
