@@ -79,11 +79,14 @@ eco1-check-logic-fails:
 	    > $(ECO1)/cases/check_logic.log 2>&1
 	grep "^eco1_nets: FAIL, the plm_flag registers do not take the release 1.1 term" $(ECO1)/cases/check_logic.log
 
-# The pinout of the ECO layout must equal the released one
+# The pinout of the ECO layout must equal the released one, but for the paragraph that names the database
 eco1-pinout:
 	@mkdir -p $(ECO1)
 	$(PINOUT_ENV) DATABASE=$(ECO1_FINAL).odb PINOUT_RST=$(ECO1)/pinout.rst $(HANDOFF_OPENROAD) scripts/pinout.tcl
-	diff doc/pinout.rst $(ECO1)/pinout.rst
+	sed '/^These tables were read from/,/^$$/d' doc/pinout.rst > $(ECO1)/pinout_release_1_0.rst
+	sed '/^These tables were read from/,/^$$/d' $(ECO1)/pinout.rst > $(ECO1)/pinout_release_1_1.rst
+	test $$(wc -l < $(ECO1)/pinout_release_1_1.rst) -gt 100
+	diff $(ECO1)/pinout_release_1_0.rst $(ECO1)/pinout_release_1_1.rst
 
 eco1-checks:
 	$(MAKE) -k check-four-state check-utilization check-clock-trunk check-scan scan-order scan-fails \
