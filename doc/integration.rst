@@ -340,13 +340,32 @@ their functional budgets against their functional clocks. ``make scan-order``
 writes the order of every flop in every chain from the final database. Only shifting was simulated. No
 capture cycle and no pattern from a test generator has been run.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one change of function: ``PLM`` is no longer raised when the accepted or the
+expected C2 of a path is ``0x01`` (the interface document, Path overhead). Nothing else at the pins or in the
+registers changes. The layout is release 1.0's with seven gates added in front of the 48 ``plm_flag``
+registers, in sites where filler cells were, and 55 nets routed again (runs/eco1.rst). Release 1.0 has no
+spare cells, so the new gates take the base layers: release 1.1 needs a new set of masks for every layer, not
+only for the metal layers.
+
+The pinout, the die and core outline, the ports and the clock trees are those of release 1.0, and no cell of
+release 1.0 moved, changed size or went (sign-off's ``frozen`` check against release 1.0's final database).
+``make eco1`` builds the layout from release 1.0's final database, ``make eco1-signoff`` signs it off with
+signoff/hopt_chip_eco1.toml and our own checks, and ``make eco1-views`` writes its hand-off views into
+``build/eco1/views/`` by the recipe of release 1.0's views.
+
 Status and open items
 ---------------------
 
 Sign-off passed on the layout of commit 4c0a60e in one run with ``--record`` (runs/seventh_pass.rst,
 runs/signoff.csv): 29 checks in ``func`` and ``shift`` at the slow, typical and fast corners, with setup at
 +0.145 ns and hold at +0.022 ns. Our own checks passed on the same layout, electromigration among them (worst
-85.7% of half the LEF limit at 1.25 times the workload). What stays open stands in signoff/pending:
+85.7% of half the LEF limit at 1.25 times the workload). Sign-off of release 1.1 passed on the layout of commit
+ea06f4d in one run with ``--record`` (runs/eco1.rst): 30 checks, its own goals and the frozen layout of release
+1.0 among them, with the same setup and hold as release 1.0, and our own checks passed on that layout. What
+stays open stands in signoff/pending:
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +373,8 @@ runs/signoff.csv): 29 checks in ``func`` and ``shift`` at the slow, typical and 
    * - item
      - what is open
    * - ``bench-*``
-     - Known weaknesses of the chip testbench: three surviving mutants without an effect at the pins.
+     - Known weaknesses of the chip testbench: three surviving mutants without an effect at the pins, and in
+       release 1.1 no check of the new ``PLM`` rule through LOP and no mutant drawn in the new term.
 
 Further limits that integration should know: sign-off does not run the kit's extra DRC rules on a design of
 this size; the SRAMs are black boxes to DRC and LVS; only scan shift was simulated, with no capture cycle.

@@ -278,3 +278,12 @@ this table give the cause and the fix.
      - 0 (sign-off)
      - 1,570,185
      - release_1_0.rst
+   * - release 1.1: ECO 1 on release 1.0's database, ``make eco1-signoff`` at ea06f4d
+     - release 1.0 with eco/eco1_rtl.patch
+     - sign-off: PASS, 30 checks, goals of the ECO met (7 cells added, 55 nets rerouted)
+     - +0.145 at sign-off
+     - +0.022 at sign-off (fast); +0.030 on the ECO's own extraction, as release 1.0
+     - not reported by the incremental global route of the 24 nets
+     - 0 (sign-off); router 0 markers
+     - 1,570,265
+     - eco1.rst
