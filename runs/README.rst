@@ -287,3 +287,12 @@ this table give the cause and the fix.
      - 0 (sign-off); router 0 markers
      - 1,570,265
      - eco1.rst
+   * - release 1.1: sign-off with ``--release`` on the layout of ea06f4d
+     - release 1.0 with eco/eco1_rtl.patch
+     - sign-off: PASS, 31 checks, record within 2%
+     - +0.145 at sign-off
+     - +0.022 at sign-off
+     - not reported
+     - 0 (sign-off)
+     - 1,570,265
+     - release_1_1.rst

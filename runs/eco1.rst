@@ -11,10 +11,39 @@ What was run
 
 ``make eco1`` and then ``make eco1-signoff`` at commit ea06f4d, in the build folder that holds release 1.0's
 database as ``make signoff`` rebuilds it from the frozen files (``6_final.odb`` SHA-256 ee4497320bce). The ECO
-stages ran at 8 threads. The figures below are the stages' own logs and sign-off's report. The ECO stages were
-written and first run at commit f889a14. The later commits change only the checks beside sign-off, and each
-stage's inputs were the same by content, so ``make eco1`` found the database and the GDS up to date. A second
+stages ran at 8 threads. The figures below are the stages' own logs and sign-off's report. The ECO stages are
+those of commit f889a14. The later commits change only the checks beside sign-off, and each stage's inputs were
+the same by content, so ``make eco1`` found the database and the GDS up to date. A second
 run of the logic stage gave the same database bit for bit (``eco1_1_logic.odb`` SHA-256 607158c69f3c).
+
+Tests of the change
+-------------------
+
+The bench's new run ``+test=c2_label`` (``eco/eco1_bench.patch``) puts every pair of ``0x00``, ``0x01``,
+``0x02``, ``0x13`` and ``0x1B`` as expected and accepted C2 on paths 0 to 24, rewrites the expected C2 of path
+28 over SPI from ``0x13`` to ``0x01`` and back while ``PLM`` is set (path 29 the other way), changes the label
+of paths 30 and 31 between ``0x01`` and ``0x1B``, and writes an expected ``0x01`` to path 33 in AIS. Each
+read is checked against the model and against the run's own statement of the rule. Built by Verilator with
+the patched model and bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``c2_label``
+     - the seven runs of release 1.0's bench
+   * - release 1.0 (``rtl/``)
+     - ``BENCH FAIL``, ``checks 162660, errors 32`` (16 cases, each wrong against the model and the rule)
+     - ``BENCH PASS`` each
+   * - patched copy (``build/eco1/src/rtl``)
+     - ``BENCH PASS``, 1.53 ms simulated, 2.2 s at sign-off
+     - ``BENCH PASS`` each
+
+Three of the listed cases give the same result under both rules (``0x01`` against ``0x00`` with ``UNEQ``,
+``0x13`` against ``0x02`` with ``PLM``, and ``0x01`` on both sides), so only the others can fail on release
+1.0. The model's self-test passes 224 checks on the patched model and fails 5 on release 1.0's, and the POH
+unit test (``tests/unit/hopt_poh_tb.sv``, 11 of 48 heads sending or expecting ``0x01``) passes on the patched
+RTL and reports 32 errors on release 1.0's.
 
 How the change was made
 -----------------------
@@ -101,8 +130,9 @@ more, as in every ECO round of release 1.0. The two router calls ended clean:
    Antennas after the reroute: 0 nets
    ECO 1: 0 cells of release 1.0 moved or changed after routing and antenna repair
 
-Against release 1.0, 55 nets have other wires (sign-off's ``nets_rerouted``): the 24 of the change, 7 of the
-11 trunk nets, and 24 neighbouring nets that the router moved to clear its markers. No cell of release 1.0
+Against release 1.0, 55 nets have other wires (sign-off's ``nets_rerouted``). A comparison of each net's wire
+in the two databases splits them into the 24 of the change, 7 of the 11 trunk nets, and 24 neighbouring nets
+that the router moved to clear its markers. No cell of release 1.0
 moved, changed size or was removed.
 
 Timing

@@ -29,7 +29,9 @@ release 1.0's final database, with seven gates added in front of the `plm_flag` 
 again (`runs/eco1.rst`). Release 1.0 has no spare cells, so the new gates take base layers: release 1.1 is not
 a metal-only change and needs new masks for every layer. `make eco1-signoff` gave **SIGNOFF PASS** for
 `hopt_chip_eco1` (30 checks, with the ECO's own goals, `signoff/hopt_chip_eco1.toml`), and our own checks
-passed on its layout.
+passed on its layout. `signoff run signoff/hopt_chip_eco1.toml --release` on it then gave **SIGNOFF PASS** (31
+checks, the record among them; `runs/release_1_1.rst`). Its hand-off views are built by `make eco1-views`.
+`make signoff` still builds and signs off release 1.0 from its frozen files.
 
 ## Targets and results
 
