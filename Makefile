@@ -104,12 +104,25 @@ ci-tests:
 ci-flow:
 	$(MAKE) -j1 check-floorplan check-floorplan-fails early checks-fail
 
-# Sign-off from a clean checkout: every view to GDS, then one recorded signoff run with our own checks beside it
-# on their own cores, then the supply checks, which read signoff's currents. Every part runs when another fails, so
-# that one run reports every miss.
+# Sign-off of every level from a clean checkout: release 1.0's layout to GDS from its frozen files, then its
+# part (signoff-base), then ECO 1 on that layout and its part (eco1-signoff, release 1.1). The ECO's part runs
+# when the base's fails, so that one run reports every miss of both levels; the command fails if either part
+# does. Each line that starts with 'make signoff:' gives a part's start or end and its exit status.
+signoff: gds
+	echo "make signoff: hopt_chip from $$(date -u +%FT%TZ)"; \
+	$(MAKE) signoff-base; base=$$?; \
+	echo "make signoff: hopt_chip exit $$base at $$(date -u +%FT%TZ)"; \
+	$(MAKE) eco1-signoff; eco1=$$?; \
+	echo "make signoff: hopt_chip_eco1 exit $$eco1 at $$(date -u +%FT%TZ)"; \
+	test $$base -eq 0 -a $$eco1 -eq 0
+
+# Release 1.0's part: one recorded signoff run with our own checks beside it on their own cores, then the supply
+# checks, which read signoff's currents. Every part runs when another fails, so that one run reports every miss.
 SIGNOFF_CPUS ?= 0-12
 OWN_CPUS ?= 13-14
-signoff: gds
+.PHONY: signoff-base
+
+signoff-base: gds
 	status=0; \
 	taskset -c $(OWN_CPUS) $(MAKE) -k signoff-own NUM_CORES=2 BACKEND_CORES=2 BACKEND_CPUS=$(OWN_CPUS) \
 	    HANDOFF_CPUS=$(OWN_CPUS) > build/signoff-own.log 2>&1 & own=$$!; \
