@@ -354,7 +354,10 @@ The pinout, the die and core outline, the ports and the clock trees are those of
 release 1.0 moved, changed size or went (sign-off's ``frozen`` check against release 1.0's final database).
 ``make eco1`` builds the layout from release 1.0's final database, ``make eco1-signoff`` signs it off with
 signoff/hopt_chip_eco1.toml and our own checks, and ``make eco1-views`` writes its hand-off views into
-``build/eco1/views/`` by the recipe of release 1.0's views.
+``build/eco1/views/`` by the recipe of release 1.0's views. ``make signoff`` builds and signs off both levels
+from a clean checkout, release 1.0 first (``make signoff-base``) and then ECO 1 on it (``make eco1-signoff``).
+One such run at commit 98ddb8e passed at both levels and rebuilt both released databases bit for bit
+(runs/clean_signoff_levels.rst).
 
 Status and open items
 ---------------------
@@ -364,8 +367,9 @@ runs/signoff.csv): 29 checks in ``func`` and ``shift`` at the slow, typical and 
 +0.145 ns and hold at +0.022 ns. Our own checks passed on the same layout, electromigration among them (worst
 85.7% of half the LEF limit at 1.25 times the workload). Sign-off of release 1.1 passed on the layout of commit
 ea06f4d in one run with ``--record`` (runs/eco1.rst): 30 checks, its own goals and the frozen layout of release
-1.0 among them, with the same setup and hold as release 1.0, and our own checks passed on that layout. What
-stays open stands in signoff/pending:
+1.0 among them, with the same setup and hold as release 1.0, and our own checks passed on that layout. One
+``make signoff`` from a clean checkout of commit 98ddb8e signed off both levels again with the same figures
+(runs/clean_signoff_levels.rst). What stays open stands in signoff/pending:
 
 .. list-table::
    :header-rows: 1

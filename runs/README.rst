@@ -296,3 +296,12 @@ this table give the cause and the fix.
      - 0 (sign-off)
      - 1,570,265
      - release_1_1.rst
+   * - both levels: ``make signoff`` from a clean checkout of 98ddb8e (4 h 19 min)
+     - release 1.0, and its copy with eco/eco1_rtl.patch
+     - sign-off: PASS for ``hopt_chip`` (28 checks) and ``hopt_chip_eco1`` (29), lock not compared in the clone; both final databases equal the released ones
+     - +0.145 at sign-off, both levels
+     - +0.022 at sign-off, both levels
+     - 0 after global route
+     - 0 (sign-off)
+     - 1,570,185 and 1,570,265
+     - clean_signoff_levels.rst

@@ -296,9 +296,10 @@ Run times
    * - ``make eco1-signoff``: sign-off, our own checks and the views, electromigration
      - 43 min 53 s
 
-From release 1.0's final database, release 1.1 takes about 80 minutes to its sign-off. A clean run of release
-1.1 is ``make signoff`` (3 h 03 min for release 1.0 on a clean checkout of caa7a2f) followed by ``make
-eco1-signoff``, about 4 h 25 min in all; it was not run in one piece.
+From release 1.0's final database, release 1.1 takes about 80 minutes to its sign-off. At the commit of this
+run, a clean run of release 1.1 was ``make signoff`` followed by ``make eco1-signoff``, and it was not run in one
+piece here. From commit 98ddb8e on, ``make signoff`` runs both, and one such run from a clean checkout is
+recorded in runs/clean_signoff_levels.rst.
 
 A first start of ``make eco1-signoff`` was stopped by the kernel's out-of-memory killer during LVS, while a CI
 run and a second sign-off run shared the machine. The run above was the next start, with the machine to itself
@@ -307,7 +308,8 @@ but for our own checks.
 What was not run
 ----------------
 
-No clean checkout of release 1.1 was built from an empty build folder in one piece. Its ECO stages started from
-release 1.0's database, which the same build folder held from ``make signoff`` and which its stages found up to
-date by content (``6_final.odb`` SHA-256 ee4497320bce, the released one). The new bench run covers the hold of ``PLM`` through AIS but not through LOP. The mutant draw
+In this run, no clean checkout of release 1.1 was built from an empty build folder in one piece. Its ECO stages
+started from release 1.0's database, which the same build folder held from ``make signoff`` and which its stages
+found up to date by content (``6_final.odb`` SHA-256 ee4497320bce, the released one). That one-piece run was
+made later, at commit 98ddb8e (runs/clean_signoff_levels.rst). The new bench run covers the hold of ``PLM`` through AIS but not through LOP. The mutant draw
 of the ECO level took no mutant in the new logic, and no other seed was tried.

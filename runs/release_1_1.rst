@@ -30,3 +30,7 @@ figures within 2% of runs/signoff.csv. The report names the files by their SHA-2
 Release 1.1 is the layout of commit ea06f4d. What stays on ``signoff/pending`` are the project's own items of
 the bench (the three surviving mutants, and for release 1.1 the unchecked hold of the new rule through LOP and a
 mutant draw without a mutant in the new term), which are no sign-off check.
+
+One ``make signoff`` from a clean checkout of commit 98ddb8e later rebuilt release 1.1's final database bit for
+bit from an empty build folder, with release 1.0's before it, and signed off both levels again
+(runs/clean_signoff_levels.rst).

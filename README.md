@@ -31,7 +31,9 @@ a metal-only change and needs new masks for every layer. `make eco1-signoff` gav
 `hopt_chip_eco1` (30 checks, with the ECO's own goals, `signoff/hopt_chip_eco1.toml`), and our own checks
 passed on its layout. `signoff run signoff/hopt_chip_eco1.toml --release` on it then gave **SIGNOFF PASS** (31
 checks, the record among them; `runs/release_1_1.rst`). Its hand-off views are built by `make eco1-views`.
-`make signoff` still builds and signs off release 1.0 from its frozen files.
+`make signoff` builds and signs off both levels, release 1.0 from its frozen files and then ECO 1 on it. One
+such run from a clean checkout of commit 98ddb8e in an empty build folder gave **SIGNOFF PASS** at both levels
+and rebuilt both final databases bit for bit (`runs/clean_signoff_levels.rst`).
 
 ## Targets and results
 
@@ -40,7 +42,9 @@ at the slow, typical and fast corners, with none failed and none pending. Releas
 signoff` at commit 4c0a60e (`runs/seventh_pass.rst`, `runs/signoff.csv`), whose stages through the second ECO
 round are those of the same command at commit 775bcff from an empty build folder. Release 1.1's come from `make
 eco1-signoff` at commit ea06f4d (`runs/eco1.rst`, `runs/signoff.csv`), whose stages start from release 1.0's
-final database. Function figures come from the same sign-off runs.
+final database. Function figures come from the same sign-off runs. One `make signoff` from a clean checkout of
+commit 98ddb8e, which builds and signs off both levels, gave the same figures at both and the same final
+databases (`runs/clean_signoff_levels.rst`).
 
 | target | specification | release 1.0 (4c0a60e) | release 1.1 (ea06f4d) | check |
 |---|---|---|---|---|
@@ -102,8 +106,6 @@ Open:
   later base release can carry spare cells.
 - The bench of release 1.1 checks that `PLM` holds through AIS under the new rule, but not through LOP, and
   the mutant draw of its level took no mutant in the new term (`signoff/pending`).
-- Release 1.1 was built from release 1.0's database in the build folder that `make signoff` had filled; no clean
-  checkout of it was built and signed off in one piece.
 
 ## Building
 
@@ -119,28 +121,32 @@ sign-off tool and does not carry.
 | `make place` | synthesis, pad ring, floorplan, scan, power grid and placement in `build/flow/` |
 | `make gds` | clock trees, routing, antenna repair, fill, the timing ECO with its second and third rounds, each on the round before's extraction (`make eco`), seal ring and GDS in `build/backend/` |
 | `make checks` | our own checks on the final database and netlist; `make supply-maps` draws the IR and EM maps after it |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff`, the project's own checks and the hand-off checks |
+| `make signoff` | every level from a clean checkout: release 1.0 to GDS and its part (`make signoff-base`), then ECO 1 on it and its part (`make eco1-signoff`); it fails if either part fails |
+| `make signoff-base` | release 1.0's part: `signoff run signoff/hopt_chip.toml --record`, the project's own checks and the hand-off checks beside it, then electromigration and the supply maps |
 | `make handoff-checks` | the pinout (`make pinout`, which writes `doc/pinout.rst`), chain order, memory BIST on the final netlist, each with its failing case, and the views |
 | `make eco1` | release 1.1: the patched copy of the design (`make eco1-source`, from the patches in `eco/`) and its synthesis, then ECO 1 on release 1.0's final database (`make gds`), its timing repair and the same stream stages, in `build/eco1/` |
 | `make eco1-signoff` | `make eco1`, then `signoff run signoff/hopt_chip_eco1.toml --record`, our own checks on the ECO layout and its views (`build/eco1/views/`) |
 
 `make ci` runs sign-off's function checks, the model and core tests, and the flow to placement with its checks
 side by side, and the lock, design and bench checks of release 1.1 on its patched copy. On a clean clone of
+commit 98ddb8e with an empty home folder, on 6 pinned processors (9 to 14) beside the first stages of a clean
+`make signoff`, `.ci/run` passed in 953 s (15 min 53 s). On a clean clone of
 commit ea06f4d with an empty home folder, on 7 pinned processors (8 to 14) while sign-off of release 1.1 ran on
 the others, `.ci/run` passed in 932 s (15 min 32 s). On a clean clone of commit 775bcff with an empty home folder, on 6 pinned processors (9 to 14)
 while a clean `make signoff` ran its back end on processors 0 to 13, `.ci/run` passed in 754 s (12 min 34 s).
 Earlier: 2,262 s on 4 pinned processors beside a detailed route (commit cf7b396) and 1,249 s on 7 processors of
 an idle machine (commit 4b53b43).
 
-For release 1.0, `make signoff` on a clean checkout of commit caa7a2f (the code of release 1.0) in an empty
+Before commit 98ddb8e, `make signoff` built and signed off release 1.0 alone. For release 1.0, `make signoff` on a clean checkout of commit caa7a2f (the code of release 1.0) in an empty
 build folder, on an idle machine of 15 processors, took 3 h 03 min. It gave SIGNOFF PASS (29 checks), and our
 own checks passed. It rebuilt the signed-off database bit for bit (`6_final.odb` SHA-256 ee4497320bce), and
 `runs/signoff.csv` stayed unchanged.
 
-For release 1.1, `make eco1-signoff` at commit ea06f4d took 43 min 53 s after `make eco1`, whose stages take
-about 36 minutes from release 1.0's final database (19 for the new gates and their routing at 8 threads, 5 for
-extraction and timing repair, 12 for the stream). A clean run of release 1.1, `make signoff` and then `make
-eco1-signoff`, would take about 4 h 25 min by these parts; it was not run in one piece (`runs/eco1.rst`).
+For both releases, `make signoff` on a clean checkout of commit 98ddb8e in an empty build folder took 4 h 19 min
+37 s on 15 processors, a CI run beside it for its first 16 minutes: 2 h 17 min to release 1.0's GDS, 47 min for
+its part, 28 min for ECO 1's stages to release 1.1's GDS, and 47 min for its part. It gave SIGNOFF PASS for
+`hopt_chip` and for `hopt_chip_eco1`, our own checks passed at both levels, and both final databases equal the
+released ones (`6_final.odb` SHA-256 ee4497320bce and 0d3eff66346f; `runs/clean_signoff_levels.rst`).
 
 `make signoff` from an empty build folder at commit 775bcff took 2 h 42 min on 15 processors: 1 h 52 min to
 the streamed layout (8 minutes to detailed placement, 9 for clock trees and global route, 44 for detailed
