@@ -74,6 +74,7 @@ include flow/backend.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include eco/eco1.mk
+include scripts/power.mk
 
 .PHONY: signoff signoff-own model-test core-test
 
