@@ -305,3 +305,12 @@ this table give the cause and the fix.
      - 0 (sign-off)
      - 1,570,185 and 1,570,265
      - clean_signoff_levels.rst
+   * - clock trees with ``buf_2`` to ``buf_8``, sink buffer ``buf_4`` and no dummy loads, on release 1.0's placement (``make power-cts``)
+     - release 1.0
+     - clock-tree synthesis and its repair
+     - -1.149 / -12.828 (release 1.0's settings: -1.592 / -9.617)
+     - -0.171 (release 1.0's settings: -0.238)
+     - not run
+     - not run
+     - 1,493,485 (release 1.0's settings: 1,552,972)
+     - power_1_1.rst

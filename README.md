@@ -69,7 +69,7 @@ databases (`runs/clean_signoff_levels.rst`).
 | scan | 16 chains through the line-bus pads, shift at 25 MHz | 14 chains on `clk`, one on `rx_clk`, one on `tx_clk`, 13,562 flops; shift passes on the final netlist | the same chains; shift passes | `make check-scan`, `make scan-order` |
 | memory BIST on the final netlist | every pass flag, `TRACE_REWRITE` | pass, 53.2 us from start to `BIST_DONE`; a stuck bit at one read of `u_trace_rx1` is reported as that SRAM failing | pass, 53.2 us; failing case reported | `make bist-netlist`, `make bist-netlist-fails` |
 | pinout | the previous part's board pinout | `doc/pinout.rst` | tables equal to release 1.0's | `make pinout`, `make eco1-pinout` |
-| power | no limit stated | 199.6 mW at the workload (71.4 mW in the pads, 57.7 mW in the clock tree) | 199.6 mW | sign-off power |
+| power | no limit stated | 199.6 mW at the workload (71.4 mW in the pads, 57.7 mW in the clock tree) | 199.6 mW; by group, unit, domain, clock-tree part and register bank in `runs/power_1_1.rst` | sign-off power, `make power-report` |
 | IR drop | 1.6% at workload power, 2% at 1.25 times | 1.27% (15.2 mV) at workload power; 19.0 mV (VDD) and 13.2 mV (VSS) at 1.25 times | 1.27% (15.2 mV); 19.0 and 13.2 mV at 1.25 times | sign-off, `make supply-maps` |
 | electromigration | half the LEF's DC limits at 1.25 times | pass, 122,614 grid shapes, worst 85.7% on a VSS Metal1 follow-pin; worst via 21.4% | pass, worst 85.7%; worst via 21.4% | `make check-em` |
 | DRC, LVS | clean | clean (main rules and density; the kit's extra rules are not run) | clean | sign-off |
@@ -89,6 +89,10 @@ shift, chain order, memory BIST on the netlist, core latency and the pinout, eac
 
 Open:
 
+- Power is not reduced. Of release 1.1's 128 mW in the core, 108.6 mW is the clock of `clk`: 54.9 mW in a tree
+  of mostly `buf_16` cells and 53.7 mW in its flops' clock pins, while 7,756 flops load in under 1% of cycles.
+  A base release with smaller clock buffers and clock gates in front of 710 register banks is estimated at
+  about 120 mW against 199.6 mW (`runs/power_1_1.rst`). It would need a new layout and every mask.
 - Three mutants survive with no effect at the pins (`signoff/pending`): an SPI read of an unused address one
   edge early, the POH sweep-busy term of the status OR, and the delay tracker's read-pending reset. Sign-off's
   mutant bars are met.
@@ -126,6 +130,7 @@ sign-off tool and does not carry.
 | `make handoff-checks` | the pinout (`make pinout`, which writes `doc/pinout.rst`), chain order, memory BIST on the final netlist, each with its failing case, and the views |
 | `make eco1` | release 1.1: the patched copy of the design (`make eco1-source`, from the patches in `eco/`) and its synthesis, then ECO 1 on release 1.0's final database (`make gds`), its timing repair and the same stream stages, in `build/eco1/` |
 | `make eco1-signoff` | `make eco1`, then `signoff run signoff/hopt_chip_eco1.toml --record`, our own checks on the ECO layout and its views (`build/eco1/views/`) |
+| `make power-report` | after `make eco1-signoff`: release 1.1's power by group, unit, domain, clock-tree part and register bank, and the estimates of smaller clock buffers and clock gates, into `runs/power_1_1_tables.rst` (`scripts/power.mk`) |
 
 `make ci` runs sign-off's function checks, the model and core tests, and the flow to placement with its checks
 side by side, and the lock, design and bench checks of release 1.1 on its patched copy. On a clean clone of
@@ -182,7 +187,7 @@ Hand-off views (`make views`, from the final database, into `build/views/`; not 
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | ORFS synthesis settings and our own OpenROAD stages (release 1.0, frozen with `rtl/` and `constraints/`) |
 | `eco/` | ECO 1 (release 1.1): the RTL, model and bench patches, the design file of the patched copy, the ECO's stages and its make targets |
-| `scripts/` | the project's own sign-off checks |
+| `scripts/` | the project's own sign-off checks, hand-off views and the power study of release 1.1 |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `doc/` | plan, interface, integration notes, review table |
 | `runs/` | table of runs and records of the runs that decided something |
