@@ -135,7 +135,8 @@ sign-off tool and does not carry.
 `make ci` runs sign-off's function checks, the model and core tests, and the flow to placement with its checks
 side by side, and the lock, design and bench checks of release 1.1 on its patched copy. On a clean clone of
 commit 98ddb8e with an empty home folder, on 6 pinned processors (9 to 14) beside the first stages of a clean
-`make signoff`, `.ci/run` passed in 953 s (15 min 53 s). At commit 8d87c4f, which changes only records, on
+`make signoff`, `.ci/run` passed in 953 s (15 min 53 s). At commit c22aa5c, which adds the power study, on a
+clean clone with an empty home folder on an otherwise idle machine, it passed in 612 s (10 min 12 s). At commit 8d87c4f, which changes only records, on
 an otherwise idle machine, it passed in 730 s (12 min 10 s). On a clean clone of
 commit ea06f4d with an empty home folder, on 7 pinned processors (8 to 14) while sign-off of release 1.1 ran on
 the others, `.ci/run` passed in 932 s (15 min 32 s). On a clean clone of commit 775bcff with an empty home folder, on 6 pinned processors (9 to 14)
