@@ -37,7 +37,7 @@
     "top": "hopt_chip_tb",
     "files": ["model/hopt_model.sv", "tb/hopt_chip_tb.sv"],
     "inc": ["tb"],
-    "seconds": 30,
+    "seconds": 33,
     "plusargs": [
       "+test=workload",
       "+test=rate +rx_ns=8.695 +tx_ns=8.695",
@@ -45,7 +45,8 @@
       "+test=resets",
       "+test=bist",
       "+test=pointer",
-      "+test=poh"
+      "+test=poh",
+      "+test=c2_label"
     ]
   },
   "spec": "doc/interface.rst",

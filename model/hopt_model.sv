@@ -477,7 +477,9 @@ module hopt_model #(
   // Path overhead
 
   // PLM and UNEQ are taken at every C2 byte once a value is accepted, so an expected C2 written
-  // meanwhile shows at the next C2 byte.
+  // meanwhile shows at the next C2 byte. Since release 1.1 the label 0x01 (equipped, non-specific) on
+  // either side never raises PLM, because older equipment sends it and software expects it on paths
+  // whose payload it does not check.
   task automatic accept_c2(input int head, input bit [7:0] value);
     if (c2_run[head] > 0 && value == c2_candidate[head])
       c2_run[head] = saturate(c2_run[head]);
@@ -494,7 +496,8 @@ module hopt_model #(
 
     if (c2_accepted_valid[head]) begin
       uneq[head] = c2_accepted[head] == 8'd0;
-      plm[head] = c2_accepted[head] != 8'd0 && c2_accepted[head] != slot_config[head][15:8];
+      plm[head] = c2_accepted[head] != 8'd0 && c2_accepted[head] != slot_config[head][15:8] &&
+                  c2_accepted[head] != 8'h01 && slot_config[head][15:8] != 8'h01;
     end
   endtask
 

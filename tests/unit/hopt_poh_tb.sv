@@ -233,7 +233,8 @@ module hopt_poh_tb;
                     c2_known[head] = 1'b1;
                     accepted_model[address] = data;
                 end
-                plm_model[head] = c2_known[head] && c2_accepted[head] != 8'd0 && c2_accepted[head] != slot_c2[8*head +: 8];
+                plm_model[head] = c2_known[head] && c2_accepted[head] != 8'd0 && c2_accepted[head] != slot_c2[8*head +: 8] &&
+                                  c2_accepted[head] != 8'h01 && slot_c2[8*head +: 8] != 8'h01;
                 uneq_model[head] = c2_known[head] && c2_accepted[head] == 8'd0;
             end
             if (row == 3) begin
@@ -310,7 +311,8 @@ module hopt_poh_tb;
     function [7:0] poh_value(input integer head, input integer row, input integer frame);
         begin
             case (row)
-                2: poh_value = (head % 7 == 0) ? 8'h00 : (head % 5 == 0 && frame >= 3) ? 8'h13 : (head < 24) ? 8'h16 : 8'h1B;
+                2: poh_value = (head % 7 == 0) ? 8'h00 : (head % 6 == 1) ? 8'h01 : (head % 5 == 0 && frame >= 3) ? 8'h13 :
+                               (head < 24) ? 8'h16 : 8'h1B;
                 3: poh_value = {4'(head + frame), (head % 3 == 0) ? 3'b100 : 3'b010, 1'b0};
                 default: poh_value = 8'(head * 9 + row * 31 + frame * 77);
             endcase
@@ -519,7 +521,8 @@ module hopt_poh_tb;
             rei_total_model[h] = 0;
             b3_total_seen[h] = 0;
             rei_total_seen[h] = 0;
-            slot_c2[8*h +: 8] = (h < 24) ? 8'h16 : 8'h1A;
+            // expected 0x01 on heads 3, 11, 19, 27, 35 and 43, received 0x01 on 1, 13, 19, 25, 31, 37 and 43
+            slot_c2[8*h +: 8] = (h % 8 == 3) ? 8'h01 : (h < 24) ? 8'h16 : 8'h1A;
         end
 
         repeat (4) @(negedge clk);
