@@ -952,7 +952,7 @@ task automatic run_poh();
 endtask
 
 // C2 label 0x01 (equipped, non-specific) against every other label, on either side, and through an expected
-// C2 rewrite, a change of the received label and AIS
+// C2 rewrite, a change of the received label, AIS and LOP
 localparam int LABELS = 5;
 logic [7:0] label_value[LABELS] = '{8'h00, 8'h01, 8'h02, 8'h13, 8'h1B};
 logic [7:0] label_expected[48];
@@ -1003,7 +1003,7 @@ task automatic run_c2_label();
             c2[LABELS * i + j] = label_value[j];
         end
 
-    // expected C2 rewritten on 28 and 29, received label changed on 30 and 31, AIS on 33
+    // expected C2 rewritten on 28 and 29, received label changed on 30 and 31, AIS on 33, LOP on 34
     label_expected[28] = 8'h13;
     c2[28] = 8'h1B;
     label_expected[29] = 8'h01;
@@ -1014,6 +1014,8 @@ task automatic run_c2_label();
     c2[31] = 8'h1B;
     label_expected[33] = 8'h13;
     c2[33] = 8'h02;
+    label_expected[34] = 8'h13;
+    c2[34] = 8'h02;
 
     gen_j0_enable = 1'b0;
     note("chip reset");
@@ -1028,6 +1030,10 @@ task automatic run_c2_label();
     note("aligned, pointers acquired");
     step_frame();
     label_frame = gen_frame;
+
+    // Path 34 stays in NORM through seven invalid pointers, so its C2 is still accepted, and enters LOP at
+    // the eighth.
+    ptr_force[34] = {4'b0110, 2'b00, 10'd900};
 
     // four C2 bytes are not yet accepted
     repeat (3) label_step();
@@ -1082,6 +1088,12 @@ task automatic run_c2_label();
     schedule(33, EV_NDF, ptr[33]);
     label_table(15, 6);
 
+    // path 34 in LOP from this frame: PLM holds, also against an expected C2 of 0x01
+    label_check(34, 2'b01, "PLM held in LOP");
+    check(last_value[1:0] == 2'd1, $sformatf("PATH[34] %08x, LOP expected", last_value));
+    label_write(34, 8'h01);
+    label_check(34, 2'b01, "PLM held in LOP after the expected C2 became 0x01");
+
     // 0x1B and 0x01 accepted on 30 and 31, and path 33 back in NORM by NDF
     label_step();
     label_check(30, 2'b01, "0x1B accepted after an accepted 0x01");
@@ -1089,13 +1101,27 @@ task automatic run_c2_label();
     label_check(33, 2'b00, "PLM follows the new expected C2 at the first C2 byte after AIS");
     check(last_value[1:0] == 2'd0, $sformatf("PATH[33] %08x, NORM expected after NDF", last_value));
     label_table(21, 4);
+    label_check(34, 2'b01, "PLM held in the second LOP frame");
+
+    label_step();
+    label_check(34, 2'b01, "PLM held in the third LOP frame");
+    check(last_value[1:0] == 2'd1, $sformatf("PATH[34] %08x, LOP expected", last_value));
+    ptr_force[34] = -1;
+    schedule(34, EV_NDF, ptr[34]);
+
+    // path 34 back in NORM by NDF at row 3, and its first C2 byte after LOP in row 5
+    wait_row(4);
+    label_check(34, 2'b01, "PLM held after LOP until the first C2 byte");
+    check(last_value[1:0] == 2'd0, $sformatf("PATH[34] %08x, NORM expected after NDF", last_value));
+    label_step();
+    label_check(34, 2'b00, "PLM follows the new expected C2 at the first C2 byte after LOP");
 
     // accepted C2 against the model and against the line
     for (int w = 24; w < 33; w++) begin
         reg_check(WIN_POH_ACCEPTED + 16'(w), 32'hFFFFFFFF, "accepted C2");
         for (int lane = 0; lane < 4; lane++) begin
             int h = 4 * (w - 24) + lane;
-            if (h < 25 || (h >= 28 && h <= 31) || h == 33)
+            if (h < 25 || (h >= 28 && h <= 31) || h == 33 || h == 34)
                 check(last_value[31 - 8 * lane -: 8] == c2[h], $sformatf("accepted C2 of path %0d is %02x, the line carries %02x",
                                                                           h, last_value[31 - 8 * lane -: 8], c2[h]));
         end
