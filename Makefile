@@ -73,7 +73,7 @@ early: place
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/handoff.mk
-include eco/eco1.mk
+include scripts/bench_cases.mk
 include scripts/power.mk
 
 .PHONY: signoff signoff-own model-test core-test
@@ -86,9 +86,8 @@ core-test:
 	$(MAKE) -C tests/core
 
 # Continuous integration: sign-off's function checks, the flow through placement with its checks, the early
-# sign-off run, each of our own checks on a bad input, and the lock, design and bench of the ECO level on its
-# patched copy. The three groups share no build folder and run side by side: the function checks take about 15
-# minutes and the flow to placement about 12.
+# sign-off run, and each of our own checks on a bad input. The three groups share no build folder and run side by
+# side: the function checks take about 15 minutes and the flow to placement about 12.
 .PHONY: ci-function ci-tests ci-flow
 
 ci:
@@ -98,32 +97,19 @@ ci-function:
 	signoff run signoff/hopt_chip.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
 ci-tests:
-	$(MAKE) model-test core-test check-four-state-rtl
-	$(MAKE) eco1-ci
+	$(MAKE) model-test core-test check-four-state-rtl bench-plm-lop-fails
 
 # The checks on bad inputs read the placed database without naming it as a prerequisite, so this group runs in order
 ci-flow:
 	$(MAKE) -j1 check-floorplan check-floorplan-fails early checks-fail
 
-# Sign-off of every level from a clean checkout: release 1.0's layout to GDS from its frozen files, then its
-# part (signoff-base), then ECO 1 on that layout and its part (eco1-signoff, release 1.1). The ECO's part runs
-# when the base's fails, so that one run reports every miss of both levels; the command fails if either part
-# does. Each line that starts with 'make signoff:' gives a part's start or end and its exit status.
-signoff: gds
-	echo "make signoff: hopt_chip from $$(date -u +%FT%TZ)"; \
-	$(MAKE) signoff-base; base=$$?; \
-	echo "make signoff: hopt_chip exit $$base at $$(date -u +%FT%TZ)"; \
-	$(MAKE) eco1-signoff; eco1=$$?; \
-	echo "make signoff: hopt_chip_eco1 exit $$eco1 at $$(date -u +%FT%TZ)"; \
-	test $$base -eq 0 -a $$eco1 -eq 0
-
-# Release 1.0's part: one recorded signoff run with our own checks beside it on their own cores, then the supply
-# checks, which read signoff's currents. Every part runs when another fails, so that one run reports every miss.
+# Sign-off from a clean checkout: the layout to GDS, one recorded signoff run with our own checks beside it on
+# their own cores, then the supply checks, which read signoff's currents. Every part runs when another fails, so
+# that one run reports every miss.
 SIGNOFF_CPUS ?= 0-12
 OWN_CPUS ?= 13-14
-.PHONY: signoff-base
 
-signoff-base: gds
+signoff: gds
 	status=0; \
 	taskset -c $(OWN_CPUS) $(MAKE) -k signoff-own NUM_CORES=2 BACKEND_CORES=2 BACKEND_CPUS=$(OWN_CPUS) \
 	    HANDOFF_CPUS=$(OWN_CPUS) > build/signoff-own.log 2>&1 & own=$$!; \

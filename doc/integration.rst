@@ -352,12 +352,14 @@ only for the metal layers.
 
 The pinout, the die and core outline, the ports and the clock trees are those of release 1.0, and no cell of
 release 1.0 moved, changed size or went (sign-off's ``frozen`` check against release 1.0's final database).
-``make eco1`` builds the layout from release 1.0's final database, ``make eco1-signoff`` signs it off with
-signoff/hopt_chip_eco1.toml and our own checks, and ``make eco1-views`` writes its hand-off views into
-``build/eco1/views/`` by the recipe of release 1.0's views. ``make signoff`` builds and signs off both levels
-from a clean checkout, release 1.0 first (``make signoff-base``) and then ECO 1 on it (``make eco1-signoff``).
-One such run at commit 98ddb8e passed at both levels and rebuilt both released databases bit for bit
-(runs/clean_signoff_levels.rst).
+Both releases are rebuilt from commit 98ddb8e, where ``make signoff`` builds release 1.0 from its frozen files,
+builds ECO 1 on it and signs off both levels. One such run from a clean checkout passed at both levels and
+rebuilt both released databases bit for bit (runs/clean_signoff_levels.rst). The hand-off views of release 1.1
+come from ``make eco1-views`` at that commit.
+
+Since then the ECO's RTL, model and bench changes have been folded into the sources, and the ECO level has left
+main. Main therefore carries release 1.1's function, but its layout is not built or signed off until release
+2.0 (the plan, section "Release 2.0: power-recovery base").
 
 Status and open items
 ---------------------
@@ -377,8 +379,7 @@ ea06f4d in one run with ``--record`` (runs/eco1.rst): 30 checks, its own goals a
    * - item
      - what is open
    * - ``bench-*``
-     - Known weaknesses of the chip testbench: three surviving mutants without an effect at the pins, and in
-       release 1.1 no check of the new ``PLM`` rule through LOP and no mutant drawn in the new term.
+     - Known weaknesses of the chip testbench, such as three surviving mutants without an effect at the pins.
 
 Further limits that integration should know: sign-off does not run the kit's extra DRC rules on a design of
 this size; the SRAMs are black boxes to DRC and LVS; only scan shift was simulated, with no capture cycle.

@@ -1,7 +1,7 @@
-# Power of release 1.1 at the workload: tables by group, unit, domain, clock-tree part and register bank
+# Power at the workload: tables by group, unit, domain, clock-tree part and register bank
 
 POWER_BUILD = build/power
-POWER_LEVEL ?= hopt_chip_eco1
+POWER_LEVEL ?= hopt_chip
 POWER_SIGNOFF = build/signoff/$(POWER_LEVEL)
 POWER_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
@@ -64,8 +64,11 @@ power-cts: cts
 	grep -q "CTS POWER FINISHED" $(POWER_BUILD)/cts_trial.log
 
 # The record's tables, from the runs above and the register banks' load duty (scripts/power_banks.mk). Sign-off
-# of the level (make eco1-signoff) must have run first: its database, extraction, activity and report are read.
-POWER_TABLES = runs/power_1_1_tables.rst
+# of the level (make signoff) must have run first: its database, extraction, activity and report are read.
+# Release 1.1's tables are runs/power_1_1_tables.rst, written at c9d69d5; a later release's record takes the
+# tables under its own name
+POWER_TABLES ?= $(POWER_BUILD)/power_tables.rst
+POWER_RELEASE ?= this layout
 
 .PHONY: power-report power-report-fails
 
@@ -73,7 +76,7 @@ power-report: power-tables power-whatif power-cts power-banks
 	$(CHECK_PYTHON) scripts/power_report.py --tables $(POWER_BUILD)/tables --banks $(POWER_BANKS)/banks.tsv \
 	    --signoff $(POWER_SIGNOFF)/report.json --slack $(POWER_BUILD)/whatif/slack.tsv --whatif $(POWER_BUILD)/whatif \
 	    --cts $(POWER_BUILD)/cts --cts-flow-log $(BACKEND)/logs/4_cts.log --cts-trial-log $(POWER_CTS)/logs/4_cts.log \
-	    --out $(POWER_TABLES)
+	    --release "$(POWER_RELEASE)" --out $(POWER_TABLES)
 
 include scripts/power_banks.mk
 

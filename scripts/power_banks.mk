@@ -1,4 +1,4 @@
-# Load duty of every register bank of release 1.1 over the workload run, for the clock-gating study
+# Load duty of every register bank over the workload run, for the clock-gating study
 
 POWER_BANKS = build/power/banks
 POWER_BANKS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -15,12 +15,12 @@ POWER_BANKS_RUN = taskset -c $(POWER_BANKS_CPUS) $(CHECK_PYTHON) scripts/power_b
 
 .PHONY: power-banks power-banks-fails
 
-# The workload run exactly as sign-off runs it, on the RTL of release 1.1 with a counter on every flop cell.
+# The workload run exactly as sign-off runs it, on the RTL with a counter on every flop cell.
 # Verilator refuses the kit's pad models, whose input pads are inout ports (ASSIGNIN), so the chip top without
 # pads takes the place of the real one. The pad ring holds no flop.
-power-banks: eco1-source
-	$(POWER_BANKS_RUN) --design eco/eco1_design.json --synth $(ECO1)/flow/1_synth.v \
-	    --replace $(ECO1_SOURCE)/rtl/hopt_chip.v $(ECO1_SOURCE)/tests/core/hopt_chip.v \
+power-banks: synth
+	$(POWER_BANKS_RUN) --design design.json --synth $(BUILD)/1_synth.v \
+	    --replace rtl/hopt_chip.v tests/core/hopt_chip.v \
 	    --plusargs "+verilator+seed+1 +test=workload +period_ns=8.695" --out $(POWER_BANKS)
 
 # A flop with both an asynchronous set and reset must be refused, not left out

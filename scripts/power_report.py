@@ -293,6 +293,7 @@ def main():
     parser.add_argument("--cts-flow-log", required=True)
     parser.add_argument("--cts-trial-log", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--release", default="release 1.1", help="name of the measured layout in the tables")
     args = parser.parse_args()
 
     args.cts_logs = {"flow": args.cts_flow_log, "trial": args.cts_trial_log}
@@ -581,7 +582,7 @@ def main():
                      f"{figures_of[(corner, 'before_setup_wns_ns')]} / {figures_of[(corner, 'before_hold_wns_ns')]}",
                      f"{figures_of[(corner, 'after_setup_wns_ns')]} / {figures_of[(corner, 'after_hold_wns_ns')]}"])
     rows.append(["cell area (um2)", "", f"{area_change:+.0f}"])
-    out.append(table(["figure", "release 1.1", "smaller buffers, in place"], rows,
+    out.append(table(["figure", args.release, "smaller buffers, in place"], rows,
                      "Estimate: the clk tree with smaller buffers, in place"))
 
     trial = {}
@@ -629,7 +630,7 @@ def main():
     rows = []
     plans = {}
     for minimum in (1, 2, 4, 8, 16):
-        for scale, label in ((1.0, "release 1.1's tree"), (ratio, "smaller buffers")):
+        for scale, label in ((1.0, f"{args.release}'s tree"), (ratio, "smaller buffers")):
             chosen = [entry for entry in candidates if len(entry["flops"]) >= minimum and saving(entry, scale) > 0]
             bits = sum(len(entry["flops"]) for entry in chosen)
             total_saving = sum(saving(entry, scale) for entry in chosen)
@@ -645,7 +646,7 @@ def main():
                f"buffers it would take {ratio:.3f} times as much.\n\n")
 
     chosen, gating = plans[(PLAN_MINIMUM, "smaller buffers")]
-    alone = plans[(PLAN_MINIMUM, "release 1.1's tree")][1]
+    alone = plans[(PLAN_MINIMUM, f"{args.release}'s tree")][1]
     tree_saving = (figures_of[("typ", "before_tree_mw")] - figures_of[("typ", "after_tree_mw")]
                    + figures_of[("typ", "before_registers_mw")] - figures_of[("typ", "after_registers_mw")]) * 1e-3
     rows = []
@@ -671,7 +672,7 @@ def main():
                f"value changes. With a gate on each of the {len(rewritten)} such banks of {PLAN_MINIMUM} or more flops "
                f"({sum(len(entry['flops']) for entry in rewritten)} flops) that would gain, at their change duty and with "
                f"smaller buffers, they would save a further {mw(rewrite)} mW.\n\n")
-    rows = [["release 1.1", mw(total), "", ""],
+    rows = [[args.release, mw(total), "", ""],
             ["smaller buffers", mw(total - tree_saving), mw(tree_saving), ""],
             [f"clock gates, banks of {PLAN_MINIMUM} or more", mw(total - alone), mw(alone), len(chosen)],
             ["both", mw(total - tree_saving - gating), mw(tree_saving + gating), len(chosen)]]
