@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work started, and again by a second reading of
 the plan later. Each finding below was worked through on a concrete case. The table keeps the failing case,
 its severity, the fix that the plan and design carry, and the test or run that covers it. Findings of the
-second reading are marked with a letter S. A change asked for after a release is marked with a letter P, and
-the findings of the review of release 1.0 with a letter E.
+second reading are marked with a letter S. The change of release 1.1 is marked ECO 1, the findings of the
+reviews of releases 1.0 and 1.1 with a letter E, and those of the review of the release 2.0 plan with a letter
+P. Rows that name a ``make eco1`` target or a script in ``eco/`` refer to commit 98ddb8e, the last commit that
+carries the ECO level.
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +196,7 @@ the findings of the review of release 1.0 with a letter E.
      - minor
      - ``make ci`` runs the three groups side by side; they share no build folder.
      - ``.ci/run`` on a clean clone (README, Building)
-   * - P1. Equipped non-specific C2 raises PLM
+   * - ECO 1. Equipped non-specific C2 raises PLM
      - Older equipment sends C2 ``0x01`` (equipped, non-specific), and software sets ``0x01`` as the expected
        C2 of a path whose payload type it does not check. Release 1.0 sets ``PLM`` whenever the accepted C2 is
        not ``0x00`` and differs from the expected C2, so a working path that accepts ``0x1B`` against an
@@ -245,3 +247,75 @@ the findings of the review of release 1.0 with a letter E.
      - minor
      - The integration notes and the README give their number by rule, their place and why they stay.
      - Sign-off ``drc`` notes of both releases; the marker file of the sign-off run of 4c0a60e
+   * - E6. Release 1.1 signed off in parts
+     - Release 1.1's ECO stages ran in a build folder that an earlier run had filled, its sign-off ran at a later
+       commit, and ``make signoff`` built and signed off release 1.0 alone.
+     - serious
+     - ``make signoff`` built and signed off both levels from a clean checkout of 98ddb8e in one run.
+     - runs/clean_signoff_levels.rst (SIGNOFF PASS at both levels, both final databases equal to the released
+       ones)
+   * - E7. The PLM logic check repeats sign-off
+     - ``make eco1-check-logic`` and its failing case proved that the ECO netlist's ``plm_flag`` registers take
+       the new term, which sign-off's ``rtl`` and ``equiv`` checks already hold for the whole netlist.
+     - minor
+     - Not fixed. The check is an ECO 1 script and left main with the ECO level, unchanged at 98ddb8e. The RTL
+       on main carries the term, so sign-off's ``rtl`` and ``equiv`` hold it in every later layout.
+     - sign-off ``rtl`` and ``equiv`` of release 1.1 (runs/eco1.rst) and of release 2.0
+   * - E8. PLM through LOP not tested
+     - The interface document says ``PLM`` holds through LOP and AIS. Under the release 1.1 rule the bench's
+       ``c2_label`` run checked the hold through AIS only.
+     - minor
+     - The ``c2_label`` run takes path 34 from an accepted ``0x02`` against an expected ``0x13`` into LOP by
+       invalid pointers, writes its expected C2 to ``0x01`` in the first LOP frame, and checks that ``PLM`` holds
+       through three LOP frames and after the NDF until the first C2 byte, and clears at that byte.
+     - bench ``test=c2_label``; ``make bench-plm-lop-fails`` in CI, whose fault
+       (``tests/cases/bench_plm_lop_hold.patch``) clears ``PLM`` in LOP once the expected C2 is ``0x01`` and fails
+       the run at that check alone
+   * - E9. Procedure written twice
+     - The ``footprint`` procedure stood in both ``eco/eco1_logic.tcl`` and ``eco/eco1_repair.tcl``.
+     - minor
+     - Not fixed. Both scripts belong to ECO 1 and left main with the ECO level, unchanged at 98ddb8e, where the
+       clean run rebuilt release 1.1 with them.
+     - runs/clean_signoff_levels.rst
+   * - E10. README length
+     - The README had grown to 18 kB, much of it run times and CI history.
+     - minor
+     - The README keeps what the design is, the picture, the releases, the targets against results, what is
+       open and the commands, in at most 9 kB. Run times and CI history are in runs/README.rst.
+     - ``wc -c README.md``
+   * - P1. Core width of release 2.0
+     - Worked from the first core width of the plan (780 um), 52% after gating gives 687 to 720 um, narrower
+       than the 763 um that a 703 um 2-port macro with 30 um channels needs. On the core as built (1,127.5 um at
+       52.7%) the same step gives about 1,050 um and 173 um channels, so there is no fault, but the plan gave no
+       derived width.
+     - minor
+     - The plan derives the 52% width from the built areas (about 1,050 um) and checks the strips beside the
+       single-port columns for overflow at global route.
+     - release 2.0's first flow run: CI's flow to placement (illegal macro), the floorplan check (utilization,
+       keep-outs) and global-route overflow
+   * - P2. Gate lead deeper than one stage
+     - The fanout limit of 8 holds on clock nets, so a gate of 9 to 64 flops has one buffer level under it and
+       of 65 to 512 two. Its clock pin leads its flops by about 0.36, 0.63 and 0.95 ns at the slow corner, and
+       an enable with 0.45 ns of slack on a 100-flop bank passes a 0.4 ns margin and ends at -0.14 ns after the
+       tree.
+     - serious
+     - Each enable is judged after the tree against its own bank's lead. A bank of over 64 flops without that
+       slack is split across gates of at most 64 flops, and an enable still short is left ungated by name with
+       its slack.
+     - release 2.0's trial on release 1.1's outline (setup at every new gate's enable at the slow corner after
+       the tree, before detailed routing); sign-off setup in ``func`` at the slow corner
+   * - P3. ``spi_miso`` registers gated
+     - The MISO data and enable registers are clocked apart, from the root buffer, to meet the 3.1 ns pin
+       budget with 0.62 ns to spare. Gated with the read shift register they would go back to full insertion
+       (6.51 ns against 5.35 ns allowed) or, left on the root branch, be clocked without their enable.
+     - serious
+     - Registers clocked apart for pin timing are never gated.
+     - release 2.0's synthesis (its list of gates); sign-off's ``spi_miso`` output item in ``func`` at the slow
+       corner and ``equiv``
+   * - P4. Spare flops without a clock source
+     - Leaves are built with up to eight sinks, so clocking a spare flop from a full leaf breaks the fanout
+       limit, and a distant leaf adds skew that a metal-only change cannot repair.
+     - minor
+     - A spare ``buf_4``, input tied, beside each group of spare flops.
+     - a trial metal-only change on release 2.0's database that clocks one spare flop, judged by sign-off's
+       ``electrical`` and ``frozen`` checks

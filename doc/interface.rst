@@ -268,11 +268,11 @@ Path overhead
 
 Every POH byte is stored in the live overhead memory. C2 is accepted when 5 consecutive frames carry one value.
 A frame in which the path is not in NORM has no C2 byte and restarts the count. Once a C2 has been accepted,
-``UNEQ`` is set when it is ``0x00``. From release 1.1 on, ``PLM`` is set when the accepted C2 is not ``0x00``,
-differs from the expected C2 of the path, and neither it nor the expected C2 is ``0x01``. That label (equipped,
+``UNEQ`` is set when it is ``0x00``. ``PLM`` is set when the accepted C2 is not ``0x00``, differs from the
+expected C2 of the path, and neither it nor the expected C2 is ``0x01``. That label (equipped,
 non-specific) is sent by older equipment, and software sets it as the expected C2 of a path whose payload type
 it does not check. For example, an accepted ``0x1B`` against an expected ``0x01`` gives no ``PLM``, and
-``0x02`` against ``0x13`` does. Release 1.0 exempts only ``0x00`` and raises ``PLM`` in both cases with
+``0x02`` against ``0x13`` does. Release 1.0 exempted only ``0x00`` and raised ``PLM`` in both cases with
 ``0x01``. ``PLM`` and ``UNEQ`` are evaluated at each C2 byte, so they follow a new expected C2 within one
 frame. The RDI bits of G1 (bits 3:1) are accepted the same way, and ``RDI`` is bit 3 of the accepted value.
 ``PLM``, ``UNEQ`` and ``RDI`` hold through LOP and AIS, and a datapath reset clears them. The REI count of G1 (bits 7:4) is added to the path's REI counter when it is 1 to 8, and

@@ -350,3 +350,86 @@ One change has been made since. The bench's pointer and rate runs failed once th
 a concatenation whose members are not all in CONC, and the path context, slot map, pointer interpreters and
 POH block changed to follow it (runs/b3_rtl_change.rst). Layouts up to the fourth pass are built from the RTL
 of commit 71194e3.
+
+Release 1.1 changed the ``PLM`` rule, so that neither an accepted nor an expected C2 of ``0x01`` raises it. It
+was made as an ECO on release 1.0's layout, with its RTL, model and bench changes kept as patches (runs/eco1.rst).
+Those patches are now part of the sources, together with a bench case for ``PLM`` through LOP, so the RTL on
+main carries release 1.1's function. Releases 1.0 and 1.1 are rebuilt from commit 98ddb8e
+(runs/clean_signoff_levels.rst).
+
+Release 2.0: power-recovery base
+--------------------------------
+
+Release 1.1 takes 199.6 mW at the peak workload. The pads take 71.4 mW, nearly all of it the transmit bus
+driving 8 pF board loads, and that stays. Of the core's 128.2 mW, 108.6 mW is the clock of ``clk``: 54.9 mW in a
+tree of ``sg13g2_buf_16`` cells and 53.7 mW in the clock pins of 12,902 flops, 7,756 of which sit in banks that
+load in under 1% of cycles (runs/power_1_1.rst). Release 2.0 is a new base with a new mask set that takes this
+clock power down. It keeps release 1.1's function, the pinout and pad order, the die height, the floorplan's
+structure, the supply grid, the scan architecture and every target of release 1.0. Its own target is at most
+130 mW at the peak workload by sign-off's power figure, against the study's estimate of 120.5 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - release 2.0
+   * - function
+     - release 1.1's, from the sources on main; the bench and model stay unchanged through the release
+   * - clock gates
+     - inserted by synthesis in front of every bank of four or more flops that share an enable, in each domain
+   * - gate cell
+     - ``sg13g2_slgcp_1``, as in ``hopt_clock_gate``, with its test enable on ``scan_en``
+   * - clock trees
+     - ``sg13g2_buf_2``, ``buf_4`` and ``buf_8`` below the trunk, ``buf_4`` as sink-clustering buffer, no dummy
+       loads
+   * - trunks
+     - the root buffer beside the ``clk`` pad and the top two levels as in release 1.0, at twice minimum width
+   * - outline
+     - core width derived again at 52% utilization from the gated netlist; height, pad order and supply pads
+       unchanged
+   * - spare cells
+     - tied gates and scan flops, about 1% of the logic cells, spread over the core
+
+Clock gates come from Yosys ``clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 4``, run
+before flop mapping. Flat synthesis gives one gate per enable however many flops it loads, and the tree
+builder buffers each gated clock. Since the fanout limit of 8 also holds on clock nets, a gate's clock pin
+leads its flops by the gate and the buffer levels under it. At the slow corner that is about 0.36 ns for a bank
+of up to 8 flops, 0.63 ns for 9 to 64 and 0.95 ns for 65 to 512. An enable that passes a fixed 0.4 ns margin
+can still miss after the tree. For example, an enable with 0.45 ns of slack on a 100-flop bank ends at
+-0.14 ns. Each enable is therefore judged after the tree against its own bank's lead. A bank of over 64 flops
+whose enable lacks that slack is split across gates of at most 64 flops, and an enable that still lacks it is
+left ungated and listed by name with its slack. The study found three enables under 0.4 ns before any lead
+(``u_regs/access_rdata``, ``u_regs/wdata`` and ``u_poh/compare_expected_c2``).
+
+Some registers are never gated. The ``spi_miso`` data and enable registers are clocked from a short branch at
+the root buffer so that the pin meets its 3.1 ns budget with 0.62 ns to spare. Behind a gate they would either
+go back to full insertion, 6.51 ns against the 5.35 ns allowed, or stay on the root branch without their
+enable. A flop with a synchronous reset is gated only where the reset is part of its enable, and the slot
+map's own 64 gates stay as they are. The scan stage ties every new gate's test enable to ``scan_en``, so every
+flop still shifts in ``shift`` mode, and sign-off proves the netlist against the RTL with ``scan_en`` at 0,
+where a gate acts as an enable.
+
+The smaller buffers and the gated branches make the tree less even, so skew and hold are judged after the tree
+at every corner, and hold is repaired to at least release 1.0's +0.022 ns at the fast corner. Registers on port
+paths stay within 2% of their clock's period of its mean arrival.
+
+Release 1.0's core is 1,127.5 x 3,916.1 um with 1,570,190 um2 of cells and 758,854 um2 of macros, 52.7%.
+Gating removes the hold multiplexer of each gated flop, and the smaller tree removes buffer area, about
+190,000 um2 in all in the study, which would leave that core at about 48.4%. The pad-ring script sizes the core
+for 52% from the synthesised cells, which then gives a width of about 1,050 um. A 2-port macro is 703 um wide
+and needs 30 um of channel on each side, so about 173 um remains on each side. The north and south strips
+beside the single-port columns, where the line-bus wires run, are checked for overflow again at global route.
+The die stays within 8,836,000 um2.
+
+Spare gates (NAND2, NOR2, inverters, a 2-input multiplexer and tie cells) and spare scan flops, inputs tied,
+are spread over the core at a regular pitch after global placement, so that a later fix can be made in metal
+only. Each group of spare flops has a spare ``buf_4`` beside it, input tied. A leaf of the tree already drives
+eight sinks, and a distant leaf would add skew that no metal-only change can repair, so a used spare flop is
+clocked through that buffer. Spare flops are not marked dont_touch, because that stops the tree builder.
+
+Registers that load every cycle but change in under 1% of cycles (137 banks of four or more flops, about
+10.4 mW in the study) get new enables in the RTL only if the target is missed after gates and trees. The gates
+and the new tree are first judged on release 1.1's outline up to global route against the study's estimate,
+then release 2.0 is built on its own outline to GDS and signed off.
+
