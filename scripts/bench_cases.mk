@@ -1,24 +1,80 @@
 # Bench runs on a copy of the sources with a fault planted in the RTL, each of which must fail at its own check
 
 BENCH_CASES_BUILD = build/cases
-PLM_LOP_CASE = $(BENCH_CASES_BUILD)/plm_lop
-PLM_LOP_LOG = $(PLM_LOP_CASE)/signoff/bench/run.test=c2_label.log
 NUM_CORES ?= 4
 
-.PHONY: bench-plm-lop-fails
+.PHONY: bench-cases-fail bench-plm-lop-fails bench-uneq-lop-hold-fails bench-rdi-ais-hold-fails
+.PHONY: bench-c2-ais-restart-fails bench-rdi-lop-restart-fails bench-alarm-slip-hold-fails
 
-# The c2_label run must fail when PLM clears in LOP against an expected C2 of 0x01, at the check after that write
-# and at no check of another path. The copy's design.json keeps only that run, since no other run writes an
-# expected C2 of 0x01.
+bench-cases-fail: bench-plm-lop-fails bench-uneq-lop-hold-fails bench-rdi-ais-hold-fails bench-c2-ais-restart-fails \
+    bench-rdi-lop-restart-fails bench-alarm-slip-hold-fails
+
+# One case takes tests/cases/bench_$(CASE).patch on a copy whose design.json keeps only the run $(RUN). The run
+# must fail at $(MESSAGE) but not at $(PASSES), and every error line must match $(ERRORS).
+define bench_case
+	rm -rf $(BENCH_CASES_BUILD)/$(CASE)
+	mkdir -p $(BENCH_CASES_BUILD)/$(CASE)/src
+	cp -r rtl model tb signoff design.json $(BENCH_CASES_BUILD)/$(CASE)/src
+	patch -s -p1 -d $(BENCH_CASES_BUILD)/$(CASE)/src < tests/cases/bench_$(CASE).patch
+	sed -i -e '/"+test=/{/"+test=$(RUN)"/!d}' -e 's/"+test=$(RUN)",/"+test=$(RUN)"/' $(BENCH_CASES_BUILD)/$(CASE)/src/design.json
+	cd $(BENCH_CASES_BUILD)/$(CASE)/src && ! signoff run signoff/hopt_chip.toml --only bench -j $(NUM_CORES) \
+	    --out $(CURDIR)/$(BENCH_CASES_BUILD)/$(CASE)/signoff > $(CURDIR)/$(BENCH_CASES_BUILD)/$(CASE)/signoff.log 2>&1
+	grep "^FAIL  bench" $(BENCH_CASES_BUILD)/$(CASE)/signoff.log
+	grep "$(MESSAGE)" '$(BENCH_CASES_BUILD)/$(CASE)/signoff/bench/run.test=$(RUN).log'
+	! grep -q "$(PASSES)" '$(BENCH_CASES_BUILD)/$(CASE)/signoff/bench/run.test=$(RUN).log'
+	! grep "ERROR" '$(BENCH_CASES_BUILD)/$(CASE)/signoff/bench/run.test=$(RUN).log' | grep -E -v -q "$(ERRORS)"
+endef
+
+# PLM cleared in LOP against an expected C2 of 0x01, which no run but c2_label writes
+bench-plm-lop-fails: CASE = plm_lop_hold
+bench-plm-lop-fails: RUN = c2_label
+bench-plm-lop-fails: MESSAGE = PLM 1 and UNEQ 0 expected: PLM held in LOP after the expected C2 became 0x01
+bench-plm-lop-fails: PASSES = expected: PLM held in LOP$$
+bench-plm-lop-fails: ERRORS = PATH\[34\]
 bench-plm-lop-fails:
-	rm -rf $(PLM_LOP_CASE)
-	mkdir -p $(PLM_LOP_CASE)/src
-	cp -r rtl model tb signoff design.json $(PLM_LOP_CASE)/src
-	patch -s -p1 -d $(PLM_LOP_CASE)/src < tests/cases/bench_plm_lop_hold.patch
-	sed -i -e '/"+test=/{/"+test=c2_label"/!d}' -e 's/"+test=c2_label",/"+test=c2_label"/' $(PLM_LOP_CASE)/src/design.json
-	cd $(PLM_LOP_CASE)/src && ! signoff run signoff/hopt_chip.toml --only bench -j $(NUM_CORES) \
-	    --out $(CURDIR)/$(PLM_LOP_CASE)/signoff > $(CURDIR)/$(PLM_LOP_CASE)/signoff.log 2>&1
-	grep "^FAIL  bench" $(PLM_LOP_CASE)/signoff.log
-	grep "PLM 1 and UNEQ 0 expected: PLM held in LOP after the expected C2 became 0x01" '$(PLM_LOP_LOG)'
-	! grep -q "expected: PLM held in LOP$$" '$(PLM_LOP_LOG)'
-	! grep "ERROR" '$(PLM_LOP_LOG)' | grep -v -q "PATH\[34\]"
+	$(bench_case)
+
+# UNEQ cleared in LOP, which leaves RDI and the AIS path alone
+bench-uneq-lop-hold-fails: CASE = uneq_lop_hold
+bench-uneq-lop-hold-fails: RUN = c2_label
+bench-uneq-lop-hold-fails: MESSAGE = PLM 0 and UNEQ 1 expected: UNEQ held in LOP$$
+bench-uneq-lop-hold-fails: PASSES = expected: RDI held in LOP$$
+bench-uneq-lop-hold-fails: ERRORS = PATH\[3[68]\]
+bench-uneq-lop-hold-fails:
+	$(bench_case)
+
+# RDI cleared in AIS
+bench-rdi-ais-hold-fails: CASE = rdi_ais_hold
+bench-rdi-ais-hold-fails: RUN = c2_label
+bench-rdi-ais-hold-fails: MESSAGE = RDI 1 and pointer state 2 expected: RDI held in AIS$$
+bench-rdi-ais-hold-fails: PASSES = expected: UNEQ held in AIS$$
+bench-rdi-ais-hold-fails: ERRORS = PATH\[37\]
+bench-rdi-ais-hold-fails:
+	$(bench_case)
+
+# C2 count kept through AIS, so the new C2 of path 37 is accepted two frames early
+bench-c2-ais-restart-fails: CASE = c2_ais_restart
+bench-c2-ais-restart-fails: RUN = c2_label
+bench-c2-ais-restart-fails: MESSAGE = PLM 0 and UNEQ 1 expected: new C2 not accepted in the fourth frame after AIS
+bench-c2-ais-restart-fails: PASSES = expected: new RDI not accepted in the fourth frame after AIS
+bench-c2-ais-restart-fails: ERRORS = PATH\[37\]|C2 in the fourth frame after AIS or LOP
+bench-c2-ais-restart-fails:
+	$(bench_case)
+
+# G1 count kept through LOP, so the new RDI of path 38 is accepted two frames early
+bench-rdi-lop-restart-fails: CASE = rdi_lop_restart
+bench-rdi-lop-restart-fails: RUN = c2_label
+bench-rdi-lop-restart-fails: MESSAGE = RDI 1 and pointer state 0 expected: new RDI not accepted in the fourth frame after LOP
+bench-rdi-lop-restart-fails: PASSES = expected: new C2 not accepted in the fourth frame after LOP
+bench-rdi-lop-restart-fails: ERRORS = PATH\[38\]|G1 in the fourth frame after AIS or LOP
+bench-rdi-lop-restart-fails:
+	$(bench_case)
+
+# PLM, UNEQ and RDI cleared by a J0 slip, while a LOP of a single path leaves them alone
+bench-alarm-slip-hold-fails: CASE = alarm_slip_hold
+bench-alarm-slip-hold-fails: RUN = c2_label
+bench-alarm-slip-hold-fails: MESSAGE = PLM 1 and UNEQ 0 expected: PLM held in LOP after a J0 slip
+bench-alarm-slip-hold-fails: PASSES = expected: UNEQ held in LOP$$
+bench-alarm-slip-hold-fails: ERRORS = J0 slip|PATH\[(17|35|36)\]
+bench-alarm-slip-hold-fails:
+	$(bench_case)

@@ -952,7 +952,8 @@ task automatic run_poh();
 endtask
 
 // C2 label 0x01 (equipped, non-specific) against every other label, on either side, and through an expected
-// C2 rewrite, a change of the received label, AIS and LOP
+// C2 rewrite, a change of the received label, AIS and LOP. Alarms held and acceptance restarted through a
+// frame out of NORM, and alarms held through a J0 slip.
 localparam int LABELS = 5;
 logic [7:0] label_value[LABELS] = '{8'h00, 8'h01, 8'h02, 8'h13, 8'h1B};
 logic [7:0] label_expected[48];
@@ -969,6 +970,19 @@ task automatic label_check(int h, logic [1:0] alarms, string what);
     path_check(h);
     check(last_value[5:4] == alarms, $sformatf("PATH[%0d] %08x, PLM %0d and UNEQ %0d expected: %s", h, last_value,
                                                alarms[0], alarms[1], what));
+endtask
+
+// RDI (bit 6 of PATH) and the pointer state, from the last read
+task automatic rdi_check(int h, bit rdi_alarm, logic [1:0] state, string what);
+    check(last_value[6] == rdi_alarm && last_value[1:0] == state,
+          $sformatf("PATH[%0d] %08x, RDI %0d and pointer state %0d expected: %s", h, last_value, rdi_alarm, state, what));
+endtask
+
+// accepted C2 (row 2) or G1 (row 3) of paths 37 and 38
+task automatic accepted_check(int row, logic [7:0] value, string what);
+    reg_check(WIN_POH_ACCEPTED + 16'(12 * row + 9), 32'hFFFFFFFF, what);
+    check(last_value[23:8] == {2{value}}, $sformatf("accepted POH row %0d of paths 37 and 38 is %04x, %02x expected: %s",
+                                                     row, last_value[23:8], value, what));
 endtask
 
 task automatic label_write(int h, logic [7:0] expected);
@@ -1017,6 +1031,21 @@ task automatic run_c2_label();
     label_expected[34] = 8'h13;
     c2[34] = 8'h02;
 
+    // PLM, UNEQ and RDI through the J0 slip at the end
+    label_expected[35] = 8'h1B;
+    rdi[35] = 3'b100;
+    label_expected[36] = 8'h13;
+    c2[36] = 8'h00;
+    rdi[36] = 3'b100;
+
+    // UNEQ and RDI accepted on 37 and 38, which then change C2 and RDI three frames before one frame of AIS
+    // (37) or LOP (38)
+    for (int h = 37; h < 39; h++) begin
+        label_expected[h] = 8'h13;
+        c2[h] = 8'h00;
+        rdi[h] = 3'b100;
+    end
+
     gen_j0_enable = 1'b0;
     note("chip reset");
     chip_reset();
@@ -1034,6 +1063,7 @@ task automatic run_c2_label();
     // Path 34 stays in NORM through seven invalid pointers, so its C2 is still accepted, and enters LOP at
     // the eighth.
     ptr_force[34] = {4'b0110, 2'b00, 10'd900};
+    ptr_force[38] = {4'b0000, 2'b00, 10'(ptr[38])};
 
     // four C2 bytes are not yet accepted
     repeat (3) label_step();
@@ -1057,7 +1087,19 @@ task automatic run_c2_label();
     ais[33] = 1'b1;
     line_check = 1'b0;
 
+    // new C2 and RDI on 37 and 38 from the next frame
+    for (int h = 37; h < 39; h++) begin
+        c2[h] = 8'h13;
+        rdi[h] = 3'b000;
+    end
+    for (int h = 37; h < 39; h++) begin
+        label_check(h, 2'b10, "C2 0x00 accepted");
+        rdi_check(h, 1'b1, 2'd0, "RDI accepted");
+    end
+
+    // AIS pointers on 37 with its payload kept, so only the state stops its C2 and G1 bytes
     label_step();
+    ptr_force[37] = 16'hFFFF;
     label_check(28, 2'b00, "PLM cleared at the C2 byte after the expected C2 became 0x01");
     label_check(29, 2'b01, "PLM set at the C2 byte after the expected C2 became 0x13");
     label_write(28, 8'h13);
@@ -1086,6 +1128,16 @@ task automatic run_c2_label();
     label_check(33, 2'b01, "PLM held in the second AIS frame");
     ais[33] = 1'b0;
     schedule(33, EV_NDF, ptr[33]);
+
+    // 37 in AIS and 38 in LOP for this frame alone
+    label_check(37, 2'b10, "UNEQ held in AIS");
+    rdi_check(37, 1'b1, 2'd2, "RDI held in AIS");
+    label_check(38, 2'b10, "UNEQ held in LOP");
+    rdi_check(38, 1'b1, 2'd1, "RDI held in LOP");
+    for (int h = 37; h < 39; h++) begin
+        ptr_force[h] = -1;
+        schedule(h, EV_NDF, ptr[h]);
+    end
     label_table(15, 6);
 
     // path 34 in LOP from this frame: PLM holds, also against an expected C2 of 0x01
@@ -1116,16 +1168,60 @@ task automatic run_c2_label();
     label_step();
     label_check(34, 2'b00, "PLM follows the new expected C2 at the first C2 byte after LOP");
 
+    // The count of 37 and 38 starts again after their frame out of NORM, so the three frames before it do
+    // not count and the new C2 and RDI are accepted in the fifth frame after it.
+    label_step();
+    label_check(37, 2'b10, "new C2 not accepted in the fourth frame after AIS");
+    rdi_check(37, 1'b1, 2'd0, "new RDI not accepted in the fourth frame after AIS");
+    label_check(38, 2'b10, "new C2 not accepted in the fourth frame after LOP");
+    rdi_check(38, 1'b1, 2'd0, "new RDI not accepted in the fourth frame after LOP");
+    accepted_check(2, 8'h00, "C2 in the fourth frame after AIS or LOP");
+    accepted_check(3, 8'h08, "G1 in the fourth frame after AIS or LOP");
+
+    label_step();
+    label_check(37, 2'b00, "new C2 accepted in the fifth frame after AIS");
+    rdi_check(37, 1'b0, 2'd0, "new RDI accepted in the fifth frame after AIS");
+    label_check(38, 2'b00, "new C2 accepted in the fifth frame after LOP");
+    rdi_check(38, 1'b0, 2'd0, "new RDI accepted in the fifth frame after LOP");
+    accepted_check(2, 8'h13, "C2 in the fifth frame after AIS or LOP");
+    accepted_check(3, 8'h00, "G1 in the fifth frame after AIS or LOP");
+
     // accepted C2 against the model and against the line
-    for (int w = 24; w < 33; w++) begin
+    for (int w = 24; w < 34; w++) begin
         reg_check(WIN_POH_ACCEPTED + 16'(w), 32'hFFFFFFFF, "accepted C2");
         for (int lane = 0; lane < 4; lane++) begin
             int h = 4 * (w - 24) + lane;
-            if (h < 25 || (h >= 28 && h <= 31) || h == 33 || h == 34)
+            if (h < 25 || (h >= 28 && h <= 31) || (h >= 33 && h <= 38))
                 check(last_value[31 - 8 * lane -: 8] == c2[h], $sformatf("accepted C2 of path %0d is %02x, the line carries %02x",
                                                                           h, last_value[31 - 8 * lane -: 8], c2[h]));
         end
     end
+    status_check();
+
+    // A J0 one word late puts every head in LOP, and the J0 of the next frame realigns the count and does so
+    // again. In the shifted frame heads 44 to 47 take the H2 and H3 bytes of 0 to 3 as their pointer, which
+    // can be an NDF, so only lower paths are read.
+    note("J0 slip");
+    gen_j0_word = 25;
+    wait_row(0);
+    wait_row(4);
+    gen_j0_word = 24;
+    label_check(17, 2'b01, "PLM held in LOP after a J0 slip");
+    rdi_check(17, 1'b0, 2'd1, "LOP after a J0 slip");
+    label_check(35, 2'b01, "PLM held in LOP after a J0 slip");
+    rdi_check(35, 1'b1, 2'd1, "RDI held in LOP after a J0 slip");
+    label_check(36, 2'b10, "UNEQ held in LOP after a J0 slip");
+    rdi_check(36, 1'b1, 2'd1, "RDI held in LOP after a J0 slip");
+    acquire_all();
+
+    wait_row(0);
+    step_frame();
+    label_check(17, 2'b01, "PLM at the first C2 byte after the J0 slip");
+    rdi_check(17, 1'b0, 2'd0, "NORM after the J0 slip");
+    label_check(35, 2'b01, "PLM at the first C2 byte after the J0 slip");
+    rdi_check(35, 1'b1, 2'd0, "RDI held after the J0 slip");
+    label_check(36, 2'b10, "UNEQ at the first C2 byte after the J0 slip");
+    rdi_check(36, 1'b1, 2'd0, "RDI held after the J0 slip");
     status_check();
 endtask
 
