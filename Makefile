@@ -86,8 +86,9 @@ core-test:
 	$(MAKE) -C tests/core
 
 # Continuous integration: sign-off's function checks, the flow through placement with its checks, the early
-# sign-off run, and each of our own checks on a bad input. The three groups share no build folder and run side by
-# side: the function checks take about 15 minutes and the flow to placement about 12.
+# sign-off run, each of our own checks on a bad input, and the bench cases with a planted fault. The three groups
+# share no build folder and run side by side: the function checks take about 15 minutes and the flow to
+# placement about 12.
 .PHONY: ci-function ci-tests ci-flow
 
 ci:
@@ -96,8 +97,10 @@ ci:
 ci-function:
 	signoff run signoff/hopt_chip.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
+# The six bench cases with a planted fault each build their own bench, three at a time
 ci-tests:
-	$(MAKE) model-test core-test check-four-state-rtl bench-plm-lop-fails
+	$(MAKE) model-test core-test check-four-state-rtl
+	$(MAKE) -j3 bench-cases-fail NUM_CORES=2
 
 # The checks on bad inputs read the placed database without naming it as a prerequisite, so this group runs in order
 ci-flow:
