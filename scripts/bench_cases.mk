@@ -78,3 +78,25 @@ bench-alarm-slip-hold-fails: PASSES = expected: UNEQ held in LOP$$
 bench-alarm-slip-hold-fails: ERRORS = J0 slip|PATH\[(17|35|36)\]
 bench-alarm-slip-hold-fails:
 	$(bench_case)
+
+# The two halves of the non-specific term of PLM, which no mutant draw has taken so far. These two run outside
+# CI.
+.PHONY: bench-c2-label-fails bench-c2-accepted-label-fails bench-c2-expected-label-fails
+
+bench-c2-label-fails: bench-c2-accepted-label-fails bench-c2-expected-label-fails
+
+bench-c2-accepted-label-fails: CASE = c2_accepted_label
+bench-c2-accepted-label-fails: RUN = c2_label
+bench-c2-accepted-label-fails: MESSAGE = PLM 0 and UNEQ 0 expected: C2 01 accepted against 13 expected
+bench-c2-accepted-label-fails: PASSES = expected: C2 13 accepted against 01 expected
+bench-c2-accepted-label-fails: ERRORS = PATH\[(1|11|16|21|30|31)\]
+bench-c2-accepted-label-fails:
+	$(bench_case)
+
+bench-c2-expected-label-fails: CASE = c2_expected_label
+bench-c2-expected-label-fails: RUN = c2_label
+bench-c2-expected-label-fails: MESSAGE = PLM 0 and UNEQ 0 expected: C2 13 accepted against 01 expected
+bench-c2-expected-label-fails: PASSES = expected: C2 01 accepted against 13 expected
+bench-c2-expected-label-fails: ERRORS = PATH\[(7|8|9|28|29|33|34)\]
+bench-c2-expected-label-fails:
+	$(bench_case)
