@@ -310,8 +310,24 @@ task automatic run_clocks();
                "clocks after a short pause");
     fifo_sticky_check(32'd0, FIFO_STICKY, "sticky bits after a short pause of both line clocks");
 
-    // rx_clk runs at 5 ns for 48 words, faster than the core reads, so the receive FIFO overflows; tx_clk
-    // stays fast until the core has caught up, so the surplus cannot overflow the transmit FIFO
+    // tx_clk alone pauses for ten periods, more than the 8 free places of the transmit FIFO. The FIFO overflows
+    // and recentres from the overflow, so TX_OVERFLOW is set and TX_UNDERFLOW is not.
+    note("tx_clk paused for ten periods");
+    monitor_expect_gap(GAP_TX);
+    @(posedge tx_clk);
+    tx_running = 1'b0;
+    #(9.75 * tx_ns);
+    tx_running = 1'b1;
+    wait_us(0.5);
+    monitor_end_gap();
+    reg_expect(REG_STATUS, 32'd1 << STATUS_TX_CENTRED, LINE_CLOCKS_LOST | (32'd1 << STATUS_TX_CENTRED),
+               "transmit FIFO recentred after its overflow");
+    fifo_sticky_check(32'd1 << STICKY_TX_OVERFLOW, FIFO_STICKY, "TX_OVERFLOW alone after a pause of tx_clk");
+    sticky_clear();
+
+    // rx_clk runs at 2.5 ns for 48 words, more than three times as fast as the core reads, so the receive FIFO
+    // overflows and stays full while its read pointer moves on by one every core cycle; tx_clk stays fast until
+    // the core has caught up, so the surplus cannot overflow the transmit FIFO
     wait_row(5);
     note("rx_clk fast");
     monitor_expect_gap(GAP_RX);
@@ -319,7 +335,7 @@ task automatic run_clocks();
     begin
         real rx_line_ns = rx_ns;
         real tx_line_ns = tx_ns;
-        real fast_ns = 5.0;
+        real fast_ns = 2.5;
         int burst = 48;
         rx_ns = fast_ns;
         tx_own_rate(fast_ns);
