@@ -225,6 +225,37 @@ task automatic rate_traffic(int label, int also_second = -1);
         path_check(heads[(i * 5) % heads.size()]);
 endtask
 
+// Timeslots 4 to 7 leave path 0 in traffic as STS-1 paths of their own, as while software rewrites the map. Path 0
+// keeps its other 44 timeslots, whose words in slots 0 and 2 are then two words apart, and every B3 must still
+// match the line.
+task automatic rate_split();
+    int heads[5] = '{0, 4, 5, 6, 7};
+
+    // the writes land after the J1 of path 0 (offset 0) and before the next pointers
+    wait_row(4);
+    note("timeslots 4 to 7 leave path 0");
+    line_check = 1'b0;
+    for (int t = 4; t < 8; t++)
+        slot_write(t, 0, 1'b0, 1'b0, 8'h00);
+    restart_pending[0] = 1'b1;
+    for (int t = 4; t < 8; t++)
+        schedule(t, EV_NDF, ptr[t]);
+    wait_row(4);
+    line_check = 1'b1;
+
+    // errors in the B3 bytes that close the first whole SPE after the split
+    step_frame();
+    foreach (heads[i])
+        b3_inject(heads[i], 8'(8'h81 >> i));
+    wait_row(7);
+    wait_quiet();
+    snapshot();
+    foreach (heads[i])
+        counter_check(0, heads[i]);
+    path_check(0);
+    path_check(4);
+endtask
+
 task automatic run_rate();
     longint start_cycles;
     longint cycles;
@@ -249,15 +280,18 @@ task automatic run_rate();
     check(per_kcycle >= 1000, $sformatf("%0d words per 1000 core cycles", per_kcycle));
     fifo_sticky_check(32'd0, FIFO_STICKY | (32'd1 << STICKY_WINDOW_BUSY), "no FIFO overflow or underflow at one word per cycle");
 
-    // Member 30 of path 14 never reaches CONC, so path 14 has no B3 compare, also not in the second SPE after
-    // member 46 has reached CONC, which carries an error.
-    ci_force[30] = {4'b1001, 2'b00, 10'h3FE};
+    // Member 30 of path 14 carries AIS pointers and ends in AISC, never in CONC, so path 14 has no B3 compare,
+    // also not in the second SPE after member 46 has reached CONC, which carries an error.
+    ci_force[30] = 16'hFFFF;
     b3_unknown[14] = 1'b1;
     rate_config(rate_kinds[1]);
     rate_traffic(1, 14);
+    path_check(30);
+    check(last_value[3:2] == 2'd2, $sformatf("PATH[30] %08x, AISC expected after AIS pointers", last_value));
     ci_force[30] = -1;
     rate_config(rate_kinds[2]);
     rate_traffic(2);
+    rate_split();
     fifo_sticky_check(32'd0, (32'd1 << STICKY_RX_OVERFLOW) | (32'd1 << STICKY_TX_OVERFLOW), "no FIFO overflow in the rate run");
 endtask
 
