@@ -344,6 +344,20 @@ task automatic run_clocks();
                "clocks after a short pause");
     fifo_sticky_check(32'd0, FIFO_STICKY, "sticky bits after a short pause of both line clocks");
 
+    // tx_clk alone pauses for ten periods, so the transmit FIFO overflows and recentres
+    note("tx_clk paused for ten periods");
+    monitor_expect_gap(GAP_TX);
+    @(posedge tx_clk);
+    tx_running = 1'b0;
+    #(9.75 * tx_ns);
+    tx_running = 1'b1;
+    wait_us(1.0);
+    monitor_end_gap();
+    reg_expect(REG_STATUS, 32'd1 << STATUS_TX_CENTRED, LINE_CLOCKS_LOST | (32'd1 << STATUS_TX_CENTRED),
+               "TX_CENTRED after a transmit overflow");
+    fifo_sticky_check(32'd1 << STICKY_TX_OVERFLOW, FIFO_STICKY, "transmit overflow after a pause of tx_clk alone");
+    sticky_clear();
+
     // rx_clk runs at 5 ns for 48 words, faster than the core reads, so the receive FIFO overflows; tx_clk
     // stays fast until the core has caught up, so the surplus cannot overflow the transmit FIFO
     wait_row(5);
