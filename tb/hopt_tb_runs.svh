@@ -502,6 +502,7 @@ task automatic run_resets();
         slot_write(t, 0, 1'b1, 1'b1, c2[t]);
     group_write(3, 48'h8000_0000_2001);
     expected_trace_write(13, 4);
+    expected_trace_write(13, 2, -1, 32);
     expected_trace_write(26, 4);
     reg_expect(REG_STATUS, 32'd0, 32'd1 << STATUS_TRACE_REWRITE, "TRACE_REWRITE cleared by an expected-trace write");
     step_frame();
@@ -564,12 +565,16 @@ task automatic run_resets();
         reg_check(WIN_TRACE_EXP + 16'(12 * i + 3), 32'hFFFFFFFF, "expected trace after datapath reset");
     for (int i = 0; i < 4; i++)
         reg_check(WIN_TRACE_EXP + 16'(12 * i + 6), 32'hFFFFFFFF, "expected trace after datapath reset");
+    for (int i = 0; i < 2; i++)
+        reg_check(WIN_TRACE_EXP + 16'(512 + 12 * i + 3), 32'hFFFFFFFF, "expected trace 1 after datapath reset");
     window_check(WIN_POH_LIVE, 0, 12, "live overhead after datapath reset");
     window_check(WIN_SNAPSHOT, 0, 12, "snapshot after datapath reset");
     for (int t = 0; t < 48; t += 13)
         reg_check(REG_SLOT + 16'(t), 32'hFFFFFFFF, "slot map after datapath reset");
-    reg_check(REG_GROUP + 16'd6, 32'hFFFFFFFF, "group mask after datapath reset");
-    reg_check(REG_GROUP + 16'd7, 32'hFFFFFFFF, "group mask after datapath reset");
+    for (int g = 0; g < model.NUM_GROUPS; g++) begin
+        reg_check(REG_GROUP + 16'(2 * g), 32'hFFFFFFFF, $sformatf("GROUP_LO[%0d] after datapath reset", g));
+        reg_check(REG_GROUP + 16'(2 * g + 1), 32'hFFFFFFFF, $sformatf("GROUP_HI[%0d] after datapath reset", g));
+    end
     acquire_all();
     monitor_end_gap();
     step_frames(2);
@@ -584,6 +589,7 @@ task automatic run_resets();
     reg_expect(REG_STATUS, 32'd1 << STATUS_TRACE_REWRITE, 32'd1 << STATUS_TRACE_REWRITE, "TRACE_REWRITE after chip reset");
     reg_check(REG_SLOT + 16'd13, 32'hFFFFFFFF, "slot map after chip reset");
     reg_check(WIN_TRACE_EXP + 16'd3, 32'hFFFFFFFF, "expected trace after chip reset");
+    reg_check(WIN_TRACE_EXP + 16'(512 + 3), 32'hFFFFFFFF, "expected trace 1 after chip reset");
     monitor_end_gap();
     step_frames(3);
     path_sample();

@@ -93,14 +93,14 @@ task automatic steps_init();
             expected_trace_word[m][i] = 32'd0;
 endtask
 
-// expected trace of one path over SPI, byte by byte in its lane (other lanes keep their bytes)
-task automatic expected_trace_write(int h, int length = 64, int source = -1);
+// expected trace of one path over SPI, byte by byte in its lane (other lanes keep their bytes), from byte first on
+task automatic expected_trace_write(int h, int length = 64, int source = -1, int first = 0);
     int from = source < 0 ? h : source;
     for (int i = 0; i < 64; i++) begin
         int memory = i / 32;
         int address = 12 * (i % 32) + h / 4;
         expected_trace_word[memory][address][31 - 8 * (h % 4) -: 8] = i < trace_length[from] ? trace[from][i] : 8'h20;
-        if (i < length)
+        if (i >= first && i < first + length)
             reg_write(WIN_TRACE_EXP + 16'(512 * memory + address), expected_trace_word[memory][address]);
     end
 endtask
