@@ -1045,6 +1045,28 @@ task automatic label_table(int first, int count);
                     $sformatf("C2 %02x accepted against %02x expected", c2[h], label_expected[h]));
 endtask
 
+// Path 36 carries the test signal label 0xFE, which has bit 5 set, against an expected 0x13
+task automatic test_signal_label();
+    label_expected[36] = 8'h13;
+    c2[36] = 8'hFE;
+endtask
+
+task automatic test_signal_check();
+    label_check(36, label_alarms(c2[36], label_expected[36]), "C2 0xFE accepted against 0x13 expected");
+    reg_check(WIN_POH_ACCEPTED + 16'd33, 32'hFFFFFFFF, "accepted C2 of the test signal label");
+    check(last_value[31:24] == c2[36], $sformatf("accepted C2 of path 36 is %02x, the line carries %02x",
+                                                 last_value[31:24], c2[36]));
+endtask
+
+// UNEQ of path 46, whose accepted C2 is 0x13, read between C2 bytes (all in row 5) right after a read of the
+// accepted overhead's J1 row, which holds zeros
+task automatic uneq_after_zero_read();
+    wait_row(6);
+    reg_check(WIN_POH_ACCEPTED + 16'd0, 32'hFFFFFFFF, "accepted overhead, J1 row");
+    check(last_value == 32'd0, $sformatf("accepted overhead word 0 is %08x, not zero", last_value));
+    label_check(46, label_alarms(c2[46], label_expected[46]), "C2 0x13 accepted, read after a word of zeros");
+endtask
+
 task automatic run_c2_label();
     // every C2 byte in row 5, each path in its own column
     for (int h = 0; h < 48; h++) begin
@@ -1070,6 +1092,8 @@ task automatic run_c2_label();
     c2[33] = 8'h02;
     label_expected[34] = 8'h13;
     c2[34] = 8'h02;
+
+    test_signal_label();
 
     gen_j0_enable = 1'b0;
     note("chip reset");
@@ -1181,6 +1205,8 @@ task automatic run_c2_label();
         end
     end
     status_check();
+    test_signal_check();
+    uneq_after_zero_read();
 endtask
 
 // Trace acceptance and mismatch over three full cycles of 64 bytes (about 200 frames, outside the sign-off runs)
