@@ -1215,6 +1215,9 @@ task automatic run_trace();
         ptr[h] = (120 + 13 * h) % 783;
     for (int h = 0; h < 4; h++)
         gen_set_trace(4 * h, $sformatf("TRACE CHECK %0d", h), 64);
+
+    // path 27 sends a 16-byte trace, whose short cycles are never accepted
+    gen_set_trace(27, "SHORT TRACE", 16);
     bring_up(all_sts1, 1'b0, 1'b1, 1'b0, 1'b1);
     expected_trace_write(0);
     expected_trace_write(4, 64, 8);
@@ -1226,6 +1229,8 @@ task automatic run_trace();
     end
     for (int h = 0; h < 16; h++)
         path_check(h);
+    path_check(27);
+    check(last_value[8:7] == 2'b00, $sformatf("PATH[27] %08x, a short trace is never accepted and gives no TIM", last_value));
     window_check(WIN_TRACE_RX, 0, 12, "received trace");
 endtask
 
