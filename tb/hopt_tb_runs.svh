@@ -225,6 +225,37 @@ task automatic rate_traffic(int label, int also_second = -1);
         path_check(heads[(i * 5) % heads.size()]);
 endtask
 
+// Timeslots 4 to 7 leave path 0 in traffic as STS-1 paths of their own, as while software rewrites the map. Path 0
+// keeps its other 44 timeslots, whose words in slots 0 and 2 are then two words apart, and every B3 must still
+// match the line.
+task automatic rate_split();
+    int heads[5] = '{0, 4, 5, 6, 7};
+
+    // the writes land after the J1 of path 0 (offset 0) and before the next pointers
+    wait_row(4);
+    note("timeslots 4 to 7 leave path 0");
+    line_check = 1'b0;
+    for (int t = 4; t < 8; t++)
+        slot_write(t, 0, 1'b0, 1'b0, 8'h00);
+    restart_pending[0] = 1'b1;
+    for (int t = 4; t < 8; t++)
+        schedule(t, EV_NDF, ptr[t]);
+    wait_row(4);
+    line_check = 1'b1;
+
+    // errors in the B3 bytes that close the first whole SPE after the split
+    step_frame();
+    foreach (heads[i])
+        b3_inject(heads[i], 8'(8'h81 >> i));
+    wait_row(7);
+    wait_quiet();
+    snapshot();
+    foreach (heads[i])
+        counter_check(0, heads[i]);
+    path_check(0);
+    path_check(4);
+endtask
+
 task automatic run_rate();
     longint start_cycles;
     longint cycles;
@@ -249,15 +280,18 @@ task automatic run_rate();
     check(per_kcycle >= 1000, $sformatf("%0d words per 1000 core cycles", per_kcycle));
     fifo_sticky_check(32'd0, FIFO_STICKY | (32'd1 << STICKY_WINDOW_BUSY), "no FIFO overflow or underflow at one word per cycle");
 
-    // Member 30 of path 14 never reaches CONC, so path 14 has no B3 compare, also not in the second SPE after
-    // member 46 has reached CONC, which carries an error.
-    ci_force[30] = {4'b1001, 2'b00, 10'h3FE};
+    // Member 30 of path 14 carries AIS pointers and ends in AISC, never in CONC, so path 14 has no B3 compare,
+    // also not in the second SPE after member 46 has reached CONC, which carries an error.
+    ci_force[30] = 16'hFFFF;
     b3_unknown[14] = 1'b1;
     rate_config(rate_kinds[1]);
     rate_traffic(1, 14);
+    path_check(30);
+    check(last_value[3:2] == 2'd2, $sformatf("PATH[30] %08x, AISC expected after AIS pointers", last_value));
     ci_force[30] = -1;
     rate_config(rate_kinds[2]);
     rate_traffic(2);
+    rate_split();
     fifo_sticky_check(32'd0, (32'd1 << STICKY_RX_OVERFLOW) | (32'd1 << STICKY_TX_OVERFLOW), "no FIFO overflow in the rate run");
 endtask
 
@@ -470,6 +504,7 @@ task automatic run_resets();
         slot_write(t, 0, 1'b1, 1'b1, c2[t]);
     group_write(3, 48'h8000_0000_2001);
     expected_trace_write(13, 4);
+    expected_trace_write(13, 2, -1, 32);
     expected_trace_write(26, 4);
     reg_expect(REG_STATUS, 32'd0, 32'd1 << STATUS_TRACE_REWRITE, "TRACE_REWRITE cleared by an expected-trace write");
     step_frame();
@@ -532,12 +567,16 @@ task automatic run_resets();
         reg_check(WIN_TRACE_EXP + 16'(12 * i + 3), 32'hFFFFFFFF, "expected trace after datapath reset");
     for (int i = 0; i < 4; i++)
         reg_check(WIN_TRACE_EXP + 16'(12 * i + 6), 32'hFFFFFFFF, "expected trace after datapath reset");
+    for (int i = 0; i < 2; i++)
+        reg_check(WIN_TRACE_EXP + 16'(512 + 12 * i + 3), 32'hFFFFFFFF, "expected trace 1 after datapath reset");
     window_check(WIN_POH_LIVE, 0, 12, "live overhead after datapath reset");
     window_check(WIN_SNAPSHOT, 0, 12, "snapshot after datapath reset");
     for (int t = 0; t < 48; t += 13)
         reg_check(REG_SLOT + 16'(t), 32'hFFFFFFFF, "slot map after datapath reset");
-    reg_check(REG_GROUP + 16'd6, 32'hFFFFFFFF, "group mask after datapath reset");
-    reg_check(REG_GROUP + 16'd7, 32'hFFFFFFFF, "group mask after datapath reset");
+    for (int g = 0; g < model.NUM_GROUPS; g++) begin
+        reg_check(REG_GROUP + 16'(2 * g), 32'hFFFFFFFF, $sformatf("GROUP_LO[%0d] after datapath reset", g));
+        reg_check(REG_GROUP + 16'(2 * g + 1), 32'hFFFFFFFF, $sformatf("GROUP_HI[%0d] after datapath reset", g));
+    end
     acquire_all();
     monitor_end_gap();
     step_frames(2);
@@ -552,6 +591,7 @@ task automatic run_resets();
     reg_expect(REG_STATUS, 32'd1 << STATUS_TRACE_REWRITE, 32'd1 << STATUS_TRACE_REWRITE, "TRACE_REWRITE after chip reset");
     reg_check(REG_SLOT + 16'd13, 32'hFFFFFFFF, "slot map after chip reset");
     reg_check(WIN_TRACE_EXP + 16'd3, 32'hFFFFFFFF, "expected trace after chip reset");
+    reg_check(WIN_TRACE_EXP + 16'(512 + 3), 32'hFFFFFFFF, "expected trace 1 after chip reset");
     monitor_end_gap();
     step_frames(3);
     path_sample();
@@ -1021,6 +1061,28 @@ task automatic label_table(int first, int count);
                     $sformatf("C2 %02x accepted against %02x expected", c2[h], label_expected[h]));
 endtask
 
+// Path 39 carries the test signal label 0xFE, which has bit 5 set, against an expected 0x13
+task automatic test_signal_label();
+    label_expected[39] = 8'h13;
+    c2[39] = 8'hFE;
+endtask
+
+task automatic test_signal_check();
+    label_check(39, label_alarms(c2[39], label_expected[39]), "C2 0xFE accepted against 0x13 expected");
+    reg_check(WIN_POH_ACCEPTED + 16'd33, 32'hFFFFFFFF, "accepted C2 of the test signal label");
+    check(last_value[7:0] == c2[39], $sformatf("accepted C2 of path 39 is %02x, the line carries %02x",
+                                               last_value[7:0], c2[39]));
+endtask
+
+// UNEQ of path 46, whose accepted C2 is 0x13, read between C2 bytes (all in row 5) right after a read of the
+// accepted overhead's J1 row, which holds zeros
+task automatic uneq_after_zero_read();
+    wait_row(6);
+    reg_check(WIN_POH_ACCEPTED + 16'd0, 32'hFFFFFFFF, "accepted overhead, J1 row");
+    check(last_value == 32'd0, $sformatf("accepted overhead word 0 is %08x, not zero", last_value));
+    label_check(46, label_alarms(c2[46], label_expected[46]), "C2 0x13 accepted, read after a word of zeros");
+endtask
+
 task automatic run_c2_label();
     // every C2 byte in row 5, each path in its own column
     for (int h = 0; h < 48; h++) begin
@@ -1061,6 +1123,8 @@ task automatic run_c2_label();
         c2[h] = 8'h00;
         rdi[h] = 3'b100;
     end
+
+    test_signal_label();
 
     gen_j0_enable = 1'b0;
     note("chip reset");
@@ -1213,6 +1277,8 @@ task automatic run_c2_label();
         end
     end
     status_check();
+    test_signal_check();
+    uneq_after_zero_read();
 
     // A J0 one word late puts every head in LOP, and the J0 of the next frame realigns the count and does so
     // again. In the shifted frame heads 44 to 47 take the H2 and H3 bytes of 0 to 3 as their pointer, which
@@ -1247,6 +1313,9 @@ task automatic run_trace();
         ptr[h] = (120 + 13 * h) % 783;
     for (int h = 0; h < 4; h++)
         gen_set_trace(4 * h, $sformatf("TRACE CHECK %0d", h), 64);
+
+    // path 27 sends a 16-byte trace, whose short cycles are never accepted
+    gen_set_trace(27, "SHORT TRACE", 16);
     bring_up(all_sts1, 1'b0, 1'b1, 1'b0, 1'b1);
     expected_trace_write(0);
     expected_trace_write(4, 64, 8);
@@ -1258,6 +1327,8 @@ task automatic run_trace();
     end
     for (int h = 0; h < 16; h++)
         path_check(h);
+    path_check(27);
+    check(last_value[8:7] == 2'b00, $sformatf("PATH[27] %08x, a short trace is never accepted and gives no TIM", last_value));
     window_check(WIN_TRACE_RX, 0, 12, "received trace");
 endtask
 
