@@ -38,19 +38,27 @@ task automatic reach_word(int row, int word);
         @(negedge rx_clk);
 endtask
 
-// The workload's slot map is read back in its idle stretches, each read started only where it ends before the
-// line reaches a word that the run waits for.
-int slot_readback = 0;
+// The workload's slot map and group masks are read back in its idle stretches, each read started only where it
+// ends before the line reaches a word that the run waits for.
+int map_readback = 0;
 
-task automatic slot_readback_until(int row, int word);
+function automatic int map_words();
+    return 48 + 2 * model.NUM_GROUPS;
+endfunction
+
+function automatic logic [15:0] map_word_address(int i);
+    return i < 48 ? REG_SLOT + 16'(i) : REG_GROUP + 16'(i - 48);
+endfunction
+
+task automatic map_readback_until(int row, int word);
     int lead = int'(24.0 * sck_ns / rx_ns) + 2;
     int read_words = int'(70.0 * sck_ns / rx_ns);
     int frame_words = 9 * WORDS_PER_ROW;
-    while (slot_readback < 48 &&
+    while (map_readback < map_words() &&
            (row * WORDS_PER_ROW + word - gen_row * WORDS_PER_ROW - gen_word + frame_words) % frame_words >
            lead + read_words) begin
-        reg_check(REG_SLOT + 16'(slot_readback), 32'hFFFFFFFF, "slot map");
-        slot_readback++;
+        reg_check(map_word_address(map_readback), 32'hFFFFFFFF, "slot map and group masks");
+        map_readback++;
     end
 endtask
 
@@ -100,6 +108,46 @@ task automatic snapshot_during_copy(logic [15:0] addr);
     op_result.delete(old_id);
 endtask
 
+// A snapshot lands a few words before the B3 burst, whose errors are on the even paths. While increments wait,
+// the copy moves one word per increment and the increments two, so both meet on one word within the burst, and
+// every increment must still be in exactly one of the two snapshots.
+task automatic snapshot_in_burst();
+    logic [31:0] first[24];
+    logic [31:0] second;
+    wait_row(0);
+    for (int i = 0; i < 24; i++)
+        b3_inject(2 * i, 8'(1 << (i % 8)));
+    reach_word(5, 190 - int'(32.0 * sck_ns / rx_ns));
+    reg_write(REG_CTRL, ctrl_value | (32'd1 << CTRL_SNAPSHOT));
+    wait_status(STATUS_SNAPSHOT_BUSY, 1'b0, 50.0, "snapshot copy in the B3 burst");
+    for (int i = 0; i < 24; i++)
+        spi_read(WIN_SNAPSHOT + 16'(2 * i), first[i]);
+    wait_quiet();
+    reg_write(REG_CTRL, ctrl_value | (32'd1 << CTRL_SNAPSHOT));
+    wait_status(STATUS_SNAPSHOT_BUSY, 1'b0, 50.0, "snapshot copy after the B3 burst");
+    for (int i = 0; i < 24; i++) begin
+        int h = 2 * i;
+        spi_read(WIN_SNAPSHOT + 16'(h), second);
+        check(longint'(first[i]) + longint'(second) == expect_b3[h],
+              $sformatf("B3 counter of path %0d: %0d in the snapshot in the burst and %0d in the next, the line carried %0d",
+                        h, first[i], second, expect_b3[h]));
+    end
+
+    // both copies emptied every live counter
+    for (int h = 0; h < 48; h++) begin
+        expect_b3[h] = 0;
+        expect_rei[h] = 0;
+        for (int k = 0; k < 5; k++)
+            pending_count[k][h] = 0;
+    end
+endtask
+
+// newest received trace byte of a path
+function automatic logic [15:0] trace_rx_word(int h);
+    int i = (trace_index[h] + trace_length[h] - 1) % trace_length[h];
+    return WIN_TRACE_RX + 16'(512 * (i / 32) + 12 * (i % 32) + h / 4);
+endfunction
+
 task automatic run_workload();
     for (int h = 0; h < 48; h++) begin
         ptr[h] = 100;
@@ -126,11 +174,12 @@ task automatic run_workload();
     status_check();
     wait_quiet();
     snapshot();
+    snapshot_in_burst();
 
     // B3 and REI bursts of all 48 paths in 12 words, counters read between them
     for (int round = 0; round < 2; round++) begin
         note($sformatf("round %0d", round));
-        slot_readback_until(0, 0);
+        map_readback_until(0, 0);
         wait_row(0);
         for (int h = 0; h < 48; h++) begin
             b3_inject(h, 8'(1 << ((h + round) % 8)) | ((h % 3 == 0) ? 8'h80 : 8'h00));
@@ -138,10 +187,12 @@ task automatic run_workload();
             rei_once[h] = 1'b1;
         end
         read_during(WIN_MFRAME + 16'(round), 0, 198, "multiframe table during the H4 burst");
-        slot_readback_until(4, 195);
+        map_readback_until(4, 195);
         read_during(WIN_TRACE_RX + 16'(12 * round + 1), 4, 195, "received trace during the J1 burst");
         read_during(WIN_POH_LIVE + 16'd96 + 16'(round), 5, 192, "live overhead during the B3 burst");
-        slot_readback_until(8, 0);
+        read_during(WIN_POH_LIVE + 16'd2 + 16'(round), 6, 225, "live overhead during the C2 burst");
+        read_during(WIN_POH_LIVE + 16'd4 + 16'(round), 7, 245, "live overhead during the G1 burst");
+        map_readback_until(8, 0);
         wait_row(8);
         if (round == 1)
             snapshot_during_copy(WIN_SNAPSHOT + 16'd47);
@@ -156,10 +207,10 @@ task automatic run_workload();
 
     // pointer counters, H4 entries and group delays
     while (gen_frame < start_frame + 9) begin
-        slot_readback_until(8, 0);
+        map_readback_until(8, 0);
         step_frame();
     end
-    slot_readback_until(4, 0);
+    map_readback_until(4, 0);
     wait_row(4);
     note("final checks");
     snapshot();
@@ -172,9 +223,9 @@ task automatic run_workload();
         reg_check(REG_DELAY + 16'(g), 32'hFFFFFFFF, "DELAY");
         check(last_value == 32'h0001_0003, $sformatf("DELAY[%0d] %08x, the line has 3 frames", g, last_value));
     end
-    for (int t = slot_readback; t < 48; t++)
-        reg_check(REG_SLOT + 16'(t), 32'hFFFFFFFF, "slot map");
-    note($sformatf("%0d slot-map words read back in idle stretches", slot_readback));
+    note($sformatf("%0d of %0d slot-map and group-mask words read back in idle stretches", map_readback, map_words()));
+    for (int i = map_readback; i < map_words(); i++)
+        reg_check(map_word_address(i), 32'hFFFFFFFF, "slot map and group masks");
     window_check(WIN_TRACE_RX, 0, 6, "received trace");
     window_check(WIN_POH_LIVE, 18, 12, "live overhead");
     window_check(WIN_POH_ACCEPTED, 24, 6, "accepted overhead");
@@ -184,7 +235,7 @@ task automatic run_workload();
 endtask
 
 // Rate: every clock at the core period, one word per core cycle, every B3 checked
-int rate_kinds[3][48];
+int rate_kinds[4][48];
 
 task automatic rate_config(int kinds[48]);
     note("datapath reset for a new map");
@@ -260,11 +311,21 @@ task automatic run_rate();
     longint start_cycles;
     longint cycles;
     int per_kcycle;
+    // The fourth map has path 0 half-way from STS-12c to STS-48c, with timeslots 24, 25, 27 and 44 to 47 as
+    // STS-48c members, and timeslots 10, 26 and 42 as an STS-3c alone on lane 2. Path 0 then takes word slot 11
+    // three words after slot 8 with no word of its own between, and slot 6 carries its STS-48c bytes beside the
+    // STS-3c byte of path 10.
     for (int t = 0; t < 48; t++) begin
         rate_kinds[0][t] = t % 16 < 4 ? 0 : (t % 16 < 8 ? 2 : (t % 16 < 12 ? 1 : 0));
         rate_kinds[1][t] = 1;
         rate_kinds[2][t] = 3;
+        rate_kinds[3][t] = t % 16 < 4 ? 2 : 0;
+        if (t == 24 || t == 25 || t == 27 || t >= 44)
+            rate_kinds[3][t] = 3;
     end
+    rate_kinds[3][10] = 1;
+    rate_kinds[3][26] = 1;
+    rate_kinds[3][42] = 1;
     for (int h = 0; h < 48; h++)
         ptr[h] = 37 * h % 783;
     bring_up(rate_kinds[0], 1'b0, 1'b0, 1'b0);
@@ -292,6 +353,8 @@ task automatic run_rate();
     rate_config(rate_kinds[2]);
     rate_traffic(2);
     rate_split();
+    rate_config(rate_kinds[3]);
+    rate_traffic(3);
     fifo_sticky_check(32'd0, (32'd1 << STICKY_RX_OVERFLOW) | (32'd1 << STICKY_TX_OVERFLOW), "no FIFO overflow in the rate run");
 endtask
 
@@ -358,6 +421,24 @@ task automatic run_clocks();
                "transmit FIFO recentred after its overflow");
     fifo_sticky_check(32'd1 << STICKY_TX_OVERFLOW, FIFO_STICKY, "TX_OVERFLOW alone after a pause of tx_clk");
     sticky_clear();
+
+    // tx_clk alone pauses for ten periods, four times. That is no loss, but the receive side goes on, so the
+    // transmit FIFO overflows each time and recentres, and each overflow must set TX_OVERFLOW. Each pause
+    // starts one line word later than the one before, so the overflows fall at other phases of the core clock.
+    note("tx_clk paused four times");
+    monitor_expect_gap(GAP_TX);
+    for (int overflow = 0; overflow < 4; overflow++) begin
+        repeat (overflow) @(negedge rx_clk);
+        @(posedge tx_clk);
+        tx_running = 1'b0;
+        #(9.75 * tx_ns);
+        tx_running = 1'b1;
+        fifo_sticky_check(32'd1 << STICKY_TX_OVERFLOW, (32'd1 << STICKY_TX_OVERFLOW) | (32'd1 << STICKY_TX_UNDERFLOW) |
+                          (32'd1 << STICKY_RX_OVERFLOW) | (32'd1 << STICKY_TX_CLK_LOSS),
+                          $sformatf("transmit FIFO overflow in tx_clk pause %0d", overflow));
+        sticky_clear(32'd1 << STICKY_TX_OVERFLOW);
+    end
+    monitor_end_gap();
 
     // rx_clk runs at 2.5 ns for 48 words, more than three times as fast as the core reads, so the receive FIFO
     // overflows and stays full while its read pointer moves on by one every core cycle; tx_clk stays fast until
@@ -497,6 +578,8 @@ endtask
 
 // Each reset alone in mid-traffic, and an access in the first cycle after it ends
 task automatic run_resets();
+    longint ndf_frame;
+    longint reset_frame;
     for (int h = 0; h < 48; h++)
         ptr[h] = (50 + 97 * h) % 783;
     bring_up(all_sts1, 1'b0, 1'b0, 1'b0);
@@ -577,14 +660,27 @@ task automatic run_resets();
         reg_check(REG_GROUP + 16'(2 * g), 32'hFFFFFFFF, $sformatf("GROUP_LO[%0d] after datapath reset", g));
         reg_check(REG_GROUP + 16'(2 * g + 1), 32'hFFFFFFFF, $sformatf("GROUP_HI[%0d] after datapath reset", g));
     end
+
+    // New pointers by NDF: the other 47 paths carry their B3 bytes in row 3, column 83, and path 9 in the
+    // column after them, so its B3 byte is the last of a burst of 48. Every B3 byte comes before its J1.
+    for (int h = 0; h < 48; h++)
+        ptr[h] = h == 9 ? 780 : 779;
     acquire_all();
+    while (ev_kind[9] != EV_NONE)
+        @(row_started);
+    ndf_frame = gen_frame;
     monitor_end_gap();
     step_frames(2);
     path_sample();
     sticky_clear();
 
-    // chip reset in mid-traffic: configuration goes, the sweep clears the expected traces too
-    wait_row(4);
+    // Chip reset in mid-traffic: configuration goes, the sweep clears the expected traces too. It comes right
+    // after the burst, in a frame whose B3 bytes are compared (the second J1 after the NDF has passed), so the
+    // compare of path 9 is still waiting and the reset must cancel it.
+    do
+        wait_row(4);
+    while (gen_frame < ndf_frame + 2);
+    reset_frame = gen_frame;
     note("chip reset in traffic");
     chip_reset(500.0);
     wait_sweep();
@@ -596,6 +692,16 @@ task automatic run_resets();
     step_frames(3);
     path_sample();
     status_check();
+
+    // Three normal pointers bring the paths back to NORM at row 3 of the third frame after the reset, with the
+    // B3 byte of path 9 ahead of its first J1. That byte has no sum to be compared with, so no B3 error counts.
+    while (gen_frame < reset_frame + 3 || (gen_frame == reset_frame + 3 && gen_row < 5))
+        @(row_started);
+    wait_quiet();
+    snapshot();
+    counter_check(0, 9);
+    for (int h = 40; h < 48; h++)
+        counter_check(0, h);
 endtask
 
 // Transfers that the chip ignores and unused addresses
@@ -679,7 +785,7 @@ endtask
 int pointer_kinds[48];
 
 task automatic run_pointer();
-    int counted_heads[$] = '{0, 1, 2, 3, 4, 8, 9, 10, 11, 12, 13, 14, 15, 18, 19};
+    int counted_heads[$] = '{0, 1, 2, 3, 4, 8, 9, 10, 11, 12, 13, 14, 15, 18, 19, 46};
     int quiet_heads[$] = '{16, 18, 19, 24, 25, 26, 27, 28, 29, 30, 31, 32, 34, 35, 40, 41, 43, 44, 45, 46, 47};
 
     // pointers are read once per frame at any word rate, and at the core's rate the 14 frames of events take a
@@ -765,6 +871,10 @@ task automatic run_pointer();
             end
             5: begin
                 ais[1] = 1'b1;
+
+                // timeslot 3 in the same lane keeps normal pointers while 15 counts its AIS frames
+                ais[15] = 1'b1;
+                b3_unknown[15] = 1'b1;
                 schedule(0, EV_WORD, {4'b0110, 2'b00, 10'(ptr[0]) ^ 10'h2AA});
                 schedule(13, EV_WORD, {4'b0110, 2'b00, 10'(ptr[13]) ^ 10'h155});
 
@@ -785,10 +895,14 @@ task automatic run_pointer();
                 count_event(3, 2);
             end
             8: begin
+                path_check(15);
+                check(last_value[1:0] == 2'd2, $sformatf("PATH[15] %08x, AIS expected after three AIS pointers", last_value));
                 ci_force[17] = -1;
                 ci_force[36] = -1;
                 ais[1] = 1'b0;
+                ais[15] = 1'b0;
                 schedule(1, EV_NDF, ptr[1]);
+                schedule(15, EV_NDF, ptr[15]);
                 ptr_force[9] = -1;
                 foreach (quiet_heads[i]) begin
                     ptr_force[quiet_heads[i]] = -1;
@@ -870,6 +984,25 @@ task automatic run_pointer();
         for (int k = 2; k < 5; k++)
             counter_check(k, counted_heads[i]);
     status_check();
+
+    // rx_clk stops one word after the H2 byte of timeslot 10 in a decrement frame, so the frame ends in a
+    // receive reset before the next H2 byte, and the decrement must still be counted once
+    note("rx_clk stopped after a decrement");
+    step_frame();
+    schedule(10, EV_DEC);
+    count_event(3, 10);
+    while (!(gen_row == 3 && gen_word == 16))
+        @(posedge rx_clk);
+    rx_running = 1'b0;
+    monitor_expect_gap(GAP_RX);
+    void'(model_op(OP_RECEIVE_RESET, 16'd0, 32'd0, sent_seq));
+    wait_us(1.0);
+    mon_release_seq = sent_seq + 16;
+    rx_running = 1'b1;
+    monitor_end_gap();
+    wait_quiet();
+    snapshot();
+    counter_check(3, 10);
 endtask
 
 // Path overhead: C2, G1, H4 and group delay, and four paths of one word slot at different pointers
@@ -925,6 +1058,10 @@ task automatic run_poh();
     group_write(1, 48'h0000_0F00_0000);
     for (int h = 0; h < 48; h++)
         mfi[h] = 14 - (h % 3);
+
+    // Path 24 reaches MFI1 15 after the other paths of lane 0 have stopped sending MFI1 0, 1, 14 and 15, so
+    // its entry is written frames before any later H4 byte of its lane and must keep its phase.
+    mfi[24] = 10;
     for (int h = 20; h < 24; h++)
         expected_trace_write(h, 8);
     note("overhead configured");
@@ -1084,11 +1221,14 @@ task automatic uneq_after_zero_read();
 endtask
 
 task automatic run_c2_label();
-    // every C2 byte in row 5, each path in its own column
+    // every C2 byte in row 5, each path in its own column, except on paths 26 and 42, whose J1 bytes in rows 6
+    // and 7 come after all others of the frame
     for (int h = 0; h < 48; h++) begin
         ptr[h] = 11 * h % 87;
         label_expected[h] = 8'h00;
     end
+    ptr[26] = 3 * 87 + 20;
+    ptr[42] = 4 * 87 + 20;
     for (int i = 0; i < LABELS; i++)
         for (int j = 0; j < LABELS; j++) begin
             label_expected[LABELS * i + j] = label_value[i];
@@ -1276,6 +1416,10 @@ task automatic run_c2_label();
                                                                           h, last_value[31 - 8 * lane -: 8], c2[h]));
         end
     end
+
+    // the J1 byte of path 42 follows one of the same lane with none of another lane between them
+    wait_row(8);
+    reg_check(trace_rx_word(42), 32'hFFFFFFFF, "received trace after two J1 bytes of lane 2 alone");
     status_check();
     test_signal_check();
     uneq_after_zero_read();
