@@ -6,7 +6,7 @@ the plan later. Each finding below was worked through on a concrete case. The ta
 its severity, the fix that the plan and design carry, and the test or run that covers it. Findings of the
 second reading are marked with a letter S. The change of release 1.1 is marked ECO 1, the findings of the
 reviews of releases 1.0 and 1.1 with a letter E, and those of the review of the release 2.0 plan with a letter
-P. Rows that name a ``make eco1`` target or a script in ``eco/`` refer to commit 98ddb8e, the last commit that
+P, and findings on the bench before it is held through release 2.0 with a letter H. Rows that name a ``make eco1`` target or a script in ``eco/`` refer to commit 98ddb8e, the last commit that
 carries the ECO level.
 
 .. list-table::
@@ -319,3 +319,27 @@ carries the ECO level.
      - A spare ``buf_4``, input tied, beside each group of spare flops.
      - a trial metal-only change on release 2.0's database that clocks one spare flop, judged by sign-off's
        ``electrical`` and ``frozen`` checks
+   * - H1. Alarm holds and acceptance restart untested
+     - The interface document says ``UNEQ`` and ``RDI`` hold through LOP and AIS and that a frame out of NORM
+       restarts the C2 and RDI acceptance, but no run had a path with ``UNEQ`` or ``RDI`` set enter LOP or AIS,
+       or change its C2 around such a frame, so a fault that cleared the flags or kept the count would pass.
+     - serious
+     - The ``c2_label`` run takes paths 37 and 38 through one frame of AIS and LOP with ``UNEQ`` and ``RDI``
+       set and a new C2 and RDI three frames before, and paths 17, 35 and 36 through the LOP of a J0 slip.
+       Flags through loss of alignment and a receive reset stay unchecked (signoff/pending).
+     - ``make bench-cases-fail`` in CI, five planted faults each failing the run at its own check
+       (runs/sources_1_1.rst)
+   * - H2. Bench judged on one draw
+     - The default draw catches 28 of 30 and 19 of 20 mutants, but ten other draws on the same RTL caught 19 to
+       24 of 30 and 11 to 17 of 20, below the bars in each draw.
+     - serious
+     - Better tests for the survivors of seeds 1 to 4 in the rate, pointer, clocks, resets, workload, poh and
+       ``c2_label`` runs. Survivors without a pin effect and those not yet answered are listed in
+       signoff/pending.
+     - sign-off mutants with the default seed and seeds 1 to 4 on the final bench (runs/sources_1_1.rst)
+   * - H3. No mutant in the non-specific term
+     - Eleven draws took no mutant in the ``c2_non_specific`` term of ``PLM``, so no draw had shown that the bench
+       sees each half of it.
+     - minor
+     - Two planted faults, each losing one half of the term.
+     - ``make bench-c2-label-fails`` (14 and 20 errors in the ``c2_label`` run)
