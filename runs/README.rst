@@ -314,3 +314,100 @@ this table give the cause and the fix.
      - not run
      - 1,493,485 (release 1.0's settings: 1,552,972)
      - power_1_1.rst
+   * - function checks and mutant draws on the folded sources
+     - 8d03559 (release 1.1's function)
+     - placement in CI; sign-off's lock, design, bench, coverage and mutants pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - sources_1_1.rst
+
+Run times and CI
+================
+
+Full builds and sign-off
+------------------------
+
+Before commit 98ddb8e, ``make signoff`` built and signed off release 1.0 alone. From that commit on it also built
+ECO 1 on that layout and signed off release 1.1, until ECO 1 was folded into the sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - run
+     - time
+     - result
+   * - 775bcff
+     - ``make signoff`` from an empty build folder, 15 processors
+     - 2 h 42 min: 1 h 52 min to the streamed layout (8 min to detailed placement, 9 for clock trees and global
+       route, 44 for detailed route, 39 for the two ECO rounds, 9 for the stream and fill), then 48 min of
+       sign-off with our own checks beside it
+     - FAIL on slack, clocks and electrical (seventh_pass.rst)
+   * - 4c0a60e
+     - ``make signoff``, rerun from the third ECO round on, since the second round's extraction at three corners
+       had been written by an earlier start of the same command
+     - 1 h 10 min: 16 min for the round, 9 for the stream, 44 for sign-off and a few for the supply checks
+     - SIGNOFF PASS, release 1.0 (seventh_pass.rst)
+   * - caa7a2f (the code of release 1.0)
+     - ``make signoff`` on a clean checkout in an empty build folder, idle machine of 15 processors
+     - 3 h 03 min
+     - SIGNOFF PASS (29 checks), our own checks passed, ``6_final.odb`` SHA-256 ee4497320bce rebuilt bit for
+       bit, runs/signoff.csv unchanged
+   * - 98ddb8e
+     - ``make signoff`` on a clean checkout in an empty build folder, 15 processors, a CI run beside it for its
+       first 16 minutes
+     - 4 h 19 min 37 s: 2 h 17 min to release 1.0's GDS, 47 min for its part, 28 min for ECO 1's stages to
+       release 1.1's GDS, and 47 min for its part
+     - SIGNOFF PASS for ``hopt_chip`` and ``hopt_chip_eco1``, our own checks passed at both levels, final
+       databases equal to the released ones (``6_final.odb`` SHA-256 ee4497320bce and 0d3eff66346f;
+       clean_signoff_levels.rst)
+
+In the signed-off run of release 1.0 at 4c0a60e, the detailed route ended with 0 markers after 10 iterations in
+44 min at 14 threads. In release 1.1 at ea06f4d, the ECO's two router calls took about 16 of its logic stage's 19
+minutes at 8 threads (eco1.rst). The bench took 30.0 s of RTL simulation in release 1.0's sign-off (7 runs),
+against the 40 s advice, and 21.9 s in release 1.1's (8 runs).
+
+The back end runs at 14 threads on processors 0 to 13 unless ``BACKEND_CORES`` and ``BACKEND_CPUS`` say
+otherwise. Sign-off runs on processors 0 to 12 and our own checks on 13 and 14. ``build/`` may be a link to a
+cache folder. Each stage saves a database and reruns only when the content of its inputs changes.
+
+CI
+--
+
+Each row is one run of ``.ci/run`` (``make ci``). From commit f889a14 to c22aa5c, CI also ran the lock, design
+and bench checks of release 1.1 on its patched copy, so the runs of ea06f4d, 98ddb8e, 8d87c4f and c22aa5c
+include them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - conditions
+     - time
+   * - 4b53b43
+     - 7 processors of an idle machine
+     - 1,249 s
+   * - cf7b396
+     - 4 pinned processors beside a detailed route
+     - 2,262 s
+   * - 775bcff
+     - clean clone, empty home folder, 6 pinned processors (9 to 14) while a clean ``make signoff`` ran its
+       back end on processors 0 to 13
+     - 754 s (12 min 34 s)
+   * - ea06f4d
+     - clean clone, empty home folder, 7 pinned processors (8 to 14) while sign-off of release 1.1 ran on the
+       others
+     - 932 s (15 min 32 s)
+   * - 98ddb8e
+     - clean clone, empty home folder, 6 pinned processors (9 to 14) beside the first stages of a clean ``make
+       signoff``
+     - 953 s (15 min 53 s)
+   * - 8d87c4f (records only)
+     - otherwise idle machine
+     - 730 s (12 min 10 s)
+   * - c22aa5c (adds the power study)
+     - clean clone, empty home folder, otherwise idle machine
+     - 612 s (10 min 12 s)
