@@ -411,3 +411,7 @@ include them.
    * - c22aa5c (adds the power study)
      - clean clone, empty home folder, otherwise idle machine
      - 612 s (10 min 12 s)
+   * - 76f228b (ECO 1 folded in, eight bench cases with a planted fault, six of them in CI)
+     - clean clone, empty home folder, 13 pinned processors (0 to 5 and 8 to 14), a mutant run on two others for
+       its first minutes
+     - 1,039 s (17 min 19 s)

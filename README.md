@@ -84,7 +84,6 @@ VSS_em.png) come from release 1.0's sign-off run and stand for release 1.1.
 - Sign-off's DRC notes and does not count 1,085 markers of the kit's recommended pad exit-length rules, where
   each bond pad meets its own I/O cell (Dauphin-HOPT integration notes, section Status and open items).
 - Releases 1.0 and 1.1 hold no spare cells, so any fix to their layout needs new masks for every layer.
-- Main's layout is not built or signed off.
 
 ## Building
 
@@ -106,8 +105,8 @@ The repository builds from its own checkout with OpenROAD-flow-scripts (`$FLOW_H
 | `make core-test` | core latency test |
 | `make bench-cases-fail` | six planted faults of the alarm holds and acceptance restart, each of which must fail the `c2_label` run at its own check; `make bench-c2-label-fails` does the same for each half of the `0x01` term, outside CI |
 
-The test command is `.ci/run`, which runs `make ci`. At commit c22aa5c, before ECO 1 was folded in, it passed
-in 612 s on a clean clone on an idle machine. The section Run times and CI of runs/README.rst keeps the history.
+The test command is `.ci/run`, which runs `make ci`. On a clean clone of commit 76f228b with an empty home
+folder it passed in 1,039 s on 13 pinned processors (runs/README.rst, section Run times and CI).
 
 ## Layout of the repository
 
