@@ -211,7 +211,8 @@ document makes them visible, and the four seeds were run again on the bench of c
 Seeds 2 to 4 now meet both bars, and seed 1 misses the first by four. Each remaining survivor stands in
 signoff/pending under its seed, with the reason where one was found: most change only a release time that no
 pin times, a reset value that is loaded before it is read, or a trace flag that needs more frames than the
-bench's time allows. Six survivors of seed 1 and three of seed 2 have no answer yet.
+bench's time allows. Four survivors of seed 1 and three of seed 2 have no answer yet. One more of seed 1, in the path context's
+spare sum, is caught by the fourth rate map only where a random payload bit sets it.
 
 The three survivors of the default draw are those of release 1.0: the SPI early read of an unused address
 (``rtl/hopt_spi.v``, line 74), the POH sweep-busy term of the status OR (``rtl/hopt_core.v``, line 113) and the
