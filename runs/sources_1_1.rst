@@ -255,6 +255,17 @@ set of checks with the default seed, on processors 0 to 5 while the seed runs us
      - 1000
      - 1000
 
+A fault found on the way
+------------------------
+
+While answering a delay-tracker survivor, a trial run outside the bench found that the 12-entry lane queues of
+the delay tracker and the trace checker drop bytes when all 48 heads take an NDF in one frame that brings their
+H4 or J1 bytes together. With 48 STS-1 members at pointer 347 moved to 348, the multiframe entries of paths 43
+to 47 read 0 at line rate, and 19 of 48 are missing at the core rate. An NDF of every path from 782 to 0 loses
+the J1 bytes of paths 43 to 47, whose received traces then run one index behind. The live overhead memory was
+right in both cases. The interface document requires every such byte to be stored, so this is a fault of the
+RTL. It is not fixed, the bench has no run for it, and it stands in signoff/pending as ``rtl-lane-queues``.
+
 What was not run
 ----------------
 

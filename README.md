@@ -74,16 +74,17 @@ VSS_em.png) come from release 1.0's sign-off run and stand for release 1.1.
 - Power is not reduced. Of release 1.1's 128.2 mW in the core, 108.6 mW is the clock of `clk`. Release 2.0 is
   planned to take it down, with a new layout and a full mask set (Dauphin-HOPT plan, section Release 2.0:
   power-recovery base).
-- The bench meets sign-off's mutant bars on CI's draw, with three survivors that have no effect at the pins,
-  but other draws show it weaker (runs/sources_1_1.rst). Survivors that were not answered stand in
-  signoff/pending, and no draw has taken a mutant in the new `0x01` term.
+- The bench meets the mutant bars on CI's draw (three survivors without a pin effect), but other draws show
+  it weaker, and no draw has taken a mutant in the `0x01` term (runs/sources_1_1.rst, signoff/pending).
 - The design is about four times the planned 33,000 cells (twice in logic cells) at the smallest allowed
   `NUM_GROUPS`.
-- Clock insertion is 2.88 ns on average against the plan's 2.2 ns (Dauphin-HOPT plan, section Clocks and resets).
-- Sign-off leaves out the kit's extra DRC rules, as its configuration does for a design of over 10,000 cells.
-- Sign-off's DRC notes and does not count 1,085 markers of the kit's recommended pad exit-length rules, where
-  each bond pad meets its own I/O cell (Dauphin-HOPT integration notes, section Status and open items).
+- Clock insertion is 2.88 ns on average against the plan's 2.2 ns.
+- Sign-off leaves out the kit's extra DRC rules, as for every design of over 10,000 cells.
+- Sign-off's DRC notes and does not count 1,085 markers of the kit's pad exit-length rules, where each bond
+  pad meets its I/O cell (integration notes, section Status and open items).
 - Releases 1.0 and 1.1 hold no spare cells, so any fix to their layout needs new masks for every layer.
+- An RTL fault, not fixed: the lane queues of the delay tracker and trace checker drop H4 and J1 bytes when
+  every head takes an NDF in one frame (`rtl-lane-queues` in signoff/pending).
 
 ## Building
 
