@@ -78,7 +78,7 @@ VSS_em.png) come from release 1.0's sign-off run and stand for release 1.1.
   it weaker, and no draw has taken a mutant in the `0x01` term (runs/sources_1_1.rst, signoff/pending).
 - The design is about four times the planned 33,000 cells (twice in logic cells) at the smallest allowed
   `NUM_GROUPS`.
-- Clock insertion is 2.88 ns on average against the plan's 2.2 ns.
+- Clock insertion averages 2.88 ns against the plan's 2.2 ns.
 - Sign-off leaves out the kit's extra DRC rules, as for every design of over 10,000 cells.
 - Sign-off's DRC notes and does not count 1,085 markers of the kit's pad exit-length rules, where each bond
   pad meets its I/O cell (integration notes, section Status and open items).
