@@ -228,6 +228,11 @@ J1 byte after a decrement from 0, or POH row k when the pointer before the decre
 
 A path in LOP or AIS has no SPE, J1 or POH bytes, and neither has any path while frame alignment is lost.
 
+A change of active pointer can bring two POH bytes of a head within 36 words of each other, for example the
+J1 bytes at offsets 782 and 0 when the pointer moves from 782 to 0. The POH, J1 and H4 bytes wait in queues
+that hold every byte that these rules can bring together, at one word per cycle, so none of the bytes that
+this document stores is lost. A byte refused by a full queue would set the sticky bit ``QUEUE_OVERFLOW``.
+
 Frame alignment
 ---------------
 
@@ -340,8 +345,10 @@ Counter k of the path with head h is word ``48k + h`` of the live and snapshot m
 ``CTRL.SNAPSHOT`` copies every live counter to the snapshot memory and clears it. Each increment is counted
 exactly once, in the snapshot or in the next interval. ``STATUS.SNAPSHOT_BUSY`` is high until the copy ends,
 and a snapshot request meanwhile is ignored. B3 and REI increments wait in a queue of 64 entries, and pointer
-events in one flag per path and counter until the queue has room. If the queue is full, a B3 or REI
-increment is lost and the sticky bit ``CNT_OVERFLOW`` is set. Pointer events are never lost.
+events in one flag per path and counter until the queue has room. The snapshot copy uses only the cycles
+that the queue leaves free, so the queue does not fill for any input that this document allows. If it were
+full, a B3 or REI increment would be lost and the sticky bit ``CNT_OVERFLOW`` set. Pointer events are never
+lost.
 
 SPI
 ---
@@ -388,7 +395,7 @@ Registers
      - R, write 1 to clear
      - bit 0 ``LOA``, bit 1 ``J0_SLIP``, bit 2 ``RX_OVERFLOW``, bit 3 ``TX_UNDERFLOW``, bit 4 ``TX_OVERFLOW``,
        bit 5 ``WINDOW_BUSY``, bit 6 ``BIST_REJECTED``, bit 7 ``CNT_OVERFLOW``, bit 8 ``RX_CLK_LOSS``, bit 9
-       ``TX_CLK_LOSS``
+       ``TX_CLK_LOSS``, bit 10 ``QUEUE_OVERFLOW``
    * - ``0x0004``
      - ``BIST_RESULT``
      - R
@@ -471,11 +478,12 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - requests
      - outcome
    * - datapath queue and SPI on one memory
-     - The queue and SPI alternate at the end of each queue operation. SPI waits at most two cycles, and
-       at most 8 on the snapshot memory during a copy.
+     - The queue and SPI alternate at the end of each queue operation. SPI waits at most two cycles, also
+       on the snapshot memory during a copy.
    * - snapshot copy and counter increments
      - Each copy step and each increment is one read-modify-write, and they never interleave on one word.
-       An increment before the copy reaches its word is in the snapshot, a later one in the next interval.
+       Increments go first, and the copy takes the free cycles. An increment before the copy reaches its word
+       is in the snapshot, a later one in the next interval.
    * - expected-trace write and the checker
      - The checker compares each byte with either the old or the new word. Software disables the trace check
        of a path while it rewrites the expected trace.

@@ -148,21 +148,103 @@ Queues and the SPI wait bound
 
 Single-port stores must take one access per cycle, but the four lanes of one word can belong to four paths
 at four different POH rows, trace indices and multiframe entries. Every per-path store is therefore fed from
-a queue of at least 48 entries, and each entry writes the path's own word with a byte mask.
+queues, and each entry writes the path's own word with a byte mask. The overhead unit (POH bytes), the trace
+checker (J1 bytes) and the delay tracker (H4 bytes with MFI1 0, 1, 14 or 15) each have four lane queues, and
+lane l holds the bytes of the heads h with h mod 4 = l, so a lane queue serves at most 12 heads. A round-robin
+pick moves one entry into a stage register every second cycle, and the store serves the stage in a two-cycle
+slot. The three units therefore drain 0.5 entries per cycle, and a lane that holds entries is picked at least
+once in every four slots.
 
-With equal pointers a POH row of all 48 paths arrives in 12 words, and the next row of the same paths comes
-1,080 words later. A queue drains one entry per cycle (two for a read-modify-write), so a burst of 48 leaves
-the queue within 96 cycles, long before the next burst. Pointer events come once per frame per path, at the
-H1 and H2 words of row 3. The counter queue holds 64 entries.
+Bytes per head
+~~~~~~~~~~~~~~
 
-SPI and a queue alternate at the end of each queue operation, so a window access waits at most 2 cycles,
-and at most 8 on the snapshot memory while a copy runs, because the copy leaves the port free one cycle in
-eight. An SPI read then needs about 4 cycles for the request to reach the memory after the last address bit
-(2 synchroniser flops, edge detect, decode), 2 for the access and the output register, and 2 to reach the
-shift register, 16 cycles in the worst case. The specified bound is 64 cycles, and the dummy byte of a read
-lasts 92 core cycles at 10 MHz, so the first data bit is ready with more than 70 cycles to spare. While BIST
-or the clearing sweep runs, windows answer at once with 0 and ``WINDOW_BUSY``, so no SPI wait depends on
-them.
+A head has one POH byte in each row, in the payload column of its active pointer, so two POH bytes of one
+head are normally 1,080 words apart. Only a change of the active pointer (NDF or new pointer) brings them
+closer. It takes effect at H3, so the last byte under the old pointer is in row 2 and the first under the new
+one in row 3. The closest pair is a move from a pointer with a POH row at offset 782 (the last payload column
+of row 2) to one with a POH row at offset 0 (the first payload column of row 3). Only the 36 words of row 3's
+transport overhead then lie between the two bytes. For example, 782 to 0 does this to J1, 347 to 348 to H4
+(POH row 5, 347 + 435 = 782) and 521 to 522 to G1.
+
+The other events do not bring bytes closer. The stuff byte of an increment is never a POH byte. A decrement
+moves one POH byte into H3 (row 3, column 2), and that head's bytes before and after it are a whole row away.
+A change of concatenation, LOP, AIS, loss of alignment, a J0 slip and the resets only remove POH bytes, and a
+timeslot that becomes a head starts in LOP. So in any stretch of less than about 1,000 words a head has at
+most two bytes in a queue's input, and a lane queue receives at most 24.
+
+Lane queue fill
+~~~~~~~~~~~~~~~
+
+The table gives the largest fill of one lane queue, in entries, from a cycle model of the pick, the stage and
+the slots. The worst case is the move from 782 to 0 on every head in one frame: each lane receives 12 bytes in
+12 words, nothing for 36 words and 12 more in 12 words, while the other three lanes keep the pick busy. At one
+word per cycle the lane is served 7 times in those 60 cycles, so it reaches 17. An SPI access takes one slot
+per transfer, and even one in every four slots raises the fill only to 18. At line rate (a word every 1.48
+cycles) the same case reaches 13. Spreading the old and new bytes over the two columns next to the worst ones,
+tried over 3,000 random spreads, stayed at 16 or below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case, every head in one frame
+     - one word per cycle
+     - line rate
+   * - equal pointers, one row of bytes
+     - 11
+     - 10
+   * - NDF or new pointer 782 to 0 (347 to 348 for H4, 521 to 522 for G1)
+     - 17, 18 with SPI accesses
+     - 13
+   * - NDF 0 to 782
+     - 11
+     - 10
+   * - increment
+     - 11
+     - 10
+   * - decrement into H3
+     - 11
+     - 10
+   * - half the heads NDF 782 to 0, half decrement into H3
+     - 12
+     - 10
+   * - change of concatenation
+     - no new bytes
+     - no new bytes
+
+Release 1.1 had 12 entries per lane queue and lost the last bytes of the 782 to 0 burst (runs/lane_queues.rst).
+The lane queues now hold 20 entries, two above the bound. After the burst a unit drains its 96 bytes in 192
+cycles and the SPI slots, long before the next row. The clearing sweep stops the service, but it runs only
+after a chip reset, a datapath reset or BIST, which all drop alignment. The first POH byte then comes at the
+earliest at the H3 of the first aligned frame, about 3,000 words after its J0, and the longest sweep (the
+trace memories, 512 words) ends within about 520 cycles. A push that finds its queue full is refused and sets
+``STICKY.QUEUE_OVERFLOW``, so a lost byte is never silent, and the bench reads the bit at the end of every run.
+
+Counter queue
+~~~~~~~~~~~~~
+
+B3 and REI increments from the overhead unit and pointer events share one queue of 64 entries, which the
+read-modify-write engine drains at one entry per two cycles. The overhead unit hands over at most one increment
+per slot, and pointer events enter from their pending flags only in the cycles between, at most one per head
+and frame. While the queue holds entries it is served as fast as increments arrive, so only the pointer events
+build it up, and the fill stays at or below 1 + 48 = 49. In release 1.1 the snapshot copy took every second
+operation while the queue held entries, which halved the queue's service during a copy. G1 bytes that carry an
+REI count on every head, moved by an NDF from 521 to 522 in one frame during a copy, then gave 96 increments
+in 192 cycles beside 48 NDF events and a fill of 96, so REI increments were lost with ``CNT_OVERFLOW``. The copy
+now takes only the slots that the queue leaves free. A row brings at most 144 entries into the queue (96 REI and
+48 pointer events), which leaves at least 396 of its 540 slots free, so a copy of 240 words still ends within
+two rows (about 19 us), and within 480 cycles when no increments arrive.
+
+SPI wait
+~~~~~~~~
+
+In every unit an SPI access waiting at an issue edge takes that slot ahead of the stage, so it waits at most
+for the slot in progress, 2 cycles, whatever the fill of the queues. The snapshot copy writes the snapshot
+memory only at finish edges and SPI reads it at issue edges, so a copy adds no wait. An SPI read then needs
+about 4 cycles for the request to reach the memory after the last address bit (2 synchroniser flops, edge
+detect, decode), 2 for the wait, 2 for the access and the output register, and 2 to reach the shift register,
+about 10 cycles and 16 with margin. The specified bound is 64 cycles, and the dummy byte of a read lasts 92
+core cycles at 10 MHz, so the first data bit is ready with more than 70 cycles to spare. While BIST or the
+clearing sweep runs, windows answer at once with 0 and ``WINDOW_BUSY``, so no SPI wait depends on them.
 
 FIFO depths
 -----------
