@@ -397,6 +397,10 @@ module hopt_core #(
     wire        poh_event_kind;
     wire [5:0]  poh_event_head;
     wire [3:0]  poh_event_count;
+    wire        poh_queue_overflow;
+    wire        trace_queue_overflow;
+    wire        delay_queue_overflow;
+    wire        queue_overflow = poh_queue_overflow || trace_queue_overflow || delay_queue_overflow;
 
     hopt_poh u_poh (
         .clk(clk),
@@ -431,7 +435,8 @@ module hopt_core #(
         .event_valid(poh_event_valid),
         .event_kind(poh_event_kind),
         .event_head(poh_event_head),
-        .event_count(poh_event_count)
+        .event_count(poh_event_count),
+        .queue_overflow(poh_queue_overflow)
     );
 
     // path trace
@@ -468,7 +473,8 @@ module hopt_core #(
         .trace_exp0_dout(trace_exp0_dout),
         .trace_exp1_dout(trace_exp1_dout),
         .tim(tim),
-        .trace_accepted(trace_accepted)
+        .trace_accepted(trace_accepted),
+        .queue_overflow(trace_queue_overflow)
     );
 
     // differential delay
@@ -502,7 +508,8 @@ module hopt_core #(
         .bist_data(bist_data),
         .mframe_dout(mframe_dout),
         .delay(delay),
-        .delay_valid(delay_valid)
+        .delay_valid(delay_valid),
+        .queue_overflow(delay_queue_overflow)
     );
 
     // counters
@@ -603,6 +610,7 @@ module hopt_core #(
         .tx_underflow(tx_underflow),
         .tx_overflow(tx_overflow),
         .cnt_overflow(cnt_overflow),
+        .queue_overflow(queue_overflow),
         .rx_clk_loss(rx_clk_loss),
         .tx_clk_loss(tx_clk_loss),
         .slot_is_head(slot_is_head),

@@ -2,7 +2,7 @@
 //
 // B3 and REI increments from the overhead unit and pointer events wait in one queue of 64 entries. Pointer
 // pulses are first held in a pending flag per path and kind, which a scanner moves into the queue. A
-// read-modify-write engine serves one operation per two cycles, an increment or a snapshot copy step, and
+// read-modify-write engine serves one operation per two cycles, an increment or else a snapshot copy step, and
 // forwards its own last write to the next operation when both hit one word. A copy step writes the old
 // value to the snapshot memory and zero to the live counter, so every increment lands on one side of it.
 
@@ -150,13 +150,12 @@ module hopt_counters (
     reg  read_pending;
     wire read_issue = issue_edge && read_pending;
 
-    // snapshot copy, interleaved with increments
+    // snapshot copy in the slots that increments leave free
     reg        copy_active;
     reg  [7:0] copy_address;
-    reg        copy_turn;
 
     wire engine_issue = issue_edge && !sweep_busy && (copy_active || queue_ready);
-    wire take_copy = copy_active && (copy_turn || !queue_ready);
+    wire take_copy = copy_active && !queue_ready;
     assign queue_pop = engine_issue && !take_copy;
 
     wire [7:0] issue_address = take_copy ? copy_address : queue_head[11:4];
@@ -178,7 +177,6 @@ module hopt_counters (
         if (!dp_rst_n) begin
             copy_active <= 1'b0;
             copy_address <= 8'd0;
-            copy_turn <= 1'b0;
             snapshot_busy <= 1'b0;
             op_valid <= 1'b0;
             op_copy <= 1'b0;
@@ -200,10 +198,6 @@ module hopt_counters (
                 if (copy_address == LAST_COUNTER) begin
                     copy_active <= 1'b0;
                 end
-            end
-
-            if (engine_issue) begin
-                copy_turn <= !take_copy;
             end
 
             // busy ends when the last copy step is written

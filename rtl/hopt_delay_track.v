@@ -47,10 +47,13 @@ module hopt_delay_track #(
 
     // differential delay per group
     output wire [12*NUM_GROUPS-1:0] delay,
-    output wire [NUM_GROUPS-1:0]    delay_valid
+    output wire [NUM_GROUPS-1:0]    delay_valid,
+
+    // lane queue refused a byte
+    output reg                      queue_overflow
 );
 
-    localparam [3:0] QUEUE_DEPTH = 4'd12;
+    localparam [4:0] QUEUE_DEPTH = 5'd20;
     localparam [5:0] SCAN_PAUSE = 6'd48;
 
     integer i;
@@ -100,55 +103,68 @@ module hopt_delay_track #(
     wire [3:0]  lane_ready;
     wire [51:0] lane_entry;
     reg  [3:0]  lane_pop;
+    wire [3:0]  lane_refused;
 
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_queue
             reg  [13*QUEUE_DEPTH-1:0] entries;
-            reg  [3:0]                write_pointer;
-            reg  [3:0]                read_pointer;
-            reg  [3:0]                fill;
+            reg  [4:0]                write_pointer;
+            reg  [4:0]                read_pointer;
+            reg  [4:0]                fill;
 
             wire [3:0] slot = mark_head[6*lane+2 +: 4];
             wire [7:0] data = mark_data[31-8*lane -: 8];
             wire       h4 = mark_valid && mark_poh[lane] && (mark_poh_row[4*lane +: 4] == 4'd5);
             wire       used = (data[3:1] == 3'b000) || (data[3:1] == 3'b111);
-            wire       push = h4 && used && (fill != QUEUE_DEPTH);
+            wire       request = h4 && used;
+            wire       full = (fill == QUEUE_DEPTH);
+            wire       push = request && !full;
             wire       pop = lane_pop[lane];
 
             always @(posedge clk or negedge dp_rst_n) begin
                 if (!dp_rst_n) begin
                     entries <= {13*QUEUE_DEPTH{1'b0}};
-                    write_pointer <= 4'd0;
-                    read_pointer <= 4'd0;
-                    fill <= 4'd0;
+                    write_pointer <= 5'd0;
+                    read_pointer <= 5'd0;
+                    fill <= 5'd0;
                 end else begin
                     if (push) begin
                         // decode the pointer, since Verilator misreads the negative shift that Yosys makes of an indexed write
                         for (integer entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin
-                            if (write_pointer == entry[3:0]) begin
+                            if (write_pointer == entry[4:0]) begin
                                 entries[13*entry +: 13] <= {frame_count[0], slot, data};
                             end
                         end
 
-                        write_pointer <= (write_pointer == QUEUE_DEPTH - 4'd1) ? 4'd0 : write_pointer + 4'd1;
+                        write_pointer <= (write_pointer == QUEUE_DEPTH - 5'd1) ? 5'd0 : write_pointer + 5'd1;
                     end
 
                     if (pop) begin
-                        read_pointer <= (read_pointer == QUEUE_DEPTH - 4'd1) ? 4'd0 : read_pointer + 4'd1;
+                        read_pointer <= (read_pointer == QUEUE_DEPTH - 5'd1) ? 5'd0 : read_pointer + 5'd1;
                     end
 
                     if (push && !pop) begin
-                        fill <= fill + 4'd1;
+                        fill <= fill + 5'd1;
                     end else if (pop && !push) begin
-                        fill <= fill - 4'd1;
+                        fill <= fill - 5'd1;
                     end
                 end
             end
 
-            assign lane_ready[lane] = (fill != 4'd0);
+            assign lane_ready[lane] = (fill != 5'd0);
+            assign lane_refused[lane] = request && full;
             assign lane_entry[13*lane +: 13] = entries[13*read_pointer +: 13];
         end
     endgenerate
+
+    // a byte refused by a full lane queue
+    always @(posedge clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+            queue_overflow <= 1'b0;
+        end else begin
+            queue_overflow <= |lane_refused;
+        end
+    end
 
     // round-robin pick among lanes
     reg  [1:0] next_lane;

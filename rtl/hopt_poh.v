@@ -57,10 +57,13 @@ module hopt_poh #(
     output reg          event_valid,
     output reg          event_kind,
     output reg  [5:0]   event_head,
-    output reg  [3:0]   event_count
+    output reg  [3:0]   event_count,
+
+    // lane queue refused a byte
+    output reg          queue_overflow
 );
 
-    localparam [3:0] QUEUE_DEPTH = 4'd12;
+    localparam [4:0] QUEUE_DEPTH = 5'd20;
 
     integer i;
     integer bit_index;
@@ -85,15 +88,18 @@ module hopt_poh #(
     wire [3:0]  lane_ready;
     wire [63:0] lane_entry;
     reg  [3:0]  lane_pop;
+    wire [3:0]  lane_refused;
 
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_queue
             reg  [16*QUEUE_DEPTH-1:0] entries;
-            reg  [3:0]                write_pointer;
-            reg  [3:0]                read_pointer;
-            reg  [3:0]                fill;
+            reg  [4:0]                write_pointer;
+            reg  [4:0]                read_pointer;
+            reg  [4:0]                fill;
 
-            wire push = mark_valid && mark_poh[lane] && (fill != QUEUE_DEPTH);
+            wire request = mark_valid && mark_poh[lane];
+            wire full = (fill == QUEUE_DEPTH);
+            wire push = request && !full;
             wire pop = lane_pop[lane];
             wire [3:0]  row = mark_poh_row[4*lane +: 4];
             wire [3:0]  slot = mark_head[6*lane+2 +: 4];
@@ -102,37 +108,47 @@ module hopt_poh #(
             always @(posedge clk or negedge dp_rst_n) begin
                 if (!dp_rst_n) begin
                     entries <= {16*QUEUE_DEPTH{1'b0}};
-                    write_pointer <= 4'd0;
-                    read_pointer <= 4'd0;
-                    fill <= 4'd0;
+                    write_pointer <= 5'd0;
+                    read_pointer <= 5'd0;
+                    fill <= 5'd0;
                 end else begin
                     if (push) begin
                         // decode the pointer, since Verilator misreads the negative shift that Yosys makes of an indexed write
                         for (integer entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin
-                            if (write_pointer == entry[3:0]) begin
+                            if (write_pointer == entry[4:0]) begin
                                 entries[16*entry +: 16] <= {row, slot, data};
                             end
                         end
 
-                        write_pointer <= (write_pointer == QUEUE_DEPTH - 4'd1) ? 4'd0 : write_pointer + 4'd1;
+                        write_pointer <= (write_pointer == QUEUE_DEPTH - 5'd1) ? 5'd0 : write_pointer + 5'd1;
                     end
 
                     if (pop) begin
-                        read_pointer <= (read_pointer == QUEUE_DEPTH - 4'd1) ? 4'd0 : read_pointer + 4'd1;
+                        read_pointer <= (read_pointer == QUEUE_DEPTH - 5'd1) ? 5'd0 : read_pointer + 5'd1;
                     end
 
                     if (push && !pop) begin
-                        fill <= fill + 4'd1;
+                        fill <= fill + 5'd1;
                     end else if (pop && !push) begin
-                        fill <= fill - 4'd1;
+                        fill <= fill - 5'd1;
                     end
                 end
             end
 
-            assign lane_ready[lane] = (fill != 4'd0);
+            assign lane_ready[lane] = (fill != 5'd0);
+            assign lane_refused[lane] = request && full;
             assign lane_entry[16*lane +: 16] = entries[16*read_pointer +: 16];
         end
     endgenerate
+
+    // a byte refused by a full lane queue
+    always @(posedge clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+            queue_overflow <= 1'b0;
+        end else begin
+            queue_overflow <= |lane_refused;
+        end
+    end
 
     // round-robin pick among lanes
     reg  [1:0] next_lane;
@@ -399,14 +415,15 @@ module hopt_poh #(
                     uneq_flag <= 1'b0;
                     rdi_flag <= 1'b0;
                 end else begin
-                    if (b3_load) begin
+                    // A B3 byte that is still queued when a pointer change brings the next J1 keeps its sum. The
+                    // sum that this J1 finishes is never compared, since the change restarted it.
+                    if (b3_load && !expected_armed) begin
                         expected_b3 <= mark_b3_sum[8*(head % 4) +: 8];
                     end
 
-                    // a J1 also disarms, so that a B3 byte lost to a full queue leaves nothing behind
                     if (b3_due[head]) begin
                         expected_armed <= 1'b1;
-                    end else if (b3_load || (hit && compare_b3)) begin
+                    end else if (hit && compare_b3) begin
                         expected_armed <= 1'b0;
                     end
 

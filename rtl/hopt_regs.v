@@ -53,6 +53,7 @@ module hopt_regs #(
     input  wire                     tx_underflow,
     input  wire                     tx_overflow,
     input  wire                     cnt_overflow,
+    input  wire                     queue_overflow,
     input  wire                     rx_clk_loss,
     input  wire                     tx_clk_loss,
 
@@ -134,7 +135,7 @@ module hopt_regs #(
     wire        window_busy = bist_busy || sweep_any;
 
     // own registers
-    reg  [9:0]  sticky;
+    reg  [10:0] sticky;
     reg         trace_rewrite;
 
     wire [31:0] ctrl_word = {29'd0, ctrl_tx_reset, ctrl_rx_reset, ctrl_dp_reset};
@@ -148,7 +149,7 @@ module hopt_regs #(
             3'd0: own_word = ID_VALUE;
             3'd1: own_word = ctrl_word;
             3'd2: own_word = status_word;
-            3'd3: own_word = {22'd0, sticky};
+            3'd3: own_word = {21'd0, sticky};
             3'd4: own_word = {21'd0, bist_fail};
             default: own_word = 32'd0;
         endcase
@@ -250,13 +251,13 @@ module hopt_regs #(
     end
 
     // STICKY, an event in the cycle of its clearing write stays set
-    wire [9:0] sticky_events = {tx_clk_loss, rx_clk_loss, cnt_overflow, start_requested && !start_taken, busy_answer,
-                                tx_overflow, tx_underflow, rx_overflow, j0_slip_event, loa_event};
-    wire [9:0] sticky_clear = sticky_write ? wdata[9:0] : 10'd0;
+    wire [10:0] sticky_events = {queue_overflow, tx_clk_loss, rx_clk_loss, cnt_overflow, start_requested && !start_taken,
+                                 busy_answer, tx_overflow, tx_underflow, rx_overflow, j0_slip_event, loa_event};
+    wire [10:0] sticky_clear = sticky_write ? wdata[10:0] : 11'd0;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sticky <= 10'd0;
+            sticky <= 11'd0;
         end else begin
             sticky <= (sticky & ~sticky_clear) | sticky_events;
         end

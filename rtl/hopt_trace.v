@@ -47,10 +47,13 @@ module hopt_trace (
 
     // path status
     output wire [47:0]  tim,
-    output wire [47:0]  trace_accepted
+    output wire [47:0]  trace_accepted,
+
+    // lane queue refused a byte
+    output reg          queue_overflow
 );
 
-    localparam [3:0] QUEUE_DEPTH = 4'd12;
+    localparam [4:0] QUEUE_DEPTH = 5'd20;
     localparam [7:0] CR = 8'h0D;
     localparam [7:0] LF = 8'h0A;
 
@@ -76,15 +79,18 @@ module hopt_trace (
     wire [3:0]  lane_ready;
     wire [47:0] lane_entry;
     reg  [3:0]  lane_pop;
+    wire [3:0]  lane_refused;
 
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_queue
             reg  [12*QUEUE_DEPTH-1:0] entries;
-            reg  [3:0]                write_pointer;
-            reg  [3:0]                read_pointer;
-            reg  [3:0]                fill;
+            reg  [4:0]                write_pointer;
+            reg  [4:0]                read_pointer;
+            reg  [4:0]                fill;
 
-            wire push = mark_valid && mark_j1[lane] && (fill != QUEUE_DEPTH);
+            wire request = mark_valid && mark_j1[lane];
+            wire full = (fill == QUEUE_DEPTH);
+            wire push = request && !full;
             wire pop = lane_pop[lane];
             wire [3:0] slot = mark_head[6*lane+2 +: 4];
             wire [7:0] data = mark_data[31-8*lane -: 8];
@@ -92,37 +98,47 @@ module hopt_trace (
             always @(posedge clk or negedge dp_rst_n) begin
                 if (!dp_rst_n) begin
                     entries <= {12*QUEUE_DEPTH{1'b0}};
-                    write_pointer <= 4'd0;
-                    read_pointer <= 4'd0;
-                    fill <= 4'd0;
+                    write_pointer <= 5'd0;
+                    read_pointer <= 5'd0;
+                    fill <= 5'd0;
                 end else begin
                     if (push) begin
                         // decode the pointer, since Verilator misreads the negative shift that Yosys makes of an indexed write
                         for (integer entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin
-                            if (write_pointer == entry[3:0]) begin
+                            if (write_pointer == entry[4:0]) begin
                                 entries[12*entry +: 12] <= {slot, data};
                             end
                         end
 
-                        write_pointer <= (write_pointer == QUEUE_DEPTH - 4'd1) ? 4'd0 : write_pointer + 4'd1;
+                        write_pointer <= (write_pointer == QUEUE_DEPTH - 5'd1) ? 5'd0 : write_pointer + 5'd1;
                     end
 
                     if (pop) begin
-                        read_pointer <= (read_pointer == QUEUE_DEPTH - 4'd1) ? 4'd0 : read_pointer + 4'd1;
+                        read_pointer <= (read_pointer == QUEUE_DEPTH - 5'd1) ? 5'd0 : read_pointer + 5'd1;
                     end
 
                     if (push && !pop) begin
-                        fill <= fill + 4'd1;
+                        fill <= fill + 5'd1;
                     end else if (pop && !push) begin
-                        fill <= fill - 4'd1;
+                        fill <= fill - 5'd1;
                     end
                 end
             end
 
-            assign lane_ready[lane] = (fill != 4'd0);
+            assign lane_ready[lane] = (fill != 5'd0);
+            assign lane_refused[lane] = request && full;
             assign lane_entry[12*lane +: 12] = entries[12*read_pointer +: 12];
         end
     endgenerate
+
+    // a byte refused by a full lane queue
+    always @(posedge clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+            queue_overflow <= 1'b0;
+        end else begin
+            queue_overflow <= |lane_refused;
+        end
+    end
 
     // round-robin pick among lanes
     reg  [1:0] next_lane;
