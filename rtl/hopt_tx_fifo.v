@@ -1,9 +1,10 @@
 // The 16-word asynchronous FIFO from clk to tx_clk and the transmit port registers
 //
 // The read side waits until the FIFO holds 8 words, then reads one word per tx_clk edge. An underflow sends
-// it back to waiting. An overflow makes the write side drop words until it sees the FIFO empty, while the read
-// side, told by a toggle, discards what is left and then waits for 8 words again. The bus and markers are low
-// whenever the read side is not running.
+// it back to waiting. An overflow makes the write side drop words, while the read side, told by a toggle,
+// discards what is left and then waits for 8 words again. The write side resumes only when the read side
+// answers with its own toggle, so that no new word can keep the read side discarding. The bus and markers
+// are low whenever the read side is not running.
 
 module hopt_tx_fifo (
     input  wire        clk,
@@ -38,10 +39,11 @@ module hopt_tx_fifo (
     reg  [39:0] memory [0:15];
     reg         flushing;
     reg         overflow_toggle;
+    reg         drained_toggle;
+    wire        drained_synced;
     wire [4:0]  rd_gray_synced;
     wire [4:0]  wr_binary_next = wr_binary + 5'd1;
     wire        full = wr_gray == {~rd_gray_synced[4:3], rd_gray_synced[2:0]};
-    wire        write_empty = wr_gray == rd_gray_synced;
     wire        write = wr_valid && !tx_reset && !flushing && !full;
 
     hopt_sync #(
@@ -51,6 +53,13 @@ module hopt_tx_fifo (
         .rst_n(rst_n),
         .in(rd_gray),
         .out(rd_gray_synced)
+    );
+
+    hopt_sync u_sync_drained (
+        .clk(clk),
+        .rst_n(rst_n),
+        .in(drained_toggle),
+        .out(drained_synced)
     );
 
     always @(posedge clk or negedge rst_n) begin
@@ -71,7 +80,7 @@ module hopt_tx_fifo (
             if (wr_valid && !flushing && full) begin
                 flushing <= 1'b1;
                 overflow_toggle <= !overflow_toggle;
-            end else if (flushing && write_empty) begin
+            end else if (flushing && drained_synced == overflow_toggle) begin
                 flushing <= 1'b0;
             end
             if (write) begin
@@ -172,6 +181,7 @@ module hopt_tx_fifo (
             empty_cycles <= 2'd0;
             overflow_seen <= 1'b0;
             underflow_toggle <= 1'b0;
+            drained_toggle <= 1'b0;
         end else begin
             state <= state_next;
             running <= state_next == RUN;
@@ -179,6 +189,9 @@ module hopt_tx_fifo (
             overflow_seen <= overflow_synced;
             if (state == RUN && state_next == WAIT) begin
                 underflow_toggle <= !underflow_toggle;
+            end
+            if (state == DRAIN && state_next == WAIT) begin
+                drained_toggle <= overflow_seen;
             end
         end
     end
