@@ -128,3 +128,11 @@ closeup-picture:
 	klayout -zz -r scripts/layout_picture.py -rd input=$(CLOSEUP_DEF) -rd output=$(CLOSEUP_PICTURE) \
 	    -rd lefs="$(LAYOUT_LEFS)" -rd width=$(CLOSEUP_WIDTH) -rd window=$(CLOSEUP_WINDOW) \
 	    $(if $(CLOSEUP_INSTANCES),-rd highlight=$(CLOSEUP_INSTANCES))
+
+# Cells and placed slow-corner slack of the core units, for run records
+.PHONY: unit-report
+
+unit-report: place
+	STAGE_INPUT=$(BUILD)/3_3_placed.odb openroad -no_init -exit -threads 1 scripts/unit_report.tcl \
+	    > $(BUILD)/unit_report.txt 2>&1 || { tail $(BUILD)/unit_report.txt; exit 1; }
+	sed -n '/^unit /,$$p' $(BUILD)/unit_report.txt
