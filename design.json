@@ -46,7 +46,9 @@
       "+test=bist",
       "+test=pointer",
       "+test=poh",
-      "+test=c2_label"
+      "+test=c2_label",
+      "+test=queues +rx_ns=8.695 +tx_ns=8.695",
+      "+test=queues +justify=0"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1476,6 +1476,176 @@ task automatic run_trace();
     window_check(WIN_TRACE_RX, 0, 12, "received trace");
 endtask
 
+// Queues: every head takes a pointer event in one frame that brings two of its J1 or H4 bytes within 36 words,
+// so the lane queues of the overhead unit, the trace checker and the delay tracker each take 96 bytes at once
+bit queue_justify = 1'b1;
+int queue_mfi2[48];
+
+// waits until the line reaches a word of frame start_frame + frame
+task automatic reach_frame(int frame, int row, int word);
+    while (gen_frame < start_frame + frame ||
+           (gen_frame == start_frame + frame && gen_row * WORDS_PER_ROW + gen_word < row * WORDS_PER_ROW + word))
+        @(negedge rx_clk);
+endtask
+
+// one window word laid out by word slot, each byte compared with the model under its own path
+task automatic slot_word_check(logic [15:0] addr, int slot, string what);
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit stable;
+    reg_read_model(addr, value, expected, stable);
+    if (!stable) begin
+        check(1'b0, $sformatf("%s read %04x: the model's value kept changing around the read", what, addr));
+        return;
+    end
+    for (int lane = 0; lane < 4; lane++)
+        check(value[31 - 8 * lane -: 8] == expected[31 - 8 * lane -: 8],
+              $sformatf("path %0d: %s read %02x, model %02x (word %04x)", 4 * slot + lane, what,
+                        value[31 - 8 * lane -: 8], expected[31 - 8 * lane -: 8], addr));
+endtask
+
+task automatic live_row_check(int k, string what);
+    for (int slot = 0; slot < 12; slot++)
+        slot_word_check(WIN_POH_LIVE + 16'(12 * k + slot), slot, $sformatf("live POH row %0d %s", k, what));
+endtask
+
+task automatic trace_index_check(int i, string what);
+    for (int slot = 0; slot < 12; slot++)
+        slot_word_check(WIN_TRACE_RX + 16'(512 * (i / 32) + 12 * (i % 32) + slot), slot,
+                        $sformatf("received trace byte %0d %s", i, what));
+endtask
+
+task automatic entry_check(int h, string what);
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit stable;
+    reg_read_model(WIN_MFRAME + 16'(h), value, expected, stable);
+    if (!stable)
+        check(1'b0, $sformatf("path %0d: multiframe entry %s: the model's value kept changing around the read", h, what));
+    else
+        check(value == expected, $sformatf("path %0d: multiframe entry %s read %08x, model %08x", h, what, value, expected));
+endtask
+
+task automatic delay_check(int g, string what);
+    reg_check(REG_DELAY + 16'(g), 32'hFFFFFFFF, $sformatf("DELAY[%0d] %s", g, what));
+endtask
+
+// Each event is written at row 4 of the frame before, once that frame's pointers have been taken. Frame 1
+// carries trace bytes 0 and 1 of every path, and each later frame f carries byte f (f - 1 after frame 6
+// without the justifications).
+task automatic queue_events();
+    // frame 1: J1 at offset 782, then at offset 0
+    for (int h = 0; h < 48; h++)
+        schedule(h, EV_NDF, 0);
+    reach_frame(1, 4, 0);
+    for (int h = 0; h < 48; h++)
+        schedule(h, EV_NDF, 347);
+
+    // frame 3: H4 at offset 782 with MFI1 14, then at offset 0 with MFI1 15
+    reach_frame(2, 4, 0);
+    for (int h = 0; h < 48; h++) begin
+        schedule(h, EV_NDF, 348);
+        mfi[h] = 16 * queue_mfi2[h] + 14;
+    end
+
+    // without the justifications, the NDFs back from 348 to 347 (a frame without H4) and from 0 to 782 (a
+    // frame without J1)
+    if (!queue_justify) begin
+        reach_frame(3, 4, 0);
+        for (int h = 0; h < 48; h++)
+            schedule(h, EV_NDF, 347);
+        reach_frame(4, 4, 0);
+        for (int h = 0; h < 48; h++)
+            schedule(h, EV_NDF, 0);
+        reach_frame(5, 4, 0);
+        for (int h = 0; h < 48; h++)
+            schedule(h, EV_NDF, 782);
+        return;
+    end
+
+    // From frame 4 the even heads are at 0, so their decrement puts J1 into H3 and their increment leaves a
+    // frame without J1. The odd heads stay at 348, where the same events do so with H4.
+    reach_frame(3, 4, 0);
+    for (int h = 0; h < 48; h += 2)
+        schedule(h, EV_NDF, 0);
+
+    // frame 8: decrement, with MFI1 15 in H3
+    reach_frame(7, 4, 0);
+    for (int h = 0; h < 48; h++) begin
+        schedule(h, EV_DEC);
+        if (h % 2 == 1)
+            mfi[h] = mfi[h] / 16 * 16 + 15;
+    end
+
+    // frame 12: increment, with MFI1 14 before the stuff byte and 15 at offset 0 of frame 13
+    reach_frame(11, 4, 0);
+    for (int h = 0; h < 48; h++) begin
+        schedule(h, EV_INC);
+        if (h % 2 == 1)
+            mfi[h] = mfi[h] / 16 * 16 + 14;
+    end
+endtask
+
+// Reads start 400 words after the bytes met, once the queues have drained, and each live row is read before
+// the next byte of that row where time allows.
+task automatic queue_reads();
+    reach_frame(1, 3, 400);
+    live_row_check(0, "after the NDF from 782 to 0");
+    trace_index_check(1, "at offset 0 after the NDF from 782");
+
+    reach_frame(3, 3, 400);
+    live_row_check(5, "after the NDF from 347 to 348");
+    for (int h = 0; h < 48; h++)
+        entry_check(h, "after the NDF from 347 to 348");
+
+    if (queue_justify) begin
+        reach_frame(8, 3, 400);
+        live_row_check(0, "after the decrement");
+        live_row_check(5, "after the decrement");
+        for (int h = 1; h < 48; h += 2)
+            entry_check(h, "after the decrement from 348 with H4 in H3");
+
+        reach_frame(12, 3, 400);
+        live_row_check(5, "after the increment");
+        live_row_check(0, "after the increment");
+        reach_frame(13, 8, 0);
+        trace_index_check(8, "after the decrement from 0 with J1 in H3");
+        trace_index_check(13, "after the increment from 782");
+    end
+    else begin
+        reach_frame(7, 4, 0);
+        trace_index_check(6, "after the NDF from 0 to 782");
+    end
+    delay_check(0, "of all 48 paths");
+    delay_check(1, "of the odd paths");
+endtask
+
+task automatic run_queues();
+    void'($value$plusargs("justify=%d", queue_justify));
+    for (int h = 0; h < 48; h++) begin
+        ptr[h] = 782;
+        sq[h] = 8'(5 * h + 3);
+        queue_mfi2[h] = 16 + 3 * (h % 7);
+        for (int i = 0; i < 62; i++)
+            trace[h][i] = 8'h41 + 8'((i + 2 * h) % 26);
+    end
+    bring_up(all_sts1, 1'b0, 1'b0, 1'b0, 1'b1);
+    start_frame = gen_frame;
+    line_check = 1'b1;
+
+    // the first H4 bytes in NORM carry MFI1 0 and 1 (rows 7 and 8), so every entry has an MFI2 of its own
+    for (int h = 0; h < 48; h++)
+        mfi[h] = 16 * queue_mfi2[h];
+    group_write(0, {48{1'b1}});
+    group_write(1, {24{2'b10}});
+    fork
+        queue_events();
+        queue_reads();
+    join
+    status_check();
+    fifo_sticky_check(32'd0, FIFO_STICKY | (32'd1 << STICKY_WINDOW_BUSY), "no FIFO overflow in the queues run");
+endtask
+
 task automatic run_selected();
     for (int t = 0; t < 48; t++)
         all_sts1[t] = 0;
@@ -1489,6 +1659,7 @@ task automatic run_selected();
         "poh": run_poh();
         "c2_label": run_c2_label();
         "trace": run_trace();
+        "queues": run_queues();
         default: check(1'b0, $sformatf("no run named %s", test_name));
     endcase
 endtask

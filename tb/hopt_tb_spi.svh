@@ -129,6 +129,27 @@ task automatic reg_check(logic [15:0] addr, logic [31:0] mask = 32'hFFFFFFFF, st
     check(1'b0, $sformatf("%s read %04x: the model's value kept changing around the read", what, addr));
 endtask
 
+// a read and the model's value for it, for checks that name each byte; stable is 0 when the model's value
+// kept changing around every try
+task automatic reg_read_model(logic [15:0] addr, output logic [31:0] value, output logic [31:0] expected,
+                              output bit stable, input int tries = 4);
+    stable = 1'b0;
+    for (int attempt = 0; attempt < tries && !stable; attempt++) begin
+        int earlier_id;
+        int later_id;
+        spi_transfer(1'b1, addr, 32'd0, value, 0, 1'b1);
+        earlier_id = spi_before_id;
+        later_id = spi_after_id;
+        while (!op_result.exists(later_id))
+            #100;
+        expected = op_result[later_id];
+        stable = op_result[earlier_id] == op_result[later_id];
+        op_result.delete(earlier_id);
+        op_result.delete(later_id);
+    end
+    last_value = value;
+endtask
+
 // a read compared with a value that the bench knows
 task automatic reg_expect(logic [15:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFFFFFF, string what = "");
     logic [31:0] value;
