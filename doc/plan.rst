@@ -179,9 +179,10 @@ The table gives the largest fill of one lane queue, in entries, from a cycle mod
 the slots. The worst case is the move from 782 to 0 on every head in one frame: each lane receives 12 bytes in
 12 words, nothing for 36 words and 12 more in 12 words, while the other three lanes keep the pick busy. At one
 word per cycle the lane is served 7 times in those 60 cycles, so it reaches 17. An SPI access takes one slot
-per transfer, and even one in every four slots raises the fill only to 18. At line rate (a word every 1.48
-cycles) the same case reaches 13. Spreading the old and new bytes over the two columns next to the worst ones,
-tried over 3,000 random spreads, stayed at 16 or below.
+per transfer, and a transfer that reaches a memory lasts at least 24 SCK periods (276 core cycles), so at most
+one access falls into the burst, and wherever it falls the fill stays at 17. At line rate (a word every 1.48
+cycles) the same case reaches 14 at the worst phase of the words against the slots. Spreading the old and new
+bytes over the two columns next to the worst ones, tried over 3,000 random spreads, stayed at 16 or below.
 
 .. list-table::
    :header-rows: 1
@@ -191,33 +192,46 @@ tried over 3,000 random spreads, stayed at 16 or below.
      - line rate
    * - equal pointers, one row of bytes
      - 11
-     - 10
+     - 11
    * - NDF or new pointer 782 to 0 (347 to 348 for H4, 521 to 522 for G1)
-     - 17, 18 with SPI accesses
-     - 13
+     - 17
+     - 14
    * - NDF 0 to 782
      - 11
-     - 10
+     - 11
    * - increment
      - 11
-     - 10
+     - 11
    * - decrement into H3
      - 11
-     - 10
+     - 11
    * - half the heads NDF 782 to 0, half decrement into H3
      - 12
-     - 10
+     - 11
    * - change of concatenation
      - no new bytes
      - no new bytes
 
 Release 1.1 had 12 entries per lane queue and lost the last bytes of the 782 to 0 burst (runs/lane_queues.rst).
-The lane queues now hold 20 entries, two above the bound. After the burst a unit drains its 96 bytes in 192
-cycles and the SPI slots, long before the next row. The clearing sweep stops the service, but it runs only
+The lane queues now hold 20 entries, three above the bound. After the burst a unit drains its 96 bytes in 192
+cycles and the SPI slots, long before the next row. The delay tracker's scan of the multiframe table for the
+group trackers reads only in port cycles that the queue and SPI leave free, so it takes nothing from the drain
+or from the SPI wait. The clearing sweep stops the service, but it runs only
 after a chip reset, a datapath reset or BIST, which all drop alignment. The first POH byte then comes at the
 earliest at the H3 of the first aligned frame, about 3,000 words after its J0, and the longest sweep (the
 trace memories, 512 words) ends within about 520 cycles. A push that finds its queue full is refused and sets
 ``STICKY.QUEUE_OVERFLOW``, so a lost byte is never silent, and the bench reads the bit at the end of every run.
+
+Queue delay
+~~~~~~~~~~~
+
+A byte can wait up to about 150 cycles, so the state that its service reads must not change meanwhile in a way
+that the byte's arrival did not see. Two such states exist. The frame counter moves at word 0 of row 0, right
+after the H4 bytes of a pointer of 86 (offset 521, the last payload column of row 8), so every H4 entry carries
+bit 0 of the frame count at its arrival, and the phase is taken for that frame. The expected B3 of a path is
+replaced at each J1, and an NDF from 695 to 0 brings the new J1 36 words after the old B3 byte. A B3 byte that
+is still queued then keeps its path's sum, since the sum that the new J1 finishes has restarted and is never
+compared. Release 1.1 lost those compares (design review, row L2).
 
 Counter queue
 ~~~~~~~~~~~~~
@@ -231,8 +245,8 @@ operation while the queue held entries, which halved the queue's service during 
 REI count on every head, moved by an NDF from 521 to 522 in one frame during a copy, then gave 96 increments
 in 192 cycles beside 48 NDF events and a fill of 96, so REI increments were lost with ``CNT_OVERFLOW``. The copy
 now takes only the slots that the queue leaves free. A row brings at most 144 entries into the queue (96 REI and
-48 pointer events), which leaves at least 396 of its 540 slots free, so a copy of 240 words still ends within
-two rows (about 19 us), and within 480 cycles when no increments arrive.
+48 pointer events), so a copy of 240 words needs at most 384 slots, 768 cycles (6.7 us), and 480 cycles when no
+increments arrive.
 
 SPI wait
 ~~~~~~~~
@@ -257,6 +271,12 @@ The transmit FIFO is written in the core's bursts and read at 77.76 MHz from a c
 frequency to ``rx_clk`` but of unknown phase. Its read side starts at 8 words. The fill then moves by at most
 one word for the write bursts, about three for each pointer synchroniser, and by the phase wander between the
 two line clocks, so 16 words leave about 4 words (50 ns) of wander before a recentre.
+
+After an overflow the write side drops words until the read side, told by a toggle, has discarded what the
+FIFO held and answers with a toggle of its own. The read side leaves DRAIN after 4 empty periods, and since
+nothing is written meanwhile, it always does. Release 1.1 resumed the writes as soon as the write side saw the
+FIFO empty. With ``tx_clk`` 1.4% or more slower than the writes, a new word could then reach the read side
+before its 4 periods ended, and it went on discarding every word for good (design review, row L3).
 
 Clocks and resets
 -----------------
