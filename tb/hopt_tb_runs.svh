@@ -1146,7 +1146,7 @@ endtask
 
 // C2 label 0x01 (equipped, non-specific) against every other label, on either side, and through an expected
 // C2 rewrite, a change of the received label, AIS and LOP. Alarms held and acceptance restarted through a
-// frame out of NORM, and alarms held through a J0 slip.
+// frame out of NORM, and alarms held through a J0 slip, a loss of alignment and a receive reset.
 localparam int LABELS = 5;
 logic [7:0] label_value[LABELS] = '{8'h00, 8'h01, 8'h02, 8'h13, 8'h1B};
 logic [7:0] label_expected[48];
@@ -1170,6 +1170,38 @@ task automatic rdi_check(int h, bit rdi_alarm, logic [1:0] state, string what);
     check(last_value[6] == rdi_alarm && last_value[1:0] == state,
           $sformatf("PATH[%0d] %08x, RDI %0d and pointer state %0d expected: %s", h, last_value, rdi_alarm, state, what));
 endtask
+
+// PLM of path 17, PLM and RDI of 35, UNEQ and RDI of 36
+task automatic alarms_held(logic [1:0] state, string when);
+    label_check(17, 2'b01, {"PLM held ", when});
+    rdi_check(17, 1'b0, state, {"pointer state ", when});
+    label_check(35, 2'b01, {"PLM held ", when});
+    rdi_check(35, 1'b1, state, {"RDI held ", when});
+    label_check(36, 2'b10, {"UNEQ held ", when});
+    rdi_check(36, 1'b1, state, {"RDI held ", when});
+endtask
+
+// the same against fixed values, for reads that the model cannot answer while rx_clk is stopped
+task automatic alarms_expected(logic [1:0] state, string when);
+    int heads[3] = '{17, 35, 36};
+    logic [2:0] alarms[3] = '{3'b001, 3'b101, 3'b110};
+    string names[3] = '{"PLM", "PLM and RDI", "UNEQ and RDI"};
+    foreach (heads[i]) begin
+        int h = heads[i];
+        logic [31:0] expected = {6'd0, 10'(ptr[h]), 9'd0, alarms[i], 2'd0, state};
+        logic [31:0] value;
+        spi_read(REG_PATH + 16'(h), value);
+        check((value & 32'h03FF_00FF) == expected,
+              $sformatf("PATH[%0d] %08x, PLM %0d, UNEQ %0d, RDI %0d, pointer state %0d and pointer %0d expected: %s held %s",
+                        h, value, alarms[i][0], alarms[i][1], alarms[i][2], state, ptr[h], names[i], when));
+    end
+endtask
+
+// The interface gives no latency from the 16th rising edge of a returning line clock to the end of its reset.
+// With this lead that edge falls 1 ns before to 5.4 ns after the SCK edge that completes a read's address, which
+// puts the read into the first core cycle after the receive reset ends behind the two-flop synchronisers of the
+// SPI port and of the clock monitor, whatever the phase of rx_clk.
+localparam real RETURN_LEAD_NS = 1.0;
 
 // accepted C2 (row 2) or G1 (row 3) of paths 37 and 38
 task automatic accepted_check(int row, logic [7:0] value, string what);
@@ -1448,6 +1480,53 @@ task automatic run_c2_label();
     rdi_check(35, 1'b1, 2'd0, "RDI held after the J0 slip");
     label_check(36, 2'b10, "UNEQ at the first C2 byte after the J0 slip");
     rdi_check(36, 1'b1, 2'd0, "RDI held after the J0 slip");
+    status_check();
+
+    // Three frames without rx_j0. Alignment is lost at the J0 word of the third, and rx_j0 returns in the frame
+    // after it.
+    note("J0 missing");
+    wait_row(1);
+    gen_j0_enable = 1'b0;
+    step_frames(3);
+    wait_row(1);
+    reg_expect(REG_STATUS, 32'd0, 32'd1 << STATUS_ALIGNED, "ALIGNED low after three frames without rx_j0");
+    reg_expect(REG_STICKY, 32'd1 << STICKY_LOA, 32'd1 << STICKY_LOA, "LOA after three frames without rx_j0");
+    alarms_held(2'd1, "while alignment is lost");
+    wait_row(7);
+    gen_j0_enable = 1'b1;
+    acquire_all();
+    alarms_held(2'd1, "while alignment is lost, after the line's C2 and G1 bytes");
+    wait_row(4);
+    alarms_held(2'd0, "after re-alignment until the first C2 and G1 bytes");
+    wait_row(7);
+    alarms_held(2'd0, "at the first C2 and G1 bytes after re-alignment");
+
+    // receive reset by loss of rx_clk in row 8
+    note("rx_clk stopped");
+    monitor_expect_gap(GAP_RX);
+    rx_running = 1'b0;
+    void'(model_op(OP_RECEIVE_RESET, 16'd0, 32'd0, sent_seq));
+    wait_us(1.0);
+    reg_expect(REG_STATUS, 32'd1 << STATUS_RX_CLK_LOST, 32'd1 << STATUS_RX_CLK_LOST, "RX_CLK_LOST while rx_clk is stopped");
+    alarms_expected(2'd1, "while rx_clk is lost");
+
+    // rx_clk returns so that the receive reset ends as the core takes the address of a PATH read
+    @(posedge clk);
+    fork
+        label_check(35, 2'b01, "PLM held in the first cycle after the receive reset");
+        begin
+            #(23.5 * sck_ns - 15.0 * rx_ns - RETURN_LEAD_NS);
+            mon_release_seq = sent_seq + 16;
+            rx_running = 1'b1;
+        end
+    join
+    rdi_check(35, 1'b1, 2'd1, "RDI held in the first cycle after the receive reset");
+    acquire_all();
+    monitor_end_gap();
+    wait_row(4);
+    alarms_held(2'd0, "after the receive reset until the first C2 and G1 bytes");
+    wait_row(7);
+    alarms_held(2'd0, "at the first C2 and G1 bytes after the receive reset");
     status_check();
 endtask
 
