@@ -79,6 +79,27 @@ bench-alarm-slip-hold-fails: ERRORS = J0 slip|PATH\[(17|35|36)\]
 bench-alarm-slip-hold-fails:
 	$(bench_case)
 
+# PLM, UNEQ and RDI cleared by a loss of alignment or by a receive reset. These two run outside CI.
+.PHONY: bench-alarm-loa-hold-fails bench-alarm-rx-reset-hold-fails
+
+# cleared by a loss of alignment, while a J0 slip leaves them alone
+bench-alarm-loa-hold-fails: CASE = alarm_loa_hold
+bench-alarm-loa-hold-fails: RUN = c2_label
+bench-alarm-loa-hold-fails: MESSAGE = PLM 1 and UNEQ 0 expected: PLM held while alignment is lost$$
+bench-alarm-loa-hold-fails: PASSES = expected: PLM held in LOP after a J0 slip$$
+bench-alarm-loa-hold-fails: ERRORS = PATH\[(17|35|36)\]
+bench-alarm-loa-hold-fails:
+	$(bench_case)
+
+# cleared while the receive reset is held, which the loss of alignment before it leaves alone
+bench-alarm-rx-reset-hold-fails: CASE = alarm_rx_reset_hold
+bench-alarm-rx-reset-hold-fails: RUN = c2_label
+bench-alarm-rx-reset-hold-fails: MESSAGE = expected: PLM held while rx_clk is lost$$
+bench-alarm-rx-reset-hold-fails: PASSES = expected: PLM held while alignment is lost$$
+bench-alarm-rx-reset-hold-fails: ERRORS = PATH\[(17|35|36)\]
+bench-alarm-rx-reset-hold-fails:
+	$(bench_case)
+
 # The two halves of the non-specific term of PLM, which no mutant draw has taken so far. These two run outside
 # CI.
 .PHONY: bench-c2-label-fails bench-c2-accepted-label-fails bench-c2-expected-label-fails
