@@ -6,7 +6,8 @@ the plan later. Each finding below was worked through on a concrete case. The ta
 its severity, the fix that the plan and design carry, and the test or run that covers it. Findings of the
 second reading are marked with a letter S. The change of release 1.1 is marked ECO 1, the findings of the
 reviews of releases 1.0 and 1.1 with a letter E, and those of the review of the release 2.0 plan with a letter
-P, and findings on the bench before it is held through release 2.0 with a letter H. Rows that name a ``make eco1`` target or a script in ``eco/`` refer to commit 98ddb8e, the last commit that
+P, findings on the bench before it is held through release 2.0 with a letter H, and those of the queue bounds and
+their reading with a letter L. Rows that name a ``make eco1`` target or a script in ``eco/`` refer to commit 98ddb8e, the last commit that
 carries the ECO level.
 
 .. list-table::
@@ -40,7 +41,7 @@ carries the ECO level.
        trace accesses had no queue, so updates were lost silently and SPI waited far past its bound.
      - serious
      - Queues of at least 48 entries in front of every per-path store, a counter queue of 64, a snapshot copy
-       that leaves SPI one port cycle in eight.
+       that leaves SPI one port cycle in eight. Since L1 each unit has four lane queues of 20 entries.
      - bench ``test=workload`` (48 STS-1 at one pointer, B3 and REI bursts of all paths in 12 words,
        counters, H4 entries, group delays and traces checked against the model)
    * - Receive reset never released after clock loss
@@ -343,3 +344,41 @@ carries the ECO level.
      - minor
      - Two planted faults, each losing one half of the term.
      - ``make bench-c2-label-fails`` (14 and 20 errors in the ``c2_label`` run)
+   * - L1. Lane queues overrun by a pointer event on every head
+     - An NDF from 782 to 0 on all 48 heads in one frame puts their old J1 bytes in the last payload column of
+       row 2 and the new ones 36 words later, so each lane queue of the overhead unit, trace checker and
+       delay tracker takes 24 bytes in 60 words and reaches 17 entries. The queues held 12 and refused the
+       last bytes without a trace: at one word per cycle 19 of 48 multiframe entries after an NDF from 347 to
+       348 read 0, and the J1 bytes of 19 paths were lost (5 at line rate).
+     - serious
+     - Lane queues of 20 entries, derived in the plan for every pointer event and both rates. A refused byte
+       sets ``STICKY.QUEUE_OVERFLOW``, which every bench run reads at its end.
+     - bench ``test=queues`` at one word per cycle and at line rate; ``make bench-lane-queue-depth-fails``
+       (the old depth) (runs/lane_queues.rst)
+   * - L2. Queued B3 byte loses its sum
+     - An NDF from 695 to 0 on every head brings the new J1 36 words after the old B3 byte. The J1's handover
+       replaced the path's expected B3 and disarmed the compare while the B3 byte still waited in its queue,
+       so the B3 errors of that SPE were never counted.
+     - serious
+     - A B3 byte still queued keeps its path's sum. The sum that the new J1 finishes is never compared, since
+       the pointer change restarted it.
+     - bench ``test=queues`` (NDF from 695 to 0 with B3 errors); ``make bench-b3-queued-sum-fails``
+   * - L3. Transmit FIFO held in DRAIN
+     - After an overflow the write side resumed at the first empty FIFO that it saw, while the read side
+       needed 4 empty ``tx_clk`` periods to leave DRAIN. With ``tx_clk`` 1.4% or more slower than the writes a
+       new word arrived first, and the read side discarded every later word for good. At 5% slow, 14 of 40
+       runs of the FIFO alone ended so.
+     - serious
+     - The write side resumes only when the read side answers that it has drained. The interface states the
+       FIFO's recentres and its recovery when lock returns.
+     - bench ``test=clocks`` (``tx_clk`` 5% slow, then 5% fast, then locked again); ``make
+       bench-tx-drain-exit-fails``
+   * - L4. Queue bounds off by one
+     - The first version of the bound gave 18 with SPI accesses and 13 at line rate. An SPI access in every
+       fourth slot gives 19, but transfers are at least 276 cycles apart, so one access at most falls into a
+       burst (17). At the worst phase of the words against the slots the line rate gives 14. The copy's time
+       was given in microseconds of the core rate.
+     - minor
+     - The plan gives the bounds with the real SPI rate and the worst phase, and the copy's time in cycles.
+       The group trackers' scan takes only free port cycles, which the plan now says.
+     - plan, section Queues and the SPI wait bound

@@ -242,7 +242,8 @@ once, marks that word as the J0 byte and sets the sticky bit ``J0_SLIP``. Alignm
 J0 word of the third consecutive frame without ``rx_j0`` there, which sets the sticky bit ``LOA`` and leaves
 that word unmarked. The two frames before it are still marked at the counted position. Losing or changing
 alignment puts every head into LOP and every member timeslot into LOPC at once, with their counts cleared and
-their active pointers kept. A receive reset and a datapath reset also drop alignment, without setting ``LOA``.
+their active pointers kept. The next ``rx_j0`` aligns the count again. A receive reset and a datapath reset also
+drop alignment, without setting ``LOA``.
 
 The 12-bit frame counter moves at word 0 of row 0 while the count is aligned and holds otherwise. A datapath
 reset clears it.
@@ -280,7 +281,8 @@ it does not check. For example, an accepted ``0x1B`` against an expected ``0x01`
 ``0x02`` against ``0x13`` does. Release 1.0 exempted only ``0x00`` and raised ``PLM`` in both cases with
 ``0x01``. ``PLM`` and ``UNEQ`` are evaluated at each C2 byte, so they follow a new expected C2 within one
 frame. The RDI bits of G1 (bits 3:1) are accepted the same way, and ``RDI`` is bit 3 of the accepted value.
-``PLM``, ``UNEQ`` and ``RDI`` hold through LOP and AIS, and a datapath reset clears them. The REI count of G1 (bits 7:4) is added to the path's REI counter when it is 1 to 8, and
+``PLM``, ``UNEQ`` and ``RDI`` hold through LOP, AIS and loss of alignment, and so do the accepted C2 and G1,
+and a datapath reset clears them. The REI count of G1 (bits 7:4) is added to the path's REI counter when it is 1 to 8, and
 values 9 to 15 count as 0.
 
 Overhead words are laid out by word slot with a byte lane per path: POH row k of the path with head h is in
@@ -517,7 +519,8 @@ Resets
    * - receive
      - ``CTRL.RX_RESET`` or loss of ``rx_clk``
      - Empties the receive FIFO, both pointer sets together. The core loses alignment and waits for the next
-       ``rx_j0``. The receive bus is ignored until the reset ends.
+       ``rx_j0``. The receive bus is ignored until the reset ends. ``PLM``, ``UNEQ`` and ``RDI`` are kept, as through a loss
+       of alignment.
    * - transmit
      - ``CTRL.TX_RESET`` or loss of ``tx_clk``
      - Empties the transmit FIFO. The bus and markers are low until the FIFO has recentred.
