@@ -1273,7 +1273,10 @@ task automatic run_c2_label();
     for (int t = 0; t < 48; t++)
         slot_write(t, 0, 1'b0, 1'b0, label_expected[t]);
     note("expected C2 written");
-    align_and_acquire();
+
+    // The line sends J1 bytes while the core is in reset and unaligned, so every trace starts again in the
+    // frame of acquisition, where the core's trace index starts too.
+    align_and_acquire(1'b1);
     monitor_end_gap();
     line_check = 1'b1;
     note("aligned, pointers acquired");
@@ -1420,6 +1423,11 @@ task automatic run_c2_label();
     // the J1 byte of path 42 follows one of the same lane with none of another lane between them
     wait_row(8);
     reg_check(trace_rx_word(42), 32'hFFFFFFFF, "received trace after two J1 bytes of lane 2 alone");
+    begin
+        int newest = (trace_index[42] + trace_length[42] - 1) % trace_length[42];
+        check(last_value[15:8] == trace[42][newest], $sformatf("received trace byte %0d of path 42 is %02x, the line carried %02x",
+                                                              newest, last_value[15:8], trace[42][newest]));
+    end
     status_check();
     test_signal_check();
     uneq_after_zero_read();
