@@ -152,23 +152,39 @@ module hopt_poh #(
 
     // round-robin pick among lanes
     reg  [1:0] next_lane;
-    reg        pick_found;
-    reg  [1:0] pick_lane;
+    reg        choice_found;
+    reg  [1:0] choice_lane;
     reg  [1:0] candidate;
 
     always @(*) begin
-        pick_found = 1'b0;
-        pick_lane = 2'd0;
+        choice_found = 1'b0;
+        choice_lane = 2'd0;
         for (i = 3; i >= 0; i = i - 1) begin
             candidate = next_lane + i[1:0];
             if (lane_ready[candidate]) begin
-                pick_found = 1'b1;
-                pick_lane = candidate;
+                choice_found = 1'b1;
+                choice_lane = candidate;
             end
         end
     end
 
-    wire [15:0] pick_entry = lane_entry[16*pick_lane +: 16];
+    // The pick is registered at the issue edge and staged at the finish edge, which keeps the queues' read
+    // multiplexers off the staging path. Nothing pops in between, so the picked entry is still the lane's head.
+    reg        pick_found;
+    reg  [1:0] pick_lane;
+    reg  [15:0] pick_entry;
+
+    always @(posedge clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+            pick_found <= 1'b0;
+            pick_lane <= 2'd0;
+            pick_entry <= 16'd0;
+        end else if (issue_edge) begin
+            pick_found <= choice_found;
+            pick_lane <= choice_lane;
+            pick_entry <= lane_entry[16*choice_lane +: 16];
+        end
+    end
     wire [3:0]  pick_row = pick_entry[15:12];
     wire [3:0]  pick_slot = pick_entry[11:8];
     wire [7:0]  pick_address = {1'b0, pick_row, 3'b000} + {2'b00, pick_row, 2'b00} + {4'd0, pick_slot};

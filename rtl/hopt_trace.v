@@ -142,23 +142,39 @@ module hopt_trace (
 
     // round-robin pick among lanes
     reg  [1:0] next_lane;
-    reg        pick_found;
-    reg  [1:0] pick_lane;
+    reg        choice_found;
+    reg  [1:0] choice_lane;
     reg  [1:0] candidate;
 
     always @(*) begin
-        pick_found = 1'b0;
-        pick_lane = 2'd0;
+        choice_found = 1'b0;
+        choice_lane = 2'd0;
         for (i = 3; i >= 0; i = i - 1) begin
             candidate = next_lane + i[1:0];
             if (lane_ready[candidate]) begin
-                pick_found = 1'b1;
-                pick_lane = candidate;
+                choice_found = 1'b1;
+                choice_lane = candidate;
             end
         end
     end
 
-    wire [11:0] pick_entry = lane_entry[12*pick_lane +: 12];
+    // The pick is registered at the issue edge and staged at the finish edge, which keeps the queues' read
+    // multiplexers off the staging path. Nothing pops in between, so the picked entry is still the lane's head.
+    reg        pick_found;
+    reg  [1:0] pick_lane;
+    reg  [11:0] pick_entry;
+
+    always @(posedge clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+            pick_found <= 1'b0;
+            pick_lane <= 2'd0;
+            pick_entry <= 12'd0;
+        end else if (issue_edge) begin
+            pick_found <= choice_found;
+            pick_lane <= choice_lane;
+            pick_entry <= lane_entry[12*choice_lane +: 12];
+        end
+    end
     wire [3:0]  pick_slot = pick_entry[11:8];
     wire [7:0]  pick_data = pick_entry[7:0];
     wire [5:0]  pick_head = {pick_slot, pick_lane};
