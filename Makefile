@@ -12,7 +12,8 @@ export PLATFORM_DIR
 export TMPDIR = /tmp
 
 SDC_FILES = $(wildcard constraints/*.sdc)
-SHARED = flow/config.mk flow/open.tcl flow/layer_rc.tcl flow/checks.tcl flow/make_tracks.tcl $(SDC_FILES)
+SHARED = flow/config.mk flow/open.tcl flow/layer_rc.tcl flow/checks.tcl flow/make_tracks.tcl $(SDC_FILES) \
+    signoff/hopt_chip.limits.toml
 ORFS_WORK = $(BUILD)/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 STAGE = flow/stage.sh

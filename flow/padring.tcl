@@ -75,6 +75,17 @@ set two_port [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
 set halo 20
 set narrowest [expr {[ord::dbu_to_microns [$two_port getWidth]] + 2 * $halo}]
 set core_width [expr {12 * ceil(max($core_width_52, $narrowest) / 12.0)}]
+
+# The die may not exceed the specification's area, so the core stops growing there and fills above 52%.
+set limits [read [open signoff/hopt_chip.limits.toml]]
+if {![regexp {figure = "die_area_um2"\s+max = (\d+)} $limits -> die_area_limit]} {
+    error "signoff/hopt_chip.limits.toml gives no die_area_um2 goal"
+}
+set widest [expr {12 * floor(($die_area_limit / $die_height - 2 * ($corner + $core_margin)) / 12.0)}]
+if {$core_width > $widest} {
+    puts [format "Floorplan: core held at %.0f um by the die limit of %d um2, %.0f um at 52%%" $widest $die_area_limit $core_width]
+    set core_width $widest
+}
 set die_width [expr {$core_width + 2 * ($corner + $core_margin)}]
 puts [format "Floorplan: cells %.0f um2 with scan flops, %.0f um2 with growth, macros %.0f um2" $cell_area [expr {$growth * $cell_area}] $macro_area]
 puts [format "Floorplan: core %.2f um wide at 52%%, %.0f x %.2f um used, die %.0f x %.0f um" $core_width_52 $core_width $core_height $die_width $die_height]
