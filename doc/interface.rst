@@ -528,9 +528,20 @@ After BIST, the clearing sweep writes zeros to all eleven memories and sets ``ST
 a write of any expected-trace word clears.
 
 The transmit FIFO holds 16 words. Its read side starts once it holds 8, and it recentres the same way after an
-underflow or an overflow, which sets ``TX_UNDERFLOW`` or ``TX_OVERFLOW``. After an overflow the write side
-drops words until the FIFO is empty. A datapath reset stops the writes, so it also ends in an underflow. The
-receive FIFO holds 16 words. When it is full, arriving words are dropped and ``RX_OVERFLOW`` is set, and the
+underflow or an overflow, which sets ``TX_UNDERFLOW`` or ``TX_OVERFLOW``. ``TX_CENTRED`` is high while the read
+side sends. An underflow loses no word, and the bus is low for about 8 periods of ``tx_clk`` while the FIFO
+refills. After an overflow the read side discards the words that the FIFO holds, and the write side drops words
+until it has seen the FIFO empty, which is about 30 words at the line rate. An overflow sets ``TX_OVERFLOW``
+alone, and words leave in order again at most 32 periods after it. A datapath reset stops the writes, so it also
+ends in an underflow.
+
+While ``tx_clk`` runs slower or faster than ``rx_clk`` by more than the FIFO absorbs, the FIFO recentres in this
+way whenever its fill reaches an end. At 5% it overflows about every 100 periods when ``tx_clk`` is slow and
+underflows about every 180 periods when it is fast, and the time between recentres grows as the difference
+shrinks. When lock returns, the FIFO keeps its fill and recentres only at its next underflow or overflow. Words
+leave in order within 32 periods, and the only words lost are those of an overflow still in progress.
+
+The receive FIFO holds 16 words. When it is full, arriving words are dropped and ``RX_OVERFLOW`` is set, and the
 words that it holds still come out in order, each once.
 
 Memory BIST
