@@ -440,6 +440,36 @@ task automatic run_clocks();
     end
     monitor_end_gap();
 
+    // tx_clk leaves lock, 5% slow and then 5% fast, so the transmit FIFO overflows and then underflows. Within
+    // 32 periods after lock returns the words must leave in order again, and a transmit reset recovers a FIFO
+    // that has not recentred. +tx_slow_periods sets the slow part, which must be 80 periods or more to reach
+    // an overflow. The default of 200 ends it among the overflows, where a write side that resumed as soon as
+    // it saw the FIFO empty would hold the read side in DRAIN through the fast part (here from 80 to 320).
+    note("tx_clk out of lock");
+    monitor_expect_gap(GAP_TX);
+    begin
+        real tx_line_ns = tx_ns;
+        int slow_periods = 200;
+        void'($value$plusargs("tx_slow_periods=%d", slow_periods));
+        tx_own_rate(tx_line_ns * 1.05);
+        repeat (slow_periods) @(posedge tx_clk);
+        tx_ns = tx_line_ns * 0.95;
+        repeat (320) @(posedge tx_clk);
+        tx_back_with_rx(tx_line_ns);
+    end
+    repeat (32) @(posedge tx_clk);
+    check(mon_locked, "words in order within 32 tx_clk periods after tx_clk returned to lock");
+    if (!mon_locked) begin
+        ctrl_write(32'd1 << CTRL_TX_RESET);
+        ctrl_write(32'd0);
+    end
+    monitor_end_gap();
+    reg_expect(REG_STATUS, 32'd1 << STATUS_TX_CENTRED, LINE_CLOCKS_LOST | (32'd1 << STATUS_TX_CENTRED),
+               "TX_CENTRED after tx_clk returned to lock");
+    fifo_sticky_check((32'd1 << STICKY_TX_OVERFLOW) | (32'd1 << STICKY_TX_UNDERFLOW), FIFO_STICKY,
+                      "TX_OVERFLOW and TX_UNDERFLOW after tx_clk out of lock");
+    sticky_clear();
+
     // rx_clk runs at 2.5 ns for 48 words, more than three times as fast as the core reads, so the receive FIFO
     // overflows and stays full while its read pointer moves on by one every core cycle; tx_clk stays fast until
     // the core has caught up, so the surplus cannot overflow the transmit FIFO
