@@ -535,19 +535,42 @@ is released once the clock is back.
 After BIST, the clearing sweep writes zeros to all eleven memories and sets ``STATUS.TRACE_REWRITE``, which
 a write of any expected-trace word clears.
 
-The transmit FIFO holds 16 words. Its read side starts once it holds 8, and it recentres the same way after an
-underflow or an overflow, which sets ``TX_UNDERFLOW`` or ``TX_OVERFLOW``. ``TX_CENTRED`` is high while the read
-side sends. An underflow loses no word, and the bus is low for about 8 periods of ``tx_clk`` while the FIFO
-refills. After an overflow the read side discards the words that the FIFO holds, and the write side drops words
-until it has seen the FIFO empty, which is about 30 words at the line rate. An overflow sets ``TX_OVERFLOW``
-alone, and words leave in order again at most 32 periods after it. A datapath reset stops the writes, so it also
-ends in an underflow.
+The transmit FIFO holds 16 words. Its read side starts once the FIFO holds 8 and then sends one word per
+period of ``tx_clk``, and ``TX_CENTRED`` is high while it sends. In normal operation ``tx_clk`` is locked to
+``rx_clk`` and the fill stays near 8. When the fill reaches an end, the FIFO recentres. An underflow sets
+``TX_UNDERFLOW`` and loses no word, and the bus is low while the FIFO refills to 8. An overflow sets
+``TX_OVERFLOW`` alone. The write side then drops words while the read side discards the words that the FIFO
+holds, and the write side resumes only when the read side answers that it has finished. No word is written
+meanwhile, so the read side stops discarding within a bounded time whatever the rate of ``tx_clk``, and then
+waits for 8 words again. A datapath reset stops the writes, so it also ends in an underflow.
 
 While ``tx_clk`` runs slower or faster than ``rx_clk`` by more than the FIFO absorbs, the FIFO recentres in this
-way whenever its fill reaches an end. At 5% it overflows about every 100 periods when ``tx_clk`` is slow and
-underflows about every 180 periods when it is fast, and the time between recentres grows as the difference
-shrinks. When lock returns, the FIFO keeps its fill and recentres only at its next underflow or overflow. Words
-leave in order within 32 periods, and the only words lost are those of an overflow still in progress.
+way whenever its fill reaches an end, and the interval grows as the difference shrinks. When lock returns, the
+FIFO keeps its fill. A recentre in progress then ends as usual, so words leave in order within 34 periods unless
+the fill was left within a word of an end. In that case one more recentre can follow, after which the fill
+stays near 8 and no word is lost. The figures below are in periods of ``tx_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - figure
+   * - bus low after an underflow
+     - 8 to 10 periods from 0.5% to 20% fast (9 at 5%)
+   * - read side discarding after an overflow
+     - 16 to 19 periods, for ``tx_clk`` from 0.5% slow to a third of the line rate, and after a pause
+   * - first word out after an overflow
+     - at most 34 periods, for ``tx_clk`` up to half the line rate
+   * - words lost by an overflow at the line rate
+     - 33 to 35 within 5% of the line rate, and a pause of ``tx_clk`` adds the words that arrive during it
+   * - interval between overflows, ``tx_clk`` slow
+     - 113 to 123 periods at 5%, 399 to 426 at 1%
+   * - interval between underflows, ``tx_clk`` fast
+     - 178 to 185 periods at 5%, 780 to 808 at 1%
+   * - start of the last recentre after lock returns
+     - at most 28 periods after a slow ``tx_clk``, 141 after a fast one
+   * - words in order again after lock returns
+     - within 52 periods after a slow ``tx_clk``, 140 after a fast one
 
 The receive FIFO holds 16 words. When it is full, arriving words are dropped and ``RX_OVERFLOW`` is set, and the
 words that it holds still come out in order, each once.
