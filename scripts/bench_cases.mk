@@ -5,9 +5,10 @@ NUM_CORES ?= 4
 
 .PHONY: bench-cases-fail bench-plm-lop-fails bench-uneq-lop-hold-fails bench-rdi-ais-hold-fails
 .PHONY: bench-c2-ais-restart-fails bench-rdi-lop-restart-fails bench-alarm-slip-hold-fails
+.PHONY: bench-tx-drain-exit-fails
 
 bench-cases-fail: bench-plm-lop-fails bench-uneq-lop-hold-fails bench-rdi-ais-hold-fails bench-c2-ais-restart-fails \
-    bench-rdi-lop-restart-fails bench-alarm-slip-hold-fails
+    bench-rdi-lop-restart-fails bench-alarm-slip-hold-fails bench-tx-drain-exit-fails
 
 # One case takes tests/cases/bench_$(CASE).patch on a copy whose design.json keeps only the run $(RUN). The run
 # must fail at $(MESSAGE) but not at $(PASSES), and every error line must match $(ERRORS).
@@ -77,6 +78,16 @@ bench-alarm-slip-hold-fails: MESSAGE = PLM 1 and UNEQ 0 expected: PLM held in LO
 bench-alarm-slip-hold-fails: PASSES = expected: UNEQ held in LOP$$
 bench-alarm-slip-hold-fails: ERRORS = J0 slip|PATH\[(17|35|36)\]
 bench-alarm-slip-hold-fails:
+	$(bench_case)
+
+# Transmit FIFO write side resuming at an empty FIFO after an overflow, so the read side stays in DRAIN after
+# tx_clk returns to lock. The transmit reset that follows must still recentre it, and no underflow is seen.
+bench-tx-drain-exit-fails: CASE = tx_drain_exit
+bench-tx-drain-exit-fails: RUN = clocks
+bench-tx-drain-exit-fails: MESSAGE = words in order within 32 tx_clk periods after tx_clk returned to lock$$
+bench-tx-drain-exit-fails: PASSES = TX_CENTRED after tx_clk returned to lock read
+bench-tx-drain-exit-fails: ERRORS = words in order within 32 tx_clk periods|TX_OVERFLOW and TX_UNDERFLOW after tx_clk out of lock read 0003: 00000010,
+bench-tx-drain-exit-fails:
 	$(bench_case)
 
 # The two halves of the non-specific term of PLM, which no mutant draw has taken so far. These two run outside
