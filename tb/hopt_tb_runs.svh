@@ -226,8 +226,16 @@ task automatic run_workload();
     note($sformatf("%0d of %0d slot-map and group-mask words read back in idle stretches", map_readback, map_words()));
     for (int i = map_readback; i < map_words(); i++)
         reg_check(map_word_address(i), 32'hFFFFFFFF, "slot map and group masks");
-    window_check(WIN_TRACE_RX, 0, 6, "received trace");
+    window_check(WIN_TRACE_RX, 0, 12, "received trace");
     window_check(WIN_POH_LIVE, 18, 12, "live overhead");
+
+    // word 152 of the live memory lies above the nine POH rows and keeps the zeros of the sweep
+    reg_check(WIN_POH_LIVE + 16'd152, 32'hFFFFFFFF, "live overhead above the POH rows");
+
+    // Each lane's H4 bytes with MFI1 2 to 13 carry no nibble, so the collected words of paths 44 to 47 keep the
+    // SQ high nibble of their last MFI1 14.
+    for (int h = 44; h < 48; h++)
+        reg_check(WIN_MFRAME + 16'(64 + h), 32'hFFFFFFFF, "collected multiframe nibbles");
     window_check(WIN_POH_ACCEPTED, 24, 6, "accepted overhead");
     path_sample();
     status_check();
