@@ -611,6 +611,9 @@ task automatic run_resets();
     status_check();
     mon_release_by_write = 1'b1;
     ctrl_write(32'd0);
+
+    // Path 22 comes back at pointer 740, so its first B3 byte comes before its first J1 and is not compared.
+    ptr[22] = 740;
     acquire_all();
     monitor_end_gap();
     step_frames(2);
@@ -644,6 +647,7 @@ task automatic run_resets();
     snapshot();
     for (int h = 0; h < 48; h += 5)
         counter_check(0, h);
+    counter_check(0, 22);
     wait_row(5);
     note("datapath reset");
     monitor_expect_gap(GAP_TX);
@@ -679,6 +683,10 @@ task automatic run_resets();
     ndf_frame = gen_frame;
     monitor_end_gap();
     step_frames(2);
+
+    // the last J1 byte of every path before the chip reset is a CR
+    for (int h = 0; h < 48; h++)
+        trace_index[h] = 62;
     path_sample();
     sticky_clear();
 
@@ -705,11 +713,19 @@ task automatic run_resets();
     // B3 byte of path 9 ahead of its first J1. That byte has no sum to be compared with, so no B3 error counts.
     while (gen_frame < reset_frame + 3 || (gen_frame == reset_frame + 3 && gen_row < 5))
         @(row_started);
+
+    // The first J1 byte after the chip reset is a LF. The reset has cleared the CR before it, so the LF is
+    // stored at index 0 and the next byte at index 1.
+    for (int h = 0; h < 48; h++)
+        trace_index[h] = 63;
     wait_quiet();
     snapshot();
     counter_check(0, 9);
     for (int h = 40; h < 48; h++)
         counter_check(0, h);
+    while (gen_frame < reset_frame + 5 || (gen_frame == reset_frame + 5 && gen_row < 3))
+        @(row_started);
+    window_check(WIN_TRACE_RX, 0, 12, "received trace after a CR before the chip reset");
 endtask
 
 // Transfers that the chip ignores and unused addresses
