@@ -1038,7 +1038,7 @@ task automatic run_poh();
     for (int h = 0; h < 48; h++) begin
         ptr[h] = (400 + 7 * h) % 783;
         c2[h] = 8'h13;
-        rdi[h] = h % 2 == 0 ? 3'b100 : 3'b000;
+        rdi[h] = 3'b100;
     end
     ptr[20] = 10;
     ptr[21] = 300;
@@ -1046,6 +1046,10 @@ task automatic run_poh();
     ptr[23] = 782;
     c2[2] = 8'h1B;
     c2[3] = 8'h00;
+
+    // unequipped paths
+    for (int h = 28; h < 32; h++)
+        c2[h] = 8'h00;
 
     // bytes 32 to 61 of these traces have bit 7 set, and the checker stores them at low indices before its
     // first CR LF
@@ -1077,9 +1081,12 @@ task automatic run_poh();
     for (int t = 20; t < 28; t++)
         slot_write(t, 0, t >= 24, t < 24, 8'h16);
     for (int t = 36; t < 48; t++)
-        slot_write(t, 0, 1'b0, 1'b0, t < 40 ? 8'h13 : (t < 44 ? 8'h00 : 8'h16));
+        slot_write(t, 0, 1'b0, 1'b0, t < 38 ? 8'h13 : (t < 40 || t >= 44 ? 8'h16 : 8'h00));
     group_write(0, 48'hFFFF_00FF_FFFF);
     group_write(1, 48'h0000_0F00_0000);
+
+    // group 5 holds paths 25 to 27 alone
+    group_write(5, 48'h0000_0E00_0000);
     for (int h = 0; h < 48; h++)
         mfi[h] = 14 - (h % 3);
 
@@ -1097,6 +1104,11 @@ task automatic run_poh();
         rei[0] = 4'(frame == 3 ? 8 : (frame == 4 ? 9 : (frame == 5 ? 15 : frame % 4)));
         rei[21] = 4'(frame % 3);
         rdi[3] = frame < 3 ? 3'b010 : 3'b000;
+
+        // a third of the paths drop RDI once every path has accepted it
+        if (frame == 4)
+            for (int h = 2; h < 48; h += 3)
+                rdi[h] = 3'b000;
         c2[8] = frame % 2 == 0 ? 8'h13 : 8'h16;
         if (frame == 3)
             c2[2] = 8'h13;
@@ -1111,7 +1123,7 @@ task automatic run_poh();
         if (frame == 9) begin
             for (int t = 36; t < 48; t++) begin
                 path_check(t);
-                check(last_value[5:4] == (t < 40 ? 2'b00 : 2'b01),
+                check(last_value[5:4] == (t < 38 ? 2'b00 : 2'b01),
                       $sformatf("PATH[%0d] %08x: PLM and UNEQ must follow the accepted C2, not the last C2 byte", t, last_value));
             end
             window_check(WIN_POH_ACCEPTED, 33, 3, "accepted C2 while the line carries another");
@@ -1137,6 +1149,13 @@ task automatic run_poh();
         counter_check(0, h);
         counter_check(1, h);
     end
+
+    // DELAY[0] read just after path 0 and the other paths of MFI1 15 have written their entries for the second
+    // time, which leaves every phase and so the result as they were
+    while (mfi[0] % 16 != 15)
+        wait_row(0);
+    reach_word(3, 735);
+    reg_check(REG_DELAY, 32'hFFFFFFFF, "DELAY[0] just after entries are written again");
     for (int t = 0; t < 48; t++)
         path_check(t);
     window_check(WIN_POH_ACCEPTED, 24, 3, "accepted C2");
@@ -1154,6 +1173,8 @@ task automatic run_poh();
         check(last_value[16] == (g < 2),
               $sformatf("DELAY[%0d] %08x, valid only for groups with members", g, last_value));
     end
+    reg_check(REG_DELAY + 16'd5, 32'hFFFFFFFF, "DELAY");
+    check(last_value == 32'h0001_0002, $sformatf("DELAY[5] %08x, paths 25 to 27 are 2 frames apart", last_value));
     status_check();
 
     // SPI transfers that must have no effect, while paths 28 to 31 wait for trace byte 32
