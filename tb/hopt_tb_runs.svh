@@ -1311,6 +1311,10 @@ task automatic run_c2_label();
 
     test_signal_label();
 
+    // Path 25 stays in AIS until the others have accepted their C2, and has neither UNEQ nor PLM until its own
+    // is accepted five frames after its NDF.
+    ais[25] = 1'b1;
+
     gen_j0_enable = 1'b0;
     note("chip reset");
     chip_reset();
@@ -1351,6 +1355,8 @@ task automatic run_c2_label();
     // the line stops marking path 33 at once and the core only after three AIS pointers
     ais[33] = 1'b1;
     line_check = 1'b0;
+    ais[25] = 1'b0;
+    schedule(25, EV_NDF, ptr[25]);
 
     // new C2 and RDI on 37 and 38 from the next frame
     for (int h = 37; h < 39; h++) begin
@@ -1377,6 +1383,7 @@ task automatic run_c2_label();
     label_step();
     label_check(28, 2'b01, "PLM set again at the next C2 byte");
     label_check(29, 2'b00, "PLM cleared again at the next C2 byte");
+    label_check(25, 2'b00, "no C2 accepted in the second frame after AIS");
     label_table(0, 8);
 
     // path 33 in AIS from this frame: PLM holds, also against an expected C2 of 0x01
@@ -1417,7 +1424,7 @@ task automatic run_c2_label();
     label_check(31, 2'b00, "0x01 accepted after an accepted 0x1B");
     label_check(33, 2'b00, "PLM follows the new expected C2 at the first C2 byte after AIS");
     check(last_value[1:0] == 2'd0, $sformatf("PATH[33] %08x, NORM expected after NDF", last_value));
-    label_table(21, 4);
+    label_table(21, 5);
     label_check(34, 2'b01, "PLM held in the second LOP frame");
 
     label_step();
@@ -1467,6 +1474,11 @@ task automatic run_c2_label();
     reg_check(trace_rx_word(42), 32'hFFFFFFFF, "received trace after two J1 bytes of lane 2 alone");
     status_check();
     test_signal_check();
+
+    // UNEQ of path 42 is 0 also right after the C2 byte of path 0 (word 36 of row 5), whose accepted 0x00
+    // gives UNEQ
+    reach_word(5, 58);
+    label_check(42, label_alarms(c2[42], label_expected[42]), "read right after the C2 byte of path 0");
     uneq_after_zero_read();
 
     // A J0 one word late puts every head in LOP, and the J0 of the next frame realigns the count and does so
