@@ -226,8 +226,16 @@ task automatic run_workload();
     note($sformatf("%0d of %0d slot-map and group-mask words read back in idle stretches", map_readback, map_words()));
     for (int i = map_readback; i < map_words(); i++)
         reg_check(map_word_address(i), 32'hFFFFFFFF, "slot map and group masks");
-    window_check(WIN_TRACE_RX, 0, 6, "received trace");
+    window_check(WIN_TRACE_RX, 0, 12, "received trace");
     window_check(WIN_POH_LIVE, 18, 12, "live overhead");
+
+    // word 152 of the live memory lies above the nine POH rows and keeps the zeros of the sweep
+    reg_check(WIN_POH_LIVE + 16'd152, 32'hFFFFFFFF, "live overhead above the POH rows");
+
+    // Each lane's H4 bytes with MFI1 2 to 13 carry no nibble, so the collected words of paths 44 to 47 keep the
+    // SQ high nibble of their last MFI1 14.
+    for (int h = 44; h < 48; h++)
+        reg_check(WIN_MFRAME + 16'(64 + h), 32'hFFFFFFFF, "collected multiframe nibbles");
     window_check(WIN_POH_ACCEPTED, 24, 6, "accepted overhead");
     path_sample();
     status_check();
@@ -633,6 +641,9 @@ task automatic run_resets();
     status_check();
     mon_release_by_write = 1'b1;
     ctrl_write(32'd0);
+
+    // Path 22 comes back at pointer 740, so its first B3 byte comes before its first J1 and is not compared.
+    ptr[22] = 740;
     acquire_all();
     monitor_end_gap();
     step_frames(2);
@@ -666,6 +677,7 @@ task automatic run_resets();
     snapshot();
     for (int h = 0; h < 48; h += 5)
         counter_check(0, h);
+    counter_check(0, 22);
     wait_row(5);
     note("datapath reset");
     monitor_expect_gap(GAP_TX);
@@ -701,6 +713,10 @@ task automatic run_resets();
     ndf_frame = gen_frame;
     monitor_end_gap();
     step_frames(2);
+
+    // the last J1 byte of every path before the chip reset is a CR
+    for (int h = 0; h < 48; h++)
+        trace_index[h] = 62;
     path_sample();
     sticky_clear();
 
@@ -727,11 +743,19 @@ task automatic run_resets();
     // B3 byte of path 9 ahead of its first J1. That byte has no sum to be compared with, so no B3 error counts.
     while (gen_frame < reset_frame + 3 || (gen_frame == reset_frame + 3 && gen_row < 5))
         @(row_started);
+
+    // The first J1 byte after the chip reset is a LF. The reset has cleared the CR before it, so the LF is
+    // stored at index 0 and the next byte at index 1.
+    for (int h = 0; h < 48; h++)
+        trace_index[h] = 63;
     wait_quiet();
     snapshot();
     counter_check(0, 9);
     for (int h = 40; h < 48; h++)
         counter_check(0, h);
+    while (gen_frame < reset_frame + 5 || (gen_frame == reset_frame + 5 && gen_row < 3))
+        @(row_started);
+    window_check(WIN_TRACE_RX, 0, 12, "received trace after a CR before the chip reset");
 endtask
 
 // Transfers that the chip ignores and unused addresses
@@ -1044,7 +1068,7 @@ task automatic run_poh();
     for (int h = 0; h < 48; h++) begin
         ptr[h] = (400 + 7 * h) % 783;
         c2[h] = 8'h13;
-        rdi[h] = h % 2 == 0 ? 3'b100 : 3'b000;
+        rdi[h] = 3'b100;
     end
     ptr[20] = 10;
     ptr[21] = 300;
@@ -1052,6 +1076,10 @@ task automatic run_poh();
     ptr[23] = 782;
     c2[2] = 8'h1B;
     c2[3] = 8'h00;
+
+    // unequipped paths
+    for (int h = 28; h < 32; h++)
+        c2[h] = 8'h00;
 
     // bytes 32 to 61 of these traces have bit 7 set, and the checker stores them at low indices before its
     // first CR LF
@@ -1083,9 +1111,12 @@ task automatic run_poh();
     for (int t = 20; t < 28; t++)
         slot_write(t, 0, t >= 24, t < 24, 8'h16);
     for (int t = 36; t < 48; t++)
-        slot_write(t, 0, 1'b0, 1'b0, t < 40 ? 8'h13 : (t < 44 ? 8'h00 : 8'h16));
+        slot_write(t, 0, 1'b0, 1'b0, t < 38 ? 8'h13 : (t < 40 || t >= 44 ? 8'h16 : 8'h00));
     group_write(0, 48'hFFFF_00FF_FFFF);
     group_write(1, 48'h0000_0F00_0000);
+
+    // group 5 holds paths 25 to 27 alone
+    group_write(5, 48'h0000_0E00_0000);
     for (int h = 0; h < 48; h++)
         mfi[h] = 14 - (h % 3);
 
@@ -1103,6 +1134,11 @@ task automatic run_poh();
         rei[0] = 4'(frame == 3 ? 8 : (frame == 4 ? 9 : (frame == 5 ? 15 : frame % 4)));
         rei[21] = 4'(frame % 3);
         rdi[3] = frame < 3 ? 3'b010 : 3'b000;
+
+        // a third of the paths drop RDI once every path has accepted it
+        if (frame == 4)
+            for (int h = 2; h < 48; h += 3)
+                rdi[h] = 3'b000;
         c2[8] = frame % 2 == 0 ? 8'h13 : 8'h16;
         if (frame == 3)
             c2[2] = 8'h13;
@@ -1117,7 +1153,7 @@ task automatic run_poh();
         if (frame == 9) begin
             for (int t = 36; t < 48; t++) begin
                 path_check(t);
-                check(last_value[5:4] == (t < 40 ? 2'b00 : 2'b01),
+                check(last_value[5:4] == (t < 38 ? 2'b00 : 2'b01),
                       $sformatf("PATH[%0d] %08x: PLM and UNEQ must follow the accepted C2, not the last C2 byte", t, last_value));
             end
             window_check(WIN_POH_ACCEPTED, 33, 3, "accepted C2 while the line carries another");
@@ -1143,6 +1179,13 @@ task automatic run_poh();
         counter_check(0, h);
         counter_check(1, h);
     end
+
+    // DELAY[0] read just after path 0 and the other paths of MFI1 15 have written their entries for the second
+    // time, which leaves every phase and so the result as they were
+    while (mfi[0] % 16 != 15)
+        wait_row(0);
+    reach_word(3, 735);
+    reg_check(REG_DELAY, 32'hFFFFFFFF, "DELAY[0] just after entries are written again");
     for (int t = 0; t < 48; t++)
         path_check(t);
     window_check(WIN_POH_ACCEPTED, 24, 3, "accepted C2");
@@ -1160,6 +1203,8 @@ task automatic run_poh();
         check(last_value[16] == (g < 2),
               $sformatf("DELAY[%0d] %08x, valid only for groups with members", g, last_value));
     end
+    reg_check(REG_DELAY + 16'd5, 32'hFFFFFFFF, "DELAY");
+    check(last_value == 32'h0001_0002, $sformatf("DELAY[5] %08x, paths 25 to 27 are 2 frames apart", last_value));
     status_check();
 
     // SPI transfers that must have no effect, while paths 28 to 31 wait for trace byte 32
@@ -1328,6 +1373,10 @@ task automatic run_c2_label();
 
     test_signal_label();
 
+    // Path 25 stays in AIS until the others have accepted their C2, and has neither UNEQ nor PLM until its own
+    // is accepted five frames after its NDF.
+    ais[25] = 1'b1;
+
     gen_j0_enable = 1'b0;
     note("chip reset");
     chip_reset();
@@ -1371,6 +1420,8 @@ task automatic run_c2_label();
     // the line stops marking path 33 at once and the core only after three AIS pointers
     ais[33] = 1'b1;
     line_check = 1'b0;
+    ais[25] = 1'b0;
+    schedule(25, EV_NDF, ptr[25]);
 
     // new C2 and RDI on 37 and 38 from the next frame
     for (int h = 37; h < 39; h++) begin
@@ -1397,6 +1448,7 @@ task automatic run_c2_label();
     label_step();
     label_check(28, 2'b01, "PLM set again at the next C2 byte");
     label_check(29, 2'b00, "PLM cleared again at the next C2 byte");
+    label_check(25, 2'b00, "no C2 accepted in the second frame after AIS");
     label_table(0, 8);
 
     // path 33 in AIS from this frame: PLM holds, also against an expected C2 of 0x01
@@ -1437,7 +1489,7 @@ task automatic run_c2_label();
     label_check(31, 2'b00, "0x01 accepted after an accepted 0x1B");
     label_check(33, 2'b00, "PLM follows the new expected C2 at the first C2 byte after AIS");
     check(last_value[1:0] == 2'd0, $sformatf("PATH[33] %08x, NORM expected after NDF", last_value));
-    label_table(21, 4);
+    label_table(21, 5);
     label_check(34, 2'b01, "PLM held in the second LOP frame");
 
     label_step();
@@ -1492,6 +1544,11 @@ task automatic run_c2_label();
     end
     status_check();
     test_signal_check();
+
+    // UNEQ of path 42 is 0 also right after the C2 byte of path 0 (word 36 of row 5), whose accepted 0x00
+    // gives UNEQ
+    reach_word(5, 58);
+    label_check(42, label_alarms(c2[42], label_expected[42]), "read right after the C2 byte of path 0");
     uneq_after_zero_read();
 
     // A J0 one word late puts every head in LOP, and the J0 of the next frame realigns the count and does so
