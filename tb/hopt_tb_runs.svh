@@ -274,6 +274,11 @@ task automatic rate_traffic(int label, int also_second = -1);
         counter_check(0, heads[i]);
     for (int i = 0; i < heads.size() && i < 8; i++)
         path_check(heads[(i * 5) % heads.size()]);
+
+    // a member's PATH word holds only its concatenation state
+    for (int t = 11; t < 48; t += 16)
+        if (tx_head(t) != t)
+            path_check(t);
 endtask
 
 // Timeslots 4 to 7 leave path 0 in traffic as STS-1 paths of their own, as while software rewrites the map. Path 0
@@ -726,6 +731,21 @@ task automatic ignored_transfers();
     reg_check(REG_GROUP + 16'd12, 32'hFFFFFFFF, "group mask named after the 64th bit");
 endtask
 
+// BIST takes 5,125 cycles from the write that starts it, whose last SCK rising edge is 2.5 SCK periods before
+// the transfer returns. A read samples STATUS at its 24th rising edge.
+localparam int BIST_CYCLES = 5125;
+
+task automatic bist_timed();
+    real start_ns;
+    reg_write(REG_CTRL, (32'd1 << CTRL_DP_RESET) | (32'd1 << CTRL_BIST_START));
+    start_ns = $realtime - 2.5 * sck_ns;
+    #(start_ns + (BIST_CYCLES - 64) * clk_ns - 23.5 * sck_ns - $realtime);
+    reg_expect(REG_STATUS, 32'd1 << STATUS_BIST_BUSY, (32'd1 << STATUS_BIST_BUSY) | (32'd1 << STATUS_BIST_DONE),
+               "BIST_BUSY 64 cycles before the end of BIST");
+    reg_expect(REG_STATUS, 32'd1 << STATUS_BIST_DONE, (32'd1 << STATUS_BIST_BUSY) | (32'd1 << STATUS_BIST_DONE),
+               "BIST_DONE in the next read");
+endtask
+
 // Memory BIST, refused in traffic, SPI while it runs, traffic after it
 task automatic run_bist();
     // BIST and the register port run on clk alone, so the line runs at the core's rate, where a frame takes
@@ -769,6 +789,11 @@ task automatic run_bist();
     sticky_clear();
     window_check(WIN_TRACE_EXP, 0, 14, "expected trace after BIST");
     window_check(WIN_POH_LIVE, 0, 12, "live overhead after BIST");
+
+    // a second BIST, timed
+    note("BIST timed");
+    bist_timed();
+    wait_sweep();
     expected_trace_write(0, 2);
     status_check();
     ctrl_write(32'd0);
@@ -787,6 +812,7 @@ int pointer_kinds[48];
 task automatic run_pointer();
     int counted_heads[$] = '{0, 1, 2, 3, 4, 8, 9, 10, 11, 12, 13, 14, 15, 18, 19, 46};
     int quiet_heads[$] = '{16, 18, 19, 24, 25, 26, 27, 28, 29, 30, 31, 32, 34, 35, 40, 41, 43, 44, 45, 46, 47};
+    int slot_readback = 0;
 
     // pointers are read once per frame at any word rate, and at the core's rate the 14 frames of events take a
     // third fewer core cycles
@@ -831,6 +857,13 @@ task automatic run_pointer();
                     schedule(quiet_heads[i], EV_NDF, (ptr[quiet_heads[i]] + 100 + 7 * quiet_heads[i]) % SPE_BYTES);
                     count_event(4, quiet_heads[i]);
                 end
+
+                // column 86 of row 0, whose increment moves to row 1, and a value just below row 3
+                schedule(18, EV_NDF, 86);
+                schedule(24, EV_NDF, 258);
+
+                // eight invalid frames give LOP
+                b3_unknown[12] = 1'b1;
             end
             1:
                 schedule(14, EV_WORD, {4'b0110, 2'b00, 10'd600});
@@ -858,6 +891,10 @@ task automatic run_pointer();
                 schedule(15, EV_DEC);
                 count_event(3, 15);
 
+                // the STS-12c path marks a stuff byte in every lane
+                schedule(4, EV_INC);
+                count_event(2, 4);
+
                 // six invalid frames in a row keep NORM
                 foreach (quiet_heads[i])
                     ptr_force[quiet_heads[i]] = {4'b0000, 2'b00, 10'(ptr[quiet_heads[i]])};
@@ -867,10 +904,16 @@ task automatic run_pointer();
                 schedule(3, EV_NDF, 300);
                 count_event(4, 3);
                 ais[11] = 1'b0;
-                ptr_force[12] = -1;
+
+                // timeslot 8 alone in AIS, and two frames without rx_j0, which keep alignment
+                ais[8] = 1'b1;
+                gen_j0_enable = 1'b0;
             end
             5: begin
                 ais[1] = 1'b1;
+
+                // seven invalid frames and a decrement keep NORM
+                ptr_force[3] = {4'b0000, 2'b00, 10'(ptr[3])};
 
                 // timeslot 3 in the same lane keeps normal pointers while 15 counts its AIS frames
                 ais[15] = 1'b1;
@@ -886,6 +929,7 @@ task automatic run_pointer();
             6: begin
                 slot_write(7, 2, 1'b0, 1'b0, 8'h00);
                 b3_inject(4, 8'h24);
+                gen_j0_enable = 1'b1;
             end
             7: begin
                 restart_pending[9] = 1'b1;
@@ -893,6 +937,8 @@ task automatic run_pointer();
                 count_event(3, 0);
                 schedule(2, EV_DEC, 10'h155 ^ 10'h001 ^ 10'h200);
                 count_event(3, 2);
+                schedule(4, EV_DEC);
+                count_event(3, 4);
             end
             8: begin
                 path_check(15);
@@ -903,6 +949,9 @@ task automatic run_pointer();
                 ais[15] = 1'b0;
                 schedule(1, EV_NDF, ptr[1]);
                 schedule(15, EV_NDF, ptr[15]);
+                ais[8] = 1'b0;
+                schedule(8, EV_NDF, ptr[8]);
+                ptr_force[12] = -1;
                 ptr_force[9] = -1;
                 foreach (quiet_heads[i]) begin
                     ptr_force[quiet_heads[i]] = -1;
@@ -931,6 +980,10 @@ task automatic run_pointer();
                 slot_write(42, 2, 1'b0, 1'b0, 8'h00);
                 b3_inject(10, 8'h18);
                 b3_unknown[42] = 1'b1;
+
+                // timeslot 37 leaves path 4, and its increment one frame after the NDF is refused
+                slot_write(37, 0, 1'b0, 1'b0, 8'h00);
+                b3_unknown[37] = 1'b1;
             end
             11: begin
                 schedule(0, EV_INC, 10'h2AA ^ 10'h008 ^ 10'h004);
@@ -940,6 +993,7 @@ task automatic run_pointer();
                 for (int h = 0; h < 48; h++)
                     if (tx_head(h) == h)
                         b3_inject(h, 8'h40);
+                schedule(37, EV_NDF, ptr[37]);
                 path_check(42);
                 path_check(8);
             end
@@ -956,6 +1010,8 @@ task automatic run_pointer();
                 count_event(3, 3);
                 schedule(11, EV_DEC);
                 count_event(3, 11);
+                ptr_force[3] = -1;
+                schedule(37, EV_WORD, {4'b0110, 2'b00, 10'(ptr[37]) ^ 10'h2AA});
                 foreach (quiet_heads[i]) begin
                     schedule(quiet_heads[i], EV_DEC);
                     count_event(3, quiet_heads[i]);
@@ -965,6 +1021,13 @@ task automatic run_pointer();
         endcase
         if (frame % 3 == 2)
             path_sample();
+
+        // the slot map read back, five words in each frame without a sample
+        else
+            for (int i = 0; i < 5 && slot_readback < 48; i++) begin
+                reg_check(REG_SLOT + 16'(slot_readback), 32'hFFFFFFFF, "slot map");
+                slot_readback++;
+            end
     end
     for (int t = 0; t < 12; t++)
         path_check(t);
