@@ -50,6 +50,7 @@ module hopt_chip_tb;
     localparam int STICKY_CNT_OVERFLOW = 7;
     localparam int STICKY_RX_CLK_LOSS = 8;
     localparam int STICKY_TX_CLK_LOSS = 9;
+    localparam int STICKY_QUEUE_OVERFLOW = 10;
 
     // run options
     string test_name;
@@ -163,6 +164,7 @@ module hopt_chip_tb;
 
     task automatic finish_run();
         monitor_drain();
+        overflow_check("at the end of the run");
         $display("checks %0d, errors %0d, words compared %0d, markers compared %0d (%0d also with the line), words exempt %0d, words lost in gaps %0d, SPI transfers %0d",
                  checks, errors, mon_words, mon_marker_checks, line_checks, mon_exempt, mon_lost, spi_transfers);
         if (checks == 0 || mon_words == 0)

@@ -6,8 +6,17 @@ longint pending_count[5][48];
 longint expect_count[5][48];
 bit b3_unknown_snapshot[48];
 
+// No run intends a refused queue entry, so every run reads both bits before each chip reset that clears them and
+// at its end.
+task automatic overflow_check(string what);
+    reg_expect(REG_STICKY, 32'd0, (32'd1 << STICKY_QUEUE_OVERFLOW) | (32'd1 << STICKY_CNT_OVERFLOW),
+               $sformatf("QUEUE_OVERFLOW and CNT_OVERFLOW %s", what));
+endtask
+
 // chip reset, with an SPI access in the first core cycle after it ends
 task automatic chip_reset(real low_ns = 300.0);
+    if (rst_n === 1'b1)
+        overflow_check("before a chip reset");
     monitor_expect_gap(GAP_RX);
     @(negedge clk);
     rst_n = 1'b0;
