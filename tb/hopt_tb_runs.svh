@@ -1476,8 +1476,9 @@ task automatic run_trace();
     window_check(WIN_TRACE_RX, 0, 12, "received trace");
 endtask
 
-// Queues: every head takes a pointer event in one frame that brings two of its J1 or H4 bytes within 36 words,
-// so the lane queues of the overhead unit, the trace checker and the delay tracker each take 96 bytes at once
+// Queues: every head takes a pointer event in one frame that brings two of its J1, B3, G1 or H4 bytes within 36
+// words, so the lane queues of the overhead unit, the trace checker and the delay tracker each take 96 bytes at
+// once
 bit queue_justify = 1'b1;
 int queue_mfi2[48];
 
@@ -1584,6 +1585,81 @@ task automatic queue_events();
         if (h % 2 == 1)
             mfi[h] = mfi[h] / 16 * 16 + 14;
     end
+    queue_counter_events();
+endtask
+
+// Frame 14 moves every head to 695, whose B3 byte is at offset 782. After a whole SPE, frame 16 moves it to 0,
+// so each B3 byte, which carries errors, is still queued when the next J1 arrives 36 words later. Frames 17 and
+// 18 do the same to G1 with an NDF from 521 to 522, and both G1 bytes of every head carry an REI count of 1 to
+// 8. Each NDF keeps one H4 byte per frame, so no multiframe phase moves.
+task automatic queue_counter_events();
+    reach_frame(13, 4, 0);
+    for (int h = 0; h < 48; h++)
+        schedule(h, EV_NDF, 695);
+
+    reach_frame(15, 4, 0);
+    for (int h = 0; h < 48; h++) begin
+        schedule(h, EV_NDF, 0);
+        b3_inject(h, 8'hFF >> (h % 8));
+    end
+
+    reach_frame(16, 4, 0);
+    for (int h = 0; h < 48; h++)
+        schedule(h, EV_NDF, 521);
+
+    reach_frame(17, 4, 0);
+    for (int h = 0; h < 48; h++) begin
+        schedule(h, EV_NDF, 522);
+        rei[h] = 4'(1 + h % 8);
+    end
+
+    reach_frame(18, 4, 0);
+    for (int h = 0; h < 48; h++)
+        rei[h] = 4'd0;
+endtask
+
+// A snapshot lands 6 words before the G1 burst of frame 18, so its copy meets 96 REI increments and 48 NDF
+// events in the counter queue. Every REI and NDF count must be in exactly one of the two snapshots, and the
+// B3 counts of frame 16 are in the first.
+task automatic queue_counter_reads();
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] first_value[2][48];
+    logic [31:0] first_expected[2][48];
+    bit stable;
+    int kinds[2] = '{1, 4};
+
+    reach_frame(18, 2, 1062 - int'(56.0 * sck_ns / rx_ns));
+    reg_write(REG_CTRL, ctrl_value | (32'd1 << CTRL_SNAPSHOT));
+    reg_expect(REG_STATUS, 32'd1 << STATUS_SNAPSHOT_BUSY, 32'd1 << STATUS_SNAPSHOT_BUSY,
+               "snapshot copy still running after the G1 burst");
+    wait_status(STATUS_SNAPSHOT_BUSY, 1'b0, 50.0, "snapshot copy in the G1 burst");
+    reg_expect(REG_STICKY, 32'd0, 32'd1 << STICKY_CNT_OVERFLOW, "CNT_OVERFLOW after the G1 burst in a snapshot copy");
+
+    for (int h = 0; h < 48; h++) begin
+        reg_read_model(WIN_SNAPSHOT + 16'(h), value, expected, stable);
+        check(stable && value == expected && value == expect_b3[h],
+              $sformatf("path %0d: B3 counter %0d after the NDF from 695 to 0, model %0d, the line carried %0d",
+                        h, value, expected, expect_b3[h]));
+    end
+    for (int i = 0; i < 2; i++)
+        for (int h = 0; h < 48; h++)
+            reg_read_model(WIN_SNAPSHOT + 16'(48 * kinds[i] + h), first_value[i][h], first_expected[i][h], stable);
+
+    reg_write(REG_CTRL, ctrl_value | (32'd1 << CTRL_SNAPSHOT));
+    wait_status(STATUS_SNAPSHOT_BUSY, 1'b0, 50.0, "snapshot copy after the G1 burst");
+    for (int i = 0; i < 2; i++)
+        for (int h = 0; h < 48; h++) begin
+            longint total;
+            longint model_total;
+            reg_read_model(WIN_SNAPSHOT + 16'(48 * kinds[i] + h), value, expected, stable);
+            total = longint'(first_value[i][h]) + longint'(value);
+            model_total = longint'(first_expected[i][h]) + longint'(expected);
+            check(total == model_total && (kinds[i] != 1 || total == expect_rei[h]),
+                  $sformatf("path %0d: %s counter %0d + %0d in the snapshots in and after the G1 burst, model %0d + %0d%s",
+                            h, kinds[i] == 1 ? "REI" : "NDF", first_value[i][h], value, first_expected[i][h], expected,
+                            kinds[i] == 1 ? $sformatf(", the line carried %0d", expect_rei[h]) : ""));
+        end
 endtask
 
 // Reads start 400 words after the bytes met, once the queues have drained, and each live row is read before
@@ -1618,6 +1694,8 @@ task automatic queue_reads();
     end
     delay_check(0, "of all 48 paths");
     delay_check(1, "of the odd paths");
+    if (queue_justify)
+        queue_counter_reads();
 endtask
 
 task automatic run_queues();
