@@ -97,7 +97,7 @@ ci:
 ci-function:
 	signoff run signoff/hopt_chip.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
-# The six bench cases with a planted fault each build their own bench, three at a time
+# The bench cases with a planted fault each build their own bench, three at a time
 ci-tests:
 	$(MAKE) model-test core-test check-four-state-rtl
 	$(MAKE) -j3 bench-cases-fail NUM_CORES=2

@@ -5,12 +5,20 @@ NUM_CORES ?= 4
 
 .PHONY: bench-cases-fail bench-plm-lop-fails bench-uneq-lop-hold-fails bench-rdi-ais-hold-fails
 .PHONY: bench-c2-ais-restart-fails bench-rdi-lop-restart-fails bench-alarm-slip-hold-fails
+.PHONY: bench-lane-queue-depth-fails bench-b3-queued-sum-fails bench-copy-turn-fails
 
 bench-cases-fail: bench-plm-lop-fails bench-uneq-lop-hold-fails bench-rdi-ais-hold-fails bench-c2-ais-restart-fails \
-    bench-rdi-lop-restart-fails bench-alarm-slip-hold-fails
+    bench-rdi-lop-restart-fails bench-alarm-slip-hold-fails bench-lane-queue-depth-fails bench-b3-queued-sum-fails \
+    bench-copy-turn-fails
 
-# One case takes tests/cases/bench_$(CASE).patch on a copy whose design.json keeps only the run $(RUN). The run
-# must fail at $(MESSAGE) but not at $(PASSES), and every error line must match $(ERRORS).
+# One case takes tests/cases/bench_$(CASE).patch on a copy whose design.json keeps only the run $(RUN), its
+# plusargs as design.json gives them after +test=. The run must fail at $(MESSAGE) but not at $(PASSES), and
+# every error line must match $(ERRORS). Signoff names the log after the plusargs joined by commas.
+empty :=
+space := $(empty) $(empty)
+comma := ,
+bench_case_log = $(BENCH_CASES_BUILD)/$(CASE)/signoff/bench/run.test=$(subst $(space)+,$(comma),$(RUN)).log
+
 define bench_case
 	rm -rf $(BENCH_CASES_BUILD)/$(CASE)
 	mkdir -p $(BENCH_CASES_BUILD)/$(CASE)/src
@@ -20,9 +28,9 @@ define bench_case
 	cd $(BENCH_CASES_BUILD)/$(CASE)/src && ! signoff run signoff/hopt_chip.toml --only bench -j $(NUM_CORES) \
 	    --out $(CURDIR)/$(BENCH_CASES_BUILD)/$(CASE)/signoff > $(CURDIR)/$(BENCH_CASES_BUILD)/$(CASE)/signoff.log 2>&1
 	grep "^FAIL  bench" $(BENCH_CASES_BUILD)/$(CASE)/signoff.log
-	grep "$(MESSAGE)" '$(BENCH_CASES_BUILD)/$(CASE)/signoff/bench/run.test=$(RUN).log'
-	! grep -q "$(PASSES)" '$(BENCH_CASES_BUILD)/$(CASE)/signoff/bench/run.test=$(RUN).log'
-	! grep "ERROR" '$(BENCH_CASES_BUILD)/$(CASE)/signoff/bench/run.test=$(RUN).log' | grep -E -v -q "$(ERRORS)"
+	grep "$(MESSAGE)" '$(bench_case_log)'
+	! grep -q "$(PASSES)" '$(bench_case_log)'
+	! grep "ERROR" '$(bench_case_log)' | grep -E -v -q "$(ERRORS)"
 endef
 
 # PLM cleared in LOP against an expected C2 of 0x01, which no run but c2_label writes
@@ -99,4 +107,31 @@ bench-c2-expected-label-fails: MESSAGE = PLM 0 and UNEQ 0 expected: C2 13 accept
 bench-c2-expected-label-fails: PASSES = expected: C2 01 accepted against 13 expected
 bench-c2-expected-label-fails: ERRORS = PATH\[(7|8|9|28|29|33|34)\]
 bench-c2-expected-label-fails:
+	$(bench_case)
+
+# Lane queues of 12 entries, as in release 1.1, which lose the last bytes of the NDF from 782 to 0
+bench-lane-queue-depth-fails: CASE = lane_queue_depth
+bench-lane-queue-depth-fails: RUN = queues +rx_ns=8.695 +tx_ns=8.695
+bench-lane-queue-depth-fails: MESSAGE = live POH row 0 after the NDF from 782 to 0
+bench-lane-queue-depth-fails: PASSES = ERROR markers of word
+bench-lane-queue-depth-fails: ERRORS = path [0-9]+: |DELAY\[[01]\]|QUEUE_OVERFLOW
+bench-lane-queue-depth-fails:
+	$(bench_case)
+
+# A J1 after a pointer change overwrites the sum of a B3 byte that is still queued, as in release 1.1
+bench-b3-queued-sum-fails: CASE = b3_queued_sum
+bench-b3-queued-sum-fails: RUN = queues +rx_ns=8.695 +tx_ns=8.695
+bench-b3-queued-sum-fails: MESSAGE = B3 counter [0-9]* after the NDF from 695 to 0
+bench-b3-queued-sum-fails: PASSES = REI counter
+bench-b3-queued-sum-fails: ERRORS = B3 counter [0-9]+ after the NDF from 695 to 0
+bench-b3-queued-sum-fails:
+	$(bench_case)
+
+# The snapshot copy takes every second operation while increments wait, as in release 1.1
+bench-copy-turn-fails: CASE = copy_turn
+bench-copy-turn-fails: RUN = queues +rx_ns=8.695 +tx_ns=8.695
+bench-copy-turn-fails: MESSAGE = CNT_OVERFLOW after the G1 burst in a snapshot copy
+bench-copy-turn-fails: PASSES = B3 counter
+bench-copy-turn-fails: ERRORS = REI counter|CNT_OVERFLOW|read 0003: 00000080,
+bench-copy-turn-fails:
 	$(bench_case)
