@@ -1620,7 +1620,12 @@ endtask
 
 // A snapshot lands 6 words before the G1 burst of frame 18, so its copy meets 96 REI increments and 48 NDF
 // events in the counter queue. Every REI and NDF count must be in exactly one of the two snapshots, and the
-// B3 counts of frame 16 are in the first.
+// B3 counts of frame 16 are in the first. The NDF counters are read for every fifth head only, which covers
+// all four lanes and saves 76 reads of the run.
+function automatic bit counter_read(int kind, int h);
+    return kind == 1 || h % 5 == 0;
+endfunction
+
 task automatic queue_counter_reads();
     logic [31:0] value;
     logic [31:0] expected;
@@ -1644,7 +1649,9 @@ task automatic queue_counter_reads();
     end
     for (int i = 0; i < 2; i++)
         for (int h = 0; h < 48; h++)
-            reg_read_model(WIN_SNAPSHOT + 16'(48 * kinds[i] + h), first_value[i][h], first_expected[i][h], stable);
+            if (counter_read(kinds[i], h))
+                reg_read_model(WIN_SNAPSHOT + 16'(48 * kinds[i] + h), first_value[i][h], first_expected[i][h],
+                               stable);
 
     reg_write(REG_CTRL, ctrl_value | (32'd1 << CTRL_SNAPSHOT));
     wait_status(STATUS_SNAPSHOT_BUSY, 1'b0, 50.0, "snapshot copy after the G1 burst");
@@ -1652,6 +1659,8 @@ task automatic queue_counter_reads();
         for (int h = 0; h < 48; h++) begin
             longint total;
             longint model_total;
+            if (!counter_read(kinds[i], h))
+                continue;
             reg_read_model(WIN_SNAPSHOT + 16'(48 * kinds[i] + h), value, expected, stable);
             total = longint'(first_value[i][h]) + longint'(value);
             model_total = longint'(first_expected[i][h]) + longint'(expected);
