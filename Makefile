@@ -98,10 +98,10 @@ ci:
 ci-function:
 	signoff run signoff/hopt_chip.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
-# The bench cases with a planted fault each build their own bench, five at a time
+# The eight bench cases with a planted fault in CI each build their own bench, four at a time
 ci-tests:
 	$(MAKE) model-test core-test check-four-state-rtl
-	$(MAKE) -j5 bench-cases-fail NUM_CORES=1
+	$(MAKE) -j4 bench-cases-fail NUM_CORES=1
 
 # The checks on bad inputs read the placed database without naming it as a prerequisite, so this group runs in order
 ci-flow:

@@ -326,10 +326,11 @@ carries the ECO level.
        or change its C2 around such a frame, so a fault that cleared the flags or kept the count would pass.
      - serious
      - The ``c2_label`` run takes paths 37 and 38 through one frame of AIS and LOP with ``UNEQ`` and ``RDI``
-       set and a new C2 and RDI three frames before, and paths 17, 35 and 36 through the LOP of a J0 slip.
-       Flags through loss of alignment and a receive reset stay unchecked (signoff/pending).
+       set and a new C2 and RDI three frames before, and paths 17, 35 and 36 through the LOP of a J0 slip, a
+       loss of alignment (three missing J0s) and a receive reset, with reads during each and after it.
      - ``make bench-cases-fail`` in CI, five planted faults each failing the run at its own check
-       (runs/sources_1_1.rst)
+       (runs/sources_1_1.rst); ``make bench-alarm-loa-hold-fails`` and ``bench-alarm-rx-reset-hold-fails``
+       outside CI (40 and 18 errors, runs/lane_queues.rst)
    * - H2. Bench judged on one draw
      - The default draw catches 28 of 30 and 19 of 20 mutants, but ten other draws on the same RTL caught 19 to
        24 of 30 and 11 to 17 of 20, below the bars in each draw.

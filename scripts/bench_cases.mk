@@ -8,8 +8,12 @@ NUM_CORES ?= 4
 .PHONY: bench-tx-drain-exit-fails bench-lane-queue-depth-fails bench-b3-queued-sum-fails bench-copy-turn-fails
 
 bench-cases-fail: bench-plm-lop-fails bench-uneq-lop-hold-fails bench-rdi-ais-hold-fails bench-c2-ais-restart-fails \
-    bench-rdi-lop-restart-fails bench-alarm-slip-hold-fails bench-tx-drain-exit-fails bench-lane-queue-depth-fails \
-    bench-b3-queued-sum-fails bench-copy-turn-fails
+    bench-rdi-lop-restart-fails bench-alarm-slip-hold-fails bench-tx-drain-exit-fails bench-lane-queue-depth-fails
+
+# The queued B3 sum and the snapshot copy's order, outside CI
+.PHONY: bench-queue-cases-fail
+
+bench-queue-cases-fail: bench-b3-queued-sum-fails bench-copy-turn-fails
 
 # One case takes tests/cases/bench_$(CASE).patch on a copy whose design.json keeps only the run $(RUN), its
 # plusargs as design.json gives them after +test=. The run must fail at $(MESSAGE) but not at $(PASSES), and
