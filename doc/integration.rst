@@ -407,6 +407,14 @@ the release run (runs/release_1_0.rst) found the same. ``Pad.fR_M1`` found none.
    * - total
      - 1,085
 
+Releases 1.0 and 1.1 carry three faults that main's sources fix (design review, rows L1 to L3). A pointer move
+on every head in one frame that brings two POH bytes of each head within 36 words loses POH, J1 and H4 bytes of
+up to 19 paths, and the B3 errors of the SPE before an NDF from 695 to 0. After a transmit overflow with
+``tx_clk`` running slow, the transmit FIFO can stay in DRAIN with ``TX_CENTRED`` low, and only a transmit reset
+recovers it, which software on those releases can issue when ``TX_CENTRED`` stays low for more than a few
+microseconds after ``TX_OVERFLOW``. Main's sources also add ``STICKY.QUEUE_OVERFLOW``, which a byte refused by
+a full queue would set.
+
 The base layers of release 1.0 hold no spare gates or flops. Any later fix to this layout therefore needs new
 masks for every layer, not only for the metal layers. A later base release can carry spare cells.
 

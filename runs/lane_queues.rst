@@ -161,3 +161,72 @@ release 2.0 can expect about 56%, and the smaller clock buffers that it plans gi
 A first placement without the registered pick reached -1.373 ns / -380 ns, all of its worst paths from a lane
 queue's fill through the pick and the 20-entry read multiplexer into the trace unit's index update. A placement
 with a core widened to 1,200 um (over the die limit) reached -0.372 ns.
+
+Bench runs for the queues
+-------------------------
+
+The ``queues`` run has two entries in design.json. At one word per cycle (``+test=queues +rx_ns=8.695
++tx_ns=8.695``) all 48 heads are STS-1 members of group 0, the odd heads also of group 1, and in single frames
+every head takes an NDF from 782 to 0 (J1 bytes meet), from 347 to 348 (H4 bytes with MFI1 14 and 15 meet), a
+decrement that puts J1 or H4 into H3 and an increment that leaves a frame without them. It then takes an NDF
+from 695 to 0 whose B3 bytes carry 1 to 8 bit errors and are still queued when the new J1 arrives, and an NDF
+from 521 to 522 whose two G1 bytes per head carry REI counts of 1 to 8 while a snapshot copy runs. The live
+overhead rows, the received trace bytes, every multiframe entry, ``DELAY[0]`` and ``DELAY[1]``, every B3 and REI
+counter and the NDF counters of ten heads are compared with the model. At line rate (``+test=queues
++justify=0``) the run takes the two NDFs and the opposite ones, 348 to 347 and 0 to 782. Every run of the bench
+now also reads ``STICKY`` at its end, and before each chip reset after the first, and fails on
+``QUEUE_OVERFLOW`` or ``CNT_OVERFLOW``, so any RTL or gate-level run fails on a refused byte.
+
+Each fix has a planted fault under tests/cases that puts the old RTL back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - fault
+     - errors in the ``queues`` run
+   * - ``make bench-lane-queue-depth-fails`` (in CI)
+     - lane queues of 12 entries
+     - 135, the first ``path 27: live POH row 0 after the NDF from 782 to 0 read 44, model 45 (word 1006)``
+   * - ``make bench-b3-queued-sum-fails``
+     - the J1's handover replaces the sum and disarms the compare
+     - 20, paths 28 to 47, the first ``path 28: B3 counter 0 after the NDF from 695 to 0, model 4, the line
+       carried 4``
+   * - ``make bench-copy-turn-fails``
+     - the copy takes every second operation
+     - 37, ``CNT_OVERFLOW after the G1 burst in a snapshot copy read 0003: 00000080, expected 00000000`` and
+       REI counts lost on 33 paths
+
+Each target builds its own bench, which takes about 4 to 5 minutes alone. The last two run outside CI as ``make
+bench-queue-cases-fail``.
+
+The bench completed
+-------------------
+
+Alarm holds. The ``c2_label`` run takes paths 17 (``PLM``), 35 (``PLM`` and ``RDI``) and 36 (``UNEQ`` and
+``RDI``) through a loss of alignment, three frames without ``rx_j0``, and through a receive reset made by
+stopping ``rx_clk`` in row 8. It reads their ``PATH`` words during each, in the first core cycle after the
+receive reset ends, after the pointers are acquired again and after the first C2 and G1 bytes. ``make
+bench-alarm-loa-hold-fails`` (flags cleared on loss of alignment) fails the run with 40 errors and ``make
+bench-alarm-rx-reset-hold-fails`` (flags cleared in the receive reset) with 18, all on those paths. Both run
+outside CI. The interface document now also says that the flags and the accepted C2 and G1 hold through loss
+of alignment and a receive reset.
+
+Transmit FIFO. Stating what the FIFO does out of lock showed that its read side could stay in DRAIN for good
+(design review, row L3). On release 1.1's FIFO alone, 14 of 40 runs with ``tx_clk`` 5% slow ended so. The
+``clocks`` run now runs ``tx_clk`` 5% slow for 200 periods and 5% fast for 320, returns it to lock and requires
+``TX_CENTRED``, exactly ``TX_OVERFLOW`` and ``TX_UNDERFLOW`` in ``STICKY``, and the words in order within 32
+periods. The old FIFO fails it for slow stretches of 80 to 320 periods, and ``make bench-tx-drain-exit-fails``
+(in CI) shows it. The interface document gives the recentre figures measured on the fixed FIFO alone: a
+discard of 16 to 19 periods, the first word out at most 34 periods after an overflow, 33 to 35 words lost at
+the line rate, and the words in order within 52 periods after a slow ``tx_clk`` and 140 after a fast one. An
+overflow sets ``TX_OVERFLOW`` alone.
+
+Survivors. Draws 1 and 2 had six survivors without an answer, and draws 5 to 10, run again on the bench of
+commit b3ec27f, had 82. Each was made by hand in a scratch copy of the RTL, run against the bench, and answered
+by a check written from the interface document where it changes a pin, or by a trial that showed no output
+change, or by an exact argument. 34 got new checks in the ``workload``, ``rate``, ``resets``, ``bist``,
+``pointer``, ``poh`` and ``c2_label`` runs. Of the six from draws 1 and 2, the lane-pick mutant of draw 2 now
+fails ``c2_label``, whose traces now start again at acquisition, and the other five change no pin, or only TIM
+or trace acceptance after at least 128 frames. signoff/pending keeps the
+survivors that have a reason and no check, by seed.

@@ -19,18 +19,27 @@ Release 1.0 routed, without filler cells, with receive pads on the west and tran
 | 1.0 | `make signoff` at 4c0a60e | SIGNOFF PASS, `hopt_chip`, 30 checks | runs/release_1_0.rst |
 | 1.1 | `make eco1` at ea06f4d, ECO 1 on release 1.0's final database | SIGNOFF PASS, `hopt_chip_eco1`, 31 checks | runs/release_1_1.rst |
 
-Release 1.1 raises no `PLM` when the accepted or the expected C2 of a path is `0x01` (Dauphin-HOPT interface,
-section Path overhead). It adds seven gates in front of the `plm_flag` registers and reroutes 55 nets
-(runs/eco1.rst). Release 1.0 has no spare cells, so release 1.1 needs new masks for every layer.
+Release 1.1 raises no `PLM` when the accepted or the expected C2 of a path is `0x01`. It adds seven gates and
+reroutes 55 nets (runs/eco1.rst), and needs new masks for every layer, since release 1.0 has no spare cells.
 
-Both releases are rebuilt from commit 98ddb8e. One `make signoff` on a clean checkout of that commit built and
-signed off both levels in 4 h 19 min 37 s, with SIGNOFF PASS for `hopt_chip` and `hopt_chip_eco1`, and its
-final databases equal the released ones bit for bit (runs/clean_signoff_levels.rst). To rebuild a release,
-check out 98ddb8e and run `make signoff` there. Release 1.0 alone is also rebuilt by `make signoff` at 4c0a60e.
+To rebuild both releases, run `make signoff` on a clean checkout of commit 98ddb8e (4 h 20 min, SIGNOFF PASS
+at both levels, final databases equal to the released ones, runs/clean_signoff_levels.rst).
 
-Main is between releases. Its sources carry release 1.1's function, but its layout is not built or signed off
-yet. The next layout is release 2.0, a power-recovery base with clock gates and smaller clock-tree buffers,
-estimated at about 120 mW against release 1.1's 199.6 mW (runs/power_1_1.rst).
+Main is between releases. Its sources carry release 1.1's function and fix its errata below, but its layout is
+not built or signed off. The next layout is release 2.0, a power-recovery base with clock gates and smaller
+clock-tree buffers, estimated at about 120 mW against release 1.1's 199.6 mW (runs/power_1_1.rst).
+
+## Errata of releases 1.0 and 1.1
+
+Both releases carry these faults. Main's sources fix them (runs/lane_queues.rst, design review rows L1 to L3).
+
+- A pointer move on every head in one frame that brings two POH bytes of each head within 36 words (782 to 0
+  for J1, 347 to 348 for H4) overruns the 12-entry lane queues, and bytes of up to 19 paths are lost without a
+  flag. The queues now hold 20 (bound 17), and a refused byte sets `STICKY.QUEUE_OVERFLOW`.
+- After an NDF from 695 to 0 the B3 errors of the SPE that the old B3 byte closes are not counted on paths
+  whose byte still waits in its queue.
+- With `tx_clk` 1.4% or more slower than the writes, the transmit FIFO can stay in DRAIN after an overflow and
+  discard every word until a transmit reset.
 
 ## Targets and results
 
@@ -77,20 +86,18 @@ VSS_em.png) come from release 1.0's sign-off run and stand for release 1.1.
 - The bench meets the mutant bars on CI's draw (three survivors without a pin effect), but other draws show
   it weaker, and no draw has taken a mutant in the `0x01` term (runs/sources_1_1.rst, signoff/pending).
 - The design is about four times the planned 33,000 cells (twice in logic cells) at the smallest allowed
-  `NUM_GROUPS`.
+  `NUM_GROUPS`. The deeper lane queues added 11% of the placed cells, and the core fills 52.8% at placement in
+  its frozen outline, since 52% would need a die over the specification's area.
 - Clock insertion averages 2.88 ns against the plan's 2.2 ns.
 - Sign-off leaves out the kit's extra DRC rules, as for every design of over 10,000 cells.
 - Sign-off's DRC notes and does not count 1,085 markers of the kit's pad exit-length rules, where each bond
   pad meets its I/O cell (integration notes, section Status and open items).
-- Releases 1.0 and 1.1 hold no spare cells, so any fix to their layout needs new masks for every layer.
-- An RTL fault, not fixed: the lane queues of the delay tracker and trace checker drop H4 and J1 bytes when
-  every head takes an NDF in one frame (`rtl-lane-queues` in signoff/pending).
 
 ## Building
 
-The repository builds from its own checkout with OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit
-(`$PDK_ROOT/ihp-sg13g2`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and
-`patch`. Sign-off needs the `signoff` command, which the project uses as its sign-off tool and does not carry.
+It builds with OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), OpenROAD,
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and `patch`. Sign-off needs the `signoff`
+command, the project's sign-off tool, which it does not carry.
 
 | command | what it does |
 |---|---|
@@ -99,27 +106,20 @@ The repository builds from its own checkout with OpenROAD-flow-scripts (`$FLOW_H
 | `make gds` | clock trees, routing, antenna repair, fill, three timing ECO rounds, seal ring and GDS in `build/backend/` |
 | `make checks` | our own checks on the final database and netlist |
 | `make signoff` | the layout of main to GDS, `signoff run signoff/hopt_chip.toml --record` with our own checks beside it, then `make check-em` and `make supply-maps` |
-| `make handoff-checks` | pinout (writes doc/pinout.rst), chain order and memory BIST on the final netlist, each with its failing case, and the views |
+| `make handoff-checks` | pinout (doc/pinout.rst), chain order and memory BIST on the final netlist, each with its failing case, and the views |
 | `make views` | GDS, LEF, Liberty at three corners, netlists, SPEF and SDC from the final database into `build/views/` |
-| `make power-report` | power of `hopt_chip` by group, unit, domain, clock-tree part and register bank (with `make power-banks`), as in runs/power_1_1_tables.rst for release 1.1 |
+| `make power-report` | power by group, unit, domain, clock-tree part and register bank, as in runs/power_1_1_tables.rst |
 | `make model-test` | reference model self-test |
 | `make core-test` | core latency test |
-| `make bench-cases-fail` | six planted faults of the alarm holds and acceptance restart, each of which must fail the `c2_label` run at its own check; `make bench-c2-label-fails` does the same for each half of the `0x01` term, outside CI |
+| `make bench-cases-fail` | eight planted faults (alarm holds, acceptance restart, DRAIN exit, lane-queue depth), each of which must fail its run at its own check; outside CI, `bench-queue-cases-fail`, `bench-alarm-loa-hold-fails`, `bench-alarm-rx-reset-hold-fails` and `bench-c2-label-fails` |
 
 The test command is `.ci/run`, which runs `make ci`. On a clean clone of commit 76f228b with an empty home
 folder it passed in 1,039 s on 13 pinned processors (runs/README.rst, section Run times and CI).
 
 ## Layout of the repository
 
-| folder | content |
-|---|---|
-| `rtl/` | Verilog, one module per file, `hopt_chip` on top |
-| `model/` | reference model and its self-test |
-| `tb/` | chip-level testbench (`design.json` lists its runs) |
-| `tests/` | unit tests, core latency test, test inputs and planted-fault cases |
-| `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | ORFS synthesis settings and our own OpenROAD stages |
-| `scripts/` | our own checks, hand-off views and power tables |
-| `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | plan, interface, integration notes, review table |
-| `runs/` | table of runs and records of the runs that decided something |
+`rtl/` (one module per file, `hopt_chip` on top), `model/` (reference model), `tb/` (chip-level testbench,
+runs in `design.json`), `tests/` (unit and core tests, test inputs, planted faults), `constraints/` (SDC by mode),
+`flow/` (ORFS synthesis settings and our own OpenROAD stages), `scripts/` (own checks, views, power tables),
+`signoff/` (configuration, locked limits, open items), `doc/` (plan, interface, integration notes, review table)
+and `runs/` (table of runs and their records).
