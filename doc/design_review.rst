@@ -335,10 +335,10 @@ carries the ECO level.
      - The default draw catches 28 of 30 and 19 of 20 mutants, but ten other draws on the same RTL caught 19 to
        24 of 30 and 11 to 17 of 20, below the bars in each draw.
      - serious
-     - Better tests for the survivors of seeds 1 to 4 in the rate, pointer, clocks, resets, workload, poh and
-       ``c2_label`` runs. Survivors without a pin effect and those not yet answered are listed in
-       signoff/pending.
-     - sign-off mutants with the default seed and seeds 1 to 4 on the final bench (runs/sources_1_1.rst)
+     - Better tests for the survivors of seeds 1 to 10 in every run. Every seed now meets 14 of 20, and
+       seeds 1, 5 and 7 still miss 26 of 30. Survivors without a pin effect and the five not yet answered are
+       listed in signoff/pending.
+     - sign-off mutants with the default seed and seeds 1 to 10 (runs/sources_1_1.rst, runs/lane_queues.rst)
    * - H3. No mutant in the non-specific term
      - Eleven draws took no mutant in the ``c2_non_specific`` term of ``PLM``, so no draw had shown that the bench
        sees each half of it.

@@ -230,3 +230,78 @@ change, or by an exact argument. 34 got new checks in the ``workload``, ``rate``
 fails ``c2_label``, whose traces now start again at acquisition, and the other five change no pin, or only TIM
 or trace acceptance after at least 128 frames. signoff/pending keeps the
 survivors that have a reason and no check, by seed.
+
+Mutant draws
+------------
+
+Seeds 1 to 10 were drawn again with ``signoff run signoff/hopt_chip.toml --only mutants --seed N -j 3`` on the
+RTL and bench of commit 4cdd027, five at a time on processors 0 to 14. "Before" is the last draw on an earlier
+bench: commit 8d03559 for seeds 1 to 4 (after their answers) and commit b3ec27f for seeds 5 to 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - all, before
+     - all, after
+     - control, before
+     - control, after
+   * - 1
+     - 22
+     - 21
+     - 17
+     - 16
+   * - 2
+     - 28
+     - 28
+     - 19
+     - 20
+   * - 3
+     - 26
+     - 26
+     - 18
+     - 18
+   * - 4
+     - 27
+     - 26
+     - 17
+     - 17
+   * - 5
+     - 23
+     - 25
+     - 14
+     - 16
+   * - 6
+     - 25
+     - 26
+     - 14
+     - 17
+   * - 7
+     - 19
+     - 21
+     - 12
+     - 15
+   * - 8
+     - 23
+     - 28
+     - 13
+     - 18
+   * - 9
+     - 24
+     - 26
+     - 14
+     - 15
+   * - 10
+     - 23
+     - 27
+     - 15
+     - 18
+
+Every seed now meets the control bar of 14 of 20. Seeds 1, 5 and 7 still miss the bar of 26 of 30. The draw
+follows each expression's text, so the new queue logic moved some picks: seeds 1 and 4 now draw the
+queue-overflow OR, a lane queue's full flag and a lane's refusal, which survive because no queue fills, and
+seed 1 drew a new survivor in the pointer interpreter. Most remaining survivors change no pin, or change TIM and
+trace acceptance only after three full 64-byte trace cycles, which no bench run lasts. Five have no answer yet:
+seed 1's lane-3 AIS count after loss of alignment, seed 5's ``written[32]`` of the delay tracker, seed 6's
+``op_end`` stuck at 1, seed 7's received-trace address bit 4 and seed 9's ``stage_lane`` reload. Each stands in
+signoff/pending under its seed with the reasons of the others. No draw took a mutant in the ``0x01`` term.
