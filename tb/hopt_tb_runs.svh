@@ -1186,6 +1186,9 @@ task automatic run_poh();
     // Path 24 reaches MFI1 15 after the other paths of lane 0 have stopped sending MFI1 0, 1, 14 and 15, so
     // its entry is written frames before any later H4 byte of its lane and must keep its phase.
     mfi[24] = 10;
+
+    // Path 32 writes its entry eight frames after the other members of group 0
+    mfi[32] = 4;
     for (int h = 20; h < 24; h++)
         expected_trace_write(h, 8);
     note("overhead configured");
@@ -1227,6 +1230,11 @@ task automatic run_poh();
         if (frame == 6)
             for (int h = 20; h < 24; h++)
                 b3_inject(h, 8'h81);
+        if (mfi[32] == 13) begin
+            reg_check(REG_DELAY, 32'hFFFFFFFF, "DELAY[0] before path 32 has written its entry");
+            check(last_value[16] == 1'b0,
+                  $sformatf("DELAY[0] %08x, not valid before path 32 has written its entry", last_value));
+        end
         if (frame % 4 == 3) begin
             for (int t = 0; t < 4; t++)
                 path_check(t);
@@ -1630,8 +1638,17 @@ task automatic run_c2_label();
     rdi_check(36, 1'b1, 2'd1, "RDI held in LOP after a J0 slip");
     acquire_all();
 
+    // Path 43 (lane 3) sends AIS pointers from the frame of the second slip. One AIS frame after its counts
+    // were cleared must leave it in LOP.
+    ais[43] = 1'b1;
+
     wait_row(0);
     step_frame();
+    path_check(43);
+    check(last_value[1:0] == 2'd1,
+          $sformatf("PATH[43] %08x, pointer state 1 expected: LOP after one AIS frame following a J0 slip", last_value));
+    ais[43] = 1'b0;
+    schedule(43, EV_NDF, ptr[43]);
     label_check(17, 2'b01, "PLM at the first C2 byte after the J0 slip");
     rdi_check(17, 1'b0, 2'd0, "NORM after the J0 slip");
     label_check(35, 2'b01, "PLM at the first C2 byte after the J0 slip");
