@@ -41,7 +41,7 @@ carries the ECO level.
        trace accesses had no queue, so updates were lost silently and SPI waited far past its bound.
      - serious
      - Queues of at least 48 entries in front of every per-path store, a counter queue of 64, a snapshot copy
-       that leaves SPI one port cycle in eight. Since L1 each unit has four lane queues of 20 entries.
+       that leaves SPI one port cycle in eight. Since L1 each unit has four lane queues of 18 entries.
      - bench ``test=workload`` (48 STS-1 at one pointer, B3 and REI bursts of all paths in 12 words,
        counters, H4 entries, group delays and traces checked against the model)
    * - Receive reset never released after clock loss
@@ -352,7 +352,7 @@ carries the ECO level.
        last bytes without a trace: at one word per cycle 19 of 48 multiframe entries after an NDF from 347 to
        348 read 0, and the J1 bytes of 19 paths were lost (5 at line rate).
      - serious
-     - Lane queues of 20 entries, derived in the plan for every pointer event and both rates. A refused byte
+     - Lane queues of 18 entries, derived in the plan for every pointer event and both rates. A refused byte
        sets ``STICKY.QUEUE_OVERFLOW``, which every bench run reads at its end.
      - bench ``test=queues`` at one word per cycle and at line rate; ``make bench-lane-queue-depth-fails``
        (the old depth) (runs/lane_queues.rst)

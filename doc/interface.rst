@@ -319,7 +319,8 @@ nibble, bits 7:0 MFI2).
 Each group tracker reads the phases of its members and reports the differential delay, the largest phase
 minus the smallest, each phase taken relative to that of the lowest-numbered member as a signed 12-bit
 number, in frames. A result is valid once every member of the group has written its entry since the last
-datapath reset or sweep, and a new result is ready within 4 frames after that. A group with no member reads 0
+datapath reset or sweep, and a new result is ready within 4 frames after that. Bits 11:0 of a result that is not valid
+hold no defined value. A group with no member reads 0
 and not valid.
 
 Counters

@@ -213,7 +213,9 @@ bytes over the two columns next to the worst ones, tried over 3,000 random sprea
      - no new bytes
 
 Release 1.1 had 12 entries per lane queue and lost the last bytes of the 782 to 0 burst (runs/lane_queues.rst).
-The lane queues now hold 20 entries, three above the bound. After the burst a unit drains its 96 bytes in 192
+The lane queues now hold 18 entries, one above the bound. A push is refused when the queue is full even if an
+entry leaves in the same cycle, and the bound counts the fill before each push, so 18 entries always take it.
+The delay tracker keeps MFI1 in 2 bits of its entries, since only 0, 1, 14 and 15 are queued. After the burst a unit drains its 96 bytes in 192
 cycles and the SPI slots, long before the next row. The delay tracker's scan of the multiframe table for the
 group trackers reads only in port cycles that the queue and SPI leave free, so it takes nothing from the drain
 or from the SPI wait. The clearing sweep stops the service, but it runs only

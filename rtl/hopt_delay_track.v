@@ -53,7 +53,7 @@ module hopt_delay_track #(
     output reg                      queue_overflow
 );
 
-    localparam [4:0] QUEUE_DEPTH = 5'd20;
+    localparam [4:0] QUEUE_DEPTH = 5'd18;
     localparam [5:0] SCAN_PAUSE = 6'd48;
 
     integer i;
@@ -101,13 +101,13 @@ module hopt_delay_track #(
 
     // lane queues, H4 bytes with MFI1 0, 1, 14 and 15 only
     wire [3:0]  lane_ready;
-    wire [51:0] lane_entry;
+    wire [43:0] lane_entry;
     reg  [3:0]  lane_pop;
     wire [3:0]  lane_refused;
 
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_queue
-            reg  [13*QUEUE_DEPTH-1:0] entries;
+            reg  [11*QUEUE_DEPTH-1:0] entries;
             reg  [4:0]                write_pointer;
             reg  [4:0]                read_pointer;
             reg  [4:0]                fill;
@@ -123,16 +123,17 @@ module hopt_delay_track #(
 
             always @(posedge clk or negedge dp_rst_n) begin
                 if (!dp_rst_n) begin
-                    entries <= {13*QUEUE_DEPTH{1'b0}};
+                    entries <= {11*QUEUE_DEPTH{1'b0}};
                     write_pointer <= 5'd0;
                     read_pointer <= 5'd0;
                     fill <= 5'd0;
                 end else begin
                     if (push) begin
-                        // decode the pointer, since Verilator misreads the negative shift that Yosys makes of an indexed write
+                        // MFI1 is 0, 1, 14 or 15 here, so bits 2 and 1 repeat bit 3 and are not kept. The pointer
+                        // is decoded, since Verilator misreads the negative shift that Yosys makes of an indexed write.
                         for (integer entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin
                             if (write_pointer == entry[4:0]) begin
-                                entries[13*entry +: 13] <= {frame_count[0], slot, data};
+                                entries[11*entry +: 11] <= {frame_count[0], slot, data[7:3], data[0]};
                             end
                         end
 
@@ -153,7 +154,7 @@ module hopt_delay_track #(
 
             assign lane_ready[lane] = (fill != 5'd0);
             assign lane_refused[lane] = request && full;
-            assign lane_entry[13*lane +: 13] = entries[13*read_pointer +: 13];
+            assign lane_entry[11*lane +: 11] = entries[11*read_pointer +: 11];
         end
     endgenerate
 
@@ -188,20 +189,20 @@ module hopt_delay_track #(
     // multiplexers off the staging path. Nothing pops in between, so the picked entry is still the lane's head.
     reg        pick_found;
     reg  [1:0] pick_lane;
-    reg  [12:0] pick_entry;
+    reg  [10:0] pick_entry;
 
     always @(posedge clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             pick_found <= 1'b0;
             pick_lane <= 2'd0;
-            pick_entry <= 13'd0;
+            pick_entry <= 11'd0;
         end else if (issue_edge) begin
             pick_found <= choice_found;
             pick_lane <= choice_lane;
-            pick_entry <= lane_entry[13*choice_lane +: 13];
+            pick_entry <= lane_entry[11*choice_lane +: 11];
         end
     end
-    wire [5:0]  pick_head = {pick_entry[11:8], pick_lane};
+    wire [5:0]  pick_head = {pick_entry[9:6], pick_lane};
 
     // register-bus reads take the next slot
     wire window_hit = bus_req && (bus_addr[15:8] == 8'h12);
@@ -236,8 +237,8 @@ module hopt_delay_track #(
             next_lane <= pick_lane + 2'd1;
             stage_valid <= member[pick_head];
             stage_head <= pick_head;
-            stage_data <= pick_entry[7:0];
-            stage_tag <= pick_entry[12];
+            stage_data <= {pick_entry[5:1], pick_entry[1], pick_entry[1], pick_entry[0]};
+            stage_tag <= pick_entry[10];
         end
     end
 

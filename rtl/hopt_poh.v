@@ -63,7 +63,7 @@ module hopt_poh #(
     output reg          queue_overflow
 );
 
-    localparam [4:0] QUEUE_DEPTH = 5'd20;
+    localparam [4:0] QUEUE_DEPTH = 5'd18;
 
     integer i;
     integer bit_index;

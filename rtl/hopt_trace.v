@@ -53,7 +53,7 @@ module hopt_trace (
     output reg          queue_overflow
 );
 
-    localparam [4:0] QUEUE_DEPTH = 5'd20;
+    localparam [4:0] QUEUE_DEPTH = 5'd18;
     localparam [7:0] CR = 8'h0D;
     localparam [7:0] LF = 8'h0A;
 

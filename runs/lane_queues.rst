@@ -29,7 +29,7 @@ the slots gave these fills for the move on every head in one frame, which is the
      - 17
      - 14
      - 12
-     - 20
+     - 18
    * - counter increments
      - one entry per two cycles, before the snapshot copy
      - 49
@@ -70,8 +70,9 @@ there, so the trial had read it after the next frame had rewritten the row. The 
 The change
 ----------
 
-- The lane queues of ``hopt_poh``, ``hopt_trace`` and ``hopt_delay_track`` hold 20 entries. A push that finds
+- The lane queues of ``hopt_poh``, ``hopt_trace`` and ``hopt_delay_track`` hold 18 entries. A push that finds
   its queue full is refused and sets ``STICKY.QUEUE_OVERFLOW``, and every bench run reads the bit at its end.
+  The delay tracker keeps MFI1 in 2 bits, since only 0, 1, 14 and 15 are queued.
 - The round-robin pick is registered at the issue edge and staged at the finish edge, since the deeper read
   multiplexers put the trace unit's index update 1.37 ns over at placement.
 - The counter unit serves increments before the snapshot copy. Before, the copy took every second operation,

@@ -35,7 +35,7 @@ Both releases carry these faults. Main's sources fix them (runs/lane_queues.rst,
 
 - A pointer move on every head in one frame that brings two POH bytes of each head within 36 words (782 to 0
   for J1, 347 to 348 for H4) overruns the 12-entry lane queues, and bytes of up to 19 paths are lost without a
-  flag. The queues now hold 20 (bound 17), and a refused byte sets `STICKY.QUEUE_OVERFLOW`.
+  flag. The queues now hold 18 (bound 17), and a refused byte sets `STICKY.QUEUE_OVERFLOW`.
 - After an NDF from 695 to 0 the B3 errors of the SPE that the old B3 byte closes are not counted on paths
   whose byte still waits in its queue.
 - With `tx_clk` 1.4% or more slower than the writes, the transmit FIFO can stay in DRAIN after an overflow and
