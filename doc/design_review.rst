@@ -336,7 +336,7 @@ carries the ECO level.
        24 of 30 and 11 to 17 of 20, below the bars in each draw.
      - serious
      - Better tests for the survivors of seeds 1 to 10 in every run. Every seed now meets 14 of 20, and
-       seeds 1, 5 and 7 still miss 26 of 30. Survivors without a pin effect and the five not yet answered are
+       seeds 1, 5 and 7 still miss 26 of 30. Survivors without a pin effect and the three not yet answered are
        listed in signoff/pending.
      - sign-off mutants with the default seed and seeds 1 to 10 (runs/sources_1_1.rst, runs/lane_queues.rst)
    * - H3. No mutant in the non-specific term

@@ -347,7 +347,10 @@ the per-path stores and the pointer state of 48 timeslots make most of the diffe
 allowance of 18% for the clock tree and repairs, 52% gave a core of 1,128 x 3,916 um and a die of
 1,888 x 4,680 um (runs/first_placement.rst). The same RTL and settings synthesised on the build machine of the
 second pass gave 62,300 logic cells and the same 13,416 flops, and the pad-ring script sized the core to
-1,115.5 x 3,916.1 um in a die of 1,876 x 4,680 um (runs/second_pass.rst).
+1,115.5 x 3,916.1 um in a die of 1,876 x 4,680 um (runs/second_pass.rst). The outline was frozen at RTL freeze.
+The 18-entry lane queues of main's sources added about 7% of the placed cells, and the pad-ring script
+now holds the core at the frozen outline, where it fills 51.6% at placement, because a die sized at 52% would
+exceed the specification's area (runs/lane_queues.rst).
 
 Data flows west to east across the middle of the die. The middle band, about 1,500 um high, holds the receive
 FIFO against the west edge, the frame, pointer, slot-map and path-context logic in the centre, and the

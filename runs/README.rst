@@ -323,6 +323,24 @@ this table give the cause and the fix.
      - not run
      - not read
      - sources_1_1.rst
+   * - lane queues of 20 entries, pick registered, core held at the frozen outline
+     - 968a2e6
+     - placement; CI failed at the floorplan check (52.8% over 52%)
+     - -0.379 / -0.379
+     - not run
+     - not run
+     - not run
+     - 1,571,806
+     - lane_queues.rst
+   * - lane queues of 18 entries, the queued B3 sum, the copy's order and the transmit FIFO's drained answer
+     - 2814dfa
+     - placement in CI; sign-off's lock, design, bench, coverage and mutants
+     - -0.505 / -1.995
+     - not run
+     - not run
+     - not run
+     - 1,518,214
+     - lane_queues.rst
 
 Run times and CI
 ================
@@ -415,3 +433,9 @@ include them.
      - clean clone, empty home folder, 13 pinned processors (0 to 5 and 8 to 14), a mutant run on two others for
        its first minutes
      - 1,039 s (17 min 19 s)
+   * - 4287be9 (lane queues of 20 entries)
+     - clean clone, empty home folder, 11 pinned processors (3 to 11, 13, 14)
+     - failed in 1,313 s at the floorplan check (utilization 52.8%)
+   * - 2814dfa (lane queues of 18 entries)
+     - clean clone, empty home folder, 13 pinned processors (0 to 12)
+     - failed in 1,192 s at ``bench-alarm-slip-hold-fails`` (an error on path 43), all else passed

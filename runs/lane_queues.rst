@@ -86,7 +86,7 @@ The change
 Cells and placed slack
 ----------------------
 
-CI's flow to placement (``make place``) and ``make unit-report`` at commit b3ec27f (before) and 968a2e6 (after).
+CI's flow to placement (``make place``) and ``make unit-report`` at commit b3ec27f (before) and 2814dfa (after).
 Synthesis keeps ``hopt_core`` as one module and flattens below it, so a unit's logic cells lose its name and the
 units are compared by their registers and macros. Slack is the worst setup slack at the slow corner into the
 unit, with ideal clocks and placement parasitics.
@@ -101,67 +101,86 @@ unit, with ideal clocks and placement parasitics.
      - slack after (ns)
    * - ``u_poh``
      - 2,060
-     - 2,620
+     - 2,492
      - +0.183
-     - +0.378
+     - +0.828
    * - ``u_trace``
      - 1,687
-     - 2,115
+     - 2,019
      - -0.026
-     - +0.262
+     - +0.172
    * - ``u_delay_track``
      - 1,382
-     - 1,843
+     - 1,591
      - -0.156
-     - -0.379
+     - -0.505
    * - ``u_counters``
      - 1,241
      - 1,240
      - +0.417
-     - +0.442
+     - +0.394
    * - ``u_regs``
      - 159
      - 160
      - -0.050
-     - +0.115
+     - +0.200
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - before (b3ec27f)
-     - after (968a2e6)
+     - after (2814dfa)
    * - synthesised cells
      - 138,130
-     - 152,462
+     - 146,870
    * - placed cells
      - 79,692
-     - 88,523
+     - 84,934
    * - standard-cell area at placement (um2)
      - 1,421,519
-     - 1,571,806
+     - 1,518,214
    * - core, die
      - 1,127.5 x 3,916.1 um, 1,888 x 4,680 um
      - unchanged
    * - utilization at placement
      - 49.4%
-     - 52.8%
+     - 51.6%
    * - ``clk`` WNS / TNS at placement (ns)
      - -0.156 / -0.749
-     - -0.379 / -0.379
+     - -0.505 / -1.995
    * - worst ``clk`` path at placement
      - into ``u_delay_track``
-     - ``u_delay_track`` slot phase to the multiframe memory's address
+     - ``u_delay_track``, slot phase to the multiframe memory's port
 
-The 1,400 queue flops cost about 11% of the placed cells. At 52% the pad-ring script would have widened the
-core to 1,212 um and the die to 1,972 um, over the specification's die area of 8,836,000 um2, so the script now
-holds the core at the frozen outline and the core fills 52.8% at placement instead of 49.4%. The utilization
-check allows 47% to 57%. Release 1.0 grew from 49.4% at placement to 52.7% after clock trees and repairs, so
-release 2.0 can expect about 56%, and the smaller clock buffers that it plans give some of that back.
+The queues cost about 7% of the placed cells. At 52% the pad-ring script would now widen the core to 1,176 um
+and the die to 1,936 um, over the specification's die area of 8,836,000 um2, so the script holds the core at the
+frozen outline, and the core fills 51.6% at placement. The worst ``clk`` path at placement was already in the
+delay tracker's memory port before the change. Release 1.0 closed from -0.156 ns at placement to +0.145 ns at
+sign-off.
 
-A first placement without the registered pick reached -1.373 ns / -380 ns, all of its worst paths from a lane
-queue's fill through the pick and the 20-entry read multiplexer into the trace unit's index update. A placement
-with a core widened to 1,200 um (over the die limit) reached -0.372 ns.
+Three earlier versions were placed on the way, each with the core held at the frozen outline unless said:
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - utilization
+     - ``clk`` WNS / TNS (ns)
+     - what decided
+   * - 20 entries, pick not registered, core widened to 1,200 um (die over the limit)
+     - 49.6%
+     - -0.372 / -24.1
+     - the die exceeds the specification's area
+   * - 20 entries, pick not registered
+     - 52.8%
+     - -1.373 / -380
+     - every worst path runs from a lane queue's fill through the pick and the 20-entry read multiplexer into
+       the trace unit's index update, so the pick is registered
+   * - 20 entries, pick registered (commit 968a2e6)
+     - 52.8%
+     - -0.379 / -0.379
+     - CI's floorplan check failed on 52.8% against its 52%, so the queues went to 18 entries with MFI1 in 2 bits
 
 Bench runs for the queues
 -------------------------
@@ -226,7 +245,7 @@ overflow sets ``TX_OVERFLOW`` alone.
 Survivors. Draws 1 and 2 had six survivors without an answer, and draws 5 to 10, run again on the bench of
 commit b3ec27f, had 82. Each was made by hand in a scratch copy of the RTL, run against the bench, and answered
 by a check written from the interface document where it changes a pin, or by a trial that showed no output
-change, or by an exact argument. 34 got new checks in the ``workload``, ``rate``, ``resets``, ``bist``,
+change, or by an exact argument. 36 got new checks in the ``workload``, ``rate``, ``resets``, ``bist``,
 ``pointer``, ``poh`` and ``c2_label`` runs. Of the six from draws 1 and 2, the lane-pick mutant of draw 2 now
 fails ``c2_label``, whose traces now start again at acquisition, and the other five change no pin, or only TIM
 or trace acceptance after at least 128 frames. signoff/pending keeps the
@@ -302,7 +321,46 @@ Every seed now meets the control bar of 14 of 20. Seeds 1, 5 and 7 still miss th
 follows each expression's text, so the new queue logic moved some picks: seeds 1 and 4 now draw the
 queue-overflow OR, a lane queue's full flag and a lane's refusal, which survive because no queue fills, and
 seed 1 drew a new survivor in the pointer interpreter. Most remaining survivors change no pin, or change TIM and
-trace acceptance only after three full 64-byte trace cycles, which no bench run lasts. Five have no answer yet:
-seed 1's lane-3 AIS count after loss of alignment, seed 5's ``written[32]`` of the delay tracker, seed 6's
-``op_end`` stuck at 1, seed 7's received-trace address bit 4 and seed 9's ``stage_lane`` reload. Each stands in
-signoff/pending under its seed with the reasons of the others. No draw took a mutant in the ``0x01`` term.
+trace acceptance only after three full 64-byte trace cycles, which no bench run lasts. Two of them got checks
+after these draws (commit cb26022): path 43 of the ``c2_label`` run sends one AIS frame after the second J0 slip
+and must read LOP (seed 1's lane-3 AIS count after loss of alignment), and the ``poh`` run reads ``DELAY[0]``
+before path 32 has written its entry (seed 5's ``written[32]``). Each was made by hand and seen to fail its run,
+but no draw was repeated, so the table does not count them. Three have no answer yet: seed 6's ``op_end`` stuck
+at 1, seed 7's received-trace address bit 4 and seed 9's ``stage_lane`` reload. Each stands in signoff/pending
+under its seed with the reasons of the others. No draw took a mutant in the ``0x01`` term.
+
+The draws ran on the RTL of commit 4cdd027, whose lane queues held 20 entries with 13-bit delay-tracker entries.
+The final RTL (commit 2814dfa) holds 18 with 11-bit entries, and the draws were not repeated on it. CI's draw,
+with the default seed, ran on the final RTL (below).
+
+CI
+--
+
+``.ci/run`` on clean clones with an empty home folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - result
+   * - 4287be9 (lane queues of 20 entries)
+     - failed in 1,313 s on 11 pinned processors: the floorplan check read 52.8% utilization against 52%
+   * - 2814dfa (18 entries)
+     - failed in 1,192 s on 13 pinned processors: ``make bench-alarm-slip-hold-fails`` met an error on path 43,
+       whose flags the planted fault also clears since the ``c2_label`` run gives path 43 an AIS frame after
+       the slip; the three alarm targets now accept path 43. Everything else passed: lock, design, the bench
+       (10 runs, 39.0 s of RTL simulation), coverage (99.70% of lines, 98.58% of branches), mutants (28 of 30,
+       17 of 20), the other seven bench cases, the flow to placement with the floorplan check (51.6%), the
+       early run and the failing cases of our checks
+
+CI's draw on commit 2814dfa has five survivors: the SPI early read, the POH sweep-busy term and the delay
+tracker's read-pending reset, whose reasons in signoff/pending stand, and two updates of single paths' RDI and
+PLM flags (rtl/hopt_poh.v, lines 456 and 462) that have no answer yet.
+
+What was not run
+----------------
+
+No layout beyond placement, no gate-level simulation and no timing beyond placement were run. The mutant draws
+with seeds 1 to 10 were not repeated on the final RTL. The line-rate ``queues`` run has no B3 or counter case.
+The DELAY bits 11:0 of a result that is not valid differ between RTL and model, and the interface now leaves
+them undefined.

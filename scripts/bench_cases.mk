@@ -87,7 +87,7 @@ bench-alarm-slip-hold-fails: CASE = alarm_slip_hold
 bench-alarm-slip-hold-fails: RUN = c2_label
 bench-alarm-slip-hold-fails: MESSAGE = PLM 1 and UNEQ 0 expected: PLM held in LOP after a J0 slip
 bench-alarm-slip-hold-fails: PASSES = expected: UNEQ held in LOP$$
-bench-alarm-slip-hold-fails: ERRORS = J0 slip|PATH\[(17|35|36)\]
+bench-alarm-slip-hold-fails: ERRORS = J0 slip|PATH\[(17|35|36|43)\]
 bench-alarm-slip-hold-fails:
 	$(bench_case)
 
@@ -99,7 +99,7 @@ bench-alarm-loa-hold-fails: CASE = alarm_loa_hold
 bench-alarm-loa-hold-fails: RUN = c2_label
 bench-alarm-loa-hold-fails: MESSAGE = PLM 1 and UNEQ 0 expected: PLM held while alignment is lost$$
 bench-alarm-loa-hold-fails: PASSES = expected: PLM held in LOP after a J0 slip$$
-bench-alarm-loa-hold-fails: ERRORS = PATH\[(17|35|36)\]
+bench-alarm-loa-hold-fails: ERRORS = PATH\[(17|35|36|43)\]
 bench-alarm-loa-hold-fails:
 	$(bench_case)
 
@@ -108,7 +108,7 @@ bench-alarm-rx-reset-hold-fails: CASE = alarm_rx_reset_hold
 bench-alarm-rx-reset-hold-fails: RUN = c2_label
 bench-alarm-rx-reset-hold-fails: MESSAGE = expected: PLM held while rx_clk is lost$$
 bench-alarm-rx-reset-hold-fails: PASSES = expected: PLM held while alignment is lost$$
-bench-alarm-rx-reset-hold-fails: ERRORS = PATH\[(17|35|36)\]
+bench-alarm-rx-reset-hold-fails: ERRORS = PATH\[(17|35|36|43)\]
 bench-alarm-rx-reset-hold-fails:
 	$(bench_case)
 

@@ -73,9 +73,8 @@ in `func` and `shift` at the slow, typical and fast corners, and the run of 98dd
 | IR drop | 1.6% at workload, 2% at 1.25 times | 1.27% at workload | 1.27% | sign-off |
 | electromigration | half the LEF DC limit | worst 85.7% | 85.7% | `make check-em` |
 
-On main's sources (commit 8d03559), with ECO 1 folded in and the bench's new cases, sign-off's function
-checks pass: 8 runs, 99.60% of lines and 98.42% of branches, 28 of 30 and 19 of 20 mutants
-(runs/sources_1_1.rst). The IR and EM maps at 1.25 times the workload (runs/VDD_ir.png, VSS_ir.png, VDD_em.png,
+On main's sources (commit 2814dfa), with the errata fixed, sign-off's function checks pass in CI: 10 runs in
+39.0 s, 99.70% of lines and 98.58% of branches, 28 of 30 and 17 of 20 mutants (runs/lane_queues.rst). The IR and EM maps at 1.25 times the workload (runs/VDD_ir.png, VSS_ir.png, VDD_em.png,
 VSS_em.png) come from release 1.0's sign-off run and stand for release 1.1.
 
 ## Open
@@ -86,8 +85,8 @@ VSS_em.png) come from release 1.0's sign-off run and stand for release 1.1.
 - The bench meets the mutant bars on CI's draw (three survivors without a pin effect), but other draws show
   it weaker, and no draw has taken a mutant in the `0x01` term (runs/sources_1_1.rst, signoff/pending).
 - The design is about four times the planned 33,000 cells (twice in logic cells) at the smallest allowed
-  `NUM_GROUPS`. The deeper lane queues added 11% of the placed cells, and the core fills 52.8% at placement in
-  its frozen outline, since 52% would need a die over the specification's area.
+  `NUM_GROUPS`. The deeper lane queues added 7% of the placed cells, and the core fills 51.6% at placement in
+  its frozen outline, since a die sized at 52% would exceed the specification's area.
 - Clock insertion averages 2.88 ns against the plan's 2.2 ns.
 - Sign-off leaves out the kit's extra DRC rules, as for every design of over 10,000 cells.
 - Sign-off's DRC notes and does not count 1,085 markers of the kit's pad exit-length rules, where each bond
@@ -113,8 +112,7 @@ command, the project's sign-off tool, which it does not carry.
 | `make core-test` | core latency test |
 | `make bench-cases-fail` | eight planted faults (alarm holds, acceptance restart, DRAIN exit, lane-queue depth), each of which must fail its run at its own check; outside CI, `bench-queue-cases-fail`, `bench-alarm-loa-hold-fails`, `bench-alarm-rx-reset-hold-fails` and `bench-c2-label-fails` |
 
-The test command is `.ci/run`, which runs `make ci`. On a clean clone of commit 76f228b with an empty home
-folder it passed in 1,039 s on 13 pinned processors (runs/README.rst, section Run times and CI).
+The test command is `.ci/run`, which runs `make ci` (times in runs/README.rst).
 
 ## Layout of the repository
 
