@@ -439,3 +439,6 @@ include them.
    * - 2814dfa (lane queues of 18 entries)
      - clean clone, empty home folder, 13 pinned processors (0 to 12)
      - failed in 1,192 s at ``bench-alarm-slip-hold-fails`` (an error on path 43), all else passed
+   * - 4659871 (the lane-queue work complete)
+     - clean clone, empty home folder, 13 pinned processors (0 to 12), two bench cases on two others
+     - 1,180 s (19 min 40 s)

@@ -352,6 +352,8 @@ CI
        (10 runs, 39.0 s of RTL simulation), coverage (99.70% of lines, 98.58% of branches), mutants (28 of 30,
        17 of 20), the other seven bench cases, the flow to placement with the floorplan check (51.6%), the
        early run and the failing cases of our checks
+   * - 4659871 (the filters of the alarm targets)
+     - passed in 1,180 s on 13 pinned processors
 
 CI's draw on commit 2814dfa has five survivors: the SPI early read, the POH sweep-busy term and the delay
 tracker's read-pending reset, whose reasons in signoff/pending stand, and two updates of single paths' RDI and
