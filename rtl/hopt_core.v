@@ -215,6 +215,7 @@ module hopt_core #(
     wire [47:0]              slot_is_head;
     wire [48*NUM_GROUPS-1:0] group_mask;
     wire [47:0]              map_restart;
+    wire                     map_settling;
 
     hopt_slot_map #(
         .NUM_GROUPS(NUM_GROUPS)
@@ -234,7 +235,8 @@ module hopt_core #(
         .slot_c2(slot_c2),
         .slot_is_head(slot_is_head),
         .group_mask(group_mask),
-        .map_restart(map_restart)
+        .map_restart(map_restart),
+        .map_settling(map_settling)
     );
 
     // pointer interpreters, one per lane; lane vectors hold timeslot 4w+l at index w of lane l
@@ -351,6 +353,7 @@ module hopt_core #(
         .conc_lost(conc_lost),
         .ptr_restart(ptr_restart),
         .map_restart(map_restart),
+        .map_settling(map_settling),
         .mark_b3_valid(mark_b3_valid),
         .mark_b3_sum(mark_b3_sum),
         .b3_due(b3_due),

@@ -176,26 +176,19 @@ module hopt_frame (
         end
     end
 
-    // frame counter for the multiframe phase, which holds while the count is not aligned
-    always @(posedge clk or negedge dp_rst_n) begin
-        if (!dp_rst_n) begin
-            frame_count <= 12'd0;
-        end else if (rd_valid && aligned_next && row == 4'd0 && word == 11'd0) begin
-            frame_count <= frame_count + 12'd1;
-        end
-    end
-
     // delay to the marked-word stage
     reg        delay1_valid;
     reg [31:0] delay1_data;
     reg [3:0]  delay1_row;
     reg [10:0] delay1_word;
     reg        delay1_j0;
+    reg        delay1_aligned;
     reg        delay2_valid;
     reg [31:0] delay2_data;
     reg [3:0]  delay2_row;
     reg [10:0] delay2_word;
     reg        delay2_j0;
+    reg        delay2_aligned;
 
     always @(posedge clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
@@ -204,11 +197,13 @@ module hopt_frame (
             delay1_row <= 4'd0;
             delay1_word <= 11'd0;
             delay1_j0 <= 1'b0;
+            delay1_aligned <= 1'b0;
             delay2_valid <= 1'b0;
             delay2_data <= 32'd0;
             delay2_row <= 4'd0;
             delay2_word <= 11'd0;
             delay2_j0 <= 1'b0;
+            delay2_aligned <= 1'b0;
             mark_valid <= 1'b0;
             mark_data <= 32'd0;
             mark_row <= 4'd0;
@@ -220,16 +215,29 @@ module hopt_frame (
             delay1_row <= pos_row;
             delay1_word <= pos_word;
             delay1_j0 <= pos_valid && pos_aligned && pos_row == 4'd0 && pos_word == J0_WORD;
+            delay1_aligned <= pos_aligned;
             delay2_valid <= delay1_valid;
             delay2_data <= delay1_data;
             delay2_row <= delay1_row;
             delay2_word <= delay1_word;
             delay2_j0 <= delay1_j0;
+            delay2_aligned <= delay1_aligned;
             mark_valid <= delay2_valid;
             mark_data <= delay2_data;
             mark_row <= delay2_row;
             mark_word <= delay2_word;
             mark_j0 <= delay2_j0;
+        end
+    end
+
+    // frame counter for the multiframe phase
+    // It steps as word 0 of row 0 enters the marked-word stage, where the H4 bytes that it dates are taken, and
+    // holds while the count is not aligned.
+    always @(posedge clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+            frame_count <= 12'd0;
+        end else if (delay2_valid && delay2_aligned && delay2_row == 4'd0 && delay2_word == 11'd0) begin
+            frame_count <= frame_count + 12'd1;
         end
     end
 

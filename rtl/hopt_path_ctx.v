@@ -23,6 +23,7 @@ module hopt_path_ctx (
     input  wire [47:0] conc_lost,
     input  wire [47:0] ptr_restart,
     input  wire [47:0] map_restart,
+    input  wire        map_settling,
     output reg  [3:0]  mark_b3_valid,
     output reg  [31:0] mark_b3_sum,
     output reg  [47:0] b3_due,
@@ -295,10 +296,11 @@ module hopt_path_ctx (
         end
     end
 
+    // The mask holds while a slot-map write settles, so that it changes with the first word marked with the new map.
     always @(posedge clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             members_lost <= 16'd0;
-        end else begin
+        end else if (!map_settling) begin
             members_lost <= lost_next;
         end
     end

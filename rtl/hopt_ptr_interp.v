@@ -89,6 +89,9 @@ module hopt_ptr_interp #(
         end
     end
 
+    // role changes (slot-map writes) put a timeslot back to its reset state
+    wire [11:0] role_changed = lane_is_head ^ slot_role;
+
     // E1: pointer word and the timeslot's state
     reg        e1_valid;
     reg [3:0]  e1_slot;
@@ -133,15 +136,25 @@ module hopt_ptr_interp #(
             e1_slot <= pos_slot;
             e1_pointer <= {h1_bytes[95:88], pos_byte};
             e1_role <= lane_is_head[pos_slot];
-            e1_state <= slot_state[2*pos_slot +: 2];
             e1_active <= slot_active[10*pos_slot +: 10];
             e1_active_row <= slot_active_row[4*pos_slot +: 4];
             e1_active_column <= slot_active_column[7*pos_slot +: 7];
-            e1_run <= slot_run[2*pos_slot +: 2];
             e1_candidate <= slot_candidate[10*pos_slot +: 10];
-            e1_invalid <= slot_invalid[3*pos_slot +: 3];
-            e1_ais <= slot_ais[2*pos_slot +: 2];
-            e1_since <= slot_since[2*pos_slot +: 2];
+
+            // A role change in this cycle resets the timeslot at the same edge, so its old state is not taken.
+            if (role_changed[pos_slot]) begin
+                e1_state <= LOP;
+                e1_run <= 2'd0;
+                e1_invalid <= 3'd0;
+                e1_ais <= 2'd0;
+                e1_since <= 2'd0;
+            end else begin
+                e1_state <= slot_state[2*pos_slot +: 2];
+                e1_run <= slot_run[2*pos_slot +: 2];
+                e1_invalid <= slot_invalid[3*pos_slot +: 3];
+                e1_ais <= slot_ais[2*pos_slot +: 2];
+                e1_since <= slot_since[2*pos_slot +: 2];
+            end
         end
     end
 
@@ -206,7 +219,7 @@ module hopt_ptr_interp #(
         if (!dp_rst_n) begin
             e2_valid <= 1'b0;
         end else begin
-            e2_valid <= e1_valid && !align_lost;
+            e2_valid <= e1_valid;
         end
     end
 
@@ -414,15 +427,17 @@ module hopt_ptr_interp #(
         end
     end
 
-    wire       head_write = e2_valid && e2_role;
+    // A result whose role the slot map has changed since E1 is dropped with its events, since the change has
+    // already reset the timeslot.
+    wire       e2_live = e2_valid && e2_role == lane_is_head[e2_slot];
+    wire       head_write = e2_live && e2_role;
     wire       changed = take_value || adjust;
     wire [1:0] since_next = changed ? 2'd0 : (e2_since == 2'd3 ? 2'd3 : e2_since + 2'd1);
     wire       restart = take_value || state_next != e2_state;
 
-    // role changes (slot-map writes) put a timeslot back to its reset state
-    wire [11:0] role_changed = lane_is_head ^ slot_role;
-
     // per-timeslot state registers
+    // A lost alignment resets them two cycles after the word that lost it, once the H2 words ahead of it have
+    // left E2, so that their pointer events come with their state.
     always @(posedge clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             slot_state <= {12{LOP}};
@@ -439,7 +454,7 @@ module hopt_ptr_interp #(
             slot_role <= 12'd0;
         end else begin
             for (integer slot = 0; slot < 12; slot = slot + 1) begin
-                if (align_lost || role_changed[slot]) begin
+                if (align_lost_marked || role_changed[slot]) begin
                     slot_state[2*slot +: 2] <= LOP;
                     slot_just_inc[slot] <= 1'b0;
                     slot_just_dec[slot] <= 1'b0;
@@ -448,7 +463,7 @@ module hopt_ptr_interp #(
                     slot_ais[2*slot +: 2] <= 2'd0;
                     slot_since[2*slot +: 2] <= 2'd0;
                     slot_role[slot] <= lane_is_head[slot];
-                end else if (e2_valid && e2_slot == slot[3:0]) begin
+                end else if (e2_live && e2_slot == slot[3:0]) begin
                     slot_state[2*slot +: 2] <= e2_role ? state_next : conc_next;
                     slot_active[10*slot +: 10] <= active_next;
                     slot_active_row[4*slot +: 4] <= active_row_next;

@@ -22,7 +22,8 @@ module hopt_slot_map #(
     output wire [383:0]             slot_c2,
     output wire [47:0]              slot_is_head,
     output wire [48*NUM_GROUPS-1:0] group_mask,
-    output reg  [47:0]              map_restart
+    output reg  [47:0]              map_restart,
+    output wire                     map_settling
 );
 
     // address decode
@@ -138,6 +139,9 @@ module hopt_slot_map #(
             write_line_new <= {write_line_new[3:0], bus_wdata[1:0]};
         end
     end
+
+    // the settings have changed but the first word marked with them has not reached the path context
+    assign map_settling = |write_line_valid[1:0];
 
     reg [47:0] restart_next;
 
