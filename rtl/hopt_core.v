@@ -498,6 +498,7 @@ module hopt_core #(
         .frame_count(frame_count),
         .slot_vcat(slot_vcat),
         .group_mask(group_mask),
+        .map_settling(map_settling),
         .bus_req(bus_req),
         .bus_addr(bus_addr),
         .bus_ack(delay_track_ack),

@@ -26,6 +26,7 @@ module hopt_delay_track #(
     // membership
     input  wire [47:0]              slot_vcat,
     input  wire [48*NUM_GROUPS-1:0] group_mask,
+    input  wire                     map_settling,
 
     // register bus, window 0x1200 to 0x12FF
     input  wire                     bus_req,
@@ -75,6 +76,7 @@ module hopt_delay_track #(
     end
 
     // member paths: the SLOT member bit or any group mask
+    // Membership holds while a map write settles, so that it changes with the first H4 byte marked with the new map.
     reg [47:0] member;
 
     generate
@@ -92,7 +94,7 @@ module hopt_delay_track #(
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     member[head] <= 1'b0;
-                end else begin
+                end else if (!map_settling) begin
                     member[head] <= slot_vcat[head] || any_group;
                 end
             end
@@ -112,11 +114,13 @@ module hopt_delay_track #(
             reg  [4:0]                read_pointer;
             reg  [4:0]                fill;
 
+            localparam [1:0] LANE = lane;
+
             wire [3:0] slot = mark_head[6*lane+2 +: 4];
             wire [7:0] data = mark_data[31-8*lane -: 8];
             wire       h4 = mark_valid && mark_poh[lane] && (mark_poh_row[4*lane +: 4] == 4'd5);
             wire       used = (data[3:1] == 3'b000) || (data[3:1] == 3'b111);
-            wire       request = h4 && used;
+            wire       request = h4 && used && member[{slot, LANE}];
             wire       full = (fill == QUEUE_DEPTH);
             wire       push = request && !full;
             wire       pop = lane_pop[lane];
@@ -209,7 +213,7 @@ module hopt_delay_track #(
     reg  read_pending;
     wire read_issue = issue_edge && read_pending;
 
-    // staged byte, loaded on finish edges; bytes of paths that are not members leave here
+    // staged byte, loaded on finish edges
     reg        stage_valid;
     reg  [5:0] stage_head;
     reg  [7:0] stage_data;
@@ -235,7 +239,7 @@ module hopt_delay_track #(
             stage_valid <= 1'b0;
         end else if (pick_load) begin
             next_lane <= pick_lane + 2'd1;
-            stage_valid <= member[pick_head];
+            stage_valid <= 1'b1;
             stage_head <= pick_head;
             stage_data <= {pick_entry[5:1], pick_entry[1], pick_entry[1], pick_entry[0]};
             stage_tag <= pick_entry[10];

@@ -140,8 +140,18 @@ module hopt_slot_map #(
         end
     end
 
-    // the settings have changed but the first word marked with them has not reached the path context
-    assign map_settling = |write_line_valid[1:0];
+    // The settings have changed but the first word marked with them has not yet reached the marked-word stage.
+    reg [1:0] settle_line;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            settle_line <= 2'd0;
+        end else begin
+            settle_line <= {settle_line[0], write && (slot_page || group_page)};
+        end
+    end
+
+    assign map_settling = |settle_line;
 
     reg [47:0] restart_next;
 
