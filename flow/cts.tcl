@@ -309,8 +309,8 @@ foreach net [dict keys $leaf_nets] {
 puts "Leaf clusters: $leaf_buffers buffers on clock nets whose driver and registers span more than 150 um"
 
 # Trunk width
-# Clock wires are twice the minimum width and spacing from the pad down the trunk to the centre's net, and on
-# the nets of the two buffer levels below it.
+# Clock wires are twice the minimum width and spacing from the clk pad down the trunk to the centre's net, and
+# on the nets of the two buffer levels below it.
 proc buffer_outputs {net} {
     set outputs {}
     foreach iterm [$net getITerms] {
@@ -336,6 +336,22 @@ for {set level 0} {$level <= 2} {incr level} {
     lappend wide_nets {*}$level_nets
     set level_nets [concat {*}[lmap net $level_nets {buffer_outputs $net}]]
 }
+
+# The line clocks get the rule on their pad nets, on each chain of single buffers below the pad, and on the
+# nets of the buffers that each chain drives.
+foreach pad {u_pad_rx_clk u_pad_tx_clk} {
+    set pad_net [[[$block findInst $pad] findITerm p2c] getNet]
+    lappend wide_nets $pad_net
+    foreach net [buffer_outputs $pad_net] {
+        lappend wide_nets $net
+        while {[llength [set below [buffer_outputs $net]]] == 1} {
+            set net [lindex $below 0]
+            lappend wide_nets $net
+        }
+        lappend wide_nets {*}$below
+    }
+}
+
 create_ndr -name clock_trunk -width "*2" -spacing "*2"
 foreach net $wide_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]

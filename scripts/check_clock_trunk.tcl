@@ -1,4 +1,4 @@
-# Width and spacing of the clk trunk in the routed database named by DATABASE
+# Width and spacing of the clock trunks of clk, rx_clk and tx_clk in the routed database named by DATABASE
 
 if {![info exists ::env(DATABASE)] || ![file exists $::env(DATABASE)]} {
     puts "Clock trunk: FAIL (no database: set DATABASE to a routed .odb)"
@@ -36,51 +36,57 @@ proc buffer_loads {net} {
     return $found
 }
 
-# Trunk nets
-# Level 1 is the buffer beside the pad with the repeaters that carry its trunk, each the only buffer on the net
-# before it. Level 2 is every buffer that the end of that trunk drives. Their output nets and the pad's are judged.
-set pad [$block findInst u_pad_clk]
-if {$pad eq "NULL" || [[$pad findITerm p2c] getNet] eq "NULL"} {
-    puts "Clock trunk: FAIL (no clk pad u_pad_clk with a net on p2c)"
-    exit 1
-}
-set pad_net [[$pad findITerm p2c] getNet]
-set first [buffer_loads $pad_net]
-set trunk {}
-if {[llength $first] != 1} {
-    lappend failures "the clk pad drives [llength $first] buffers, not one"
-} else {
-    set net [output_net [lindex $first 0]]
-    lappend trunk $net
-    while {[llength [set next [buffer_loads $net]]] == 1 && [llength $trunk] < 20} {
-        set net [output_net [lindex $next 0]]
+# Trunk nets of each clock pad
+# Level 1 is each buffer on the pad's net with the single buffers that carry its trunk, each the only buffer on
+# the net before it. Level 2 is every buffer that the end of such a trunk drives. Their output nets and the pad's
+# are judged. A trunk of a line clock may end at an output pad (the forwarded clock), but each clock needs a
+# second level somewhere.
+set levels {}
+foreach {clock pad_name} {clk u_pad_clk rx_clk u_pad_rx_clk tx_clk u_pad_tx_clk} {
+    set pad [$block findInst $pad_name]
+    if {$pad eq "NULL" || [[$pad findITerm p2c] getNet] eq "NULL"} {
+        puts "Clock trunk: FAIL (no $clock pad $pad_name with a net on p2c)"
+        exit 1
+    }
+    set pad_net [[$pad findITerm p2c] getNet]
+    set first [buffer_loads $pad_net]
+    set trunk {}
+    set second {}
+    if {![llength $first]} {
+        lappend failures "the $clock pad drives no buffer"
+    } elseif {$clock eq "clk" && [llength $first] != 1} {
+        lappend failures "the clk pad drives [llength $first] buffers, not one"
+    }
+    foreach inst $first {
+        set net [output_net $inst]
         lappend trunk $net
+        while {[llength [set next [buffer_loads $net]]] == 1 && [llength $trunk] < 20} {
+            set net [output_net [lindex $next 0]]
+            lappend trunk $net
+        }
+        foreach inst [buffer_loads $net] {
+            lappend second [output_net $inst]
+        }
     }
-}
-set second {}
-if {[llength $trunk]} {
-    foreach inst [buffer_loads [lindex $trunk end]] {
-        lappend second [output_net $inst]
+    if {[llength $first] && ![llength $second]} {
+        lappend failures "the $clock trunk ends in no second buffer level"
     }
+    lappend levels $clock [list $pad_net] 0 $clock $trunk 1 $clock $second 2
 }
-if {![llength $second]} {
-    lappend failures "the clk trunk ends in no second buffer level"
-}
-set levels [list [list $pad_net] $trunk $second]
 
 # Each wire segment against twice the layer's minimum width, each layer's spacing in the net's rule against twice the minimum.
 # A segment that lies wholly inside a standard cell that the net connects to is the pin's access, drawn at the pin's width, and is not judged.
 set tech [ord::get_db_tech]
 set nets_judged 0
 set worst_ratio Inf
-foreach nets $levels level {0 1 2} {
+foreach {clock nets level} $levels {
     foreach net $nets {
         incr nets_judged
         set name [$net getName]
         set wire [$net getWire]
         if {$wire eq "NULL"} {
             lappend failures "$name (level $level) is not routed"
-            puts [format "Level %d %-32s not routed" $level $name]
+            puts [format "%-6s level %d %-32s not routed" $clock $level $name]
             continue
         }
         set cells {}
@@ -160,10 +166,10 @@ foreach nets $levels level {0 1 2} {
                 set touching [expr {$touching && $touches}]
             }
             if {$touching} {
-                puts [format "Level %d %-32s only over its %d abutting cells" $level $name [llength $cells]]
+                puts [format "%-6s level %d %-32s only over its %d abutting cells" $clock $level $name [llength $cells]]
             } else {
                 lappend failures "$name (level $level) has no wire outside its cells"
-                puts [format "Level %d %-32s no wire outside its cells" $level $name]
+                puts [format "%-6s level %d %-32s no wire outside its cells" $clock $level $name]
             }
             continue
         }
@@ -192,8 +198,8 @@ foreach nets $levels level {0 1 2} {
                 }
             }
         }
-        puts [format "Level %d %-32s narrowest %s, %.2fx (wires %d, pin accesses %d), spacing %s" \
-            $level $name $where $narrowest $segments $pin_access $spacing]
+        puts [format "%-6s level %d %-32s narrowest %s, %.2fx (wires %d, pin accesses %d), spacing %s" \
+            $clock $level $name $where $narrowest $segments $pin_access $spacing]
     }
 }
 

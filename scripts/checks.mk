@@ -46,11 +46,12 @@ check-utilization-fails:
 	    > $(CHECKS_BUILD)/cases/bad_utilization.log 2>&1
 	grep "^Utilization: FAIL .*outside 47% to 57%" $(CHECKS_BUILD)/cases/bad_utilization.log
 
-# Width and spacing of the clk trunk
+# Width and spacing of the clock trunks
 check-clock-trunk:
 	DATABASE=$(FINAL_DATABASE) openroad -no_init -exit scripts/check_clock_trunk.tcl
 
-# The check must reject a hand-wired trunk with one net at minimum width and one rule at minimum spacing
+# The check must reject hand-wired trunks of clk and rx_clk with a net at minimum width, and a clk rule at
+# minimum spacing
 check-clock-trunk-fails:
 	@mkdir -p $(CHECKS_BUILD)/cases
 	DATABASE=$(PLACED_DATABASE) BAD_DATABASE=$(CHECKS_BUILD)/cases/bad_clock_trunk.odb \
@@ -60,6 +61,8 @@ check-clock-trunk-fails:
 	grep "clock_trunk (level 1) narrowest wire 0.20 um on Metal4" $(CHECKS_BUILD)/cases/bad_clock_trunk.log
 	grep "clock_branch_south (level 2) rule trunk_wide_only spaces Metal5 at 1.00 times minimum" $(CHECKS_BUILD)/cases/bad_clock_trunk.log
 	! grep -q "core_clk (level 0)" $(CHECKS_BUILD)/cases/bad_clock_trunk.log
+	grep "rx_clock_trunk (level 1) narrowest wire 0.20 um on Metal5" $(CHECKS_BUILD)/cases/bad_clock_trunk.log
+	! grep -q "core_rx_clk (level 0)" $(CHECKS_BUILD)/cases/bad_clock_trunk.log
 
 # Supply electromigration from signoff's ir currents; run after signoff on the same database
 check-em:

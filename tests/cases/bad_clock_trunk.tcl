@@ -1,6 +1,7 @@
-# A made-up clk trunk on the placed database for the clock-trunk check: a root buffer below the pad and two
-# branch buffers, wired by hand. The pad's net and the north branch are drawn at twice minimum width and
-# spacing; the root's trunk is drawn at minimum width, and the south branch's rule keeps minimum spacing.
+# Made-up clock trunks on the placed database for the clock-trunk check, wired by hand. The clk trunk has a root
+# buffer below the pad and two branch buffers. The pad's net and the north branch are drawn at twice minimum
+# width and spacing, the root's trunk at minimum width, and the south branch's rule keeps minimum spacing. The
+# rx_clk trunk has a root and one branch buffer, with the root's net at minimum width.
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -94,5 +95,36 @@ draw $north_net Metal5 $double [list $north_x $north_y $east $north_y]
 
 $south_net setNonDefaultRule $wide_only
 draw $south_net Metal5 $wide_only [list $south_x $south_y $east $south_y]
+
+# rx_clk: root beside the pad, one branch buffer east of it driving the pad's registers
+set rx_pin [[$block findInst u_pad_rx_clk] findITerm p2c]
+set rx_net [$rx_pin getNet]
+lassign [centre [$rx_pin getBBox]] rx_x rx_y
+set rx_root [add_buffer rx_clock_root [expr {[$core xMin] + [ord::microns_to_dbu 40]}] $rx_y]
+set rx_branch [add_buffer rx_clock_branch [expr {[$core xMin] + [ord::microns_to_dbu 240]}] $rx_y]
+set rx_trunk [odb::dbNet_create $block rx_clock_trunk]
+set rx_branch_net [odb::dbNet_create $block rx_clock_branch]
+foreach iterm [$rx_net getITerms] {
+    if {$iterm eq $rx_pin} continue
+    $iterm disconnect
+    $iterm connect $rx_branch_net
+}
+[$rx_root findITerm A] connect $rx_net
+[$rx_root findITerm X] connect $rx_trunk
+[$rx_branch findITerm A] connect $rx_trunk
+[$rx_branch findITerm X] connect $rx_branch_net
+
+lassign [centre [[$rx_root findITerm A] getBBox]] rx_root_x rx_root_y
+lassign [centre [[$rx_branch findITerm A] getBBox]] rx_branch_x rx_branch_y
+set rx_east [expr {[$core xMin] + [ord::microns_to_dbu 600]}]
+
+$rx_net setNonDefaultRule $double
+draw $rx_net Metal5 $double [list $rx_x $rx_y $rx_root_x $rx_y $rx_root_x $rx_root_y]
+
+$rx_trunk setNonDefaultRule $double
+draw $rx_trunk Metal5 NULL [list $rx_root_x $rx_root_y $rx_branch_x $rx_root_y $rx_branch_x $rx_branch_y]
+
+$rx_branch_net setNonDefaultRule $double
+draw $rx_branch_net Metal5 $double [list $rx_branch_x $rx_branch_y $rx_east $rx_branch_y]
 
 write_db $::env(BAD_DATABASE)
