@@ -87,13 +87,19 @@ reason = "Gray-coded FIFO pointers, two flops on the other side; synthesis merge
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_rx_fifo.overflow_toggle", "u_core.u_tx_fifo.overflow_toggle", "u_core.u_tx_fifo.underflow_toggle",
-        "u_core.u_rx_clock_monitor.activity_toggle", "u_core.u_tx_clock_monitor.activity_toggle"]
+        "u_core.u_rx_clock_monitor.activity_toggle", "u_core.u_tx_clock_monitor.activity_toggle",
+        "u_core.u_tx_fifo.drained_toggle"]
 reason = "event toggles, held until the next event, which comes many destination cycles later"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_tx_fifo.running"]
 reason = "level flag of the transmit FIFO's read side, read as status in the clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_sck", "spi_cs_n", "spi_mosi"]
+reason = "SPI pins, asynchronous to clk, each through a two-flop synchroniser; SCK is sampled at more than 4 times its rate and MOSI and chip select are held across the sampled edges"
 
 [[crossing]]
 scheme = "reset"
