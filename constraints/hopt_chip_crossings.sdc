@@ -25,13 +25,19 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tx_clk] -to [g
 set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks clk]
 
 # Gray pointers
+# A Gray pointer changes at most once a launch cycle, so all its bits must land within the shorter of the two
+# periods less the launch tree's skew, or a synchroniser could take two changes at once. The bound is set from
+# the launching clock to the pointer synchronisers' first stages, so that it holds whatever name synthesis keeps
+# for a pointer bit (it merges each receive pointer's top Gray bit with the equal binary bit).
 set launch_skew 0.3
 set gray_bound [expr {min($clk_period, $line_period) - $launch_skew}]
-set synchronisers [get_cells u_core/*stage1*]
-# A Gray pointer changes at most once a launch cycle, so all its bits must land within the shorter of the two periods less the launch tree's skew, or a synchroniser could take two changes at once.
-set_max_delay $gray_bound -ignore_clock_latency -from [get_cells {u_core/u_rx_fifo/wr_gray* u_core/u_rx_fifo/rd_gray*}] -to $synchronisers
-# The same holds for the transmit FIFO's pointers.
-set_max_delay $gray_bound -ignore_clock_latency -from [get_cells {u_core/u_tx_fifo/wr_gray* u_core/u_tx_fifo/rd_gray*}] -to $synchronisers
+set_max_delay $gray_bound -ignore_clock_latency -from [get_clocks rx_clk] -to [get_cells u_core/u_rx_fifo/u_sync_wr_gray/stage1*]
+# The receive read pointer, clk to rx_clk
+set_max_delay $gray_bound -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_core/u_rx_fifo/u_sync_rd_gray/stage1*]
+# The transmit write pointer, clk to tx_clk
+set_max_delay $gray_bound -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_core/u_tx_fifo/u_sync_wr_gray/stage1*]
+# The transmit read pointer, tx_clk to clk
+set_max_delay $gray_bound -ignore_clock_latency -from [get_clocks tx_clk] -to [get_cells u_core/u_tx_fifo/u_sync_rd_gray/stage1*]
 
 # Reset
 # rst_n asserts every domain's reset at once and is released through hopt_reset_sync, so its paths need a bound of the shortest period only.
