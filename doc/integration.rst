@@ -51,7 +51,7 @@ Timing is checked at three corners, each with the pad library of the same name: 
    * - ``spi_miso``
      - ``sg13g2_IOPadTriOut16mA``
      - 16 mA
-     - 5 pF on the board, high impedance while ``spi_cs_n`` is high
+     - 5 pF on the board, high impedance from at most 3 core cycles after ``spi_cs_n`` rises until it falls
    * - ``VDD``, ``VSS``
      - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``
      -
@@ -149,7 +149,8 @@ Register access
 
 SPI is mode 0. MOSI is sampled on the rising edge of SCK and MISO changes within 3 core cycles after the
 falling edge. A transfer starts when ``spi_cs_n`` falls and ends when it rises, and every field is sent most
-significant bit first.
+significant bit first. ``spi_cs_n`` falls at least 10 ns before the first rising edge of SCK, rises after
+the last falling edge, and stays high for at least 20 ns between transfers.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +167,8 @@ significant bit first.
 
 A write takes place after its last data bit. A transfer that ends early has no effect, other commands are
 ignored until ``spi_cs_n`` rises, and bits after the 64th are ignored. ``spi_miso`` is low outside the data
-bits of a read and is not driven while ``spi_cs_n`` is high.
+bits of a read and is high impedance from at most 3 core cycles after ``spi_cs_n`` rises until ``spi_cs_n``
+falls again.
 
 The dummy byte of a read gives the chip its turnaround. At 10 MHz it lasts 92 core cycles, and a read of a
 memory window waits at most 64 core cycles for its port, so every read is ready in time at any SCK rate up to
@@ -213,6 +215,7 @@ datapath can also be reset alone from ``CTRL``, which keeps the rest of the chip
      - ``CTRL.DP_RESET`` set to 1
      - pipeline, pointer states, B3 sums, alignment, path status and counters
      - Configuration, SPI and the expected traces are kept, and the windows keep their contents and answer.
+       The receive FIFO is still read and its words are dropped, so ``RX_OVERFLOW`` is not set.
      - The clearing sweep writes zeros to every memory except the expected traces, and the windows are busy
        until ``SWEEP_BUSY`` falls.
 
@@ -220,8 +223,9 @@ Because a transfer starts when ``spi_cs_n`` falls, ``spi_cs_n`` should be high w
 chip reset, software reads ``ID`` (``0x484F5054``) to check the connection, waits for ``SWEEP_BUSY`` to fall,
 writes the slot map and group masks, and writes the expected traces, which clears ``TRACE_REWRITE``.
 
-A datapath reset stops the writes into the transmit FIFO, so it ends in an underflow, which sets
-``STICKY.TX_UNDERFLOW``. The FIFO then recentres in the same way as after a transmit reset.
+A receive reset, a loss of ``rx_clk`` and a datapath reset stop the writes into the transmit FIFO, so each ends
+in an underflow (``STICKY.TX_UNDERFLOW``) unless the FIFO is already recentring. The FIFO then recentres in the
+same way as after a transmit reset.
 
 A line clock is taken as lost after 16 core cycles without an edge of it, and as back after 16 of its own
 edges with no such gap between them. The loss sets ``STICKY.RX_CLK_LOSS`` or ``STICKY.TX_CLK_LOSS``, and

@@ -62,7 +62,7 @@ Ports
    * - ``spi_miso``
      - out
      - ``clk``
-     - SPI data out, driven only while ``spi_cs_n`` is low
+     - SPI data out, high impedance from at most 3 core cycles after ``spi_cs_n`` rises until it falls again
    * - ``rst_n``
      - in
      -
@@ -134,7 +134,8 @@ timeslot of a path must be given the same type. A path is known by its head time
 settings (expected C2, trace check, group membership) are those written at the head.
 
 Software writes the map one word at a time, so during a change a timeslot can name a head whose own type is
-still another. The timeslot then belongs to the path of the head that its own type gives. For example, with
+still another. The timeslot then belongs to the path of the head that its own type gives. If that head is
+itself a member of another path, the timeslot has no SPE. For example, with
 timeslot 42 set to STS-12c while timeslot 8 is still an STS-1, timeslot 42 is a member of path 8, and
 timeslots 40, 41 and 43 in the same words remain paths of their own.
 
@@ -203,9 +204,9 @@ Timeslots that are not heads expect the concatenation indication (NDF ``1001`` w
 LOPC, and three consecutive AIS frames give AISC. An AIS frame restarts the count of frames without an
 indication. These states are reported and do not change the marking, which follows the head.
 
-Whether a timeslot is a head is read from the slot map at its H2 byte. A slot-map write that makes a head of a
-member timeslot, or the reverse, puts its interpreter in LOP or LOPC with its counts cleared and keeps the
-active pointer.
+A slot-map write that makes a head of a member timeslot, or the reverse, puts its interpreter in LOP or LOPC
+from the next word, with its counts cleared and its active pointer kept, and its ``PATH`` word shows the new
+role from then. At its H2 byte a head runs the pointer rules and any other timeslot the concatenation rules.
 
 SPE and J1 marking
 ------------------
@@ -261,8 +262,8 @@ of the path's timeslots make the next J1 start a new sum and suppress the compar
 it. Such an event also cancels a compare that is still waiting from the last J1. Justification keeps the sum
 valid.
 
-A concatenated path whose member has lost its concatenation indication is not monitored, as a path in LOP is
-not. The B3 of a path is compared only while every member timeslot of the path is in CONC. A member entering
+A concatenated path whose member has lost its concatenation indication has no B3 compare. Its other POH bytes
+are processed as usual. The B3 of a path is compared only while every member timeslot of the path is in CONC. A member entering
 or leaving CONC restarts the sum in the same way as the events above, and a sum started while a member is in
 LOPC or AISC is never compared. The marking still follows the head. Since a head that joins another path
 starts in LOPC, the path has no compare until that member has had three concatenation indications. In the
@@ -272,7 +273,7 @@ reached CONC or left the path again, and then only after a whole SPE.
 Path overhead
 -------------
 
-Every POH byte is stored in the live overhead memory. C2 is accepted when 5 consecutive frames carry one value.
+Every POH byte is stored in the live overhead memory. C2 is accepted when 5 consecutive C2 bytes carry one value.
 A frame in which the path is not in NORM has no C2 byte and restarts the count. Once a C2 has been accepted,
 ``UNEQ`` is set when it is ``0x00``. ``PLM`` is set when the accepted C2 is not ``0x00``, differs from the
 expected C2 of the path, and neither it nor the expected C2 is ``0x01``. That label (equipped,
@@ -361,9 +362,10 @@ starts when ``spi_cs_n`` falls and ends when it rises. It begins with a command 
 ``0x03`` for a read, followed by a 16-bit word address. A write then carries 32 data bits, and the write takes
 place after the last of them. A read has 8 dummy bits, and then ``spi_miso`` carries the 32-bit word. All
 fields go most significant bit first. Other commands are ignored until ``spi_cs_n`` rises, and a transfer that
-ends early has no effect. ``spi_miso`` is low outside the data bits of a read and is not driven while
-``spi_cs_n`` is high. ``spi_miso`` changes within 3 core cycles after the falling edge of SCK. Bits after the
-64th of a transfer are ignored.
+ends early has no effect. ``spi_miso`` is low outside the data bits of a read and is high impedance from
+at most 3 core cycles after ``spi_cs_n`` rises until ``spi_cs_n`` falls again. ``spi_miso`` changes within 3 core cycles after the falling edge of SCK. Bits after the
+64th of a transfer are ignored. ``spi_cs_n`` falls at least 10 ns before the first rising edge of SCK, rises
+after the last falling edge, and stays high for at least 20 ns between transfers.
 
 The dummy byte lasts 800 ns at 10 MHz, which is 92 core cycles. A read of a memory window waits at most 64
 core cycles for its port, and the plan derives that bound.
@@ -492,7 +494,8 @@ Where two requests can meet on one address or resource, the outcome is as follow
        of a path while it rewrites the expected trace.
    * - slot-map write and traffic
      - The write takes effect from the next word. The B3 sums of the old and the new path restart without a
-       compare, as above.
+       compare, as above. A C2 or J1 byte that still waits in its lane queue at the write is judged against
+       the new expected C2 and trace check.
    * - BIST and traffic
      - ``BIST_START`` is taken only when ``CTRL.DP_RESET`` was already 1 before the write and stays 1 in it,
        and BIST is not running. Otherwise it is ignored and sets ``BIST_REJECTED``. The datapath stays held
@@ -529,7 +532,8 @@ Resets
      - ``CTRL.DP_RESET``
      - Clears the pipeline, pointer states, B3 sums, alignment, path status and counters, and keeps
        configuration, SPI and the expected traces. When it ends, the clearing sweep writes zeros to every
-       memory except the expected traces.
+       memory except the expected traces. The receive FIFO is still read and its words are dropped, so
+       ``RX_OVERFLOW`` is not set.
 
 A clock is lost after 16 core cycles without an edge of it, and back after 16 of its own rising edges with no such
 gap between them. A clock is taken as present at reset. The first two rising edges of a line clock after a chip
@@ -546,13 +550,18 @@ period of ``tx_clk``, and ``TX_CENTRED`` is high while it sends. In normal opera
 ``TX_OVERFLOW`` alone. The write side then drops words while the read side discards the words that the FIFO
 holds, and the write side resumes only when the read side answers that it has finished. No word is written
 meanwhile, so the read side stops discarding within a bounded time whatever the rate of ``tx_clk``, and then
-waits for 8 words again. A datapath reset stops the writes, so it also ends in an underflow.
+waits for 8 words again. A receive reset, a loss of ``rx_clk`` and a datapath reset stop the writes, so each
+ends in an underflow (``TX_UNDERFLOW``) unless the FIFO is already recentring.
 
 While ``tx_clk`` runs slower or faster than ``rx_clk`` by more than the FIFO absorbs, the FIFO recentres in this
 way whenever its fill reaches an end, and the interval grows as the difference shrinks. When lock returns, the
 FIFO keeps its fill. A recentre in progress then ends as usual, so words leave in order within 34 periods unless
 the fill was left within a word of an end. In that case one more recentre can follow, after which the fill
-stays near 8 and no word is lost. The figures below are in periods of ``tx_clk``.
+stays near 8 and no word is lost. The figures below are in periods of ``tx_clk``, and x% slow or fast means a
+``tx_clk`` period x% longer or shorter than the line period. Each recentre passes a synchroniser, so an
+interval seen at the pins can be a period longer or shorter at each end than the table gives. After a fast
+``tx_clk`` the last recentre is an underflow, which loses no word, so words stay in order and only the bus low
+time of that recentre is added.
 
 .. list-table::
    :header-rows: 1
@@ -572,16 +581,19 @@ stays near 8 and no word is lost. The figures below are in periods of ``tx_clk``
    * - interval between underflows, ``tx_clk`` fast
      - 178 to 185 periods at 5%, 780 to 808 at 1%
    * - start of the last recentre after lock returns
-     - at most 28 periods after a slow ``tx_clk``, 141 after a fast one
-   * - words in order again after lock returns
-     - within 52 periods after a slow ``tx_clk``, 140 after a fast one
+     - at most 60 periods after a slow ``tx_clk``, 141 after a fast one
+   * - words in order again after lock returns, ``tx_clk`` slow
+     - within 90 periods
 
 The receive FIFO holds 16 words. When it is full, arriving words are dropped and ``RX_OVERFLOW`` is set, and the
-words that it holds still come out in order, each once.
+words that it holds still come out in order, each once. It covers a stopped core clock for 12 more receive
+cycles before ``RX_OVERFLOW``, but a stop of more than 8 receive cycles empties the transmit FIFO, and the
+backlog then overflows it and loses words.
 
 Memory BIST
 -----------
 
 Writing ``BIST_START`` while ``DP_RESET`` is 1 runs March C- on all eleven memories in parallel through their
 BIST ports, in 5,125 cycles. ``BIST_BUSY`` is high meanwhile. At the end ``BIST_DONE`` is set,
-``BIST_RESULT`` gives the failing memories and ``BIST_FAIL`` is their OR.
+``BIST_RESULT`` gives the failing memories and ``BIST_FAIL`` is their OR. A run that is taken clears
+``BIST_DONE``, ``BIST_FAIL`` and ``BIST_RESULT``.

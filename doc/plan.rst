@@ -267,7 +267,8 @@ FIFO depths
 
 The receive FIFO is written at 77.76 MHz and read by the core whenever it is not empty. The write pointer
 reaches the core after two ``clk`` flops, so the FIFO holds at most about 4 words. Sixteen words cover a
-stopped core clock for 12 more receive cycles before ``RX_OVERFLOW``.
+stopped core clock for 12 more receive cycles before ``RX_OVERFLOW``, but a stop of more than 8 receive cycles
+empties the transmit FIFO, and the backlog then overflows it and loses words.
 
 The transmit FIFO is written in the core's bursts and read at 77.76 MHz from a clock that is locked in
 frequency to ``rx_clk`` but of unknown phase. Its read side starts at 8 words. The fill then moves by at most
