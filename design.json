@@ -48,7 +48,9 @@
       "+test=poh",
       "+test=c2_label",
       "+test=queues +rx_ns=8.695 +tx_ns=8.695",
-      "+test=queues +justify=0"
+      "+test=queues +justify=0",
+      "+test=mf_boundary",
+      "+test=role_race"
     ]
   },
   "spec": "doc/interface.rst",

@@ -101,13 +101,16 @@ module hopt_chip_tb;
     // check accounting
     int checks = 0;
     int errors = 0;
+    int check_errors = 0;
     int max_errors = 100;
 
+    // marker errors keep counts of their own, so a burst of them leaves the messages of other checks shown
     function automatic void check(bit ok, string what);
         checks++;
         if (!ok) begin
             errors++;
-            if (errors <= max_errors)
+            check_errors++;
+            if (check_errors <= max_errors)
                 $display("%0t ERROR %s", $time, what);
         end
     endfunction

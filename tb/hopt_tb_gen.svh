@@ -13,6 +13,8 @@ localparam int EV_WORD = 5;
 typedef struct {
     longint      seq;
     logic [31:0] data;
+    int          row;
+    int          word;
     bit          j0;
     bit          distinct;
     logic [3:0]  spe;
@@ -345,6 +347,8 @@ task automatic gen_next(output sent_word_t entry);
         entry.spe[l] = spe;
         entry.j1[l] = j1;
     end
+    entry.row = gen_row;
+    entry.word = gen_word;
     entry.j0 = gen_j0_enable && gen_row == gen_j0_row && gen_word == gen_j0_word;
     entry.distinct = gen_word >= 36 && entry.data != 32'hFFFFFFFF;
     entry.seq = sent_seq;
@@ -372,6 +376,12 @@ end
 task automatic wait_frames(int count);
     repeat (count) @(frame_started);
 endtask
+
+// sequence number of the next word sent at a frame position
+function automatic longint next_seq(int row, int word);
+    int frame_words = 9 * WORDS_PER_ROW;
+    return sent_seq + (row * WORDS_PER_ROW + word - gen_row * WORDS_PER_ROW - gen_word + frame_words) % frame_words;
+endfunction
 
 task automatic wait_row(int row);
     do

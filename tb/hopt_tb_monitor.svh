@@ -58,6 +58,11 @@ bit line_check = 1'b0;
 int line_checks = 0;
 int line_errors = 0;
 
+// words in which a timeslot in LOP must carry no SPE or J1 marker
+longint unmarked_from[48] = '{default: -1};
+longint unmarked_to[48] = '{default: -1};
+int unmarked_errors = 0;
+
 // words accepted per kilocycle, measured over a window of the rate run
 bit rate_measuring = 0;
 longint rate_words = 0;
@@ -129,6 +134,20 @@ task automatic monitor_take(sent_word_t entry, out_word_t seen, bit compare);
     mon_words++;
     if (rate_measuring)
         rate_words++;
+
+    // the J0 byte (lane 0 of word 24 of row 0) is marked by tx_j1 alone and belongs to no timeslot
+    for (int lane = 0; lane < 4; lane++) begin
+        int t = (4 * entry.word + lane) % 48;
+        if (entry.seq >= unmarked_from[t] && entry.seq < unmarked_to[t] && (seen.spe[lane] || seen.j1[lane]) &&
+            !(entry.row == 0 && entry.word == 24 && lane == 0))
+        begin
+            unmarked_errors++;
+            errors++;
+            if (unmarked_errors <= 10)
+                $display("%0t ERROR timeslot %0d in LOP marked spe %b j1 %b in word %0d (row %0d word %0d)", $time,
+                         t, seen.spe[lane], seen.j1[lane], entry.seq, entry.row, entry.word);
+        end
+    end
     if (exempt(entry.seq)) begin
         mon_exempt++;
         return;

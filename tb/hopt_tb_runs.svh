@@ -1988,6 +1988,282 @@ task automatic run_queues();
     fifo_sticky_check(32'd0, FIFO_STICKY | (32'd1 << STICKY_WINDOW_BUSY), "no FIFO overflow in the queues run");
 endtask
 
+// Multiframe entries at the end of the frame: every head at pointer 86 has its H4 byte (offset 521) in the last
+// payload column of row 8, so heads 44 to 47 write their entries in word 1079, the last word before the frame
+// counter moves. All 48 bytes of MFI1 15 are in one frame and must give one frame count.
+int boundary_mfi2[48];
+logic [47:0] boundary_group[2] = '{48'hF000_0000_000F, {48{1'b1}}};
+
+function automatic logic [11:0] boundary_phase(int h, int frame_count);
+    return 12'(frame_count - (16 * boundary_mfi2[h] + 15));
+endfunction
+
+// the largest phase minus the smallest, each relative to the lowest-numbered member
+function automatic logic [31:0] boundary_delay(logic [47:0] mask, int frame_count);
+    int first = -1;
+    int low = 0;
+    int high = 0;
+    for (int h = 0; h < 48; h++)
+        if (mask[h]) begin
+            logic [11:0] difference;
+            int relative;
+            if (first < 0)
+                first = h;
+            difference = boundary_phase(h, frame_count) - boundary_phase(first, frame_count);
+            relative = difference[11] ? int'(difference) - 4096 : int'(difference);
+            if (relative < low)
+                low = relative;
+            if (relative > high)
+                high = relative;
+        end
+    return {15'd0, 1'b1, 4'd0, 12'(high - low)};
+endfunction
+
+// MFI1 0 and 1 carry MFI2, 14 and 15 carry SQ. The interface does not check MFI1 for sequence, so four frames
+// give each head a whole entry.
+task automatic boundary_entries(longint aligned_frame, string rate);
+    int frame_count;
+
+    for (int h = 0; h < 48; h++)
+        mfi[h] = 16 * boundary_mfi2[h];
+    wait_row(4);
+    wait_row(4);
+    for (int h = 0; h < 48; h++)
+        mfi[h] = 16 * boundary_mfi2[h] + 14;
+    wait_row(4);
+    frame_count = int'(gen_frame - aligned_frame);
+    wait_row(0);
+    note($sformatf("entries written at frame count %0d, %s", frame_count, rate));
+
+    for (int h = 0; h < 48; h++) begin
+        logic [31:0] value;
+        logic [31:0] modelled;
+        logic [31:0] expected = {sq[h], 12'(16 * boundary_mfi2[h] + 15), boundary_phase(h, frame_count)};
+        bit stable;
+        reg_read_model(WIN_MFRAME + 16'(h), value, modelled, stable);
+        check(value == expected,
+              $sformatf("path %0d: multiframe entry %s read %08x, expected %08x (H4 in word %0d of row 8, frame count %0d)",
+                        h, rate, value, expected, 1068 + h / 4, frame_count));
+        check(stable && modelled == expected,
+              $sformatf("path %0d: model multiframe entry %s %08x, expected %08x", h, rate, modelled, expected));
+    end
+
+    // a result is ready within 4 frames after the last entry
+    while (gen_frame < aligned_frame + frame_count + 5)
+        wait_row(0);
+    for (int g = 0; g < 2; g++) begin
+        logic [31:0] value;
+        logic [31:0] modelled;
+        logic [31:0] expected = boundary_delay(boundary_group[g], frame_count);
+        bit stable;
+        reg_read_model(REG_DELAY + 16'(g), value, modelled, stable);
+        check(value == expected,
+              $sformatf("DELAY[%0d] %s read %08x, expected %08x (members %012x, entries at frame count %0d)",
+                        g, rate, value, expected, boundary_group[g], frame_count));
+        check(stable && modelled == expected,
+              $sformatf("model DELAY[%0d] %s %08x, expected %08x", g, rate, modelled, expected));
+    end
+endtask
+
+task automatic run_mf_boundary();
+    for (int h = 0; h < 48; h++) begin
+        ptr[h] = 86;
+        boundary_mfi2[h] = 1 + h;
+    end
+    bring_up(all_sts1, 1'b1, 1'b0, 1'b0);
+    start_frame = gen_frame;
+    line_check = 1'b1;
+    group_write(0, boundary_group[0]);
+    group_write(1, boundary_group[1]);
+    boundary_entries(start_frame, "at the line rate");
+
+    // one word per core cycle from a datapath reset, which clears the frame counter and the entries
+    note("datapath reset, one word per core cycle");
+    line_check = 1'b0;
+    monitor_expect_gap(GAP_TX);
+    ctrl_write(32'd1 << CTRL_DP_RESET);
+    gen_j0_enable = 1'b0;
+    rx_ns = clk_ns;
+    tx_ns = clk_ns;
+    ctrl_write(32'd0);
+    wait_sweep();
+    align_and_acquire();
+    start_frame = gen_frame;
+    monitor_end_gap();
+    line_check = 1'b1;
+    boundary_entries(start_frame, "at one word per cycle");
+    status_check();
+endtask
+
+// Role changes against the H2 byte: one slot-map write per frame, its last SCK rising edge placed a whole number
+// of core cycles from the word that carries the H2 byte of its timeslot. Each of seven members is made an STS-1
+// head, acquired by NDF, and made a member again, at the same offset each way. Whichever side of the H2 byte
+// the write lands on, the timeslot must be in LOP or LOPC at once and a frame later.
+localparam int RACE_POINTS = 7;
+int race_slot[RACE_POINTS] = '{17, 34, 19, 36, 21, 38, 23};
+int race_kinds[48];
+
+// Core clock edge of the last rising edge, so that the SCK edge of a timed write can be placed in the middle of
+// a core cycle
+real clk_rise_ns = 0.0;
+
+always @(posedge clk)
+    clk_rise_ns = $realtime;
+
+// The last SCK rising edge comes in the middle of a core cycle, a number of cycles from the first core clock
+// edge after the rx_clk edge that takes the H2 word of timeslot t, so each offset falls in the same cycle
+// whatever the phase of rx_clk. The SCK low time before that edge is stretched to place it, which SPI mode 0
+// allows. The line takes the new type once the H2 word has gone, so that word carries the old type in either
+// order.
+task automatic race_slot_write(int t, int kind, int cycles, output longint h2_seq);
+    logic [15:0] value = 16'(kind);
+    logic [55:0] bits = {8'h02, REG_SLOT + 16'(t), 16'd0, value};
+    int lead = int'(56.0 * sck_ns / rx_ns) + 8;
+    int old_head = head_of(t, tx_type[t]);
+    int new_head = head_of(t, kind);
+    longint tag;
+    real earlier;
+    real later;
+    real taken;
+    real reference;
+
+    h2_seq = next_seq(3, 12 + t / 4);
+    if (h2_seq - sent_seq < lead + 4)
+        h2_seq += 9 * WORDS_PER_ROW;
+    wait (sent_seq >= h2_seq - lead);
+    spi_port.get();
+    spi_cs_n = 1'b0;
+    for (int i = 0; i < 55; i++) begin
+        bit in_bit;
+        spi_bit(bits[55 - i], in_bit);
+        if (in_bit !== 1'b0)
+            check(1'b0, $sformatf("spi_miso high in bit %0d of a timed write to SLOT[%0d]", i, t));
+    end
+    spi_mosi = bits[0];
+
+    // the H2 word is sent three rx_clk periods after the word before the one before it, and taken half a period
+    // later
+    wait (sent_seq >= h2_seq - 3);
+    earlier = $realtime;
+    wait (sent_seq >= h2_seq - 2);
+    later = $realtime;
+    taken = later + 3.5 * (later - earlier);
+    reference = clk_rise_ns + $ceil((taken - clk_rise_ns) / clk_ns) * clk_ns;
+    #(reference + (cycles + 0.5) * clk_ns - $realtime);
+    spi_sck = 1'b1;
+    tag = core_seq();
+    #(sck_ns / 2.0);
+    spi_sck = 1'b0;
+
+    check(sent_seq > h2_seq, $sformatf("SLOT[%0d] write ended before its H2 word was sent", t));
+    gen_set_type(t, kind);
+    j1_since[old_head] = 0;
+    j1_since[new_head] = 0;
+    if (old_head == t && new_head != t)
+        conc_wait[new_head] = 3;
+    slot_value[t] = value;
+    void'(model_op(OP_WRITE, REG_SLOT + 16'(t), {16'd0, value}, tag));
+    exempt_around(tag);
+    spi_last_seq = tag;
+    #(sck_ns / 2.0);
+    spi_cs_n = 1'b1;
+    #(sck_ns * 1.5);
+    spi_transfers++;
+    spi_port.put();
+endtask
+
+localparam logic [31:0] ROLE_FIELDS = 32'h03FF_000F;
+
+task automatic role_check(int t, logic [31:0] expected, string when);
+    logic [31:0] value;
+    logic [31:0] modelled;
+    bit stable;
+    // the states and the active pointer against the rule, the alarm flags, which a role change keeps, against the model
+    reg_read_model(REG_PATH + 16'(t), value, modelled, stable);
+    check((value & ROLE_FIELDS) == expected, $sformatf("PATH[%0d] %s read %08x, expected %08x in bits 25:16 and 3:0",
+                                                       t, when, value, expected));
+    check(stable && (modelled & ROLE_FIELDS) == expected, $sformatf("model PATH[%0d] %s %08x, expected %08x", t, when,
+                                                                   modelled, expected));
+    check(stable && value == modelled, $sformatf("PATH[%0d] %s read %08x, model %08x", t, when, value, modelled));
+endtask
+
+task automatic run_role_race();
+    longint h2_seq;
+    int last_slot = -1;
+    bit last_head;
+    logic [31:0] last_expected;
+    string last_when;
+
+    for (int t = 0; t < 48; t++)
+        race_kinds[t] = 1;
+    for (int h = 0; h < 48; h++)
+        ptr[h] = h < 16 ? 180 + 5 * h : (300 + 7 * h) % SPE_BYTES;
+    bring_up(race_kinds, 1'b0, 1'b0, 1'b0);
+
+    // members reach CONC in the third aligned frame; the line marks every payload byte, also of a head in LOP,
+    // so the markers are compared with the model alone
+    step_frames(3);
+
+    // Steps 0 to 6 make heads, 7 to 13 make members again, and step 14 makes the first one a head again,
+    // now with a pointer to keep. Each step also checks the write of the step before, a frame later.
+    for (int step = 0; step <= 2 * RACE_POINTS + 1; step++) begin
+        int n = step % RACE_POINTS;
+        int t = race_slot[n];
+        int cycles = step == 2 * RACE_POINTS ? -1 : n - 3;
+        bit head = step < RACE_POINTS || step == 2 * RACE_POINTS;
+        logic [31:0] expected = head ? {6'd0, ptr[t][9:0], 16'h0001} : 32'h0000_0004;
+        string role;
+        string when;
+        if (head)
+            role = "a head";
+        else
+            role = "a member";
+        when = $sformatf("after the write that made it %s %0d cycles from its H2 word", role, cycles);
+
+        if (step <= 2 * RACE_POINTS) begin
+            // a timeslot made a head keeps the pointer of its last time as a head, none before the first
+            if (step < RACE_POINTS)
+                expected[25:16] = 10'd0;
+            note($sformatf("timeslot %0d made %s %0d cycles from its H2 word", t, role, cycles));
+            race_slot_write(t, head ? 0 : 1, cycles, h2_seq);
+            if (head) begin
+                unmarked_from[t] = h2_seq + 1;
+                unmarked_to[t] = 64'h4000_0000_0000_0000;
+            end
+            role_check(t, expected, {"right ", when});
+        end
+        else begin
+            wait_row(3);
+            wait_row(4);
+        end
+
+        // a new head acquires by NDF in the next frame; a new member's path gets a B3 error that must not count
+        if (last_slot >= 0) begin
+            role_check(last_slot, last_expected, {"a frame ", last_when});
+            if (last_head && step < 2 * RACE_POINTS) begin
+                schedule(last_slot, EV_NDF, ptr[last_slot]);
+                unmarked_to[last_slot] = next_seq(3, 24 + last_slot / 4);
+            end
+            if (!last_head)
+                b3_inject(last_slot % 16, 8'h24);
+        end
+        last_slot = t;
+        last_head = head;
+        last_expected = expected;
+        last_when = when;
+    end
+
+    wait_quiet();
+    snapshot();
+    for (int n = 0; n < RACE_POINTS; n++) begin
+        int h = race_slot[n] % 16;
+        counter_check(0, h);
+        check(last_value == 0, $sformatf("B3 counter of path %0d is %0d, but its member %0d was in LOPC at that B3 byte",
+                                         h, last_value, race_slot[n]));
+    end
+    status_check();
+endtask
+
 task automatic run_selected();
     for (int t = 0; t < 48; t++)
         all_sts1[t] = 0;
@@ -2002,6 +2278,8 @@ task automatic run_selected();
         "c2_label": run_c2_label();
         "trace": run_trace();
         "queues": run_queues();
+        "mf_boundary": run_mf_boundary();
+        "role_race": run_role_race();
         default: check(1'b0, $sformatf("no run named %s", test_name));
     endcase
 endtask
