@@ -7,7 +7,7 @@ its severity, the fix that the plan and design carry, and the test or run that c
 second reading are marked with a letter S. The change of release 1.1 is marked ECO 1, the findings of the
 reviews of releases 1.0 and 1.1 with a letter E, and those of the review of the release 2.0 plan with a letter
 P, findings on the bench before it is held through release 2.0 with a letter H, and those of the queue bounds and
-their reading with a letter L. Rows that name a ``make eco1`` target or a script in ``eco/`` refer to commit 98ddb8e, the last commit that
+their reading with a letter L, and those found on main's sources before its layout with a letter M. Rows that name a ``make eco1`` target or a script in ``eco/`` refer to commit 98ddb8e, the last commit that
 carries the ECO level.
 
 .. list-table::
@@ -111,7 +111,9 @@ carries the ECO level.
      - serious
      - Gray-pointer paths in both FIFOs are bounded to the shorter period, 8.695 ns, less the launch clock's
        skew.
-     - signoff timing of the ``set_max_delay`` on both pointer sets, ``func`` mode, every corner
+     - signoff timing of the ``set_max_delay`` from each launching clock to the four pointer synchronisers'
+       first stages, ``func`` mode, every corner (synthesis keeps the receive pointers' top bits under their
+       binary names, so the bounds are set on the synchronisers, row M5)
    * - C1. Supply via stacks block vertical tracks
      - Each via stack from a TopMetal1 strap to a Metal1 follow-pin was as wide as the strap, with a pad on
        Metal2 to Metal5 at every row. Beside ``u_ctx_sts1`` these columns took a quarter of the vertical
@@ -383,3 +385,75 @@ carries the ECO level.
      - The plan gives the bounds with the real SPI rate and the worst phase, and the copy's time in cycles.
        The group trackers' scan takes only free port cycles, which the plan now says.
      - plan, section Queues and the SPI wait bound
+   * - M1. Multiframe phase one frame high at the end of row 8
+     - With every head at pointer 86, H4 lies in the last payload column of row 8. The frame counter stepped
+       when word 0 of row 0 was read from the receive FIFO, while H4 entries were dated at the marked-word
+       stage four cycles later, so the bytes of the last words of row 8 took the next frame's count (path 40's
+       entry read ``0x2801FFFD`` for ``0x2801FFFC``, and ``DELAY`` one frame off).
+     - serious
+     - The counter steps as word 0 of row 0 enters the marked-word stage.
+     - bench ``test=mf_boundary`` (line rate and one word per cycle; 24 errors on the old RTL)
+   * - M2. Role change racing the H2 byte
+     - A slot-map write that landed in the cycle before a timeslot's H2 evaluation gave E1 the new role with
+       the old role's state, so a member made a head read NORM with pointer 0 and was marked from offset 0. One
+       cycle later, E2 wrote the old role's result and events over the reset.
+     - serious
+     - E1 takes reset values for a timeslot whose role changes in that cycle, and an E2 result whose role no
+       longer matches the slot map is dropped with its events.
+     - bench ``test=role_race`` (write swept over seven core cycles each way; 6,043 errors on the old RTL)
+   * - M3. Pointer events at a loss of alignment
+     - The interpreters were reset in the cycle that alignment was lost, while the two H2 words ahead of the
+       lost word were still in E1 and E2. An NDF in the word two ahead was counted, but its pointer was not
+       kept, and one in the word just ahead was dropped.
+     - minor
+     - The reset comes two cycles later, after those words have left E2, and lines up with the B3 restart.
+     - no directed case; every bench run with a slip or loss of alignment passes
+   * - M4. Member mask changed before the first word with the new map
+     - The path context's mask of paths with a member out of CONC followed a slot-map write two cycles before
+       the first word marked with the new map, so a B3 byte just before the write could lose its compare.
+     - minor
+     - The mask holds while a map write settles.
+     - no directed case; ``test=role_race`` checks the B3 count of each new member's path
+   * - M5. Top bits of the receive pointers unbounded
+     - The Gray bound selected registers by name, and synthesis keeps the receive pointers' top bits as
+       ``wr_binary[4]`` and ``rd_binary[4]``, so the read pointer's top bit had the general 12.86 ns bound.
+     - serious
+     - The bound runs from the launching clock to each pointer synchroniser's first stage.
+     - early run: each of the four bounds covers 5 endpoints, and ``rd_binary[4]`` to its synchroniser has a
+       required time of 8.00 ns (12.47 before) (runs/main_layout.rst)
+   * - M6. Line clock trunks at minimum width
+     - Only the ``clk`` trunk had the wide rule, and the trunk check judged only ``clk``.
+     - moderate
+     - ``rx_clk`` and ``tx_clk`` get the rule on the pad net, the chains below it and the next level. The check
+       judges all three clock pads.
+     - ``make check-clock-trunk``; ``make check-clock-trunk-fails`` (an ``rx_clk`` trunk at minimum width)
+   * - M7. Crossings not listed
+     - The transmit FIFO's drained toggle had no crossing entry, and the SPI pins were taken as synchronous.
+     - moderate
+     - Both are listed, the SPI pins with their synchronisers.
+     - sign-off ``crossings`` (failed on the old configuration, 7 of 8)
+   * - M8. Delay-tracker membership taken when a byte is served
+     - H4 bytes were filtered by membership when served, up to about 150 cycles after they arrived, so bytes
+       from before a SLOT or GROUP write were judged by the new membership.
+     - minor
+     - Only member bytes enter the lane queues, with membership held while a map write settles.
+     - no directed case; ``test=poh`` and ``test=queues`` pass
+   * - M9. Queued C2 or G1 byte after a pointer event
+     - The C2 and G1 counts are cleared while the path is not in NORM. A byte that waits in its lane queue
+       when the next H2 brings AIS or LOP finds its count cleared, so a fifth equal C2 that arrived in NORM is
+       not accepted. It needs every head at equal pointers with C2 in the last columns of row 2.
+     - minor
+     - Open. Not changed in this layout.
+     - none
+   * - M10. Queued bytes against new path settings
+     - A C2 or J1 byte that waits in its lane queue at a SLOT write is judged against the new expected C2 and
+       trace check.
+     - minor
+     - The interface document states it.
+     - none
+   * - M11. Group write during a delay scan
+     - A GROUP write in the middle of a scan can give one result over a member set that neither mask holds.
+       Whether a reader can tell it from a stale result was not settled.
+     - minor
+     - Open.
+     - none

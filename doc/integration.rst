@@ -419,6 +419,14 @@ recovers it, which software on those releases can issue when ``TX_CENTRED`` stay
 microseconds after ``TX_OVERFLOW``. Main's sources also add ``STICKY.QUEUE_OVERFLOW``, which a byte refused by
 a full queue would set.
 
+Both releases also carry the faults of design review rows M1 to M8, which main fixes. H4 bytes in the last
+words of row 8 are dated by the next frame, so with every head at pointer 86 the multiframe entries and
+``DELAY`` are one frame off. A role-changing ``SLOT`` write that lands within a core cycle of the timeslot's
+H2 byte can leave a new head in NORM with pointer 0, or a new member in CONC at once. Software on those
+releases avoids the second by writing ``SLOT`` only while the timeslot's path is not in use. The ``rx_clk`` and
+``tx_clk`` trunks are at minimum width, and the receive read pointer's top bit has only the general 12.86 ns
+bound.
+
 The base layers of release 1.0 hold no spare gates or flops. Any later fix to this layout therefore needs new
 masks for every layer, not only for the metal layers. A later base release can carry spare cells.
 

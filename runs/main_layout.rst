@@ -1,0 +1,97 @@
+Layout of main with the role-change and multiframe fixes
+=======================================================
+
+What changed
+------------
+
+Main's sources had not been laid out since release 1.1. This layout carries two RTL fixes, three fixes from
+a reading of the other pipelines for the same causes, and three constraint, flow and sign-off repairs (design
+review rows M1 to M8).
+
+- The frame counter stepped when word 0 of row 0 was read from the receive FIFO, while the delay tracker dated
+  each H4 byte at the marked-word stage four cycles later. The H4 bytes of the last words of row 8 took the
+  next frame's count. The counter now steps at the marked-word stage (M1).
+- A slot-map write that changed a timeslot's role in the cycle before its H2 evaluation gave E1 the new role
+  with the old state, and one cycle later E2 wrote the old role's result over the reset. E1 now takes reset
+  values on a role change, and an E2 result whose role no longer matches the map is dropped with its events
+  (M2).
+- The pointer interpreters were reset in the cycle that alignment was lost, with two H2 words still in
+  flight. The reset now comes after they leave E2 (M3). The path context's member mask and the delay
+  tracker's membership hold while a map write settles, and the delay tracker filters H4 bytes by membership
+  when they arrive, not when they are served (M4, M8).
+- ``rx_clk`` and ``tx_clk`` get the clock-trunk rule, and the trunk check judges all three clock pads (M6).
+  The crossing list names the drained toggle and the SPI pins (M7). The Gray bounds run from the launching
+  clock to the pointer synchronisers' first stages (M5).
+
+The reading also found two faults that are not changed here (M9, a queued C2 or G1 byte after a pointer
+event, and M11, a group write during a delay scan) and one that the interface document now states (M10).
+
+Failing and passing runs
+------------------------
+
+The two directed bench runs were written from the interface document and run on the RTL of da1f2fb (before
+the fixes) and of 9cbf755 (after), with the model unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - da1f2fb
+     - 9cbf755
+   * - ``test=mf_boundary`` (line rate)
+     - 24 errors, first ``path 40: multiframe entry at the line rate read 2829fd65, expected 2829fd64 (H4 in
+       word 1078 of row 8, frame count 3)``
+     - pass
+   * - ``test=mf_boundary +rx_ns=8.695 +tx_ns=8.695``
+     - 28 errors, first at path 36 (word 1077)
+     - pass
+   * - ``test=role_race``
+     - 6,043 errors, first ``timeslot 19 in LOP marked spe 1 j1 1 in word 76172 (row 3 word 40)``
+     - pass
+
+The one-word-per-cycle case of ``mf_boundary`` runs inside the same run after a datapath reset, so the bench
+carries only the line-rate invocation. Sign-off's crossings check on the old configuration, on a placed
+database of the same RTL, failed with ``1 crossings with no [[crossing]] entry:
+u_core.u_tx_fifo.drained_toggle``, and passed 9 of 9 with the new entries.
+
+Receive Gray bound, from the early run's database with the SDC of each commit, slow corner:
+
+.. code-block:: text
+
+   before  u_core/u_rx_fifo/u_sync_rd_gray/stage1[4]$_DFF_PN0_/D   required 12.47   actual 0.41
+   after   u_core/u_rx_fifo/u_sync_rd_gray/stage1[4]$_DFF_PN0_/D   required  8.00   actual 0.41
+   after   u_core/u_rx_fifo/u_sync_wr_gray/stage1[4]$_DFF_PN0_/D   required  8.01   actual 0.39
+
+In the early run each of the four Gray bounds covers 5 endpoints, the top bits among them.
+
+The layout
+----------
+
+``make gds`` on a clean clone of 9cbf755 in an empty build folder, started 10:45 UTC with the Makefile's
+defaults (back end at 14 threads on processors 0 to 13). Then the clone was moved to 72cd396, which adds
+only the bench runs and documents, and ``make signoff`` found every layout stage up to date and ran sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - done (UTC)
+     - figure
+   * - synthesis to detailed placement
+     - 10:54
+     - ``clk`` -0.226 ns at placement (-0.505 on 2814dfa)
+   * - clock trees
+     - 10:56
+     - -0.115 ns, hold -0.107 ns
+   * - global route with repairs
+     - 11:00
+     - -0.114 ns, hold +0.024 ns, no overflow
+   * - detailed route
+     - 11:59
+     - 13 iterations to 0 markers (57,510 at the first)
+   * - three timing ECO rounds
+     - 13:42
+     - routed extraction -0.547 / -8.48 ns, then +0.231, +0.388 ns; hold +0.022 ns
+   * - final database, seal ring, stream and fill
+     - 13:51
+     - 91,727 cells, 1,683,810 um2

@@ -31,7 +31,8 @@ clock-tree buffers, estimated at about 120 mW against release 1.1's 199.6 mW (ru
 
 ## Errata of releases 1.0 and 1.1
 
-Both releases carry these faults. Main's sources fix them (runs/lane_queues.rst, design review rows L1 to L3).
+Both releases carry these faults. Main's sources fix them (runs/lane_queues.rst and runs/main_layout.rst,
+design review rows L1 to L3 and M1 to M8).
 
 - A pointer move on every head in one frame that brings two POH bytes of each head within 36 words (782 to 0
   for J1, 347 to 348 for H4) overruns the 12-entry lane queues, and bytes of up to 19 paths are lost without a
@@ -40,6 +41,14 @@ Both releases carry these faults. Main's sources fix them (runs/lane_queues.rst,
   whose byte still waits in its queue.
 - With `tx_clk` 1.4% or more slower than the writes, the transmit FIFO can stay in DRAIN after an overflow and
   discard every word until a transmit reset.
+- H4 bytes in the last words of row 8 (every head at pointer 86, say) are dated by the next frame, so their
+  multiframe entries and a group's `DELAY` are one frame off.
+- A role-changing `SLOT` write that lands within a core cycle of the timeslot's H2 byte can leave a new head in
+  NORM with pointer 0, marked from offset 0, or a new member in CONC at once.
+- A pointer event in the two H2 words before a loss of alignment is counted without its pointer, or dropped.
+  Membership and the member mask follow a map write a few cycles before the words marked with the new map.
+- The `rx_clk` and `tx_clk` trunks are routed at minimum width, and the receive read pointer's top bit has the
+  general 12.86 ns crossing bound instead of 8.4 ns.
 
 ## Targets and results
 
