@@ -368,6 +368,10 @@ main. Main therefore carries release 1.1's function, but its layout is not built
 Status and open items
 ---------------------
 
+Main's layout at commit 72cd396 was built to GDS and signed off in one run (runs/main_layout.rst). Every check
+passed but ``clocks``, where one ``tx_clk`` register clock pin has 195 ps of slew at the typical corner
+against 150 ps. That layout is not a release. The releases' own sign-off follows.
+
 Sign-off passed on the layout of commit 4c0a60e in one run with ``--record`` (runs/seventh_pass.rst,
 runs/signoff.csv): 29 checks in ``func`` and ``shift`` at the slow, typical and fast corners, with setup at
 +0.145 ns and hold at +0.022 ns. Our own checks passed on the same layout, electromigration among them (worst

@@ -341,6 +341,15 @@ this table give the cause and the fix.
      - not run
      - 1,518,214
      - lane_queues.rst
+   * - layout of main: multiframe phase, role change, line-clock trunks, crossings and Gray bounds
+     - 9cbf755 (signed off at 72cd396)
+     - GDS and sign-off; SIGNOFF FAIL on one typical-corner clock-pin slew (195 ps)
+     - +0.089 / 0
+     - +0.042
+     - 0
+     - clean
+     - 1,683,810
+     - main_layout.rst
 
 Run times and CI
 ================

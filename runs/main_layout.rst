@@ -95,3 +95,36 @@ only the bench runs and documents, and ``make signoff`` found every layout stage
    * - final database, seal ring, stream and fill
      - 13:51
      - 91,727 cells, 1,683,810 um2
+
+Sign-off
+--------
+
+``make signoff`` at 72cd396, 14:52 to 15:57 UTC: **SIGNOFF FAIL**, 27 checks passed, ``clocks`` failed, and
+lock, frozen, rebuilt, levels, faults and record not applicable (the clone had no locked copy beside it).
+Our own checks passed beside it, and electromigration passed after it.
+
+.. code-block:: text
+
+   FAIL  clocks       20 of 22 items passed, 440 s
+     fail slew/func/typ_1p20V_25C: 195.36 ps (at most 150), u_core/u_tx_fifo/u_sync_wr_gray/stage2[0]$_DFF_PN0_/CLK; 1 of 14522 pins over
+   PASS  crossings    9 of 9 items passed, 149 s
+   PASS  slack        39 of 39 items passed, 305 s
+   PASS  bench        17 of 17 items passed, 872 s
+   PASS  mutants      2 of 2 items passed, 1910 s
+   PASS  lvs          27 of 27 items passed, 3824 s
+   Utilization: PASS 55.3%, within 47% to 57%, in build/backend/6_final.odb
+   Clock trunk: PASS 26 nets at 2.00 times minimum width or more, in build/backend/6_final.odb
+   Electromigration: PASS (122614 grid shapes at 1.25 times the workload against half the LEF limits, worst 65.8% on VDD Metal1)
+
+Setup +0.089 ns at the slow corner; hold +0.042 (fast), +0.070 (typical) and +0.084 ns (slow); power 207.7 mW;
+IR drop 1.33% (16.0 mV) at the workload; coverage 99.71% of lines and 98.59% of branches; mutants 26 of 30 and
+17 of 20 (new survivors: the map-settle strobe and the trace unit's stage_slot reset, listed in
+signoff/pending); the bench's 12 runs took 76 s of RTL simulation on the loaded machine.
+
+The failing pin hangs on ``clknet_4_9__leaf_core_tx_clk_regs``, whose driver lies about 700 um from its far
+loads. The last ECO round moved three pins at that end that were near the bar behind a ``sg13g2_buf_16``,
+whose input then loaded the same long net, and this pin, not near the bar before, went to 195 ps once routed.
+The mend is a change to that round, such as a smaller buffer or taking the neighbouring pins along, followed
+by the ECO stages and sign-off again. It was not run.
+
+Not run: ``--release``, and a CI run on a clean clone of the final commit.

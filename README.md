@@ -9,8 +9,8 @@ with 98 pads and eleven SRAMs.
 
 <img src="runs/routed.png" width="200" alt="routed hopt_chip">
 
-Release 1.0 routed, without filler cells, with receive pads on the west and transmit pads on the east
-(`make routed-picture`).
+Main's layout at 72cd396 routed, without filler cells, with receive pads on the west and transmit pads on the
+east (`make routed-picture`).
 
 ## Releases
 
@@ -25,9 +25,12 @@ reroutes 55 nets (runs/eco1.rst), and needs new masks for every layer, since rel
 To rebuild both releases, run `make signoff` on a clean checkout of commit 98ddb8e (4 h 20 min, SIGNOFF PASS
 at both levels, final databases equal to the released ones, runs/clean_signoff_levels.rst).
 
-Main is between releases. Its sources carry release 1.1's function and fix its errata below, but its layout is
-not built or signed off. The next layout is release 2.0, a power-recovery base with clock gates and smaller
-clock-tree buffers, estimated at about 120 mW against release 1.1's 199.6 mW (runs/power_1_1.rst).
+Main is between releases. Its sources carry release 1.1's function and fix its errata below. Its layout at
+commit 72cd396 was built to GDS from a clean checkout and signed off in one run (runs/main_layout.rst):
+SIGNOFF FAIL on one item, a `tx_clk` register clock pin with 195 ps of slew at the typical corner against
+150 ps, listed in signoff/pending. Every other check passed. Main is not a release. The next release is 2.0,
+a power-recovery base with clock gates and smaller clock-tree buffers, estimated at about 120 mW against
+release 1.1's 199.6 mW (runs/power_1_1.rst).
 
 ## Errata of releases 1.0 and 1.1
 
@@ -56,38 +59,46 @@ Release 1.0's figures come from `make signoff` at 4c0a60e (runs/seventh_pass.rst
 eco1-signoff` at ea06f4d (runs/eco1.rst), both recorded in runs/signoff.csv. Both passed every sign-off check
 in `func` and `shift` at the slow, typical and fast corners, and the run of 98ddb8e gave the same figures.
 
-| target | specification | release 1.0 (4c0a60e) | release 1.1 (ea06f4d) | check |
-|---|---|---|---|---|
-| function | Dauphin-HOPT interface | `PLM` on any accepted C2 but `0x00` and the expected one | no `PLM` if either C2 is `0x01` | bench |
-| throughput | one word per cycle | 1000 per 1000 cycles | 1000 per 1000 cycles | sign-off bench |
-| core latency | constant, at most 10 cycles | 4 cycles | 4 cycles | `make core-test` |
-| size | about 33,000 cells | 137,835 synthesised (63,437 logic), 84,847 placed | 84,854 placed (7 added) | sign-off |
-| utilization, outline | 52%, die at most 8,836,000 um2 | 52.7%, die 1,888 x 4,680 um | 52.7%, unchanged | `make check-utilization` |
-| `clk` setup, slow | WNS >= 0 at 115 MHz | +0.145 ns | +0.145 ns | sign-off |
-| line clocks | WNS >= 0 at 77.76 MHz | met | met | sign-off |
-| hold, every corner | >= 0 | +0.022 ns (fast) | +0.022 ns (fast) | sign-off |
-| clock insertion | 3.35 ns measured budget | mean 2.88 ns | mean 2.88 ns | sign-off |
-| global-route overflow | none | 0 | not reported | flow |
-| detailed route | clean, under about 90 min | 0 markers, 44 min | 0 markers | flow |
-| routing, antenna, DRC, LVS | clean | clean | clean | sign-off |
-| slew and capacitance | Liberty limits | met | met | sign-off |
-| RTL match | netlist equal to RTL | 6 of 6 | 6 of 6 | sign-off `rtl`, `equiv` |
-| bench | every run passes | 12 of 12 | 13 of 13 | sign-off |
-| coverage | 90% of lines and branches | 99.15%, 97.63% | 99.15%, 97.63% | sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off |
-| scan | 16 chains, shift at 25 MHz | 16 chains, 13,562 flops | the same | `make check-scan` |
-| memory BIST, final netlist | every pass flag | pass, 53.2 us | pass | `make bist-netlist` |
-| pinout | previous part's board | doc/pinout.rst | equal to 1.0 | `make pinout` |
-| power | no limit | 199.6 mW | 199.6 mW | sign-off |
-| IR drop | 1.6% at workload, 2% at 1.25 times | 1.27% at workload | 1.27% | sign-off |
-| electromigration | half the LEF DC limit | worst 85.7% | 85.7% | `make check-em` |
+| target | specification | release 1.0 (4c0a60e) | release 1.1 (ea06f4d) | main (72cd396) | check |
+|---|---|---|---|---|---|
+| function | Dauphin-HOPT interface | `PLM` on any accepted C2 but `0x00` and the expected one | no `PLM` if either C2 is `0x01` | release 1.1 with rows L1 to L3 and M1 to M8 fixed | bench |
+| throughput | one word per cycle | 1000 per 1000 cycles | 1000 per 1000 cycles | 1000 per 1000 cycles | sign-off bench |
+| core latency | constant, at most 10 cycles | 4 cycles | 4 cycles | 4 cycles | `make core-test` |
+| size | about 33,000 cells | 137,835 synthesised (63,437 logic), 84,847 placed | 84,854 placed (7 added) | 149,048 synthesised (68,608 logic), 91,727 placed | sign-off |
+| utilization, outline | 52%, die at most 8,836,000 um2 | 52.7%, die 1,888 x 4,680 um | 52.7%, unchanged | 55.3%, unchanged | `make check-utilization` |
+| `clk` setup, slow | WNS >= 0 at 115 MHz | +0.145 ns | +0.145 ns | +0.089 ns | sign-off |
+| line clocks | WNS >= 0 at 77.76 MHz | met | met | met | sign-off |
+| hold, every corner | >= 0 | +0.022 ns (fast) | +0.022 ns (fast) | +0.042 ns (fast) | sign-off |
+| clock insertion | 3.35 ns measured budget | mean 2.88 ns | mean 2.88 ns | mean 2.78 ns | sign-off |
+| global-route overflow | none | 0 | not reported | 0 | flow |
+| detailed route | clean, under about 90 min | 0 markers, 44 min | 0 markers | 0 markers, 59 min | flow |
+| routing, antenna, DRC, LVS | clean | clean | clean | clean | sign-off |
+| slew and capacitance | Liberty limits | met | met | met | sign-off |
+| RTL match | netlist equal to RTL | 6 of 6 | 6 of 6 | 6 of 6 | sign-off `rtl`, `equiv` |
+| bench | every run passes | 12 of 12 | 13 of 13 | 12 of 12 | sign-off |
+| coverage | 90% of lines and branches | 99.15%, 97.63% | 99.15%, 97.63% | 99.71%, 98.59% | sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 26 of 30, 17 of 20 | sign-off |
+| scan | 16 chains, shift at 25 MHz | 16 chains, 13,562 flops | the same | 16 chains, 14,522 flops | `make check-scan` |
+| memory BIST, final netlist | every pass flag | pass, 53.2 us | pass | pass, 53.2 us | `make bist-netlist` |
+| pinout | previous part's board | doc/pinout.rst | equal to 1.0 | equal to 1.0 | `make pinout` |
+| power | no limit | 199.6 mW | 199.6 mW | 207.7 mW | sign-off |
+| IR drop | 1.6% at workload, 2% at 1.25 times | 1.27% at workload | 1.27% | 1.33% at workload | sign-off |
+| electromigration | half the LEF DC limit | worst 85.7% | 85.7% | worst 65.8% | `make check-em` |
+| clock-pin slew, typical | at most 150 ps | met | met | **195 ps on one `tx_clk` pin, open** | sign-off `clocks` |
+| clock trunks | pad and two buffer levels at twice minimum width | `clk` only | `clk` only | `clk`, `rx_clk` and `tx_clk`, 26 nets | `make check-clock-trunk` |
 
-On main's sources (commit 2814dfa), with the errata fixed, sign-off's function checks pass in CI: 10 runs in
-39.0 s, 99.70% of lines and 98.58% of branches, 28 of 30 and 17 of 20 mutants (runs/lane_queues.rst). The IR and EM maps at 1.25 times the workload (runs/VDD_ir.png, VSS_ir.png, VDD_em.png,
-VSS_em.png) come from release 1.0's sign-off run and stand for release 1.1.
+Main's figures come from one `make signoff` of commit 72cd396 from a clean checkout (runs/main_layout.rst):
+SIGNOFF FAIL with 27 checks passed and `clocks` failed on the one pin above, our own checks and
+electromigration passed. The IR and EM maps at 1.25 times the workload (runs/VDD_ir.png, VSS_ir.png,
+VDD_em.png, VSS_em.png) come from release 1.0's sign-off run and stand for release 1.1.
 
 ## Open
 
+- Main's layout misses the typical-corner clock-pin slew bar on one `tx_clk` register (195 ps against 150 ps),
+  where the last timing ECO round put a large buffer on a long leaf net (signoff/pending).
+- Two faults found on main's sources are not fixed: a queued C2 or G1 byte can find its count cleared by a
+  later pointer event, and a group write during a delay scan can give one mixed result (design review rows M9
+  and M11).
 - Power is not reduced. Of release 1.1's 128.2 mW in the core, 108.6 mW is the clock of `clk`. Release 2.0 is
   planned to take it down, with a new layout and a full mask set (Dauphin-HOPT plan, section Release 2.0:
   power-recovery base).
