@@ -207,11 +207,16 @@ dict for {name entry} $drivers {
 
 # Clock pins
 # Sign-off holds every register clock pin to 150 ps at the typical corner. A pin within 10% of that bar sits at
-# the far end of its clock net; it gets a sg13g2_buf_16, the clock tree's buffer, beside it on that net, which
-# delays it by about one buffer. Since the buffer stands beside its loads, the old net keeps nearly the wire that
-# the extraction gives it and the new net is a few microns long, so the repairs below see about the right
-# latency; the round stops if more than four nets need it.
+# the far end of its clock net. Every input pin of that net within 50 um of such a pin (the far cluster, with
+# its antenna diodes) goes behind one sg13g2_buf_4 at their centre, which delays them by about one buffer. The
+# buffer's input (3.7 fF) is lighter than the one clock pin that it takes over (2.9 fF each, 1.1 fF a diode),
+# so the long net's far end gets faster and no pin left on it gets slower. A sg13g2_buf_16 (17 fF) in front of
+# three such pins took a fourth, 40 um away and at 130 ps before, to 195 ps once routed. The old net keeps
+# nearly the wire that the extraction gives it and the new net is a few microns long, so the repairs below see
+# about the right latency; the round stops if more than four nets need it, or if a buffer would take more than
+# eight pins (the library's fanout limit).
 set clock_bar 0.150
+set cluster_reach 50.0
 set slow_clock_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     sta::redirect_string_begin
@@ -228,11 +233,30 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 if {[dict size $slow_clock_pins] > 4} {
     error "Clock pins: [dict size $slow_clock_pins] clock nets with pins near the bar"
 }
+proc pin_centre {pin} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
 dict for {net pins} $slow_clock_pins {
     if {[lsearch -exact $held [sta::sta_to_db_net [get_nets $net]]] >= 0} {
         error "Clock pins: $net is a trunk net"
     }
-    buffer_loads sg13g2_buf_16 $pins "Clock pin: $net"
+    set cluster {}
+    foreach load [get_pins -of_objects [get_nets $net] -filter "direction==input"] {
+        lassign [pin_centre $load] lx ly
+        foreach pin $pins {
+            lassign [pin_centre $pin] px py
+            if {abs($lx - $px) + abs($ly - $py) <= $cluster_reach} {
+                lappend cluster $load
+                break
+            }
+        }
+    }
+    if {[llength $cluster] > 8} {
+        error "Clock pins: $net has [llength $cluster] pins within $cluster_reach um of its slow pins"
+    }
+    buffer_loads sg13g2_buf_4 $cluster "Clock pin: $net"
 }
 
 # Hold at every corner, then setup by sizes and pin swaps only
@@ -313,5 +337,25 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(BACKEND)/5_6_eco_final_after.spef
 }
 report_corners eco_final_after
+# The register clock pins at the typical corner on this round's own extraction, for the log: the worst, and each
+# one over the bar (sign-off judges them on its own extraction)
+set worst_clock_pin {0 {}}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    sta::redirect_string_begin
+    report_slews -corner typ $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+        error "clock pins: unparsed slew '$text'"
+    }
+    set slew [expr {max($rise, $fall)}]
+    if {$slew > $clock_bar} {
+        puts [format "eco_final_after: clock pin %s %.3f ns at the typical corner, over %.3f ns" \
+            [get_full_name $pin] $slew $clock_bar]
+    }
+    if {$slew > [lindex $worst_clock_pin 0]} {
+        set worst_clock_pin [list $slew [get_full_name $pin]]
+    }
+}
+puts [format "eco_final_after: worst register clock pin %.3f ns at the typical corner (%s)" {*}$worst_clock_pin]
 report_slack eco_final_after
 report_cells eco_final_after
