@@ -170,3 +170,15 @@ bench-copy-turn-fails: PASSES = B3 counter
 bench-copy-turn-fails: ERRORS = REI counter|CNT_OVERFLOW|read 0003: 00000080,
 bench-copy-turn-fails:
 	$(bench_case)
+
+# Member mask and delay-tracker membership following a map write before its first marked word. This runs outside
+# CI.
+.PHONY: bench-map-settle-fails
+
+bench-map-settle-fails: CASE = map_settle
+bench-map-settle-fails: RUN = map_settle
+bench-map-settle-fails: MESSAGE = B3 counter of path 12 is 0 after the SLOT\[13\] write 0 cycles from its B3 word, expected 1
+bench-map-settle-fails: PASSES = B3 counter of path [048] is
+bench-map-settle-fails: ERRORS = path 12
+bench-map-settle-fails:
+	$(bench_case)

@@ -2264,6 +2264,145 @@ task automatic run_role_race();
     status_check();
 endtask
 
+// Members joining a path against its B3 byte. Each of four STS-12c paths has one timeslot in the head's word as
+// an STS-1 head held in LOP, and a SLOT write makes it a member a whole number of core cycles from the word that
+// carries the path's B3 byte, which has an error. That word takes the old map from a write in its own cycle on,
+// and then its B3 byte must be compared, so the path's member mask may change only with the first word marked
+// with the new map. Every path writes once per round, and rounds are two frames apart, so that each step has a
+// whole SPE under compare.
+localparam int SETTLE_PATHS = 4;
+localparam int SETTLE_ROUNDS = 2;
+localparam int SETTLE_COLUMN = 40;
+int settle_kinds[48];
+logic [7:0] settle_error[SETTLE_ROUNDS] = '{8'h01, 8'h06};
+
+// core period and last rising edge, taken from the clock itself
+real settle_period_ns = 0.0;
+real settle_rise_ns = 0.0;
+
+always @(posedge clk) begin
+    settle_period_ns = $realtime - settle_rise_ns;
+    settle_rise_ns = $realtime;
+end
+
+// The last SCK rising edge comes in the middle of a core cycle, and cycles counts from the cycle in which word
+// seq is in the core's first stage. The write reaches the slot map in the fifth core cycle after the SCK edge.
+// A word reaches that stage in the fourth core cycle after the rx_clk edge that writes it into the receive FIFO,
+// a line period after the port takes it. So the word carries the new map for cycles below 0 and the old map
+// from 0 on, and the model takes the write just before or just after it. No other word near it has a byte of
+// the timeslot, so the markers are compared throughout.
+task automatic settle_slot_write(int t, int kind, longint seq, int cycles);
+    logic [15:0] value = 16'(kind);
+    logic [55:0] bits = {8'h02, REG_SLOT + 16'(t), 16'd0, value};
+    int lead = int'(56.0 * sck_ns / rx_ns) + 8;
+    longint tag = cycles < 0 ? seq : seq + 1;
+    real earlier;
+    real later;
+    real written;
+    real first_edge;
+
+    check(seq - sent_seq >= lead + 4, $sformatf("SLOT[%0d] write started %0d words before its word, %0d needed", t,
+                                                seq - sent_seq, lead + 4));
+    wait (sent_seq >= seq - lead);
+    spi_port.get();
+    spi_cs_n = 1'b0;
+    for (int i = 0; i < 55; i++) begin
+        bit in_bit;
+        spi_bit(bits[55 - i], in_bit);
+        if (in_bit !== 1'b0)
+            check(1'b0, $sformatf("spi_miso high in bit %0d of a timed write to SLOT[%0d]", i, t));
+    end
+    spi_mosi = bits[0];
+
+    // word seq is sent three line periods after word seq - 3
+    wait (sent_seq >= seq - 3);
+    earlier = $realtime;
+    wait (sent_seq >= seq - 2);
+    later = $realtime;
+    written = later + 4.5 * (later - earlier);
+    first_edge = settle_rise_ns + $ceil((written - settle_rise_ns) / settle_period_ns) * settle_period_ns;
+    #(first_edge + (cycles - 1.5) * settle_period_ns - $realtime);
+    spi_sck = 1'b1;
+    #(sck_ns / 2.0);
+    spi_sck = 1'b0;
+
+    wait (sent_seq > seq);
+    gen_set_type(t, kind);
+    slot_value[t] = value;
+    void'(model_op(OP_WRITE, REG_SLOT + 16'(t), {16'd0, value}, tag));
+    spi_last_seq = tag;
+    #(sck_ns / 2.0);
+    spi_cs_n = 1'b1;
+    #(sck_ns * 1.5);
+    spi_transfers++;
+    spi_port.put();
+endtask
+
+task automatic run_map_settle();
+    int step_cycles[SETTLE_PATHS];
+    longint round_frame = 0;
+
+    for (int t = 0; t < 48; t++)
+        settle_kinds[t] = 2;
+
+    // J1 of head 4n in row 3 + n and its B3 byte in row 4 + n, both in payload column 40
+    for (int n = 0; n < SETTLE_PATHS; n++) begin
+        settle_kinds[4 * n + 1] = 0;
+        ptr[4 * n] = 87 * n + SETTLE_COLUMN;
+        // an invalid pointer word keeps the timeslot in LOP, so its bytes are unmarked while it is a head
+        ptr_force[4 * n + 1] = 16'h0000;
+    end
+    bring_up(settle_kinds, 1'b0, 1'b0, 1'b0);
+
+    // members reach CONC in the third aligned frame, and the B3 bytes of the fourth are compared
+    step_frames(3);
+
+    for (int round = 0; round < SETTLE_ROUNDS; round++) begin
+        while (round > 0 && gen_frame < round_frame + 2)
+            wait_row(0);
+
+        for (int n = 0; n < SETTLE_PATHS; n++) begin
+            int h = 4 * n;
+            int t = h + 1;
+            int cycles = SETTLE_PATHS * round + n - 3;
+            longint seq = next_seq(4 + n, 36 + 12 * SETTLE_COLUMN + n);
+            string map_taken;
+            if (cycles < 0)
+                map_taken = "new";
+            else
+                map_taken = "old";
+
+            check(j1_since[h] >= 2, $sformatf("path %0d has no whole SPE under compare before its step", h));
+            note($sformatf("timeslot %0d made a member of path %0d %0d cycles from its B3 word, which takes the %s map",
+                           t, h, cycles, map_taken));
+            b3_inject(h, settle_error[round]);
+            settle_slot_write(t, 2, seq, cycles);
+            if (cycles < 0)
+                expect_b3[h] -= popcount8(settle_error[round]);
+            step_cycles[n] = cycles;
+            if (n == 0)
+                round_frame = gen_frame;
+
+            // a head again in the same frame, so the path's next SPE is whole
+            slot_write(t, 0, 1'b0, 1'b0, 8'h00);
+            j1_since[h] = 0;
+            j1_since[t] = 0;
+        end
+
+        wait_quiet();
+        snapshot();
+        for (int n = 0; n < SETTLE_PATHS; n++) begin
+            int h = 4 * n;
+            int expected = step_cycles[n] < 0 ? 0 : popcount8(settle_error[round]);
+            counter_check(0, h);
+            check(last_value == expected,
+                  $sformatf("B3 counter of path %0d is %0d after the SLOT[%0d] write %0d cycles from its B3 word, expected %0d",
+                            h, last_value, h + 1, step_cycles[n], expected));
+        end
+    end
+    status_check();
+endtask
+
 task automatic run_selected();
     for (int t = 0; t < 48; t++)
         all_sts1[t] = 0;
@@ -2280,6 +2419,7 @@ task automatic run_selected();
         "queues": run_queues();
         "mf_boundary": run_mf_boundary();
         "role_race": run_role_race();
+        "map_settle": run_map_settle();
         default: check(1'b0, $sformatf("no run named %s", test_name));
     endcase
 endtask
