@@ -2372,11 +2372,11 @@ task automatic run_map_settle();
             else
                 map_taken = "old";
 
-            check(j1_since[h] >= 2, $sformatf("path %0d has no whole SPE under compare before its step", h));
             note($sformatf("timeslot %0d made a member of path %0d %0d cycles from its B3 word, which takes the %s map",
                            t, h, cycles, map_taken));
             b3_inject(h, settle_error[round]);
             settle_slot_write(t, 2, seq, cycles);
+            check(j1_since[h] >= 2, $sformatf("path %0d had no whole SPE under compare at its B3 byte", h));
             if (cycles < 0)
                 expect_b3[h] -= popcount8(settle_error[round]);
             step_cycles[n] = cycles;
