@@ -413,7 +413,9 @@ carries the ECO level.
        the first word marked with the new map, so a B3 byte just before the write could lose its compare.
      - minor
      - The mask holds while a map write settles.
-     - no directed case; ``test=role_race`` checks the B3 count of each new member's path
+     - bench ``test=map_settle`` (a SLOT write swept over the word of a path's B3 byte, eight core cycles);
+       ``make bench-map-settle-fails`` (the settle strobe held at 0, 3 errors). The case where a member's type
+       change moves the mask two cycles early has no directed case.
    * - M5. Top bits of the receive pointers unbounded
      - The Gray bound selected registers by name, and synthesis keeps the receive pointers' top bits as
        ``wr_binary[4]`` and ``rd_binary[4]``, so the read pointer's top bit had the general 12.86 ns bound.
