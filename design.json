@@ -50,7 +50,8 @@
       "+test=queues +rx_ns=8.695 +tx_ns=8.695",
       "+test=queues +justify=0",
       "+test=mf_boundary",
-      "+test=role_race"
+      "+test=role_race",
+      "+test=loa_events"
     ]
   },
   "spec": "doc/interface.rst",

@@ -5,7 +5,7 @@ NUM_CORES ?= 4
 
 .PHONY: bench-cases-fail bench-plm-lop-fails bench-uneq-lop-hold-fails bench-rdi-ais-hold-fails
 .PHONY: bench-c2-ais-restart-fails bench-rdi-lop-restart-fails bench-alarm-slip-hold-fails
-.PHONY: bench-tx-drain-exit-fails bench-lane-queue-depth-fails bench-b3-queued-sum-fails bench-copy-turn-fails
+.PHONY: bench-tx-drain-exit-fails bench-lane-queue-depth-fails bench-b3-queued-sum-fails bench-copy-turn-fails bench-loa-events-fails
 
 bench-cases-fail: bench-plm-lop-fails bench-uneq-lop-hold-fails bench-rdi-ais-hold-fails bench-c2-ais-restart-fails \
     bench-rdi-lop-restart-fails bench-alarm-slip-hold-fails bench-tx-drain-exit-fails bench-lane-queue-depth-fails
@@ -169,4 +169,14 @@ bench-copy-turn-fails: MESSAGE = CNT_OVERFLOW after the G1 burst in a snapshot c
 bench-copy-turn-fails: PASSES = B3 counter
 bench-copy-turn-fails: ERRORS = REI counter|CNT_OVERFLOW|read 0003: 00000080,
 bench-copy-turn-fails:
+	$(bench_case)
+
+# Interpreters reset by align_lost, two cycles early, so the events of the two H2 words ahead of a J0 slip lose
+# their pointer or are dropped. Outside CI.
+bench-loa-events-fails: CASE = loa_events
+bench-loa-events-fails: RUN = loa_events
+bench-loa-events-fails: MESSAGE = PATH\[42\] after the J0 slip of case 1, decrement in H2 word 22 in E2 as align_lost rose read
+bench-loa-events-fails: PASSES = written back as align_lost rose
+bench-loa-events-fails: ERRORS = PATH\[4[0-7]\]|counter [234] of path 4[0-7]
+bench-loa-events-fails:
 	$(bench_case)

@@ -37,6 +37,9 @@ bit gen_j0_enable = 0;
 int gen_j0_row = 0;
 int gen_j0_word = 24;
 
+// transport overhead outside H1, H2, J0 and the H3 of a decrement, random while negative
+int toh_fill = -1;
+
 // transmit mapping, per timeslot
 int tx_type[48];
 
@@ -318,6 +321,8 @@ function automatic logic [7:0] line_byte(int row, int b, output bit spe, output 
                 return spe_byte(h, t, -1, j1);
             end
         end
+        if (toh_fill >= 0)
+            return 8'(toh_fill);
         return rnd8();
     end
     begin

@@ -2264,6 +2264,135 @@ task automatic run_role_race();
     status_check();
 endtask
 
+// Pointer events in the last H2 words before a J0 slip. At one word per core cycle each word is read one cycle
+// after the word before it, so align_lost, which is high in the cycle after the slip word is read, finds H2
+// word 23 of row 3 in E1 and word 22 in E2, while word 21 is written back at that edge. align_lost_marked
+// resets the interpreters two cycles later, after word 23 has left E2, and every event of the three words must
+// be counted with its pointer kept.
+// The slip at word 24 of row 3 puts the core's next H1 and H2 bytes on the transport overhead of row 6, which
+// the line fills with zeros here. Those pointer words are invalid, so every head stays in LOP with its pointer
+// until the J0 of the next frame realigns the count.
+int loa_heads[$];
+int loa_kind[48];
+
+function automatic string loa_event_name(int kind);
+    case (kind)
+        EV_NDF: return "NDF";
+        EV_INC: return "increment";
+        EV_DEC: return "decrement";
+        default: return "no event";
+    endcase
+endfunction
+
+function automatic string loa_stage(int h);
+    case (24 - (12 + h / 4))
+        1: return "in E1 as align_lost rose";
+        2: return "in E2 as align_lost rose";
+        default: return "written back as align_lost rose";
+    endcase
+endfunction
+
+task automatic loa_event(int h, int kind);
+    loa_heads.push_back(h);
+    loa_kind[h] = kind;
+    case (kind)
+        EV_NDF: begin
+            int value = (ptr[h] + 250 + 3 * h) % SPE_BYTES;
+            schedule(h, EV_NDF, value);
+            count_event(4, h);
+            note($sformatf("path %0d: NDF from %0d to %0d in H2 word %0d (lane %0d), %s", h, ptr[h], value,
+                           12 + h / 4, h % 4, loa_stage(h)));
+        end
+        EV_INC, EV_DEC: begin
+            schedule(h, kind);
+            count_event(kind == EV_INC ? 2 : 3, h);
+            note($sformatf("path %0d: %s from %0d in H2 word %0d (lane %0d), %s", h, loa_event_name(kind), ptr[h],
+                           12 + h / 4, h % 4, loa_stage(h)));
+        end
+        default:
+            note($sformatf("path %0d: no event in H2 word %0d (lane %0d)", h, 12 + h / 4, h % 4));
+    endcase
+endtask
+
+// rx_j0 on word 24 of row 3 for one frame, and the J0 of the next frame realigns the count
+task automatic loa_slip(int n, int frame);
+    check(gen_frame < start_frame + frame,
+          $sformatf("case %0d of the J0 slip set up in frame %0d, after frame %0d began", n, gen_frame - start_frame,
+                    frame));
+    note($sformatf("case %0d, frame %0d: J0 slip at word 24 of row 3, one word per cycle. align_lost rises with H2 word 23 (timeslots 44 to 47) in E1 and word 22 (40 to 43) in E2, as word 21 (36 to 39) is written back, and align_lost_marked follows two cycles later",
+                   n, frame));
+    reach_frame(frame, 1, 0);
+    gen_j0_row = 3;
+    reach_frame(frame, 4, 0);
+    gen_j0_row = 0;
+endtask
+
+task automatic loa_readback(int n, bit realigned);
+    string moment = "after";
+    if (realigned)
+        moment = "after realignment from";
+    foreach (loa_heads[i]) begin
+        int h = loa_heads[i];
+        string when = $sformatf("%s the J0 slip of case %0d, %s in H2 word %0d %s", moment, n,
+                                loa_event_name(loa_kind[h]), 12 + h / 4, loa_stage(h));
+        role_check(h, {6'd0, 10'(ptr[h]), 14'd0, realigned ? 2'd0 : 2'd1}, when);
+    end
+endtask
+
+task automatic loa_case_start();
+    loa_heads.delete();
+    for (int h = 0; h < 48; h++)
+        loa_kind[h] = EV_NONE;
+endtask
+
+task automatic run_loa_events();
+    rx_ns = clk_ns;
+    tx_ns = clk_ns;
+    toh_fill = 0;
+    for (int h = 0; h < 48; h++)
+        ptr[h] = (90 + 17 * h) % SPE_BYTES;
+    bring_up(all_sts1, 1'b0, 1'b0, 1'b0);
+    start_frame = gen_frame;
+
+    // Case 1 in frame 4, the first in which justifications count after the acquisition in frame 0: events in
+    // three lanes of word 23 and in one lane of word 22
+    reach_frame(3, 4, 0);
+    loa_case_start();
+    loa_event(44, EV_NDF);
+    loa_event(45, EV_INC);
+    loa_event(46, EV_NONE);
+    loa_event(47, EV_DEC);
+    loa_event(42, EV_DEC);
+    loa_event(37, EV_NDF);
+    loa_slip(1, 4);
+    acquire_all();
+    loa_readback(1, 1'b0);
+    reach_frame(5, 4, 0);
+    loa_readback(1, 1'b1);
+
+    // case 2 in frame 6, NDFs only since the acquisition in frame 5: one lane of word 23, three of word 22
+    loa_case_start();
+    loa_event(46, EV_NDF);
+    loa_event(40, EV_NDF);
+    loa_event(41, EV_NDF);
+    loa_event(42, EV_NONE);
+    loa_event(43, EV_NDF);
+    loa_event(36, EV_NDF);
+    loa_event(39, EV_NDF);
+    loa_slip(2, 6);
+    acquire_all();
+    loa_readback(2, 1'b0);
+    reach_frame(7, 4, 0);
+    loa_readback(2, 1'b1);
+
+    wait_quiet();
+    snapshot();
+    for (int h = 36; h < 48; h++)
+        for (int k = 2; k < 5; k++)
+            counter_check(k, h);
+    status_check();
+endtask
+
 task automatic run_selected();
     for (int t = 0; t < 48; t++)
         all_sts1[t] = 0;
@@ -2280,6 +2409,7 @@ task automatic run_selected();
         "queues": run_queues();
         "mf_boundary": run_mf_boundary();
         "role_race": run_role_race();
+        "loa_events": run_loa_events();
         default: check(1'b0, $sformatf("no run named %s", test_name));
     endcase
 endtask
