@@ -176,7 +176,7 @@ bench-copy-turn-fails:
 bench-loa-events-fails: CASE = loa_events
 bench-loa-events-fails: RUN = loa_events
 bench-loa-events-fails: MESSAGE = PATH\[42\] after the J0 slip of case 1, decrement in H2 word 22 in E2 as align_lost rose read
-bench-loa-events-fails: PASSES = written back as align_lost rose
+bench-loa-events-fails: PASSES = PATH\[3[6-9]\]
 bench-loa-events-fails: ERRORS = PATH\[4[0-7]\]|counter [234] of path 4[0-7]
 bench-loa-events-fails:
 	$(bench_case)
