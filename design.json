@@ -50,8 +50,7 @@
       "+test=queues +rx_ns=8.695 +tx_ns=8.695",
       "+test=queues +justify=0",
       "+test=mf_boundary",
-      "+test=role_race",
-      "+test=map_settle"
+      "+test=races"
     ]
   },
   "spec": "doc/interface.rst",

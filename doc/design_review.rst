@@ -400,22 +400,24 @@ carries the ECO level.
      - serious
      - E1 takes reset values for a timeslot whose role changes in that cycle, and an E2 result whose role no
        longer matches the slot map is dropped with its events.
-     - bench ``test=role_race`` (write swept over seven core cycles each way; 6,043 errors on the old RTL)
+     - bench ``test=races``, its first part (write swept over seven core cycles each way; 6,043 errors on the old
+       RTL)
    * - M3. Pointer events at a loss of alignment
      - The interpreters were reset in the cycle that alignment was lost, while the two H2 words ahead of the
        lost word were still in E1 and E2. An NDF in the word two ahead was counted, but its pointer was not
        kept, and one in the word just ahead was dropped.
      - minor
      - The reset comes two cycles later, after those words have left E2, and lines up with the B3 restart.
-     - no directed case; every bench run with a slip or loss of alignment passes
+     - bench ``test=races``, its third part (J0 slips with events in the last three H2 words ahead, at one word
+       per cycle); ``make bench-loa-events-fails`` (the reset on ``align_lost`` again, 24 errors)
    * - M4. Member mask changed before the first word with the new map
      - The path context's mask of paths with a member out of CONC followed a slot-map write two cycles before
        the first word marked with the new map, so a B3 byte just before the write could lose its compare.
      - minor
      - The mask holds while a map write settles.
-     - bench ``test=map_settle`` (a SLOT write swept over the word of a path's B3 byte, eight core cycles);
-       ``make bench-map-settle-fails`` (the settle strobe held at 0, 3 errors). The case where a member's type
-       change moves the mask two cycles early has no directed case.
+     - bench ``test=races``, its second part (a SLOT write swept over the word of a path's B3 byte, eight core
+       cycles); ``make bench-map-settle-fails`` (the settle strobe held at 0, 3 errors). The case where a
+       member's type change moves the mask two cycles early has no directed case.
    * - M5. Top bits of the receive pointers unbounded
      - The Gray bound selected registers by name, and synthesis keeps the receive pointers' top bits as
        ``wr_binary[4]`` and ``rd_binary[4]``, so the read pointer's top bit had the general 12.86 ns bound.
