@@ -362,15 +362,15 @@ rebuilt both released databases bit for bit (runs/clean_signoff_levels.rst). The
 come from ``make eco1-views`` at that commit.
 
 Since then the ECO's RTL, model and bench changes have been folded into the sources, and the ECO level has left
-main. Main therefore carries release 1.1's function, but its layout is not built or signed off until release
-2.0 (the plan, section "Release 2.0: power-recovery base").
+main. Main carries release 1.1's function with the errata fixed, and ``make signoff`` builds and signs off its
+layout as one level, ``hopt_chip``. That layout is not a release.
 
 Status and open items
 ---------------------
 
-Main's layout at commit 72cd396 was built to GDS and signed off in one run (runs/main_layout.rst). Every check
-passed but ``clocks``, where one ``tx_clk`` register clock pin has 195 ps of slew at the typical corner
-against 150 ps. That layout is not a release. The releases' own sign-off follows.
+Main's layout at commit a5b037a was built to GDS and signed off in one run (runs/main_layout.rst): SIGNOFF
+PASS with 28 checks, setup +0.089 ns and hold +0.042 ns. That layout is not a release. The releases' own
+sign-off follows.
 
 Sign-off passed on the layout of commit 4c0a60e in one run with ``--record`` (runs/seventh_pass.rst,
 runs/signoff.csv): 29 checks in ``func`` and ``shift`` at the slow, typical and fast corners, with setup at

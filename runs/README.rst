@@ -350,6 +350,15 @@ this table give the cause and the fix.
      - clean
      - 1,683,810
      - main_layout.rst
+   * - layout of main: last ECO round's clock-pin buffer, directed runs for M3 and M4
+     - 72d8de0 (signed off at a5b037a)
+     - GDS and sign-off; SIGNOFF PASS, worst clock-pin slew 128.5 ps at the typical corner
+     - +0.089 / 0
+     - +0.042
+     - 0
+     - clean
+     - 1,683,749
+     - main_layout.rst
 
 Run times and CI
 ================
@@ -391,6 +400,13 @@ ECO 1 on that layout and signed off release 1.1, until ECO 1 was folded into the
      - SIGNOFF PASS for ``hopt_chip`` and ``hopt_chip_eco1``, our own checks passed at both levels, final
        databases equal to the released ones (``6_final.odb`` SHA-256 ee4497320bce and 0d3eff66346f;
        clean_signoff_levels.rst)
+   * - 9cbf755, then 72d8de0 and a5b037a
+     - ``make gds`` on a clean checkout in an empty build folder, 15 processors; the clone moved to each later
+       commit, where ``make`` redid the stages whose inputs changed
+     - 3 h 06 min to the streamed layout of 9cbf755 (59 min of detailed route, 1 h 43 min for the three ECO
+       rounds); at 72d8de0 23 min from the last ECO round to the stream; at a5b037a 66 min of ``make signoff``
+       (LVS 56 min)
+     - SIGNOFF PASS (28 checks) at a5b037a, our own checks passed (main_layout.rst)
 
 In the signed-off run of release 1.0 at 4c0a60e, the detailed route ended with 0 markers after 10 iterations in
 44 min at 14 threads. In release 1.1 at ea06f4d, the ECO's two router calls took about 16 of its logic stage's 19

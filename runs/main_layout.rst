@@ -54,6 +54,26 @@ carries only the line-rate invocation. Sign-off's crossings check on the old con
 database of the same RTL, failed with ``1 crossings with no [[crossing]] entry:
 u_core.u_tx_fifo.drained_toggle``, and passed 9 of 9 with the new entries.
 
+Two more directed cases came after the layout, for M3 and M4, and need no change to the RTL. ``map_settle``
+sweeps a SLOT write that makes an STS-1 head a member of an STS-12c path over the word of the path's B3 byte,
+from three cycles before it to four after, with a B3 error in that frame. ``loa_events`` puts NDFs and
+justifications in the last three H2 words before a J0 slip at one word per cycle. The bench allows twelve
+runs, so ``role_race``, ``map_settle`` and ``loa_events`` run one after the other as ``test=races``. Each was
+run with the old behaviour planted in the RTL of a5b037a:
+
+.. list-table::
+   :header-rows: 1
+
+   * - planted fault
+     - ``test=races``
+   * - settle strobe held at 0 (``make bench-map-settle-fails``)
+     - 3 errors, ``B3 counter of path 12 is 0 after the SLOT[13] write 0 cycles from its B3 word, expected 1``
+   * - interpreters reset on ``align_lost`` (``make bench-loa-events-fails``)
+     - 24 errors, first ``PATH[42] after the J0 slip of case 1, decrement in H2 word 22 in E2 as align_lost rose
+       read 00150001, expected 00140001``
+   * - none
+     - pass, 10.1 s of simulation
+
 Receive Gray bound, from the early run's database with the SDC of each commit, slow corner:
 
 .. code-block:: text
@@ -68,8 +88,10 @@ The layout
 ----------
 
 ``make gds`` on a clean clone of 9cbf755 in an empty build folder, started 10:45 UTC with the Makefile's
-defaults (back end at 14 threads on processors 0 to 13). Then the clone was moved to 72cd396, which adds
-only the bench runs and documents, and ``make signoff`` found every layout stage up to date and ran sign-off.
+defaults (back end at 14 threads on processors 0 to 13). The clone was then moved to each later commit, and
+``make`` redid only the stages whose inputs had changed. 72d8de0 changes the last timing ECO round, so the
+stages from ``5_6_eco_final`` on ran again at that commit. Every earlier stage is the same database as at
+9cbf755.
 
 .. list-table::
    :header-rows: 1
@@ -89,42 +111,68 @@ only the bench runs and documents, and ``make signoff`` found every layout stage
    * - detailed route
      - 11:59
      - 13 iterations to 0 markers (57,510 at the first)
-   * - three timing ECO rounds
-     - 13:42
-     - routed extraction -0.547 / -8.48 ns, then +0.231, +0.388 ns; hold +0.022 ns
-   * - final database, seal ring, stream and fill
-     - 13:51
-     - 91,727 cells, 1,683,810 um2
+   * - first two timing ECO rounds
+     - 13:30
+     - routed extraction -0.547 / -8.48 ns, then +0.231 ns
+   * - last timing ECO round, at 72d8de0
+     - 17:12
+     - +0.388 ns, hold +0.022 ns on the round's own extraction; worst register clock pin 130 ps (typical)
+   * - final database, seal ring, stream and fill, at 72d8de0
+     - 17:20
+     - 91,727 cells, 1,683,749 um2
 
-Sign-off
---------
-
-``make signoff`` at 72cd396, 14:52 to 15:57 UTC: **SIGNOFF FAIL**, 27 checks passed, ``clocks`` failed, and
-lock, frozen, rebuilt, levels, faults and record not applicable (the clone had no locked copy beside it).
-Our own checks passed beside it, and electromigration passed after it.
+The first sign-off, of 72cd396 on the database of 9cbf755, failed on one register clock pin:
 
 .. code-block:: text
 
    FAIL  clocks       20 of 22 items passed, 440 s
      fail slew/func/typ_1p20V_25C: 195.36 ps (at most 150), u_core/u_tx_fifo/u_sync_wr_gray/stage2[0]$_DFF_PN0_/CLK; 1 of 14522 pins over
-   PASS  crossings    9 of 9 items passed, 149 s
-   PASS  slack        39 of 39 items passed, 305 s
-   PASS  bench        17 of 17 items passed, 872 s
-   PASS  mutants      2 of 2 items passed, 1910 s
-   PASS  lvs          27 of 27 items passed, 3824 s
+
+The pin hangs on ``clknet_4_9__leaf_core_tx_clk_regs``, whose driver lies about 1,000 um (Manhattan) from a
+cluster of four flops and their antenna diodes. The last ECO round took the three flops of that cluster that
+were within 10% of the bar (140 ps) behind a ``sg13g2_buf_16``. Its input (17 fF) loaded the long net more than
+the three clock pins it took over (2.9 fF each), so the fourth flop, within 50 um of them and at 130 ps before
+the round, went to 195 ps. The round now takes every input of the net within 50 um of a pin near the bar behind
+one ``sg13g2_buf_4`` (3.7 fF). On this net that is the four flops and their four diodes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst register clock pin, typical corner
+     - 9cbf755
+     - 72d8de0
+   * - last ECO round's own extraction
+     - 200 ps (``stage2[0]``)
+     - 130 ps (``u_counters/queue_entries[676]``)
+   * - sign-off
+     - 195.36 ps
+     - 128.53 ps
+
+Sign-off
+--------
+
+``make signoff`` at a5b037a, 19:00 to 20:06 UTC, every layout stage up to date: **SIGNOFF PASS**, 28 checks
+passed, and lock, frozen, rebuilt, levels, faults and record not applicable (the clone had no locked copy
+beside it). Our own checks passed beside it, and electromigration passed after it.
+
+.. code-block:: text
+
+   PASS  clocks       22 of 22 items passed, 458 s
+   PASS  crossings    9 of 9 items passed, 138 s
+   PASS  slack        39 of 39 items passed, 300 s
+   PASS  bench        17 of 17 items passed, 909 s
+   PASS  mutants      2 of 2 items passed, 2353 s
+   PASS  lvs          27 of 27 items passed, 3334 s
+   SIGNOFF PASS hopt_chip: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
    Utilization: PASS 55.3%, within 47% to 57%, in build/backend/6_final.odb
    Clock trunk: PASS 26 nets at 2.00 times minimum width or more, in build/backend/6_final.odb
    Electromigration: PASS (122614 grid shapes at 1.25 times the workload against half the LEF limits, worst 65.8% on VDD Metal1)
 
-Setup +0.089 ns at the slow corner; hold +0.042 (fast), +0.070 (typical) and +0.084 ns (slow); power 207.7 mW;
-IR drop 1.33% (16.0 mV) at the workload; coverage 99.71% of lines and 98.59% of branches; mutants 26 of 30 and
-17 of 20 (new survivors: the map-settle strobe and the trace unit's stage_slot reset, listed in
-signoff/pending); the bench's 12 runs took 76 s of RTL simulation on the loaded machine.
+Setup +0.089 ns at the slow corner; hold +0.042 (fast), +0.070 (typical) and +0.084 ns (slow); power 207.6 mW;
+IR drop 1.33% (16.0 mV) at the workload; coverage 99.71% of lines and 98.59% of branches; mutants 27 of 30 and
+17 of 20. The survivors are the SPI bit-count compare, the POH sweep-busy term and the trace unit's stage_slot
+reset in the whole draw, and two POH flag updates and the delay tracker's read_pending reset in the control draw
+(signoff/pending). The bench's 12 runs took 87 s of RTL simulation beside sign-off's other checks, against the
+guide of 40 s.
 
-The failing pin hangs on ``clknet_4_9__leaf_core_tx_clk_regs``, whose driver lies about 700 um from its far
-loads. The last ECO round moved three pins at that end that were near the bar behind a ``sg13g2_buf_16``,
-whose input then loaded the same long net, and this pin, not near the bar before, went to 195 ps once routed.
-The mend is a change to that round, such as a smaller buffer or taking the neighbouring pins along, followed
-by the ECO stages and sign-off again. It was not run.
-
-Not run: ``--release``, and a CI run on a clean clone of the final commit.
+Not run: ``--release``.

@@ -9,7 +9,7 @@ with 98 pads and eleven SRAMs.
 
 <img src="runs/routed.png" width="200" alt="routed hopt_chip">
 
-Main's layout at 72cd396 routed, without filler cells, with receive pads on the west and transmit pads on the
+Main's layout at a5b037a routed, without filler cells, with receive pads on the west and transmit pads on the
 east (`make routed-picture`).
 
 ## Releases
@@ -26,9 +26,9 @@ To rebuild both releases, run `make signoff` on a clean checkout of commit 98ddb
 at both levels, final databases equal to the released ones, runs/clean_signoff_levels.rst).
 
 Main is between releases. Its sources carry release 1.1's function and fix its errata below. Its layout at
-commit 72cd396 was built to GDS from a clean checkout and signed off in one run (runs/main_layout.rst):
-SIGNOFF FAIL on one item, a `tx_clk` register clock pin with 195 ps of slew at the typical corner against
-150 ps, listed in signoff/pending. Every other check passed. Main is not a release. The next release is 2.0,
+commit a5b037a was built to GDS and signed off in one run (runs/main_layout.rst): SIGNOFF PASS. The run
+started from a clean checkout whose build folder held a clean build of 9cbf755, and redid every stage whose
+inputs differ, from the last timing ECO round on. Main is not a release. The next release is 2.0,
 a power-recovery base with clock gates and smaller clock-tree buffers, estimated at about 120 mW against
 release 1.1's 199.6 mW (runs/power_1_1.rst).
 
@@ -59,7 +59,7 @@ Release 1.0's figures come from `make signoff` at 4c0a60e (runs/seventh_pass.rst
 eco1-signoff` at ea06f4d (runs/eco1.rst), both recorded in runs/signoff.csv. Both passed every sign-off check
 in `func` and `shift` at the slow, typical and fast corners, and the run of 98ddb8e gave the same figures.
 
-| target | specification | release 1.0 (4c0a60e) | release 1.1 (ea06f4d) | main (72cd396) | check |
+| target | specification | release 1.0 (4c0a60e) | release 1.1 (ea06f4d) | main (a5b037a) | check |
 |---|---|---|---|---|---|
 | function | Dauphin-HOPT interface | `PLM` on any accepted C2 but `0x00` and the expected one | no `PLM` if either C2 is `0x01` | release 1.1 with rows L1 to L3 and M1 to M8 fixed | bench |
 | throughput | one word per cycle | 1000 per 1000 cycles | 1000 per 1000 cycles | 1000 per 1000 cycles | sign-off bench |
@@ -77,25 +77,23 @@ in `func` and `shift` at the slow, typical and fast corners, and the run of 98dd
 | RTL match | netlist equal to RTL | 6 of 6 | 6 of 6 | 6 of 6 | sign-off `rtl`, `equiv` |
 | bench | every run passes | 12 of 12 | 13 of 13 | 12 of 12 | sign-off |
 | coverage | 90% of lines and branches | 99.15%, 97.63% | 99.15%, 97.63% | 99.71%, 98.59% | sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 26 of 30, 17 of 20 | sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 27 of 30, 17 of 20 | sign-off |
 | scan | 16 chains, shift at 25 MHz | 16 chains, 13,562 flops | the same | 16 chains, 14,522 flops | `make check-scan` |
 | memory BIST, final netlist | every pass flag | pass, 53.2 us | pass | pass, 53.2 us | `make bist-netlist` |
 | pinout | previous part's board | doc/pinout.rst | equal to 1.0 | equal to 1.0 | `make pinout` |
-| power | no limit | 199.6 mW | 199.6 mW | 207.7 mW | sign-off |
+| power | no limit | 199.6 mW | 199.6 mW | 207.6 mW | sign-off |
 | IR drop | 1.6% at workload, 2% at 1.25 times | 1.27% at workload | 1.27% | 1.33% at workload | sign-off |
 | electromigration | half the LEF DC limit | worst 85.7% | 85.7% | worst 65.8% | `make check-em` |
-| clock-pin slew, typical | at most 150 ps | met | met | **195 ps on one `tx_clk` pin, open** | sign-off `clocks` |
+| clock-pin slew, typical | at most 150 ps | met | met | 128.5 ps | sign-off `clocks` |
 | clock trunks | pad and two buffer levels at twice minimum width | `clk` only | `clk` only | `clk`, `rx_clk` and `tx_clk`, 26 nets | `make check-clock-trunk` |
 
-Main's figures come from one `make signoff` of commit 72cd396 from a clean checkout (runs/main_layout.rst):
-SIGNOFF FAIL with 27 checks passed and `clocks` failed on the one pin above, our own checks and
-electromigration passed. The IR and EM maps at 1.25 times the workload (runs/VDD_ir.png, VSS_ir.png,
-VDD_em.png, VSS_em.png) come from release 1.0's sign-off run and stand for release 1.1.
+Main's figures come from that `make signoff` of commit a5b037a (runs/main_layout.rst): SIGNOFF PASS with 28
+checks, and our own checks and electromigration passed. The IR and EM maps at 1.25 times the workload
+(runs/VDD_ir.png, VSS_ir.png, VDD_em.png, VSS_em.png) come from release 1.0's sign-off run and stand for
+release 1.1.
 
 ## Open
 
-- Main's layout misses the typical-corner clock-pin slew bar on one `tx_clk` register (195 ps against 150 ps),
-  where the last timing ECO round put a large buffer on a long leaf net (signoff/pending).
 - Two faults found on main's sources are not fixed: a queued C2 or G1 byte can find its count cleared by a
   later pointer event, and a group write during a delay scan can give one mixed result (design review rows M9
   and M11).
@@ -130,7 +128,7 @@ command, the project's sign-off tool, which it does not carry.
 | `make power-report` | power by group, unit, domain, clock-tree part and register bank, as in runs/power_1_1_tables.rst |
 | `make model-test` | reference model self-test |
 | `make core-test` | core latency test |
-| `make bench-cases-fail` | eight planted faults (alarm holds, acceptance restart, DRAIN exit, lane-queue depth), each of which must fail its run at its own check; outside CI, `bench-queue-cases-fail`, `bench-alarm-loa-hold-fails`, `bench-alarm-rx-reset-hold-fails` and `bench-c2-label-fails` |
+| `make bench-cases-fail` | eight planted faults (alarm holds, acceptance restart, DRAIN exit, lane-queue depth), each of which must fail its run at its own check; outside CI, `bench-queue-cases-fail`, `bench-alarm-loa-hold-fails`, `bench-alarm-rx-reset-hold-fails`, `bench-c2-label-fails`, `bench-map-settle-fails` and `bench-loa-events-fails` |
 
 The test command is `.ci/run`, which runs `make ci` (times in runs/README.rst).
 
