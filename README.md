@@ -97,11 +97,14 @@ release 1.1.
 - Two faults found on main's sources are not fixed: a queued C2 or G1 byte can find its count cleared by a
   later pointer event, and a group write during a delay scan can give one mixed result (design review rows M9
   and M11).
+- No directed bench case places a map write against an H4 byte (design review row M8), or moves a member's
+  type against a B3 byte.
+- The bench's 12 runs take about 87 s of RTL simulation in sign-off, against the guide of 40 s.
 - Power is not reduced. Of release 1.1's 128.2 mW in the core, 108.6 mW is the clock of `clk`. Release 2.0 is
   planned to take it down, with a new layout and a full mask set (Dauphin-HOPT plan, section Release 2.0:
   power-recovery base).
-- The bench meets the mutant bars on CI's draw (three survivors without a pin effect), but other draws show
-  it weaker, and no draw has taken a mutant in the `0x01` term (runs/sources_1_1.rst, signoff/pending).
+- The bench meets the mutant bars on sign-off's draw (three survivors in each part, two POH flag updates
+  among them without an answer yet), but other draws show it weaker, and no draw has taken a mutant in the `0x01` term (runs/sources_1_1.rst, signoff/pending).
 - The design is about four times the planned 33,000 cells (twice in logic cells) at the smallest allowed
   `NUM_GROUPS`. The deeper lane queues added 7% of the placed cells, and the core fills 51.6% at placement in
   its frozen outline, since a die sized at 52% would exceed the specification's area.
