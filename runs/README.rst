@@ -467,3 +467,6 @@ include them.
    * - 4659871 (the lane-queue work complete)
      - clean clone, empty home folder, 13 pinned processors (0 to 12), two bench cases on two others
      - 1,180 s (19 min 40 s)
+   * - 514c098 (main's layout signed off, the races run)
+     - clean clone, empty home folder, 13 pinned processors (0 to 12), otherwise idle machine
+     - 1,744 s (29 min 4 s)
