@@ -556,8 +556,8 @@ ends in an underflow (``TX_UNDERFLOW``) unless the FIFO is already recentring.
 While ``tx_clk`` runs slower or faster than ``rx_clk`` by more than the FIFO absorbs, the FIFO recentres in this
 way whenever its fill reaches an end, and the interval grows as the difference shrinks. When lock returns, the
 FIFO keeps its fill. A recentre in progress then ends as usual, so words leave in order within 34 periods unless
-the fill was left within a word of an end. In that case one more recentre can follow, after which the fill
-stays near 8 and no word is lost. The figures below are in periods of ``tx_clk``, and x% slow or fast means a
+the fill was left within a word of an end. In that case one more recentre can follow, at a time that depends
+on the phase of ``tx_clk`` and has no bound, after which the fill stays near 8 and no word is lost. The figures below are in periods of ``tx_clk``, and x% slow or fast means a
 ``tx_clk`` period x% longer or shorter than the line period. Each recentre passes a synchroniser, so an
 interval seen at the pins can be a period longer or shorter at each end than the table gives. After a fast
 ``tx_clk`` the last recentre is an underflow, which loses no word, so words stay in order and only the bus low
@@ -580,10 +580,6 @@ time of that recentre is added.
      - 113 to 123 periods at 5%, 399 to 426 at 1%
    * - interval between underflows, ``tx_clk`` fast
      - 178 to 185 periods at 5%, 780 to 808 at 1%
-   * - start of the last recentre after lock returns
-     - at most 60 periods after a slow ``tx_clk``, 141 after a fast one
-   * - words in order again after lock returns, ``tx_clk`` slow
-     - within 90 periods
 
 The receive FIFO holds 16 words. When it is full, arriving words are dropped and ``RX_OVERFLOW`` is set, and the
 words that it holds still come out in order, each once. It covers a stopped core clock for 12 more receive
