@@ -423,13 +423,16 @@ recovers it, which software on those releases can issue when ``TX_CENTRED`` stay
 microseconds after ``TX_OVERFLOW``. Main's sources also add ``STICKY.QUEUE_OVERFLOW``, which a byte refused by
 a full queue would set.
 
-Both releases also carry the faults of design review rows M1 to M8, which main fixes. H4 bytes in the last
+Both releases also carry the faults of design review rows M1 to M9, which main fixes. H4 bytes in the last
 words of row 8 are dated by the next frame, so with every head at pointer 86 the multiframe entries and
 ``DELAY`` are one frame off. A role-changing ``SLOT`` write that lands within a core cycle of the timeslot's
 H2 byte can leave a new head in NORM with pointer 0, or a new member in CONC at once. Software on those
 releases avoids the second by writing ``SLOT`` only while the timeslot's path is not in use. The ``rx_clk`` and
 ``tx_clk`` trunks are at minimum width, and the receive read pointer's top bit has only the general 12.86 ns
-bound.
+bound. A C2 or G1 byte that arrives in NORM but still waits in its lane queue when the next H2 takes its path
+out of NORM is not counted. With every head at equal pointers and C2 or G1 in the last column of row 2, the
+fifth equal byte before an AIS or LOP is then lost on most heads, and the old C2, ``UNEQ``, ``PLM`` or ``RDI``
+holds through the alarm until five more bytes arrive in NORM.
 
 The base layers of release 1.0 hold no spare gates or flops. Any later fix to this layout therefore needs new
 masks for every layer, not only for the metal layers. A later base release can carry spare cells.

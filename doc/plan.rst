@@ -228,12 +228,17 @@ Queue delay
 ~~~~~~~~~~~
 
 A byte can wait up to about 150 cycles, so the state that its service reads must not change meanwhile in a way
-that the byte's arrival did not see. Two such states exist. The frame counter moves at word 0 of row 0, right
+that the byte's arrival did not see. Three such states exist. The frame counter moves at word 0 of row 0, right
 after the H4 bytes of a pointer of 86 (offset 521, the last payload column of row 8), so every H4 entry carries
 bit 0 of the frame count at its arrival, and the phase is taken for that frame. The expected B3 of a path is
 replaced at each J1, and an NDF from 695 to 0 brings the new J1 36 words after the old B3 byte. A B3 byte that
 is still queued then keeps its path's sum, since the sum that the new J1 finishes has restarted and is never
-compared. Release 1.1 lost those compares (design review, row L2).
+compared. Release 1.1 lost those compares (design review, row L2). A frame out of NORM restarts the C2 and
+G1 persistence counts, and the interpreter moves a head out of NORM at its H2 byte, which can come while the
+C2 or G1 bytes of the frame before still wait. Each path therefore keeps a restart flag for C2 and one for
+G1, set while it is out of NORM. Its next byte of that kind takes the flag into its queue entry, and the
+compare starts a new run on it, so a byte that arrived in NORM counts in the run that it arrived in. Release
+1.1 cleared the counts while the path was out of NORM and lost those bytes (design review, row M9).
 
 Counter queue
 ~~~~~~~~~~~~~
