@@ -10,10 +10,10 @@ NUM_CORES ?= 4
 bench-cases-fail: bench-plm-lop-fails bench-uneq-lop-hold-fails bench-rdi-ais-hold-fails bench-c2-ais-restart-fails \
     bench-rdi-lop-restart-fails bench-alarm-slip-hold-fails bench-tx-drain-exit-fails bench-lane-queue-depth-fails
 
-# The queued B3 sum and the snapshot copy's order, outside CI
-.PHONY: bench-queue-cases-fail
+# The queued B3 sum, the snapshot copy's order and the queued C2 and G1 counts, outside CI
+.PHONY: bench-queue-cases-fail bench-c2-queued-restart-fails
 
-bench-queue-cases-fail: bench-b3-queued-sum-fails bench-copy-turn-fails
+bench-queue-cases-fail: bench-b3-queued-sum-fails bench-copy-turn-fails bench-c2-queued-restart-fails
 
 # One case takes tests/cases/bench_$(CASE).patch on a copy whose design.json keeps only the run $(RUN), its
 # plusargs as design.json gives them after +test=. The run must fail at $(MESSAGE) but not at $(PASSES), and
@@ -160,6 +160,15 @@ bench-b3-queued-sum-fails: MESSAGE = B3 counter [0-9]* after the NDF from 695 to
 bench-b3-queued-sum-fails: PASSES = REI counter
 bench-b3-queued-sum-fails: ERRORS = B3 counter [0-9]+ after the NDF from 695 to 0
 bench-b3-queued-sum-fails:
+	$(bench_case)
+
+# C2 and G1 counts cleared in every cycle out of NORM, so the bytes still queued at the third AIS pointer are lost
+bench-c2-queued-restart-fails: CASE = c2_queued_restart
+bench-c2-queued-restart-fails: RUN = races
+bench-c2-queued-restart-fails: MESSAGE = PATH\[47\] after RDI 4 in G1 bytes queued at the third AIS pointer, at the line rate read
+bench-c2-queued-restart-fails: PASSES = PATH\[[0-9]\] after
+bench-c2-queued-restart-fails: ERRORS = PATH\[(1[1-9]|[234][0-9])\]|path (1[1-9]|[234][0-9]): accepted|accepted POH word 11(1[a-f]|2[0-9a-f])
+bench-c2-queued-restart-fails:
 	$(bench_case)
 
 # The snapshot copy takes every second operation while increments wait, as in release 1.1

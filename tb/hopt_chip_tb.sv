@@ -142,8 +142,9 @@ module hopt_chip_tb;
             seed = 1;
         if (!$value$plusargs("max_errors=%d", max_errors))
             max_errors = 100;
+        // races runs four directed cases in turn, about 12 ms of simulated time
         if (!$value$plusargs("watchdog_us=%f", watchdog_us))
-            watchdog_us = 8000.0;
+            watchdog_us = test_name == "races" ? 16000.0 : 8000.0;
         gen_rng = seed * 32'h9E3779B9 + 32'h1234567;
         if (gen_rng == 0)
             gen_rng = 1;

@@ -2532,6 +2532,139 @@ task automatic run_loa_events();
     status_check();
 endtask
 
+// C2 and G1 bytes still queued when their path leaves NORM. At pointer 608 every head's C2 byte, and at 521
+// its G1 byte, is in the last payload column of row 2, so the 48 bytes fill words 1068 to 1079 and wait in the
+// lane queues while the H1 and H2 words of row 3 arrive. A new value is sent in five frames, the last three with
+// AIS pointers and the payload kept. Its fifth byte arrives in NORM and must count, even though the third AIS
+// pointer takes the path to AIS before that byte leaves its queue.
+localparam int QUEUED_C2_POINTER = 608;
+localparam int QUEUED_G1_POINTER = 521;
+
+// every head back to NORM by an NDF, returning at row 4 of that frame
+task automatic queued_pointer(int pointer);
+    for (int h = 0; h < 48; h++) begin
+        ais[h] = 1'b0;
+        ptr_force[h] = -1;
+        schedule(h, EV_NDF, pointer);
+    end
+    wait_row(3);
+    wait_row(4);
+endtask
+
+// From row 4 on of the frame that took every head to NORM: five frames of a new C2 and RDI. All ones follow
+// the third AIS pointer, in the payload too.
+task automatic queued_values(logic [7:0] label, logic [2:0] remote_defect);
+    check(gen_row >= 4, $sformatf("new C2 and RDI set in row %0d, before the frame's pointers", gen_row));
+    for (int h = 0; h < 48; h++) begin
+        c2[h] = label;
+        rdi[h] = remote_defect;
+    end
+
+    // AIS pointers in the third to fifth frames
+    repeat (2) wait_row(4);
+    for (int h = 0; h < 48; h++)
+        ptr_force[h] = 16'hFFFF;
+    repeat (3) wait_row(4);
+    for (int h = 0; h < 48; h++)
+        ais[h] = 1'b1;
+endtask
+
+task automatic queued_accepted_check(int row, logic [7:0] accepted, string what);
+    for (int slot = 0; slot < 12; slot++) begin
+        logic [31:0] value;
+        logic [31:0] modelled;
+        bit stable;
+        reg_read_model(WIN_POH_ACCEPTED + 16'(12 * row + slot), value, modelled, stable);
+        for (int lane = 0; lane < 4; lane++)
+            check(value[31 - 8 * lane -: 8] == accepted,
+                  $sformatf("path %0d: accepted POH row %0d %s read %02x, expected %02x", 4 * slot + lane, row,
+                            what, value[31 - 8 * lane -: 8], accepted));
+        check(stable && value == modelled, $sformatf("accepted POH word %04x %s read %08x, model %08x",
+                                                     WIN_POH_ACCEPTED + 16'(12 * row + slot), what, value, modelled));
+    end
+endtask
+
+// PATH of every head, and the accepted row before and after those reads, from a frame into AIS
+task automatic queued_check(logic [31:0] expected, int row, logic [7:0] accepted, string what);
+    wait_row(4);
+    queued_accepted_check(row, accepted, {what, ", a frame into AIS"});
+    for (int t = 0; t < 48; t++) begin
+        logic [31:0] value;
+        logic [31:0] modelled;
+        bit stable;
+        reg_read_model(REG_PATH + 16'(t), value, modelled, stable);
+        check(value == expected, $sformatf("PATH[%0d] %s read %08x, expected %08x", t, what, value, expected));
+        check(stable && value == modelled, $sformatf("PATH[%0d] %s read %08x, model %08x", t, what, value, modelled));
+    end
+    queued_accepted_check(row, accepted, {what, ", after the PATH reads"});
+endtask
+
+task automatic run_queued_acceptance();
+    for (int pass = 0; pass < 2; pass++) begin
+        string rate = pass == 0 ? "at the line rate" : "at one word per cycle";
+        string when;
+
+        for (int h = 0; h < 48; h++) begin
+            ptr[h] = QUEUED_G1_POINTER;
+            c2[h] = 8'h00;
+            rdi[h] = 3'b000;
+            ais[h] = 1'b0;
+            ptr_force[h] = -1;
+        end
+
+        // expected C2 0x13 on every path, kept by the datapath reset of the second pass
+        if (pass == 0) begin
+            gen_j0_enable = 1'b0;
+            note("chip reset");
+            chip_reset();
+            wait_sweep();
+            for (int t = 0; t < 48; t++)
+                slot_write(t, 0, 1'b0, 1'b0, 8'h13);
+            align_and_acquire();
+            monitor_end_gap();
+        end
+        else begin
+            note("datapath reset, one word per core cycle");
+            monitor_expect_gap(GAP_TX);
+            ctrl_write(32'd1 << CTRL_DP_RESET);
+            gen_j0_enable = 1'b0;
+            rx_ns = clk_ns;
+            tx_ns = clk_ns;
+            ctrl_write(32'd0);
+            wait_sweep();
+            align_and_acquire();
+            monitor_end_gap();
+        end
+        note($sformatf("every head in NORM at pointer %0d, %s", QUEUED_G1_POINTER, rate));
+
+        // RDI set, with C2 0x00 accepted in row 1 at the same time
+        queued_values(8'h00, 3'b100);
+        when = $sformatf("after RDI 4 in G1 bytes queued at the third AIS pointer, %s", rate);
+        queued_check({6'd0, 10'(QUEUED_G1_POINTER), 16'h0062}, 3, 8'h08, when);
+
+        // C2 0x13 at pointer 608. The G1 bytes follow the H2 bytes of their own frame there, so RDI 4 is
+        // accepted on every head in NORM, whatever the last check found, and the next check starts from it.
+        queued_pointer(QUEUED_C2_POINTER);
+        note($sformatf("every head in NORM at pointer %0d, %s", QUEUED_C2_POINTER, rate));
+        queued_values(8'h13, 3'b100);
+        when = $sformatf("after C2 13 in C2 bytes queued at the third AIS pointer, %s", rate);
+        queued_check({6'd0, 10'(QUEUED_C2_POINTER), 16'h0042}, 2, 8'h13, when);
+
+        // RDI cleared, with C2 0x13 accepted in row 1
+        queued_pointer(QUEUED_G1_POINTER);
+        queued_values(8'h13, 3'b000);
+        when = $sformatf("after RDI 0 in G1 bytes queued at the third AIS pointer, %s", rate);
+        queued_check({6'd0, 10'(QUEUED_G1_POINTER), 16'h0002}, 3, 8'h00, when);
+        status_check();
+    end
+
+    for (int h = 0; h < 48; h++) begin
+        ais[h] = 1'b0;
+        ptr_force[h] = -1;
+        c2[h] = 8'h13;
+    end
+endtask
+
 // role_race leaves the last new head's markers exempt to the end
 task automatic clear_unmarked();
     for (int t = 0; t < 48; t++) begin
@@ -2558,13 +2691,16 @@ task automatic run_selected();
         "role_race": run_role_race();
         "map_settle": run_map_settle();
         "loa_events": run_loa_events();
+        "queued_acceptance": run_queued_acceptance();
 
-        // Writes and a lost alignment against words in flight share one run, since the bench allows twelve
+        // Writes, a lost alignment and pointers against words in flight share one run, since the bench allows
+        // twelve
         "races": begin
             run_role_race();
             clear_unmarked();
             run_map_settle();
             clear_unmarked();
+            run_queued_acceptance();
             run_loa_events();
         end
         default: check(1'b0, $sformatf("no run named %s", test_name));
