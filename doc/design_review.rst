@@ -7,8 +7,8 @@ its severity, the fix that the plan and design carry, and the test or run that c
 second reading are marked with a letter S. The change of release 1.1 is marked ECO 1, the findings of the
 reviews of releases 1.0 and 1.1 with a letter E, and those of the review of the release 2.0 plan with a letter
 P, findings on the bench before it is held through release 2.0 with a letter H, and those of the queue bounds and
-their reading with a letter L, and those found on main's sources before its layout with a letter M. Rows that name a ``make eco1`` target or a script in ``eco/`` refer to commit 98ddb8e, the last commit that
-carries the ECO level.
+their reading with a letter L, and those found on main's sources before its layout with a letter M. Rows that name a ``make eco1`` target refer to commit 98ddb8e, the last commit that carries the ECO level. Its
+scripts and patches are kept in ``eco/`` and run at that commit.
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +408,7 @@ carries the ECO level.
        kept, and one in the word just ahead was dropped.
      - minor
      - The reset comes two cycles later, after those words have left E2, and lines up with the B3 restart.
-     - bench ``test=races``, its third part (J0 slips with events in the last three H2 words ahead, at one word
+     - bench ``test=races``, its fourth part (J0 slips with events in the last three H2 words ahead, at one word
        per cycle); ``make bench-loa-events-fails`` (the reset on ``align_lost`` again, 24 errors)
    * - M4. Member mask changed before the first word with the new map
      - The path context's mask of paths with a member out of CONC followed a slot-map write two cycles before
@@ -443,12 +443,17 @@ carries the ECO level.
      - Only member bytes enter the lane queues, with membership held while a map write settles.
      - no directed case; ``test=poh`` and ``test=queues`` pass
    * - M9. Queued C2 or G1 byte after a pointer event
-     - The C2 and G1 counts are cleared while the path is not in NORM. A byte that waits in its lane queue
-       when the next H2 brings AIS or LOP finds its count cleared, so a fifth equal C2 that arrived in NORM is
-       not accepted. It needs every head at equal pointers with C2 in the last columns of row 2.
+     - The C2 and G1 counts were cleared while the path was not in NORM. A byte that waited in its lane queue
+       when the next H2 brought AIS or LOP found its count cleared, so a fifth equal C2 that arrived in NORM was
+       not accepted, and the old C2, ``UNEQ``, ``PLM`` or ``RDI`` held through the alarm. It needs every head
+       at equal pointers with C2 or G1 in the last columns of row 2.
      - minor
-     - Open. Not changed in this layout.
-     - none
+     - Each path keeps a restart flag for C2 and one for G1, set while it is out of NORM. The path's next byte
+       of that kind takes the flag into its queue entry, and the compare starts a new run on it.
+     - bench ``test=races``, its third part (every head at equal pointers, with a new C2, RDI set and RDI
+       cleared in turn, each fifth byte queued at the third AIS pointer, at the line rate and one word per cycle;
+       the old count clear fails heads 18 or 19 to 47 at the line rate and 11 to 47 at one word per cycle);
+       ``make bench-c2-queued-restart-fails`` (the old count clear, 900 errors)
    * - M10. Queued bytes against new path settings
      - A C2 or J1 byte that waits in its lane queue at a SLOT write is judged against the new expected C2 and
        trace check.
