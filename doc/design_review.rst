@@ -452,8 +452,8 @@ scripts and patches are kept in ``eco/`` and run at that commit.
        of that kind takes the flag into its queue entry, and the compare starts a new run on it.
      - bench ``test=races``, its third part (every head at equal pointers, with a new C2, RDI set and RDI
        cleared in turn, each fifth byte queued at the third AIS pointer, at the line rate and one word per cycle;
-       the old count clear fails heads 18 or 19 to 47 at the line rate and 11 to 47 at one word per cycle);
-       ``make bench-c2-queued-restart-fails`` (the old count clear, 900 errors)
+       the old RTL failed heads 19 to 47 at the line rate and 11 to 47 at one word per cycle in each of the six
+       checks, 900 errors); ``make bench-c2-queued-restart-fails`` (the old count clear)
    * - M10. Queued bytes against new path settings
      - A C2 or J1 byte that waits in its lane queue at a SLOT write is judged against the new expected C2 and
        trace check.
