@@ -2,9 +2,7 @@
 //
 // Every POH byte waits in the queue of its lane and is then served in a two-cycle slot, in which it is
 // written to its own byte lane of the live memory. C2 and G1 bytes first read the byte that they replace,
-// so a persistence count per path accepts a value after 5 identical frames. A frame out of NORM restarts the
-// count in the order of the bytes: each C2 and G1 byte takes a flag into its queue entry when its path has
-// left NORM since the path's byte before, and the compare starts a new run on that flag. The B3 byte is compared with the
+// so a persistence count per path accepts a value after 5 identical frames. The B3 byte is compared with the
 // sum that the datapath hands over at J1 if the datapath marks the byte as due, and B3 bit errors and REI counts
 // go to the counters.
 
@@ -86,18 +84,15 @@ module hopt_poh #(
         end
     end
 
-    // lane queues; an entry is {restart, row, slot, data}
+    // lane queues
     wire [3:0]  lane_ready;
-    wire [67:0] lane_entry;
+    wire [63:0] lane_entry;
     reg  [3:0]  lane_pop;
     wire [3:0]  lane_refused;
-    wire [3:0]  lane_push;
-    wire [47:0] c2_restart_all;
-    wire [47:0] g1_restart_all;
 
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_queue
-            reg  [17*QUEUE_DEPTH-1:0] entries;
+            reg  [16*QUEUE_DEPTH-1:0] entries;
             reg  [4:0]                write_pointer;
             reg  [4:0]                read_pointer;
             reg  [4:0]                fill;
@@ -109,15 +104,10 @@ module hopt_poh #(
             wire [3:0]  row = mark_poh_row[4*lane +: 4];
             wire [3:0]  slot = mark_head[6*lane+2 +: 4];
             wire [7:0]  data = mark_data[31-8*lane -: 8];
-            // a POH byte in lane l belongs to a head 4s+l
-            localparam [1:0] LANE = lane;
-            wire [5:0]  byte_head = {slot, LANE};
-            wire        restart = ((row == 4'd2) && c2_restart_all[byte_head]) ||
-                                  ((row == 4'd3) && g1_restart_all[byte_head]);
 
             always @(posedge clk or negedge dp_rst_n) begin
                 if (!dp_rst_n) begin
-                    entries <= {17*QUEUE_DEPTH{1'b0}};
+                    entries <= {16*QUEUE_DEPTH{1'b0}};
                     write_pointer <= 5'd0;
                     read_pointer <= 5'd0;
                     fill <= 5'd0;
@@ -126,7 +116,7 @@ module hopt_poh #(
                         // decode the pointer, since Verilator misreads the negative shift that Yosys makes of an indexed write
                         for (integer entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin
                             if (write_pointer == entry[4:0]) begin
-                                entries[17*entry +: 17] <= {restart, row, slot, data};
+                                entries[16*entry +: 16] <= {row, slot, data};
                             end
                         end
 
@@ -147,8 +137,7 @@ module hopt_poh #(
 
             assign lane_ready[lane] = (fill != 5'd0);
             assign lane_refused[lane] = request && full;
-            assign lane_push[lane] = push;
-            assign lane_entry[17*lane +: 17] = entries[17*read_pointer +: 17];
+            assign lane_entry[16*lane +: 16] = entries[16*read_pointer +: 16];
         end
     endgenerate
 
@@ -183,17 +172,17 @@ module hopt_poh #(
     // multiplexers off the staging path. Nothing pops in between, so the picked entry is still the lane's head.
     reg        pick_found;
     reg  [1:0] pick_lane;
-    reg  [16:0] pick_entry;
+    reg  [15:0] pick_entry;
 
     always @(posedge clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             pick_found <= 1'b0;
             pick_lane <= 2'd0;
-            pick_entry <= 17'd0;
+            pick_entry <= 16'd0;
         end else if (issue_edge) begin
             pick_found <= choice_found;
             pick_lane <= choice_lane;
-            pick_entry <= lane_entry[17*choice_lane +: 17];
+            pick_entry <= lane_entry[16*choice_lane +: 16];
         end
     end
     wire [3:0]  pick_row = pick_entry[15:12];
@@ -207,7 +196,6 @@ module hopt_poh #(
 
     // staged byte, loaded on finish edges
     reg        stage_valid;
-    reg        stage_restart;
     reg  [1:0] stage_lane;
     reg  [3:0] stage_row;
     reg  [3:0] stage_slot;
@@ -227,7 +215,6 @@ module hopt_poh #(
         if (!dp_rst_n) begin
             next_lane <= 2'd0;
             stage_valid <= 1'b0;
-            stage_restart <= 1'b0;
             stage_lane <= 2'd0;
             stage_row <= 4'd0;
             stage_slot <= 4'd0;
@@ -238,7 +225,6 @@ module hopt_poh #(
         end else if (stage_load) begin
             next_lane <= pick_lane + 2'd1;
             stage_valid <= 1'b1;
-            stage_restart <= pick_entry[16];
             stage_lane <= pick_lane;
             stage_row <= pick_row;
             stage_slot <= pick_slot;
@@ -249,7 +235,6 @@ module hopt_poh #(
 
     // operation in its slot (first cycle) and in the compare stage (two cycles later)
     reg        op_valid;
-    reg        op_restart;
     reg  [1:0] op_lane;
     reg  [3:0] op_row;
     reg  [3:0] op_slot;
@@ -257,7 +242,6 @@ module hopt_poh #(
     reg  [7:0] op_address;
 
     reg        compare_valid;
-    reg        compare_restart;
     reg  [1:0] compare_lane;
     reg  [3:0] compare_row;
     reg  [3:0] compare_slot;
@@ -278,17 +262,18 @@ module hopt_poh #(
     wire [47:0]  c2_known_all;
     wire [5:0]   op_head = {op_slot, op_lane};
 
+    // no POH byte queued or in flight
+    wire units_idle = !(|lane_ready) && !pick_found && !stage_valid && !op_valid && !compare_valid;
+
     always @(posedge clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             op_valid <= 1'b0;
-            op_restart <= 1'b0;
             op_lane <= 2'd0;
             op_row <= 4'd0;
             op_slot <= 4'd0;
             op_data <= 8'd0;
             op_address <= 8'd0;
             compare_valid <= 1'b0;
-            compare_restart <= 1'b0;
             compare_lane <= 2'd0;
             compare_row <= 4'd0;
             compare_slot <= 4'd0;
@@ -301,14 +286,12 @@ module hopt_poh #(
             compare_expected_c2 <= 8'd0;
         end else if (issue_edge) begin
             op_valid <= op_issue;
-            op_restart <= stage_restart;
             op_lane <= stage_lane;
             op_row <= stage_row;
             op_slot <= stage_slot;
             op_data <= stage_data;
             op_address <= stage_address;
             compare_valid <= op_valid;
-            compare_restart <= op_restart;
             compare_lane <= op_lane;
             compare_row <= op_row;
             compare_slot <= op_slot;
@@ -363,9 +346,9 @@ module hopt_poh #(
     wire       c2_same = (compare_data == live_byte);
     wire       rdi_same = (compare_data[3:1] == live_byte[3:1]);
     wire       same = compare_c2 ? c2_same : rdi_same;
-    wire       run_on = same && (compare_count != 3'd0) && !compare_restart;
+    wire       run_on = same && (compare_count != 3'd0);
     wire [2:0] count_new = !run_on ? 3'd1 : (compare_count == 3'd5) ? 3'd5 : compare_count + 3'd1;
-    wire       accept = run_on && (compare_count == 3'd4);
+    wire       accept = same && (compare_count == 3'd4);
 
     // accepted C2 against the expected C2 of the path
     // Equipped non-specific (0x01) on either side matches any payload type, as older equipment sends it
@@ -431,8 +414,6 @@ module hopt_poh #(
             reg        expected_armed;
             reg  [2:0] c2_count;
             reg  [2:0] g1_count;
-            reg        c2_restart;
-            reg        g1_restart;
             reg        c2_known_flag;
             reg        plm_flag;
             reg        uneq_flag;
@@ -441,9 +422,6 @@ module hopt_poh #(
             wire b3_load = mark_b3_valid[head % 4] && (b3_head[6*(head % 4) +: 6] == HEAD);
             wire hit = compare_done && (compare_head == HEAD);
             wire normal = (ptr_state[2*head +: 2] == 2'd0);
-            wire arrives = lane_push[head % 4] && (mark_head[6*(head % 4)+2 +: 4] == HEAD[5:2]);
-            wire c2_arrives = arrives && (mark_poh_row[4*(head % 4) +: 4] == 4'd2);
-            wire g1_arrives = arrives && (mark_poh_row[4*(head % 4) +: 4] == 4'd3);
 
             always @(posedge clk or negedge dp_rst_n) begin
                 if (!dp_rst_n) begin
@@ -451,8 +429,6 @@ module hopt_poh #(
                     expected_armed <= 1'b0;
                     c2_count <= 3'd0;
                     g1_count <= 3'd0;
-                    c2_restart <= 1'b0;
-                    g1_restart <= 1'b0;
                     c2_known_flag <= 1'b0;
                     plm_flag <= 1'b0;
                     uneq_flag <= 1'b0;
@@ -470,23 +446,14 @@ module hopt_poh #(
                         expected_armed <= 1'b0;
                     end
 
-                    // A frame without POH breaks the run of identical frames. The interpreter writes the head's
-                    // state from its H2 byte, and the 12 H1 words lie between that byte and every POH byte ahead
-                    // of it, which has therefore been queued already. So the path's next C2 and G1 bytes carry the
-                    // restart, and a byte already queued counts in the run in which it arrived.
-                    if (!normal) begin
-                        c2_restart <= 1'b1;
-                    end else if (c2_arrives) begin
-                        c2_restart <= 1'b0;
-                    end
-
-                    if (!normal) begin
-                        g1_restart <= 1'b1;
-                    end else if (g1_arrives) begin
-                        g1_restart <= 1'b0;
-                    end
-
-                    if (hit && compare_c2) begin
+                    // A frame without POH breaks the run of identical frames. The interpreter moves a head out of
+                    // NORM at its H2 byte, while bytes that arrived in NORM can still wait, so the counts restart
+                    // only once the unit is idle. A head stays out of NORM for a frame or more, and the queues
+                    // drain within about 150 cycles, so the restart always comes before the path's next byte.
+                    if (!normal && units_idle) begin
+                        c2_count <= 3'd0;
+                        g1_count <= 3'd0;
+                    end else if (hit && compare_c2) begin
                         c2_count <= count_new;
                     end else if (hit && compare_g1) begin
                         g1_count <= count_new;
@@ -508,8 +475,6 @@ module hopt_poh #(
             assign expected_armed_all[head] = expected_armed;
             assign c2_count_all[3*head +: 3] = c2_count;
             assign g1_count_all[3*head +: 3] = g1_count;
-            assign c2_restart_all[head] = c2_restart;
-            assign g1_restart_all[head] = g1_restart;
             assign c2_known_all[head] = c2_known_flag;
             assign plm[head] = plm_flag;
             assign uneq[head] = uneq_flag;
