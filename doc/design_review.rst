@@ -448,8 +448,9 @@ scripts and patches are kept in ``eco/`` and run at that commit.
        not accepted, and the old C2, ``UNEQ``, ``PLM`` or ``RDI`` held through the alarm. It needs every head
        at equal pointers with C2 or G1 in the last columns of row 2.
      - minor
-     - Each path keeps a restart flag for C2 and one for G1, set while it is out of NORM. The path's next byte
-       of that kind takes the flag into its queue entry, and the compare starts a new run on it.
+     - The counts of a path out of NORM are cleared only while no POH byte waits in a queue or is in flight.
+       A head stays out of NORM for a frame or more and the queues drain within about 150 cycles, so the
+       restart falls after every byte that arrived in NORM and before the path's next byte.
      - bench ``test=races``, its third part (every head at equal pointers, with a new C2, RDI set and RDI
        cleared in turn, each fifth byte queued at the third AIS pointer, at the line rate and one word per cycle;
        the old RTL failed heads 19 to 47 at the line rate and 11 to 47 at one word per cycle in each of the six

@@ -235,10 +235,11 @@ replaced at each J1, and an NDF from 695 to 0 brings the new J1 36 words after t
 is still queued then keeps its path's sum, since the sum that the new J1 finishes has restarted and is never
 compared. Release 1.1 lost those compares (design review, row L2). A frame out of NORM restarts the C2 and
 G1 persistence counts, and the interpreter moves a head out of NORM at its H2 byte, which can come while the
-C2 or G1 bytes of the frame before still wait. Each path therefore keeps a restart flag for C2 and one for
-G1, set while it is out of NORM. Its next byte of that kind takes the flag into its queue entry, and the
-compare starts a new run on it, so a byte that arrived in NORM counts in the run that it arrived in. Release
-1.1 cleared the counts while the path was out of NORM and lost those bytes (design review, row M9).
+C2 or G1 bytes of the frame before still wait. The counts of a path out of NORM are therefore cleared only
+while the overhead unit holds no byte, in its queues or in flight. A head stays out of NORM for a frame or
+more, and the queues drain within about 150 cycles, so the restart falls after every byte that arrived in
+NORM and before the path's next byte. Releases 1.0 and 1.1 cleared the counts in every cycle out of NORM and
+lost those bytes (design review, row M9).
 
 Counter queue
 ~~~~~~~~~~~~~
