@@ -23,7 +23,9 @@ Release 1.1 raises no `PLM` when the accepted or the expected C2 of a path is `0
 reroutes 55 nets (runs/eco1.rst), and needs new masks for every layer, since release 1.0 has no spare cells.
 
 To rebuild both releases, run `make signoff` on a clean checkout of commit 98ddb8e (4 h 20 min, SIGNOFF PASS
-at both levels, final databases equal to the released ones, runs/clean_signoff_levels.rst).
+at both levels, final databases equal to the released ones, runs/clean_signoff_levels.rst). ECO 1's scripts
+and patches are kept in `eco/`. They run at commit 98ddb8e (`make eco1` there), and main's build and CI do not
+use them.
 
 Main is between releases. Its sources carry release 1.1's function and fix its errata below. Its layout at
 commit a5b037a was built to GDS and signed off in one run (runs/main_layout.rst): SIGNOFF PASS. The run
@@ -34,8 +36,9 @@ release 1.1's 199.6 mW (runs/power_1_1.rst).
 
 ## Errata of releases 1.0 and 1.1
 
-Both releases carry these faults. Main's sources fix them (runs/lane_queues.rst and runs/main_layout.rst,
-design review rows L1 to L3 and M1 to M8).
+Both releases carry these faults. Main's sources fix them (runs/lane_queues.rst, runs/main_layout.rst and
+runs/queued_restart.rst, design review rows L1 to L3 and M1 to M9). They were found on main's sources and
+were not run on the releases.
 
 - A pointer move on every head in one frame that brings two POH bytes of each head within 36 words (782 to 0
   for J1, 347 to 348 for H4) overruns the 12-entry lane queues, and bytes of up to 19 paths are lost without a
@@ -52,6 +55,10 @@ design review rows L1 to L3 and M1 to M8).
   Membership and the member mask follow a map write a few cycles before the words marked with the new map.
 - The `rx_clk` and `tx_clk` trunks are routed at minimum width, and the receive read pointer's top bit has the
   general 12.86 ns crossing bound instead of 8.4 ns.
+- A C2 or G1 byte that arrives in NORM but still waits in its lane queue when the next H2 takes its path out
+  of NORM is not counted. With every head at equal pointers and C2 or G1 in the last column of row 2, the
+  fifth equal byte before an AIS or LOP is lost on heads 19 to 47 (11 to 47 at one word per cycle), and the
+  old C2, `UNEQ`, `PLM` or `RDI` holds through the alarm until five more bytes arrive in NORM.
 
 ## Targets and results
 
@@ -94,9 +101,7 @@ release 1.1.
 
 ## Open
 
-- Two faults found on main's sources are not fixed: a queued C2 or G1 byte can find its count cleared by a
-  later pointer event, and a group write during a delay scan can give one mixed result (design review rows M9
-  and M11).
+- A group write during a delay scan can give one mixed result (design review row M11). It is not fixed.
 - No directed bench case places a map write against an H4 byte (design review row M8), or moves a member's
   type against a B3 byte.
 - The bench's 12 runs take about 87 s of RTL simulation in sign-off, against the guide of 40 s.
@@ -131,7 +136,7 @@ command, the project's sign-off tool, which it does not carry.
 | `make power-report` | power by group, unit, domain, clock-tree part and register bank, as in runs/power_1_1_tables.rst |
 | `make model-test` | reference model self-test |
 | `make core-test` | core latency test |
-| `make bench-cases-fail` | eight planted faults (alarm holds, acceptance restart, DRAIN exit, lane-queue depth), each of which must fail its run at its own check; outside CI, `bench-queue-cases-fail`, `bench-alarm-loa-hold-fails`, `bench-alarm-rx-reset-hold-fails`, `bench-c2-label-fails`, `bench-map-settle-fails` and `bench-loa-events-fails` |
+| `make bench-cases-fail` | eight planted faults (alarm holds, acceptance restart, DRAIN exit, lane-queue depth), each of which must fail its run at its own check; outside CI, `bench-queue-cases-fail` (queued B3 sum, copy order, queued C2 and G1), `bench-alarm-loa-hold-fails`, `bench-alarm-rx-reset-hold-fails`, `bench-c2-label-fails`, `bench-map-settle-fails` and `bench-loa-events-fails` |
 
 The test command is `.ci/run`, which runs `make ci` (times in runs/README.rst).
 
@@ -140,5 +145,5 @@ The test command is `.ci/run`, which runs `make ci` (times in runs/README.rst).
 `rtl/` (one module per file, `hopt_chip` on top), `model/` (reference model), `tb/` (chip-level testbench,
 runs in `design.json`), `tests/` (unit and core tests, test inputs, planted faults), `constraints/` (SDC by mode),
 `flow/` (ORFS synthesis settings and our own OpenROAD stages), `scripts/` (own checks, views, power tables),
-`signoff/` (configuration, locked limits, open items), `doc/` (plan, interface, integration notes, review table)
+`signoff/` (configuration, locked limits, open items), `eco/` (ECO 1, run at 98ddb8e), `doc/` (plan, interface, integration notes, review table)
 and `runs/` (table of runs and their records).
