@@ -368,8 +368,8 @@ layout as one level, ``hopt_chip``. That layout is not a release.
 Status and open items
 ---------------------
 
-Main's layout at commit a5b037a was built to GDS and signed off in one run (runs/main_layout.rst): SIGNOFF
-PASS with 28 checks, setup +0.089 ns and hold +0.042 ns. That layout is not a release. The releases' own
+Main's layout of commit 3ef229a was built to GDS and signed off at commit d07eef9 (runs/queued_restart.rst):
+SIGNOFF PASS with 28 checks, setup +0.112 ns and hold +0.037 ns. That layout is not a release. The releases' own
 sign-off follows.
 
 Sign-off passed on the layout of commit 4c0a60e in one run with ``--record`` (runs/seventh_pass.rst,

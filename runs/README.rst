@@ -359,6 +359,24 @@ this table give the cause and the fix.
      - clean
      - 1,683,749
      - main_layout.rst
+   * - C2 and G1 restart flag in every queue entry (171 flops)
+     - 3f325f1
+     - placement 52.25% of the core, over the floorplan check's 52%; stopped in the first timing ECO round
+     - -1.494 / -2.331 (placement)
+     - not run
+     - 0 (global route)
+     - not run
+     - not run
+     - queued_restart.rst
+   * - layout of main: C2 and G1 counts restart once the overhead unit is idle
+     - 3ef229a (signed off at d07eef9)
+     - GDS and sign-off; SIGNOFF PASS, worst clock-pin slew 121.4 ps at the typical corner
+     - +0.112 / 0
+     - +0.037
+     - 0
+     - clean
+     - 1,685,768
+     - queued_restart.rst
 
 Run times and CI
 ================
@@ -407,6 +425,12 @@ ECO 1 on that layout and signed off release 1.1, until ECO 1 was folded into the
        rounds); at 72d8de0 23 min from the last ECO round to the stream; at a5b037a 66 min of ``make signoff``
        (LVS 56 min)
      - SIGNOFF PASS (28 checks) at a5b037a, our own checks passed (main_layout.rst)
+   * - 3ef229a, then d07eef9
+     - ``make gds`` on a clean checkout in an empty build folder, back end on processors 0 to 12, a CI run on
+       processors 9 to 14 from 01:13 to 02:08; then ``make signoff`` at d07eef9 on the same clone
+     - 2 h 32 min to the streamed layout (57 min of detailed route, 62 min for the three ECO rounds), then 62 min
+       of ``make signoff`` (LVS 61 min)
+     - SIGNOFF PASS (28 checks) at d07eef9, our own checks passed (queued_restart.rst)
 
 In the signed-off run of release 1.0 at 4c0a60e, the detailed route ended with 0 markers after 10 iterations in
 44 min at 14 threads. In release 1.1 at ea06f4d, the ECO's two router calls took about 16 of its logic stage's 19
@@ -470,3 +494,10 @@ include them.
    * - 514c098 (main's layout signed off, the races run)
      - clean clone, empty home folder, 13 pinned processors (0 to 12), otherwise idle machine
      - 1,744 s (29 min 4 s)
+   * - e8779f7 (C2 and G1 restart flag in every queue entry)
+     - clean clone, empty home folder, 13 pinned processors (2 to 14) beside a detailed route
+     - stopped after 40 min: the floorplan check had failed (utilization 52.3%), and the function checks,
+       bench cases and early run had passed
+   * - 6669f17 (C2 and G1 counts restart once the overhead unit is idle)
+     - clean clone, empty home folder, 6 pinned processors (9 to 14) beside a detailed route
+     - 3,266 s (54 min 26 s)

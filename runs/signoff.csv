@@ -1,18 +1,18 @@
 name,figure,value
 hopt_chip,bench_peak_words_per_kcycle,1000
-hopt_chip,cell_area_um2,1.68375e+06
+hopt_chip,cell_area_um2,1.68577e+06
 hopt_chip,core_area_um2,4.41546e+06
 hopt_chip,die_area_um2,8.83584e+06
-hopt_chip,excepted_endpoints,29656
+hopt_chip,excepted_endpoints,29632
 hopt_chip,exceptions,18
-hopt_chip,hold_slack_ns,0.04227
+hopt_chip,hold_slack_ns,0.036822
 hopt_chip,max_delays_ns,109.65
 hopt_chip,period_ns,8.695
-hopt_chip,power_mw,207.646
-hopt_chip,setup_slack_ns,0.089146
-hopt_chip,synth_cells,149048
-hopt_chip,timed_endpoints,89782
-hopt_chip,wire_length_um,6.61288e+06
+hopt_chip,power_mw,208.439
+hopt_chip,setup_slack_ns,0.11223
+hopt_chip,synth_cells,148720
+hopt_chip,timed_endpoints,89770
+hopt_chip,wire_length_um,6.74003e+06
 hopt_chip_eco1,bench_peak_words_per_kcycle,1000
 hopt_chip_eco1,cell_area_um2,1.57027e+06
 hopt_chip_eco1,core_area_um2,4.41546e+06

@@ -9,7 +9,7 @@ with 98 pads and eleven SRAMs.
 
 <img src="runs/routed.png" width="200" alt="routed hopt_chip">
 
-Main's layout at a5b037a routed, without filler cells, with receive pads on the west and transmit pads on the
+Main's layout at d07eef9 routed, without filler cells, with receive pads on the west and transmit pads on the
 east (`make routed-picture`).
 
 ## Releases
@@ -27,10 +27,10 @@ at both levels, final databases equal to the released ones, runs/clean_signoff_l
 and patches are kept in `eco/`. They run at commit 98ddb8e (`make eco1` there), and main's build and CI do not
 use them.
 
-Main is between releases. Its sources carry release 1.1's function and fix its errata below. Its layout at
-commit a5b037a was built to GDS and signed off in one run (runs/main_layout.rst): SIGNOFF PASS. The run
-started from a clean checkout whose build folder held a clean build of 9cbf755, and redid every stage whose
-inputs differ, from the last timing ECO round on. Main is not a release. The next release is 2.0,
+Main is between releases. Its sources carry release 1.1's function and fix its errata below. Its layout was
+built by `make gds` on a clean checkout of 3ef229a in an empty build folder, and `make signoff` at commit
+d07eef9 on that checkout found every layout stage up to date and signed it off: SIGNOFF PASS
+(runs/queued_restart.rst). Main is not a release. The next release is 2.0,
 a power-recovery base with clock gates and smaller clock-tree buffers, estimated at about 120 mW against
 release 1.1's 199.6 mW (runs/power_1_1.rst).
 
@@ -66,36 +66,36 @@ Release 1.0's figures come from `make signoff` at 4c0a60e (runs/seventh_pass.rst
 eco1-signoff` at ea06f4d (runs/eco1.rst), both recorded in runs/signoff.csv. Both passed every sign-off check
 in `func` and `shift` at the slow, typical and fast corners, and the run of 98ddb8e gave the same figures.
 
-| target | specification | release 1.0 (4c0a60e) | release 1.1 (ea06f4d) | main (a5b037a) | check |
+| target | specification | release 1.0 (4c0a60e) | release 1.1 (ea06f4d) | main (d07eef9) | check |
 |---|---|---|---|---|---|
-| function | Dauphin-HOPT interface | `PLM` on any accepted C2 but `0x00` and the expected one | no `PLM` if either C2 is `0x01` | release 1.1 with rows L1 to L3 and M1 to M8 fixed | bench |
+| function | Dauphin-HOPT interface | `PLM` on any accepted C2 but `0x00` and the expected one | no `PLM` if either C2 is `0x01` | release 1.1 with rows L1 to L3 and M1 to M9 fixed | bench |
 | throughput | one word per cycle | 1000 per 1000 cycles | 1000 per 1000 cycles | 1000 per 1000 cycles | sign-off bench |
 | core latency | constant, at most 10 cycles | 4 cycles | 4 cycles | 4 cycles | `make core-test` |
-| size | about 33,000 cells | 137,835 synthesised (63,437 logic), 84,847 placed | 84,854 placed (7 added) | 149,048 synthesised (68,608 logic), 91,727 placed | sign-off |
-| utilization, outline | 52%, die at most 8,836,000 um2 | 52.7%, die 1,888 x 4,680 um | 52.7%, unchanged | 55.3%, unchanged | `make check-utilization` |
-| `clk` setup, slow | WNS >= 0 at 115 MHz | +0.145 ns | +0.145 ns | +0.089 ns | sign-off |
+| size | about 33,000 cells | 137,835 synthesised (63,437 logic), 84,847 placed | 84,854 placed (7 added) | 148,720 synthesised (68,562 logic), 91,875 placed | sign-off |
+| utilization, outline | 52%, die at most 8,836,000 um2 | 52.7%, die 1,888 x 4,680 um | 52.7%, unchanged | 55.4%, unchanged | `make check-utilization` |
+| `clk` setup, slow | WNS >= 0 at 115 MHz | +0.145 ns | +0.145 ns | +0.112 ns | sign-off |
 | line clocks | WNS >= 0 at 77.76 MHz | met | met | met | sign-off |
-| hold, every corner | >= 0 | +0.022 ns (fast) | +0.022 ns (fast) | +0.042 ns (fast) | sign-off |
-| clock insertion | 3.35 ns measured budget | mean 2.88 ns | mean 2.88 ns | mean 2.78 ns | sign-off |
+| hold, every corner | >= 0 | +0.022 ns (fast) | +0.022 ns (fast) | +0.037 ns (fast) | sign-off |
+| clock insertion | 3.35 ns measured budget | mean 2.88 ns | mean 2.88 ns | mean 2.83 ns | sign-off |
 | global-route overflow | none | 0 | not reported | 0 | flow |
-| detailed route | clean, under about 90 min | 0 markers, 44 min | 0 markers | 0 markers, 59 min | flow |
+| detailed route | clean, under about 90 min | 0 markers, 44 min | 0 markers | 0 markers, 57 min | flow |
 | routing, antenna, DRC, LVS | clean | clean | clean | clean | sign-off |
 | slew and capacitance | Liberty limits | met | met | met | sign-off |
 | RTL match | netlist equal to RTL | 6 of 6 | 6 of 6 | 6 of 6 | sign-off `rtl`, `equiv` |
 | bench | every run passes | 12 of 12 | 13 of 13 | 12 of 12 | sign-off |
 | coverage | 90% of lines and branches | 99.15%, 97.63% | 99.15%, 97.63% | 99.71%, 98.59% | sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 27 of 30, 17 of 20 | sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 27 of 30, 19 of 20 | sign-off |
 | scan | 16 chains, shift at 25 MHz | 16 chains, 13,562 flops | the same | 16 chains, 14,522 flops | `make check-scan` |
 | memory BIST, final netlist | every pass flag | pass, 53.2 us | pass | pass, 53.2 us | `make bist-netlist` |
 | pinout | previous part's board | doc/pinout.rst | equal to 1.0 | equal to 1.0 | `make pinout` |
-| power | no limit | 199.6 mW | 199.6 mW | 207.6 mW | sign-off |
+| power | no limit | 199.6 mW | 199.6 mW | 208.4 mW | sign-off |
 | IR drop | 1.6% at workload, 2% at 1.25 times | 1.27% at workload | 1.27% | 1.33% at workload | sign-off |
-| electromigration | half the LEF DC limit | worst 85.7% | 85.7% | worst 65.8% | `make check-em` |
-| clock-pin slew, typical | at most 150 ps | met | met | 128.5 ps | sign-off `clocks` |
-| clock trunks | pad and two buffer levels at twice minimum width | `clk` only | `clk` only | `clk`, `rx_clk` and `tx_clk`, 26 nets | `make check-clock-trunk` |
+| electromigration | half the LEF DC limit | worst 85.7% | 85.7% | worst 74.2% | `make check-em` |
+| clock-pin slew, typical | at most 150 ps | met | met | 121.4 ps | sign-off `clocks` |
+| clock trunks | pad and two buffer levels at twice minimum width | `clk` only | `clk` only | `clk`, `rx_clk` and `tx_clk`, 21 nets | `make check-clock-trunk` |
 
-Main's figures come from that `make signoff` of commit a5b037a (runs/main_layout.rst): SIGNOFF PASS with 28
-checks, and our own checks and electromigration passed. The IR and EM maps at 1.25 times the workload
+Main's figures come from that `make signoff` of commit d07eef9 (runs/queued_restart.rst): SIGNOFF PASS with
+28 checks, and our own checks and electromigration passed. The IR and EM maps at 1.25 times the workload
 (runs/VDD_ir.png, VSS_ir.png, VDD_em.png, VSS_em.png) come from release 1.0's sign-off run and stand for
 release 1.1.
 
@@ -104,12 +104,14 @@ release 1.1.
 - A group write during a delay scan can give one mixed result (design review row M11). It is not fixed.
 - No directed bench case places a map write against an H4 byte (design review row M8), or moves a member's
   type against a B3 byte.
-- The bench's 12 runs take about 87 s of RTL simulation in sign-off, against the guide of 40 s.
+- The bench's 12 runs take about 88 s of RTL simulation in sign-off, against the guide of 40 s.
 - Power is not reduced. Of release 1.1's 128.2 mW in the core, 108.6 mW is the clock of `clk`. Release 2.0 is
   planned to take it down, with a new layout and a full mask set (Dauphin-HOPT plan, section Release 2.0:
   power-recovery base).
-- The bench meets the mutant bars on sign-off's draw (three survivors in each part, two POH flag updates
-  among them without an answer yet), but other draws show it weaker, and no draw has taken a mutant in the `0x01` term (runs/sources_1_1.rst, signoff/pending).
+- The bench meets the mutant bars on sign-off's draw (three survivors in the whole draw and one in control,
+  each with a reason in signoff/pending), but other draws show it weaker. Two POH flag updates of an earlier
+  draw have no answer yet, and no draw has taken a mutant in the `0x01` term (runs/sources_1_1.rst,
+  signoff/pending).
 - The design is about four times the planned 33,000 cells (twice in logic cells) at the smallest allowed
   `NUM_GROUPS`. The deeper lane queues added 7% of the placed cells, and the core fills 51.6% at placement in
   its frozen outline, since a die sized at 52% would exceed the specification's area.
